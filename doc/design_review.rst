@@ -1,0 +1,125 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, by readers who had no part in it and worked concrete cases through it. Each finding below was a failing case that they could show. The fix is in the specification, and the last column names the bench run or check that shows the case is gone. Severity is high where the block fails its function in normal use, and medium where it fails at an edge case or a budget.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - REGISTER and unicast GATEs carry the ONU's own address as DA. Steering by the MAC Control group address alone sends them to the UNI, so the ONU never registers.
+     - high
+     - The own addresses (base address, low three bits giving the LLID entry) also steer to the MPCP sink, which confirms the EtherType.
+     - bench run registration
+   * - R2
+     - The FEC bypass sat in the FEC region, which is gated off when FEC is off, so no frame passed in bypass, and stale frames came out when FEC was enabled again.
+     - high
+     - Crossing read side and bypass are in the downstream MAC. An FEC enable change takes effect at a codeword boundary after the pipeline is empty, ends the frame in flight with an error and clears the decoder with its gate open.
+     - bench runs bypass and fec_switch
+   * - R3
+     - On loss of block lock the downstream MAC's gate closed with uni_ds_valid high, so the switch took one word many times, and old decoder contents came out after relock.
+     - high
+     - Gate enables are lock held or pipeline not empty. The partial codeword is dropped and the frame in flight ends with uni_ds_error.
+     - bench run lock
+   * - R4
+     - A reset of clk_tx alone restarted a burst from mid-frame, and a reset of clk_core alone left the laser on.
+     - high
+     - First-of-burst and last-of-burst marks on every transmit FIFO entry. The transmit PCS waits for a first mark after a flush and ends the burst at once on a flush or an underrun. The framer drops its burst on a flush.
+     - bench run resets
+   * - R5
+     - The grant comparator matched exactly, so a forward time correction or a late GATE skipped the start and the list blocked.
+     - high
+     - The comparator uses (local time minus start) modulo 2^32 at each tick and on each GATE write. A passed start is discarded and counted.
+     - bench run grants
+   * - R6
+     - uni_us_ready came from a gated flop that stayed high while the queue manager slept, so the first words after idle were lost.
+     - high
+     - uni_us_ready comes from an ungated flop at the west edge and is low while the region sleeps or wakes.
+     - bench run workload (frames after idle gaps)
+   * - R7
+     - At one UNI word per codeword-buffer entry, about 144 words were in flight against 128 entries.
+     - high
+     - One 64-bit block payload per entry, about 40 in flight; sync headers in flops on the same pointer.
+     - bench run fec (16 errors in back-to-back codewords)
+   * - R8
+     - One 8b/10b code per transmit FIFO entry gave one octet per clk_tx cycle against the 3.2 that 1G needs.
+     - high
+     - Four codes with their control flags per entry, at most one pop a cycle.
+     - bench run us1g
+   * - R9
+     - Registration timeouts stopped during a fiber cut, because the registration state was gated with the downstream.
+     - medium
+     - Registration state and its timeouts are in the ungated branch.
+     - bench run registration (cut longer than the timeout)
+   * - R10
+     - An uncorrectable codeword is known only after the Chien search, too late to flag frames that already left.
+     - medium
+     - uni_ds_error marks CRC-32 failures and early ends. An uncorrectable codeword is counted and raises an interrupt.
+     - bench run fec
+   * - R11
+     - At one word a cycle the 32 KB buffer fills after about 33,000 cycles, after which acceptance falls to the line rate.
+     - medium
+     - The throughput figure is taken over 8,000 words offered into an empty buffer, and the sustained rate is reported separately.
+     - bench run workload (FIGURE us_words_per_cycle)
+   * - R12
+     - With the bank array centred, the north band was about 28 um high and the FEC decoder would have sat above 80% local density.
+     - medium
+     - The array sits south of centre, and the band heights are set again from the first synthesis.
+     - first placement (runs/)
+   * - R13
+     - One RiBM iteration leaves almost no slack at 941 ps after clock-to-output and local skew.
+     - medium
+     - The solver is placed as one cluster, with LVT cells and a balanced broadcast tree on its path.
+     - first placement, solver worst path (runs/)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 32 15
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The plan decoded RS after descrambling and encoded before scrambling. With x^58 + x^39 + 1 one wrong line bit becomes three wrong bits in three octets, so six line errors exceeded the decoder's 16 symbols, and a real OLT would check no codeword.
+     - high
+     - Both crossings carry scrambled blocks. The decoder corrects scrambled payloads and the descrambler follows it. Upstream, the framer scrambles and then computes parity. Parity blocks skip both scramblers.
+     - bench run fec (line bit errors), model self-test
+   * - S2
+     - A reset while a region was gated left that region's flops uncleared, and a stale transmit FIFO pointer could send an old REPORT outside any grant.
+     - high
+     - Every regional gate is forced open during each reset and crossing flush and for 8 cycles after, before the crossing and its ports are released.
+     - bench run resets (regions asleep)
+   * - S3
+     - Upstream MPCPDU timestamps had no fixed relation to the line, so the OLT saw the round-trip time move by about 58 quanta between a REPORT that opens a burst and one that follows data.
+     - high
+     - The timestamp is defined at the line position of the frame's start block, computed from the grant start, the synchronization length and the block position.
+     - bench runs grants and registration (timestamps decoded from the line)
+   * - S4
+     - Address steering discarded valid data: a time-transfer frame to the Slow Protocols address with subtype 10, or an IPv4 frame to the own address.
+     - high
+     - Such frames start on the UNI at the normal latency and are cut with uni_ds_error only when the EtherType and subtype confirm MPCP or OAM.
+     - bench run registration
+   * - S5
+     - REPORT values at frame boundaries could not be derived from per-queue totals, and walking the descriptor lists took too long for the REPORT at the end of a burst.
+     - medium
+     - The queue manager keeps, for each queue and threshold set, a frame-boundary pointer and running octet sum in flops.
+     - bench run grants (REPORT thresholds)
+   * - S6
+     - A routine forward correction of two quanta across a pending start made the comparator discard a valid grant.
+     - medium
+     - The comparator also compares on every local time overwrite, and a start that a correction within the drift threshold reaches or passes counts as a match.
+     - bench run grants

@@ -33,7 +33,7 @@ Because the code is computed over scrambled payloads, a wrong line bit is one wr
 Block lock
 ~~~~~~~~~~
 
-The receive PCS hunts for block lock by testing the sync header at each of the 66 bit offsets. While hunting, a header of 00 or 11 moves the offset by one bit, and 24 good headers (01 or 10) in a row give lock. Locked, each window of 64 blocks is checked, and 16 or more bad headers in a window lose lock. With FEC on, a window holds about 8 parity headers, which therefore never lose lock. The scrambled payload passes through the receive crossing unchanged.
+The receive PCS hunts for block lock by testing the sync header at each of the 66 bit offsets. While hunting, a header of 00 or 11 moves the offset by one bit, and 24 good headers (01 or 10) in a row give lock. A slip makes the next candidate header start 67 bits after the bad one. Lock is declared with the 24th good header, and the next block starts the first window. Locked, each window of 64 blocks is checked, and lock is lost at the 16th bad header of a window. Hunting then goes on 67 bits after that header. With FEC on, a window holds about 8 parity headers, which therefore never lose lock. The scrambled payload passes through the receive crossing unchanged.
 
 CRC-8 and CRC-32
 ~~~~~~~~~~~~~~~~
@@ -87,3 +87,53 @@ MPCPDUs are 64-octet frames to or from the MAC Control group address 01-80-C2-00
      - flags (1, 1 = success), echoed assigned port (2), echoed sync time (2)
 
 Grant lengths and starts are in time quanta (16 ns). Local time advances by one every 17 clk_core cycles. The timestamp of an upstream MPCPDU is the local time, in time quanta and rounded down, at which the first bit of the frame's start block leaves on sd_tx_data, taking the burst as starting on the line exactly at the grant's start time. The framer computes it from the grant start, the synchronization length and the frame's position in the burst, parity blocks included (10G: 6.4 ns a block; 1G: 8 ns a code).
+
+FEC alignment and decoding
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With FEC on, the decoder is aligned once it sees four consecutive headers 00, 11, 11 and 00, and the block after the fourth starts a codeword. Aligned, it expects the pattern again after every 27 blocks. A codeword whose four parity headers do not show the pattern is dropped and alignment is lost, as it is with block lock, and a frame in progress ends with uni_ds_error. Blocks that arrive while the decoder is not aligned are dropped.
+
+The decoder corrects up to 16 symbol errors. A codeword is uncorrectable when the error locator has a degree above 16, or when fewer of its roots fall on the 248 positions of the shortened codeword than its degree. An uncorrectable codeword leaves the decoder as it arrived. The corrected-symbols counter adds the number of corrected positions of every correctable codeword, parity positions included.
+
+Downstream frames and steering
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the decoder (or straight from the crossing with FEC off), the payloads are descrambled over every block that is not a parity block. A frame begins with a start block whose first four preamble octets are 0x55, 0xD5, 0x55 and 0x55 and whose CRC-8 is right. Its LLID is then looked up in the LLID entries. An entry matches when VALID is set and its 16-bit value equals the LLID, and with several matches the lowest entry wins and gives uni_ds_link. BROADCAST does not change the match. A start block with a bad preamble or CRC-8, or with no matching entry, is dropped with its frame and counted as a preamble or LLID drop.
+
+The frame runs over the following data blocks to a terminate block, whose data octets end it, and the last four octets are the FCS. Any other control block, or a block with header 00 or 11, ends the frame with uni_ds_error. Blocks outside a frame are ignored.
+
+Frames are steered by their destination address:
+
+* The MAC Control group address 01-80-C2-00-00-01 and the own addresses go to the MPCP engine when the EtherType is 0x8808.
+* The Slow Protocols group address 01-80-C2-00-00-02 goes to the OAM mailbox when the EtherType is 0x8809 and the subtype (octet 14) is 0x03.
+* Every other frame goes to the UNI, including a frame to one of these addresses whose EtherType or subtype does not match.
+
+The own addresses are the MAC base address with its low three bits replaced by an LLID entry number (0 to 7). Because the UNI latency must not wait for the EtherType, a frame to one of these addresses may start on the UNI. When its EtherType then confirms MPCP or OAM, the UNI copy is ended with uni_ds_error and the frame goes to its sink only. The MPCP engine and the OAM mailbox take a frame only when its CRC-32 is right. The mailbox holds a frame of at most 128 octets from DA to the end of the payload.
+
+Upstream burst content
+~~~~~~~~~~~~~~~~~~~~~~
+
+The frames of a burst are chosen at the grant start, in this order:
+
+#. a pending REGISTER_ACK,
+#. data frames by strict priority, queue 7 first, each queue in arrival order,
+#. a pending OAM frame,
+#. the REPORT, when the grant has its force-report flag.
+
+A frame is taken when the burst with it, with the frames already taken and with the REPORT of a force-report grant still fits the grant length. When the head of a queue does not fit, the framer goes on with the next lower queue. Only frames whose last word was accepted before the grant start are candidates. A grant in which nothing is taken sends no burst. A discovery grant carries only the REGISTER_REQ.
+
+A 10G burst of ``B`` blocks fits when ``2 B <= 5 L`` for a grant length of ``L`` time quanta. Each frame takes ``floor(N / 8) + 3`` blocks, where ``N`` is the number of octets from DA to FCS (start block, data blocks, terminate block and the idle block after it), and ``B`` is SYNC_LENGTH plus the two delimiters plus 31 blocks for each codeword, with as many codewords as hold the frames' blocks at 27 a codeword. A 1G burst of ``C`` codes fits when ``C <= 2 L``.
+
+Upstream MPCPDUs are sent to the MAC Control group address with the source address of LLID entry 0 (the MAC base address with its low three bits cleared). REGISTER_REQ carries the broadcast LLID 0x7FFE in its preamble, and every other upstream frame carries the LLID of entry 0. A REGISTER changes neither SYNC_LENGTH nor the other registers, and the REGISTER_ACK echoes its assigned port and sync time. The timestamp of an upstream MPCPDU is the grant start plus ``floor(2 b / 5)`` for a 10G frame whose start block is block ``b`` of the burst (the first synchronization block is block 0), or plus ``floor(c / 2)`` for a 1G frame whose /S/ is code ``c``.
+
+On sd_tx_data the first bit of a burst is bit 0 of the first word in which sd_tx_burst_en is high, and sd_tx_burst_en falls after the word that holds the last bit of the burst. The remaining bits of that word are 0.
+
+1G burst layout
+~~~~~~~~~~~~~~~
+
+Codes are counted from the first synchronization code (code 0). Each frame starts at a code whose number is a multiple of four with /S/, the seven octets 0x55, 0xD5, 0x55, 0x55, LLID[15:8], LLID[7:0] and CRC-8, and then the octets from DA to FCS. A frame that is followed by another ends with /T/ and /R/, one more /R/ if the next code number is odd, and idle pairs until at least 12 codes follow the FCS and the next code number is a multiple of four. The first idle pair is /I1/ (K28.5 D5.6) when the running disparity is positive and /I2/ (K28.5 D16.2) otherwise, and the others are /I2/. The last frame of a burst ends with /T/ and at least three /R/, with as many /R/ as make the burst a multiple of four codes. Code bit a is sent first.
+
+REPORT values
+~~~~~~~~~~~~~
+
+A REPORT has REPORT_CTRL + 1 queue sets, and every set reports all eight queues (bitmap 0xFF). With one or two sets it is padded to 60 octets before the FCS, and with three or four sets it is longer (72 or 89 octets before the FCS). Set ``s`` below the last gives, for each queue, the frames from its head whose running cost stays within THRESHOLD q, s. The last set gives the whole queue. The cost of a frame is its octets from DA to the end of the payload plus 24 (FCS, preamble and inter-frame gap). A set's value is the sum of the costs of its frames divided by 20 octets for 10G or by 2 octets for 1G, rounded up, and at most 0xFFFF. The REPORT counts the frames that were candidates at the grant start and that the burst does not carry.

@@ -150,16 +150,19 @@ module fossano_onu
 
   // Queue manager to framer (owned by the upstream units)
   logic [QUEUES-1:0]     bqm_head_valid;
+  logic [QUEUES-1:0]     bqm_head_pending;
   logic [QUEUES*11-1:0]  bqm_head_length;
-  logic        bqm_sel_valid;
-  logic [2:0]  bqm_sel_queue;
+  logic        bqm_burst;
+  logic        bqm_freeze;
   logic        bqm_rd_start;
   logic [2:0]  bqm_rd_queue;
+  logic        bqm_rd_next;
+  logic        bqm_rd_abort;
   logic        bqm_rd_valid;
   logic [63:0] bqm_rd_data;
-  logic        bqm_rd_last;
-  logic [2:0]  bqm_rd_last_bytes;
   logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] bqm_report_values;
+  logic        bqm_report_settled;
+  logic [31:0] bqm_drop_count;
   // End of queue manager to framer
 
   // Mailboxes
@@ -368,17 +371,20 @@ module fossano_onu
     .uni_us_ready         (uni_us_ready),
     .cfg_report_sets      (cfg_report_sets),
     .cfg_report_thresholds (cfg_report_thresholds),
-    .sel_valid            (bqm_sel_valid),
-    .sel_queue            (bqm_sel_queue),
+    .burst                (bqm_burst),
+    .freeze               (bqm_freeze),
     .head_valid           (bqm_head_valid),
+    .head_pending         (bqm_head_pending),
     .head_length          (bqm_head_length),
     .rd_start             (bqm_rd_start),
     .rd_queue             (bqm_rd_queue),
+    .rd_next              (bqm_rd_next),
+    .rd_abort             (bqm_rd_abort),
     .rd_valid             (bqm_rd_valid),
     .rd_data              (bqm_rd_data),
-    .rd_last              (bqm_rd_last),
-    .rd_last_bytes        (bqm_rd_last_bytes),
     .report_values        (bqm_report_values),
+    .report_settled       (bqm_report_settled),
+    .drop_count           (bqm_drop_count),
     .busy                 (bqm_busy)
   );
 
@@ -402,16 +408,19 @@ module fossano_onu
     .mpcp_tx_flags        (mpcp_tx_flags),
     .mpcp_tx_sent         (mpcp_tx_sent),
     .head_valid           (bqm_head_valid),
+    .head_pending         (bqm_head_pending),
     .head_length          (bqm_head_length),
-    .sel_valid            (bqm_sel_valid),
-    .sel_queue            (bqm_sel_queue),
+    .burst                (bqm_burst),
+    .freeze               (bqm_freeze),
     .rd_start             (bqm_rd_start),
     .rd_queue             (bqm_rd_queue),
+    .rd_next              (bqm_rd_next),
+    .rd_abort             (bqm_rd_abort),
     .rd_valid             (bqm_rd_valid),
     .rd_data              (bqm_rd_data),
-    .rd_last              (bqm_rd_last),
-    .rd_last_bytes        (bqm_rd_last_bytes),
     .report_values        (bqm_report_values),
+    .report_settled       (bqm_report_settled),
+    .drop_count           (bqm_drop_count),
     .oam_tx_wr_en         (oam_tx_wr_en),
     .oam_tx_wr_addr       (oam_tx_wr_addr),
     .oam_tx_wr_data       (oam_tx_wr_data),

@@ -1,0 +1,59 @@
+# Build of fossano_onu: synthesis, floorplan, power grid and placement
+include flow/config.mk
+
+PYTHON  ?= python3
+BUILD   ?= build/$(DESIGN)
+SIGNOFF := signoff/$(DESIGN).toml
+export BUILD NUM_CORES FEC_SYMBOLS FLOW_HOME SCAN_CHAINS
+
+RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+export RTL_FILES
+
+YOSYS    := yosys
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
+TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
+SDC      := $(wildcard constraints/*.sdc)
+
+.DELETE_ON_ERROR:
+.PHONY: synth floorplan pdn global place ci-flow check-floorplan early ci clean
+
+synth: $(BUILD)/synth/$(DESIGN).v
+floorplan: $(BUILD)/1_floorplan.odb
+pdn: $(BUILD)/2_pdn.odb
+global: $(BUILD)/3_global.odb
+place: $(BUILD)/3_place.odb
+
+$(BUILD)/synth/$(DESIGN).v: design.json $(RTL_FILES) flow/synth.tcl flow/config.mk
+	@mkdir -p $(BUILD)/synth $(BUILD)/logs $(BUILD)/reports
+	$(call TIMED,1_synth) $(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E 'Chip area|cells$$' $(BUILD)/reports/synth_stat.txt | tail -2
+
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
+	$(call TIMED,2_floorplan) $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
+
+$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb flow/setup.tcl flow/pdn.tcl
+	$(call TIMED,3_pdn) $(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
+
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/setup.tcl flow/scan.tcl flow/global_place.tcl $(SDC)
+	$(call TIMED,4_global) $(OPENROAD) -log $(BUILD)/logs/4_global.log flow/global_place.tcl
+
+$(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/setup.tcl flow/place.tcl flow/reports.tcl $(SDC)
+	$(call TIMED,5_place) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
+
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD)/3_global.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_global.odb
+
+# Constraints and taps by the sign-off command, before routing
+early: $(BUILD)/3_global.odb
+	signoff run $(SIGNOFF) --early $(BUILD)/3_global.odb
+
+# Synthesis through global placement, with the checks that CI needs
+ci-flow: global check-floorplan early
+
+ci:
+	signoff run $(SIGNOFF) --only lock,design,bench
+	$(MAKE) ci-flow
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,16 @@
+# Settings of the fossano_onu flow, by stage
+
+# Common
+DESIGN    := fossano_onu
+PLATFORM  := asap7
+NUM_CORES ?= 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# Synthesis
+# Empty keeps the RTL's default of FEC_SYMBOLS. Trial runs set 2, 3 or 4.
+FEC_SYMBOLS ?=
+
+# Scan
+# Chains 0 to 12 on clk_core, 13 on clk_rx, 14 on clk_tx and 15 on clk_reg; the
+# SDC gives the scan ports the same clocks.
+SCAN_CHAINS := clk_core:13 clk_rx:1 clk_tx:1 clk_reg:1

@@ -1,0 +1,60 @@
+# Power grid of fossano_onu
+read_db $::env(BUILD)/1_floorplan.odb
+source flow/setup.tcl
+set_parasitics
+
+# Supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# Core grid
+# M1 rails and M2 followpins feed the rows, under M5 and M6 straps. The M8 and M9
+# mesh spreads the supply, and its M9 straps are the block's supply pins.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# M6 and M8 both run east-west, so the mesh lands on the M5 straps through
+# stacked vias where they cross. The default via arrays from M6 up break the cut
+# spacing of the DRC deck, so those stacks and the M8 to M9 vias get wider cut pitches.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# Macro grid
+# The core straps stop at the macro halos, so each macro carries its own M5
+# straps at the core's pitch, landing on its M4 rails and stacked up to the M8
+# mesh. M6 stays off the macros: its straps of the other net took the place of
+# those stacks and left the lower row's VSS unconnected.
+define_pdn_grid -name macros -macro -cells $macro_masters -halo {1.08 1.08 1.08 1.08}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# Every supply pin on its net, and each net in one piece
+set unconnected 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      incr unconnected
+    }
+  }
+}
+if {$unconnected > 0} {
+  error "pdn: $unconnected supply pins unconnected"
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $build/2_pdn.odb

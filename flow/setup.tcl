@@ -1,0 +1,70 @@
+# Kit, libraries and parasitics for the OpenROAD stages
+set design fossano_onu
+set build $::env(BUILD)
+set kit $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(NUM_CORES)
+
+# Masters and layers
+set macro_masters {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64}
+set tap_master TAPCELL_ASAP7_75t_L
+set site asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Slow corner
+# The kit's SIMPLE libraries carry timing groups on output pins, which the timer
+# ignores with a warning each time they are read.
+utl::suppress_message STA 1212
+# SLVT is not loaded, which keeps its share at zero. The macros ship a typical
+# view only, and the SDC derates them by 10%.
+foreach vt {L R} {
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
+  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $kit/lib/NLDM/$macro.lib
+}
+
+# Cells the resizer leaves alone
+# DFFHQx4 has no scan twin, and scan flops and clock gates come only from the
+# scan script and the wrappers.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+
+# Wire parasitics, once a design is linked
+# M8 and M9 carry only the grid and have no resistance in the kit's setting,
+# which stops the grid analysis. The values are those of the extraction rules.
+proc set_parasitics {} {
+  global kit
+  source $kit/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_wire_rc -clock -layer M5
+}
+
+# Constraints
+# A warning from the timer while the SDC is read means that a name matched
+# nothing or an exception lost its objects, and the stage stops on it.
+proc read_constraints {sdc} {
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  foreach line [split $messages "\n"] {
+    if {[string match {*WARNING STA-*} $line] || [string match {*ERROR*} $line]} {
+      error "constraints: $sdc: $line"
+    }
+  }
+}
+
+# Timing checks of the constraints
+# Unconstrained endpoints, unclocked registers and combinational loops stop the stage.
+proc check_constraints {} {
+  utl::teeStringBegin
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+  set messages [utl::teeStringEnd]
+  if {[string match {*Warning*} $messages]} {
+    error "constraints: check_setup is not clean"
+  }
+}

@@ -1,0 +1,97 @@
+# Yosys synthesis of fossano_onu at the slow corner
+set top fossano_onu
+set build $::env(BUILD)
+set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
+set period_ps 941.2
+
+# Cell libraries
+# LVT comes first so that flops and the clock cells of the wrappers are LVT.
+# RVT stays available to the mapper and to the later power recovery.
+set seq_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+set cell_libs {}
+foreach vt {LVT RVT} {
+  lappend cell_libs \
+    $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+    $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+    $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set macro_libs {}
+foreach macro {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
+  lappend macro_libs $lib_dir/$macro.lib
+}
+foreach lib [concat $cell_libs $macro_libs] {
+  yosys read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+
+# Cells kept from the mapper
+# DFFHQx4 has no scan twin, and scan and gate cells come only from the wrappers and the scan script.
+set dont_use {}
+foreach pattern {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*} {
+  lappend dont_use -dont_use $pattern
+}
+set liberty_args {}
+foreach lib $cell_libs {
+  lappend liberty_args -liberty $lib
+}
+set stat_args $liberty_args
+foreach lib $macro_libs {
+  lappend stat_args -liberty $lib
+}
+
+# Sources
+set slang_args [list --top $top --keep-hierarchy --ignore-assertions]
+if {[info exists ::env(FEC_SYMBOLS)] && $::env(FEC_SYMBOLS) ne ""} {
+  lappend slang_args -G FEC_SYMBOLS=$::env(FEC_SYMBOLS)
+}
+yosys read_slang {*}$slang_args {*}$::env(RTL_FILES)
+yosys setattr -unset init
+yosys hierarchy -check -top $top
+
+# Generic synthesis, by module
+yosys synth -top $top -noabc
+
+# Flop names
+# Registers are named after the nets they drive inside their own module, so
+# flattening gives them their instance path and equivalence and the SDC find them.
+yosys splitnets
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# Mapping, by module
+yosys dfflibmap -liberty $seq_lib {*}$dont_use
+yosys opt
+yosys setundef -zero
+set constraint_file $build/synth/abc.constr
+set constraint [open $constraint_file w]
+puts $constraint "set_driving_cell BUFx2_ASAP7_75t_L"
+puts $constraint "set_load 3.9"
+close $constraint
+yosys abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use
+yosys opt_clean -purge
+
+# Flat netlist
+# Mapped gates have no names of their own, so each one is named after the
+# instance path that flatten records, and the floorplan can add up unit areas.
+yosys flatten -scopename -noscopeinfo
+yosys cd $top
+set gate 0
+foreach path [split [string trim [yosys tee -q -s result.string select -list a:scopename]] "\n"] {
+  regsub "^$top/" $path "" cell
+  set scope [string map {" " .} [rtlil::get_attr -string $top $cell scopename]]
+  yosys rename $cell $scope.gate$gate
+  incr gate
+}
+yosys cd
+yosys splitnets
+yosys opt_clean -purge
+yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
+yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
+yosys opt_clean -purge
+
+# Reports
+yosys tee -o $build/reports/synth_check.txt check -mapped
+yosys tee -o $build/reports/synth_stat.txt stat {*}$stat_args
+yosys check -assert -mapped
+
+yosys write_verilog -noattr -noexpr -nohex -nodec $build/synth/$top.v

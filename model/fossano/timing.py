@@ -1,0 +1,14 @@
+"""Time allowances of the cases, in clk_rx cycles unless named otherwise."""
+
+ACCESS_CYCLES = 30
+MPCP_LATENCY = 150
+INGRESS_MARGIN = 150
+RESET_RELEASE = 16
+RX_PER_CORE = 165 / 544
+RX_PER_REG = 5.0 / 3.1031
+RX_PER_TX_1G = 25.6 / 3.1031
+BQM_SLEEP_CORE_CYCLES = 64
+BQM_WAKE_CORE_CYCLES = 8
+PAGES = 512
+PAGE_OCTETS = 64
+

@@ -1,0 +1,158 @@
+// MPCP and OAM copies of candidate frames. The words of a frame to the MAC Control,
+// Slow Protocols or own addresses pass two holding registers, so the last two words,
+// which hold the FCS, are known when they arrive and are dropped. MPCP words go out on
+// mpcp_rx with the verdict on the last word, OAM words are written into the mailbox
+// while it is free and committed when the frame is good and fits.
+module onu_ds_sink (
+  input  logic        clk,
+  input  logic        rst,
+  input  logic        word_valid,
+  input  logic [15:0] word_data,
+  input  logic        word_first,
+  input  logic        word_last,
+  input  logic        word_odd,
+  input  logic        word_error,
+  input  logic [2:0]  word_link,
+  input  logic        word_mpcp,
+  input  logic        word_oam,
+  input  logic        word_confirmed,
+  output logic        mpcp_rx_valid,
+  output logic [15:0] mpcp_rx_data,
+  output logic        mpcp_rx_first,
+  output logic        mpcp_rx_last,
+  output logic        mpcp_rx_ok,
+  output logic [2:0]  mpcp_rx_link,
+  input  logic        oam_full,
+  output logic        oam_write,
+  output logic [5:0]  oam_write_index,
+  output logic [15:0] oam_write_data,
+  output logic        oam_commit,
+  output logic [7:0]  oam_commit_length,
+  output logic        ev_mpcp_taken,
+  output logic        ev_oam_dropped,
+  output logic        busy
+);
+
+  localparam int OAM_MAX_WORDS = 64;
+
+  // Holding registers, older first
+  logic        take;
+  logic        older_valid;
+  logic [15:0] older_data;
+  logic        older_first;
+  logic        newer_valid;
+  logic [15:0] newer_data;
+  logic        newer_first;
+  logic        emit;
+  logic [15:0] emit_data;
+  logic        good_end;
+
+  assign take = word_valid && (word_mpcp || word_oam);
+  assign emit = take && !word_first && older_valid;
+  assign good_end = word_last && !word_error && word_confirmed;
+
+  // An odd frame ends with one FCS octet in the low half of the last payload word.
+  assign emit_data = (word_last && word_odd) ? {older_data[15:8], 8'h00} : older_data;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      older_valid <= 1'b0;
+      older_data <= '0;
+      older_first <= 1'b0;
+      newer_valid <= 1'b0;
+      newer_data <= '0;
+      newer_first <= 1'b0;
+    end else if (take) begin
+      if (word_last) begin
+        older_valid <= 1'b0;
+        newer_valid <= 1'b0;
+      end else begin
+        older_valid <= newer_valid && !word_first;
+        older_data <= newer_data;
+        older_first <= newer_first;
+        newer_valid <= 1'b1;
+        newer_data <= word_data;
+        newer_first <= word_first;
+      end
+    end
+  end
+
+  // MPCP stream
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mpcp_rx_valid <= 1'b0;
+      mpcp_rx_data <= '0;
+      mpcp_rx_first <= 1'b0;
+      mpcp_rx_last <= 1'b0;
+      mpcp_rx_ok <= 1'b0;
+      mpcp_rx_link <= 3'd0;
+    end else begin
+      mpcp_rx_valid <= emit && word_mpcp;
+      if (emit && word_mpcp) begin
+        mpcp_rx_data <= emit_data;
+        mpcp_rx_first <= older_first;
+        mpcp_rx_last <= word_last;
+        mpcp_rx_ok <= good_end;
+        mpcp_rx_link <= word_link;
+      end
+    end
+  end
+
+  // OAM mailbox writes
+  // The mailbox is claimed with the first word only when it is free, so a full
+  // mailbox keeps its frame until it is released.
+  logic       oam_claimed;
+  logic [6:0] oam_words;
+  logic [6:0] oam_total;
+  logic       oam_fits;
+
+  assign oam_total = oam_words + 7'(emit);
+  assign oam_fits = (oam_total <= 7'(OAM_MAX_WORDS));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oam_claimed <= 1'b0;
+      oam_words <= '0;
+    end else if (take && word_oam) begin
+      if (word_first) begin
+        oam_claimed <= !oam_full;
+        oam_words <= '0;
+      end else if (emit && (oam_words != 7'(OAM_MAX_WORDS + 1))) begin
+        oam_words <= oam_words + 7'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oam_write <= 1'b0;
+      oam_write_index <= '0;
+      oam_write_data <= '0;
+      oam_commit <= 1'b0;
+      oam_commit_length <= '0;
+    end else begin
+      oam_write <= emit && word_oam && oam_claimed && (oam_words < 7'(OAM_MAX_WORDS));
+      oam_commit <= take && word_oam && good_end && oam_claimed && oam_fits;
+      if (emit && word_oam) begin
+        oam_write_index <= oam_words[5:0];
+        oam_write_data <= emit_data;
+      end
+      if (take && word_oam && word_last)
+        oam_commit_length <= 8'({oam_total, 1'b0} - 8'(word_odd));
+    end
+  end
+
+  // Events
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ev_mpcp_taken <= 1'b0;
+      ev_oam_dropped <= 1'b0;
+    end else begin
+      ev_mpcp_taken <= emit && word_mpcp && good_end;
+      ev_oam_dropped <= take && word_oam && good_end && !(oam_claimed && oam_fits);
+    end
+  end
+
+  assign busy = older_valid || newer_valid || mpcp_rx_valid || oam_write || oam_commit || ev_mpcp_taken || ev_oam_dropped;
+
+endmodule

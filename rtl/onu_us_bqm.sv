@@ -1,0 +1,783 @@
+// Upstream queue manager: UNI ingress, the 32 KB buffer and the eight priority queues.
+// Frames are stored in 64-octet pages spread over 16 banks (page p in bank p mod 16) and
+// chained through one descriptor per page. The head of every queue is kept in flops, so
+// the framer can read the first word of any queue a fixed three cycles after it asks.
+// Burst reads own the banks, and ingress writes wait in a staging buffer for a free bank.
+module onu_us_bqm
+  import onu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        clk_core,
+  input  logic        rst,
+  input  logic        clock_on,
+
+  // UNI ingress
+  input  logic [15:0] uni_us_data,
+  input  logic        uni_us_valid,
+  input  logic        uni_us_first,
+  input  logic        uni_us_last,
+  input  logic        uni_us_odd,
+  input  logic [2:0]  uni_us_queue,
+  output logic        uni_us_ready,
+
+  // Configuration
+  input  logic [1:0]  cfg_report_sets,
+  input  logic [QUEUES*3*REPORT_WIDTH-1:0] cfg_report_thresholds,
+
+  // Framer
+  input  logic        burst,
+  input  logic        freeze,
+  output logic [QUEUES-1:0]    head_valid,
+  output logic [QUEUES-1:0]    head_pending,
+  output logic [QUEUES*11-1:0] head_length,
+  input  logic        rd_start,
+  input  logic [2:0]  rd_queue,
+  input  logic        rd_next,
+  input  logic        rd_abort,
+  output logic        rd_valid,
+  output logic [63:0] rd_data,
+  output logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values,
+  output logic        report_settled,
+  output logic [31:0] drop_count,
+  output logic        busy
+);
+
+  localparam int BANKS = 16;
+  localparam int IDLE_LIMIT = 64;
+
+  // ---------------------------------------------------------------------------
+  // Ready flop on the ungated clock
+  // uni_us_ready rises only after the region clock has run for three cycles. Its next
+  // value also goes out on busy, so the gate stays open for every word it lets in.
+  logic       on_d1_q;
+  logic       on_d2_q;
+  logic       ready_q;
+  logic       in_frame_q;
+  logic [6:0] idle_q;
+  logic       accept;
+  logic       in_frame_next;
+  logic       ready_next;
+  logic       space_ok;
+
+  assign accept = uni_us_valid && ready_q;
+  assign in_frame_next = accept ? !uni_us_last : in_frame_q;
+
+  always_ff @(posedge clk_core) begin
+    if (rst) begin
+      on_d1_q <= 1'b0;
+      on_d2_q <= 1'b0;
+      ready_q <= 1'b0;
+      in_frame_q <= 1'b0;
+      idle_q <= 7'(IDLE_LIMIT);
+    end else begin
+      on_d1_q <= clock_on;
+      on_d2_q <= on_d1_q;
+      ready_q <= ready_next;
+      in_frame_q <= in_frame_next;
+      if (uni_us_valid)
+        idle_q <= '0;
+      else if (idle_q != 7'(IDLE_LIMIT))
+        idle_q <= idle_q + 7'd1;
+    end
+  end
+
+  assign ready_next = !rst && clock_on && on_d1_q && on_d2_q && space_ok
+                      && (uni_us_valid || (idle_q != 7'(IDLE_LIMIT)));
+  assign uni_us_ready = ready_q;
+
+  // ---------------------------------------------------------------------------
+  // Ingress
+  logic        page_valid;
+  logic [8:0]  page_id;
+  logic        page_take;
+  logic        stage_valid;
+  logic [3:0]  stage_bank;
+  logic [7:0]  stage_addr;
+  logic [63:0] stage_data;
+  logic        stage_pop;
+  logic [3:0]  stage_count;
+  logic        ing_desc_req;
+  logic [8:0]  ing_desc_page;
+  logic [31:0] ing_desc_data;
+  logic        commit_valid;
+  logic [2:0]  commit_queue;
+  logic [8:0]  commit_first;
+  logic [8:0]  commit_second;
+  logic [10:0] commit_length;
+  logic        commit_ready;
+  logic        chain_valid;
+  logic [8:0]  chain_first;
+  logic [8:0]  chain_last;
+  logic [5:0]  chain_pages;
+  logic        chain_ready;
+  logic        drop_event;
+  logic        ingress_busy;
+  logic        pages_free;
+  logic [6:0]  desc_grant;
+
+  onu_us_ingress u_ingress (
+    .clk          (clk),
+    .rst          (rst),
+    .word_valid   (accept),
+    .word_data    (uni_us_data),
+    .word_first   (uni_us_first),
+    .word_last    (uni_us_last),
+    .word_odd     (uni_us_odd),
+    .word_queue   (uni_us_queue),
+    .page_valid   (page_valid),
+    .page_id      (page_id),
+    .page_take    (page_take),
+    .stage_valid  (stage_valid),
+    .stage_bank   (stage_bank),
+    .stage_addr   (stage_addr),
+    .stage_data   (stage_data),
+    .stage_pop    (stage_pop),
+    .stage_count  (stage_count),
+    .desc_req     (ing_desc_req),
+    .desc_page    (ing_desc_page),
+    .desc_data    (ing_desc_data),
+    .desc_grant   (desc_grant[1]),
+    .commit_valid (commit_valid),
+    .commit_queue (commit_queue),
+    .commit_first (commit_first),
+    .commit_second(commit_second),
+    .commit_length(commit_length),
+    .commit_ready (commit_ready),
+    .chain_valid  (chain_valid),
+    .chain_first  (chain_first),
+    .chain_last   (chain_last),
+    .chain_pages  (chain_pages),
+    .chain_ready  (chain_ready),
+    .drop_event   (drop_event),
+    .busy         (ingress_busy)
+  );
+
+  // A new frame needs a free page, and the staging buffer keeps room for the words
+  // already on their way.
+  assign space_ok = (stage_count <= 4'd3) && (pages_free || in_frame_next);
+
+  // ---------------------------------------------------------------------------
+  // Descriptor arbiter
+  // Requesters in priority order: 0 chain read of the burst reader, 1 ingress write,
+  // 2 queue link write, 3 free list write, 4 head refresh read, 5 free list pop,
+  // 6 walker read. Every write outranks the reads that could depend on it, so a read
+  // never overtakes an earlier write to the same descriptor.
+  localparam int REQUESTERS = 7;
+
+  logic [REQUESTERS-1:0] desc_req;
+  logic [REQUESTERS-1:0] desc_write;
+  logic [8:0]            desc_req_page [REQUESTERS];
+  logic [31:0]           desc_req_data [REQUESTERS];
+  // The write requesters (1 to 3) leave their response slots unused.
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [REQUESTERS-1:0] desc_rsp_valid;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [31:0]           desc_rsp_data [REQUESTERS];
+
+  logic [1:0]  ram_ce;
+  logic [1:0]  ram_we;
+  logic [7:0]  ram_addr [2];
+  logic [31:0] ram_wdata [2];
+  logic [31:0] ram_rdata [2];
+  logic [2:0]  ram_winner [2];
+  logic [1:0]  ram_read;
+
+  always_comb begin
+    desc_grant = '0;
+    for (int ram = 0; ram < 2; ram++) begin
+      ram_ce[ram] = 1'b0;
+      ram_we[ram] = 1'b0;
+      ram_addr[ram] = '0;
+      ram_wdata[ram] = '0;
+      ram_winner[ram] = '0;
+      for (int index = REQUESTERS - 1; index >= 0; index--) begin
+        if (desc_req[index] && (desc_req_page[index][0] == ram[0])) begin
+          ram_ce[ram] = 1'b1;
+          ram_we[ram] = desc_write[index];
+          ram_addr[ram] = desc_req_page[index][8:1];
+          ram_wdata[ram] = desc_req_data[index];
+          ram_winner[ram] = 3'(index);
+        end
+      end
+      if (ram_ce[ram])
+        desc_grant[ram_winner[ram]] = 1'b1;
+      ram_read[ram] = ram_ce[ram] && !ram_we[ram];
+    end
+  end
+
+  for (genvar ram = 0; ram < 2; ram++) begin : g_desc
+    sram_desc u_desc (
+      .clk  (clk),
+      .ce   (ram_ce[ram]),
+      .we   (ram_we[ram]),
+      .addr (ram_addr[ram]),
+      .wdata(ram_wdata[ram]),
+      .rdata(ram_rdata[ram])
+    );
+  end
+
+  // Read responses reach their requester two cycles after the grant.
+  logic [1:0]  read_d1_q;
+  logic [2:0]  read_tag_d1_q [2];
+  logic [1:0]  read_d2_q;
+  logic [2:0]  read_tag_d2_q [2];
+  logic [31:0] read_data_q [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_d1_q <= '0;
+      read_d2_q <= '0;
+      for (int ram = 0; ram < 2; ram++) begin
+        read_tag_d1_q[ram] <= '0;
+        read_tag_d2_q[ram] <= '0;
+        read_data_q[ram] <= '0;
+      end
+    end else begin
+      read_d1_q <= ram_read;
+      read_d2_q <= read_d1_q;
+      for (int ram = 0; ram < 2; ram++) begin
+        read_tag_d1_q[ram] <= ram_winner[ram];
+        read_tag_d2_q[ram] <= read_tag_d1_q[ram];
+        if (read_d1_q[ram])
+          read_data_q[ram] <= ram_rdata[ram];
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < REQUESTERS; index++) begin
+      desc_rsp_valid[index] = 1'b0;
+      desc_rsp_data[index] = read_data_q[0];
+      for (int ram = 0; ram < 2; ram++) begin
+        if (read_d2_q[ram] && (read_tag_d2_q[ram] == 3'(index))) begin
+          desc_rsp_valid[index] = 1'b1;
+          desc_rsp_data[index] = read_data_q[ram];
+        end
+      end
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // Free pages
+  logic       free_valid;
+  logic [8:0] free_page;
+  logic       free_ready;
+  logic       freelist_busy;
+  logic       freelist_wr_req;
+  logic [8:0] freelist_wr_page;
+  logic [31:0] freelist_wr_data;
+  logic       freelist_rd_req;
+  logic [8:0] freelist_rd_page;
+
+  onu_us_freelist u_freelist (
+    .clk           (clk),
+    .rst           (rst),
+    .page_valid    (page_valid),
+    .page_id       (page_id),
+    .page_take     (page_take),
+    .free_valid    (free_valid),
+    .free_page     (free_page),
+    .free_ready    (free_ready),
+    .chain_valid   (chain_valid),
+    .chain_first   (chain_first),
+    .chain_last    (chain_last),
+    .chain_pages   (chain_pages),
+    .chain_ready   (chain_ready),
+    .desc_wr_req   (freelist_wr_req),
+    .desc_wr_page  (freelist_wr_page),
+    .desc_wr_data  (freelist_wr_data),
+    .desc_wr_grant (desc_grant[3]),
+    .desc_rd_req   (freelist_rd_req),
+    .desc_rd_page  (freelist_rd_page),
+    .desc_rd_grant (desc_grant[5]),
+    .desc_rsp_valid(desc_rsp_valid[5]),
+    .desc_rsp_next (desc_rsp_data[5][8:0]),
+    .pages_free    (pages_free),
+    .busy          (freelist_busy)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Queues
+  // Descriptor: [8:0] next page, [19:9] frame length and [28:20] next frame (first page
+  // only), [31:29] queue. The last page of a frame follows from its length.
+  logic [9:0]  count_q        [QUEUES];
+  logic [9:0]  count_d1_q     [QUEUES];
+  logic [8:0]  head_first_q   [QUEUES];
+  logic [10:0] head_length_q  [QUEUES];
+  logic [8:0]  head_second_q  [QUEUES];
+  logic [8:0]  head_next_q    [QUEUES];
+  logic        head_next_ok_q [QUEUES];
+  logic        head_ok_q      [QUEUES];
+  logic        refresh_q      [QUEUES];
+  logic [8:0]  tail_first_q   [QUEUES];
+  logic [10:0] tail_length_q  [QUEUES];
+  logic [8:0]  tail_second_q  [QUEUES];
+  logic [9:0]  candidates_q   [QUEUES];
+  logic        burst_q;
+  logic        abort_q;
+
+  logic        link_req_q;
+  logic [8:0]  link_page_q;
+  logic [31:0] link_data_q;
+  logic        refresh_busy_q;
+  logic        refresh_wait_q;
+  logic [2:0]  refresh_queue_q;
+
+  logic        take;
+  logic        commit;
+  logic [2:0]  refresh_pick;
+  logic        refresh_any;
+  logic [28:0] refresh_data;
+
+  assign take = rd_start;
+  assign commit = commit_valid && commit_ready;
+  assign commit_ready = !link_req_q;
+  assign refresh_data = desc_rsp_data[4][28:0];
+
+  always_comb begin
+    refresh_any = 1'b0;
+    refresh_pick = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (refresh_q[q]) begin
+        refresh_any = 1'b1;
+        refresh_pick = 3'(q);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int q = 0; q < QUEUES; q++) begin
+        count_q[q] <= '0;
+        count_d1_q[q] <= '0;
+        head_first_q[q] <= '0;
+        head_length_q[q] <= '0;
+        head_second_q[q] <= '0;
+        head_next_q[q] <= '0;
+        head_next_ok_q[q] <= 1'b0;
+        head_ok_q[q] <= 1'b0;
+        refresh_q[q] <= 1'b0;
+        tail_first_q[q] <= '0;
+        tail_length_q[q] <= '0;
+        tail_second_q[q] <= '0;
+        candidates_q[q] <= '0;
+      end
+      burst_q <= 1'b0;
+      link_req_q <= 1'b0;
+      link_page_q <= '0;
+      link_data_q <= '0;
+      refresh_busy_q <= 1'b0;
+      refresh_wait_q <= 1'b0;
+      refresh_queue_q <= '0;
+    end else begin
+      burst_q <= burst;
+      if (desc_grant[2])
+        link_req_q <= 1'b0;
+
+      for (int q = 0; q < QUEUES; q++) begin
+        logic       taken;
+        logic       committed;
+        logic [9:0] count_left;
+        taken = take && (rd_queue == 3'(q));
+        committed = commit && (commit_queue == 3'(q));
+        count_left = count_q[q] - {9'd0, taken};
+        count_d1_q[q] <= count_q[q];
+
+        // Take of the head: the next frame's descriptor is read back for its head fields
+        if (taken) begin
+          head_ok_q[q] <= 1'b0;
+          head_next_ok_q[q] <= 1'b0;
+          if (count_left != 10'd0) begin
+            head_first_q[q] <= head_next_q[q];
+            refresh_q[q] <= 1'b1;
+          end
+        end
+
+        // Commit at the tail
+        if (committed) begin
+          if (count_left == 10'd0) begin
+            head_first_q[q] <= commit_first;
+            head_length_q[q] <= commit_length;
+            head_second_q[q] <= commit_second;
+            head_ok_q[q] <= 1'b1;
+            head_next_ok_q[q] <= 1'b0;
+          end else begin
+            link_req_q <= 1'b1;
+            link_page_q <= tail_first_q[q];
+            link_data_q <= {3'(q), commit_first, tail_length_q[q], tail_second_q[q]};
+            if (count_left == 10'd1) begin
+              head_next_q[q] <= commit_first;
+              head_next_ok_q[q] <= 1'b1;
+            end
+          end
+          tail_first_q[q] <= commit_first;
+          tail_length_q[q] <= commit_length;
+          tail_second_q[q] <= commit_second;
+        end
+        count_q[q] <= count_left + {9'd0, committed};
+
+        // Candidates of the current burst
+        if (burst && !burst_q)
+          candidates_q[q] <= count_d1_q[q] - {9'd0, taken};
+        else if (taken)
+          candidates_q[q] <= candidates_q[q] - 10'd1;
+
+        // Refreshed head
+        if (refresh_wait_q && desc_rsp_valid[4] && (refresh_queue_q == 3'(q))) begin
+          refresh_q[q] <= 1'b0;
+          head_ok_q[q] <= 1'b1;
+          head_length_q[q] <= refresh_data[19:9];
+          head_second_q[q] <= refresh_data[8:0];
+          if (!head_next_ok_q[q] && !(committed && (count_left == 10'd1))) begin
+            head_next_q[q] <= refresh_data[28:20];
+            head_next_ok_q[q] <= (count_q[q] >= 10'd2);
+          end
+        end
+      end
+
+      if (!refresh_busy_q && refresh_any) begin
+        refresh_busy_q <= 1'b1;
+        refresh_queue_q <= refresh_pick;
+      end
+      if (desc_grant[4])
+        refresh_wait_q <= 1'b1;
+      if (refresh_wait_q && desc_rsp_valid[4]) begin
+        refresh_busy_q <= 1'b0;
+        refresh_wait_q <= 1'b0;
+      end
+    end
+  end
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_head
+    logic eligible;
+    assign eligible = !burst || (candidates_q[q] != 10'd0);
+    assign head_valid[q] = head_ok_q[q] && eligible && !abort_q;
+    assign head_pending[q] = refresh_q[q] && eligible;
+    assign head_length[11 * q +: 11] = head_length_q[q];
+  end
+
+  // ---------------------------------------------------------------------------
+  // Burst reader
+  // A read asked for in cycle t is on rd_data in cycle t+3. The reader fetches the
+  // descriptor of a page when it enters it, eight words ahead of its need.
+  logic        reader_active_q;
+  logic [8:0]  cur_page_q;
+  logic        cur_freed_q;
+  logic [2:0]  word_index_q;
+  logic [7:0]  words_left_q;
+  logic [5:0]  pages_left_q;
+  logic [8:0]  next_page_q;
+  logic        next_ok_q;
+  logic        fetch_req_q;
+  logic        fetch_wait_q;
+
+  logic        launch;
+  logic [8:0]  launch_page;
+  logic [2:0]  launch_word;
+  logic [7:0]  words_after;
+  logic        page_done;
+  logic        launch_last;
+  logic [10:0] start_length;
+  logic [7:0]  start_words;
+  logic [5:0]  start_pages;
+  logic        free_push;
+  logic [8:0]  free_push_page;
+  logic        abort_step;
+  logic        free_room;
+
+  assign start_length = head_length_q[rd_queue];
+  assign start_words = 8'(({1'b0, start_length} + 12'd7) >> 3);
+  assign start_pages = 6'(({1'b0, start_length} + 12'd63) >> 6);
+  assign launch = rd_start || (rd_next && reader_active_q && !abort_q);
+  assign launch_page = rd_start ? head_first_q[rd_queue] : cur_page_q;
+  assign launch_word = rd_start ? 3'd0 : word_index_q;
+  assign words_after = (rd_start ? start_words : words_left_q) - 8'd1;
+  assign page_done = (launch_word == 3'd7) || (words_after == 8'd0);
+  assign launch_last = (words_after == 8'd0);
+
+  // Pages go back to the free list through a small queue.
+  logic [8:0] free_mem [4];
+  logic [1:0] free_rd_q;
+  logic [1:0] free_wr_q;
+  logic [2:0] free_count_q;
+
+  assign free_room = (free_count_q <= 3'd2);
+  assign abort_step = reader_active_q && abort_q && free_room;
+
+  always_comb begin
+    free_push = 1'b0;
+    free_push_page = cur_page_q;
+    if (launch && page_done) begin
+      free_push = 1'b1;
+      free_push_page = launch_page;
+    end else if (abort_step && !cur_freed_q) begin
+      free_push = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int entry = 0; entry < 4; entry++)
+        free_mem[entry] <= '0;
+      free_rd_q <= '0;
+      free_wr_q <= '0;
+      free_count_q <= '0;
+    end else begin
+      if (free_push) begin
+        free_mem[free_wr_q] <= free_push_page;
+        free_wr_q <= free_wr_q + 2'd1;
+      end
+      if (free_valid && free_ready)
+        free_rd_q <= free_rd_q + 2'd1;
+      free_count_q <= free_count_q + {2'd0, free_push} - {2'd0, free_valid && free_ready};
+    end
+  end
+
+  assign free_valid = (free_count_q != 3'd0);
+  assign free_page = free_mem[free_rd_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reader_active_q <= 1'b0;
+      abort_q <= 1'b0;
+      cur_page_q <= '0;
+      cur_freed_q <= 1'b0;
+      word_index_q <= '0;
+      words_left_q <= '0;
+      pages_left_q <= '0;
+      next_page_q <= '0;
+      next_ok_q <= 1'b0;
+      fetch_req_q <= 1'b0;
+      fetch_wait_q <= 1'b0;
+    end else begin
+      if (desc_grant[0]) begin
+        fetch_req_q <= 1'b0;
+        fetch_wait_q <= 1'b1;
+      end
+      if (fetch_wait_q && desc_rsp_valid[0]) begin
+        fetch_wait_q <= 1'b0;
+        next_page_q <= desc_rsp_data[0][8:0];
+        next_ok_q <= 1'b1;
+      end
+
+      if (rd_start) begin
+        reader_active_q <= 1'b1;
+        abort_q <= 1'b0;
+        next_page_q <= head_second_q[rd_queue];
+        next_ok_q <= (start_pages >= 6'd2);
+        pages_left_q <= start_pages - 6'd1;
+      end
+
+      if (launch) begin
+        words_left_q <= words_after;
+        if (launch_last) begin
+          reader_active_q <= 1'b0;
+        end else if (page_done) begin
+          cur_page_q <= next_page_q;
+          cur_freed_q <= 1'b0;
+          word_index_q <= '0;
+          next_ok_q <= 1'b0;
+          pages_left_q <= pages_left_q - 6'd1;
+          if (pages_left_q >= 6'd2)
+            fetch_req_q <= 1'b1;
+        end else begin
+          cur_page_q <= launch_page;
+          cur_freed_q <= 1'b0;
+          word_index_q <= launch_word + 3'd1;
+        end
+      end
+
+      // Flush of the framer: the pages of the frame are released without reading them.
+      if (rd_abort && (reader_active_q || rd_start))
+        abort_q <= 1'b1;
+      else if (!reader_active_q)
+        abort_q <= 1'b0;
+      if (abort_step) begin
+        if (!cur_freed_q) begin
+          cur_freed_q <= 1'b1;
+        end else if (pages_left_q == 6'd0) begin
+          reader_active_q <= 1'b0;
+          abort_q <= 1'b0;
+        end else if (next_ok_q) begin
+          cur_page_q <= next_page_q;
+          cur_freed_q <= 1'b0;
+          next_ok_q <= 1'b0;
+          pages_left_q <= pages_left_q - 6'd1;
+          if (pages_left_q >= 6'd2)
+            fetch_req_q <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A page move needs the next page, and a take needs the next frame when one is queued.
+  always_ff @(posedge clk) begin
+    if (!rst && launch && page_done && !launch_last)
+      assert (next_ok_q);
+    if (!rst && take && (count_q[rd_queue] >= 10'd2))
+      assert (head_next_ok_q[rd_queue] && head_ok_q[rd_queue]);
+    if (!rst && free_push)
+      assert (free_count_q != 3'd4);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Banks
+  logic [BANKS-1:0] rreq_hot_q;
+  logic [7:0]       rreq_addr_q;
+  logic [BANKS-1:0] wreq_hot_q;
+  logic [7:0]       wreq_addr_q;
+  logic [63:0]      wreq_data_q;
+  logic [BANKS-1:0] bank_ce;
+  logic [BANKS-1:0] bank_we;
+  logic [7:0]       bank_addr [BANKS];
+  logic [63:0]      bank_rdata [BANKS];
+  logic [63:0]      bank_q [BANKS];
+  logic [BANKS-1:0] bank_read_d1_q;
+  logic [3:0]       select_d1_q;
+  logic [3:0]       select_d2_q;
+  logic [3:0]       select_d3_q;
+  logic [2:0]       valid_pipe_q;
+
+  assign stage_pop = stage_valid && !(launch && (launch_page[3:0] == stage_bank));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rreq_hot_q <= '0;
+      rreq_addr_q <= '0;
+      wreq_hot_q <= '0;
+      wreq_addr_q <= '0;
+      wreq_data_q <= '0;
+      bank_read_d1_q <= '0;
+      select_d1_q <= '0;
+      select_d2_q <= '0;
+      select_d3_q <= '0;
+      valid_pipe_q <= '0;
+    end else begin
+      rreq_hot_q <= launch ? (BANKS'(1) << launch_page[3:0]) : '0;
+      rreq_addr_q <= {launch_page[8:4], launch_word};
+      wreq_hot_q <= stage_pop ? (BANKS'(1) << stage_bank) : '0;
+      if (stage_pop) begin
+        wreq_addr_q <= stage_addr;
+        wreq_data_q <= stage_data;
+      end
+      bank_read_d1_q <= rreq_hot_q;
+      select_d1_q <= launch_page[3:0];
+      select_d2_q <= select_d1_q;
+      select_d3_q <= select_d2_q;
+      valid_pipe_q <= {valid_pipe_q[1:0], launch};
+    end
+  end
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+    assign bank_ce[bank] = rreq_hot_q[bank] || wreq_hot_q[bank];
+    assign bank_we[bank] = wreq_hot_q[bank];
+    assign bank_addr[bank] = wreq_hot_q[bank] ? wreq_addr_q : rreq_addr_q;
+
+    sram_bank u_bank (
+      .clk  (clk),
+      .ce   (bank_ce[bank]),
+      .we   (bank_we[bank]),
+      .addr (bank_addr[bank]),
+      .wdata(wreq_data_q),
+      .rdata(bank_rdata[bank])
+    );
+
+    // Read register beside the bank
+    always_ff @(posedge clk) begin
+      if (rst)
+        bank_q[bank] <= '0;
+      else if (bank_read_d1_q[bank])
+        bank_q[bank] <= bank_rdata[bank];
+    end
+  end
+
+  assign rd_valid = valid_pipe_q[2];
+  assign rd_data = bank_q[select_d3_q];
+
+  // ---------------------------------------------------------------------------
+  // REPORT trackers
+  logic [QUEUES*9-1:0] head_first_bus;
+  logic [QUEUES*9-1:0] tail_first_bus;
+  logic [QUEUES-1:0]   queue_empty;
+  logic [QUEUES-1:0]   queue_busy;
+  logic                walk_req;
+  logic [8:0]          walk_page;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_queue_bus
+    assign head_first_bus[9 * q +: 9] = head_first_q[q];
+    assign tail_first_bus[9 * q +: 9] = tail_first_q[q];
+    assign queue_empty[q] = (count_q[q] == 10'd0);
+    assign queue_busy[q] = !queue_empty[q] || refresh_q[q];
+  end
+
+  onu_us_report u_report (
+    .clk           (clk),
+    .rst           (rst),
+    .thresholds    (cfg_report_thresholds),
+    .sets_used     (cfg_report_sets),
+    .freeze        (freeze),
+    .head_first    (head_first_bus),
+    .tail_first    (tail_first_bus),
+    .queue_empty   (queue_empty),
+    .commit_valid  (commit),
+    .commit_queue  (commit_queue),
+    .commit_page   (commit_first),
+    .commit_length (commit_length),
+    .take_valid    (take),
+    .take_queue    (rd_queue),
+    .take_page     (head_first_q[rd_queue]),
+    .take_next     (head_next_q[rd_queue]),
+    .take_empty    (count_q[rd_queue] == 10'd1),
+    .take_length   (head_length_q[rd_queue]),
+    .desc_req      (walk_req),
+    .desc_page     (walk_page),
+    .desc_grant    (desc_grant[6]),
+    .desc_rsp_valid(desc_rsp_valid[6]),
+    .desc_rsp_data (desc_rsp_data[6][28:9]),
+    .report_values (report_values),
+    .settled       (report_settled)
+  );
+
+  // Requesters of the descriptor arbiter
+  assign desc_req = {walk_req, freelist_rd_req, refresh_busy_q && !refresh_wait_q, freelist_wr_req,
+                     link_req_q, ing_desc_req, fetch_req_q};
+  assign desc_write = 7'b0001110;
+  assign desc_req_page[0] = cur_page_q;
+  assign desc_req_page[1] = ing_desc_page;
+  assign desc_req_page[2] = link_page_q;
+  assign desc_req_page[3] = freelist_wr_page;
+  assign desc_req_page[4] = head_first_q[refresh_queue_q];
+  assign desc_req_page[5] = freelist_rd_page;
+  assign desc_req_page[6] = walk_page;
+  assign desc_req_data[0] = '0;
+  assign desc_req_data[1] = ing_desc_data;
+  assign desc_req_data[2] = link_data_q;
+  assign desc_req_data[3] = freelist_wr_data;
+  assign desc_req_data[4] = '0;
+  assign desc_req_data[5] = '0;
+  assign desc_req_data[6] = '0;
+
+  // ---------------------------------------------------------------------------
+  // Drop counter and wake
+  logic [31:0] drop_count_q;
+  logic        drop_event_q;
+  logic        busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      drop_count_q <= '0;
+      drop_event_q <= 1'b0;
+      busy_q <= 1'b0;
+    end else begin
+      drop_event_q <= drop_event;
+      if (drop_event_q)
+        drop_count_q <= drop_count_q + 32'd1;
+      busy_q <= ingress_busy || (queue_busy != '0) || reader_active_q || (free_count_q != 3'd0)
+                || freelist_busy || link_req_q || fetch_wait_q || refresh_busy_q || !report_settled;
+    end
+  end
+
+  assign drop_count = drop_count_q;
+  assign busy = busy_q || ready_next;
+
+endmodule

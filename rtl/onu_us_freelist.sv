@@ -1,0 +1,171 @@
+// Free pages of the upstream buffer.
+// Pages that were never used are handed out from a counter, and pages that come back
+// form a stack threaded through their descriptors. Up to three pages wait in flops for
+// the ingress, so a page is always at hand when a frame crosses a page boundary.
+module onu_us_freelist (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Pages for the ingress
+  output logic        page_valid,
+  output logic [8:0]  page_id,
+  input  logic        page_take,
+
+  // Single pages released by the burst reader
+  input  logic        free_valid,
+  input  logic [8:0]  free_page,
+  output logic        free_ready,
+
+  // Chains released by a dropped frame
+  input  logic        chain_valid,
+  input  logic [8:0]  chain_first,
+  input  logic [8:0]  chain_last,
+  input  logic [5:0]  chain_pages,
+  output logic        chain_ready,
+
+  // Descriptor port
+  output logic        desc_wr_req,
+  output logic [8:0]  desc_wr_page,
+  output logic [31:0] desc_wr_data,
+  input  logic        desc_wr_grant,
+  output logic        desc_rd_req,
+  output logic [8:0]  desc_rd_page,
+  input  logic        desc_rd_grant,
+  input  logic        desc_rsp_valid,
+  input  logic [8:0]  desc_rsp_next,
+
+  output logic        pages_free,
+  output logic        busy
+);
+
+  localparam logic [9:0] PAGES = 10'd512;
+
+  typedef enum logic [1:0] {
+    OP_IDLE,
+    OP_WRITE,
+    OP_POP_REQUEST,
+    OP_POP_WAIT
+  } op_t;
+
+  op_t        op_q;
+  logic [9:0] fresh_q;
+  logic [8:0] top_q;
+  logic [9:0] depth_q;
+  logic [8:0] cache_q [3];
+  logic [1:0] cache_count_q;
+  logic [8:0] write_page_q;
+  logic [8:0] write_next_q;
+
+  // Cache moves
+  logic       pop_return;
+  logic       direct_free;
+  logic       single_push;
+  logic       chain_push;
+  logic       pop_start;
+  logic       fresh_insert;
+  logic       insert;
+  logic [8:0] insert_page;
+  logic [1:0] count_after_take;
+  logic [1:0] direct_limit;
+
+  assign pop_return = (op_q == OP_POP_WAIT) && desc_rsp_valid;
+  assign count_after_take = cache_count_q - {1'b0, page_take};
+
+  // One slot stays free for a page that a pop will return.
+  assign direct_limit = (op_q == OP_POP_REQUEST || op_q == OP_POP_WAIT) ? 2'd2 : 2'd3;
+  assign direct_free = free_valid && !pop_return && (count_after_take < direct_limit);
+  assign single_push = free_valid && !direct_free && (op_q == OP_IDLE);
+  assign chain_push = chain_valid && !single_push && (op_q == OP_IDLE);
+  assign pop_start = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
+                     && (count_after_take < 2'd2) && (depth_q != 10'd0);
+  assign fresh_insert = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
+                        && (count_after_take < 2'd2) && (depth_q == 10'd0) && (fresh_q != PAGES);
+  assign insert = pop_return || direct_free || fresh_insert;
+
+  always_comb begin
+    insert_page = fresh_q[8:0];
+    if (pop_return)
+      insert_page = top_q;
+    else if (direct_free)
+      insert_page = free_page;
+  end
+
+  assign free_ready = direct_free || single_push;
+  assign chain_ready = chain_push;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      op_q <= OP_IDLE;
+      fresh_q <= '0;
+      top_q <= '0;
+      depth_q <= '0;
+      cache_q[0] <= '0;
+      cache_q[1] <= '0;
+      cache_q[2] <= '0;
+      cache_count_q <= '0;
+      write_page_q <= '0;
+      write_next_q <= '0;
+    end else begin
+      // Cache: take from slot 0, then append
+      if (page_take) begin
+        cache_q[0] <= cache_q[1];
+        cache_q[1] <= cache_q[2];
+      end
+      if (insert)
+        cache_q[count_after_take] <= insert_page;
+      cache_count_q <= count_after_take + {1'b0, insert};
+
+      if (fresh_insert)
+        fresh_q <= fresh_q + 10'd1;
+
+      // Stack
+      case (op_q)
+        OP_IDLE: begin
+          if (single_push) begin
+            write_page_q <= free_page;
+            write_next_q <= top_q;
+            top_q <= free_page;
+            depth_q <= depth_q + 10'd1;
+            op_q <= OP_WRITE;
+          end else if (chain_push) begin
+            write_page_q <= chain_last;
+            write_next_q <= top_q;
+            top_q <= chain_first;
+            depth_q <= depth_q + {4'd0, chain_pages};
+            op_q <= OP_WRITE;
+          end else if (pop_start) begin
+            op_q <= OP_POP_REQUEST;
+          end
+        end
+        OP_WRITE: begin
+          if (desc_wr_grant)
+            op_q <= OP_IDLE;
+        end
+        OP_POP_REQUEST: begin
+          if (desc_rd_grant)
+            op_q <= OP_POP_WAIT;
+        end
+        default: begin
+          if (desc_rsp_valid) begin
+            top_q <= desc_rsp_next;
+            depth_q <= depth_q - 10'd1;
+            op_q <= OP_IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign page_valid = (cache_count_q != 2'd0);
+  assign page_id = cache_q[0];
+
+  assign desc_wr_req = (op_q == OP_WRITE);
+  assign desc_wr_page = write_page_q;
+  assign desc_wr_data = {23'd0, write_next_q};
+  assign desc_rd_req = (op_q == OP_POP_REQUEST);
+  assign desc_rd_page = top_q;
+
+  assign pages_free = (fresh_q != PAGES) || (depth_q != 10'd0) || (cache_count_q != 2'd0);
+  assign busy = (op_q != OP_IDLE);
+
+endmodule

@@ -1,0 +1,314 @@
+// Words of the frames that the framer builds itself: REGISTER_REQ, REGISTER_ACK, REPORT
+// and the OAM frame from the transmit mailbox. Words come in frame order, eight octets
+// each with the first octet in bits 7:0. The REPORT body from octet 16 on is assembled
+// one octet a cycle, because its octets pick from all 32 queue values.
+module onu_us_mpcp_gen
+  import onu_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst,
+  input  logic [47:3] cfg_mac_base,
+  input  logic [1:0]  cfg_report_sets,
+  input  logic        gigabit,
+
+  // Frame in progress
+  input  logic        start,
+  input  logic [1:0]  kind,
+  input  logic [31:0] timestamp,
+  input  logic [7:0]  flags,
+  input  logic [15:0] ack_llid,
+  input  logic [15:0] ack_sync_time,
+  input  logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values,
+  input  logic        report_settled,
+
+  // Transmit mailbox
+  input  logic        oam_lock,
+  input  logic        oam_wr_en,
+  input  logic [4:0]  oam_wr_addr,
+  input  logic [31:0] oam_wr_data,
+
+  // Word port
+  output logic        word_valid,
+  output logic [63:0] word,
+  input  logic        word_take
+);
+
+  localparam logic [1:0] KIND_REQUEST = 2'd0;
+  localparam logic [1:0] KIND_ACK = 2'd1;
+  localparam logic [1:0] KIND_REPORT = 2'd2;
+  localparam logic [1:0] KIND_OAM = 2'd3;
+
+  // Mailbox
+  logic [31:0] mailbox_q [OAM_WORDS];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int index = 0; index < OAM_WORDS; index++)
+        mailbox_q[index] <= '0;
+    end else if (oam_wr_en && !oam_lock) begin
+      mailbox_q[oam_wr_addr] <= oam_wr_data;
+    end
+  end
+
+  // Word counter
+  logic [3:0] index_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      index_q <= '0;
+    else if (word_take)
+      index_q <= index_q + 4'd1;
+  end
+
+  // Header octets, common to the three MPCPDUs
+  logic [47:0] source;
+  logic [7:0]  opcode;
+  logic [2:0]  set_count;
+
+  assign source = {cfg_mac_base, 3'b000};
+  assign set_count = {1'b0, cfg_report_sets} + 3'd1;
+
+  always_comb begin
+    case (kind)
+      KIND_REQUEST: opcode = 8'h04;
+      KIND_ACK: opcode = 8'h06;
+      default: opcode = 8'h03;
+    endcase
+  end
+
+  function automatic logic [7:0] header_octet(input logic [6:0] position, input logic [47:0] address,
+                                              input logic [7:0] code, input logic [31:0] stamp);
+    case (position)
+      7'd0: return 8'h01;
+      7'd1: return 8'h80;
+      7'd2: return 8'hC2;
+      7'd3: return 8'h00;
+      7'd4: return 8'h00;
+      7'd5: return 8'h01;
+      7'd6: return address[47:40];
+      7'd7: return address[39:32];
+      7'd8: return address[31:24];
+      7'd9: return address[23:16];
+      7'd10: return address[15:8];
+      7'd11: return address[7:0];
+      7'd12: return 8'h88;
+      7'd13: return 8'h08;
+      7'd14: return 8'h00;
+      7'd15: return code;
+      7'd16: return stamp[31:24];
+      7'd17: return stamp[23:16];
+      7'd18: return stamp[15:8];
+      7'd19: return stamp[7:0];
+      default: return 8'h00;
+    endcase
+  endfunction
+
+  // REGISTER_REQ and REGISTER_ACK fields
+  function automatic logic [7:0] field_octet(input logic [6:0] position, input logic [1:0] frame_kind,
+                                             input logic [7:0] flag_octet, input logic [15:0] llid,
+                                             input logic [15:0] sync_time);
+    logic [7:0] value;
+    value = 8'h00;
+    if (position == 7'd20)
+      value = flag_octet;
+    if (frame_kind == KIND_REQUEST) begin
+      if (position == 7'd21)
+        value = 8'h04;
+      if (position == 7'd23)
+        value = 8'h11;
+    end else begin
+      case (position)
+        7'd21: value = llid[15:8];
+        7'd22: value = llid[7:0];
+        7'd23: value = sync_time[15:8];
+        7'd24: value = sync_time[7:0];
+        default: begin
+        end
+      endcase
+    end
+    return value;
+  endfunction
+
+  // Parallel words: every word of REGISTER_REQ and REGISTER_ACK, the first two of a REPORT
+  logic [63:0] parallel_word;
+
+  always_comb begin
+    for (int octet = 0; octet < 8; octet++) begin
+      logic [6:0] position;
+      position = {index_q, 3'(octet)};
+      if (position < 7'd20)
+        parallel_word[8 * octet +: 8] = header_octet(position, source, opcode, timestamp);
+      else
+        parallel_word[8 * octet +: 8] = field_octet(position, kind, flags, ack_llid, ack_sync_time);
+    end
+  end
+
+  // Mailbox words, first octet in bits 31:24 of a mailbox word
+  logic [31:0] oam_low;
+  logic [31:0] oam_high;
+  logic [63:0] oam_word;
+
+  assign oam_low = mailbox_q[{index_q, 1'b0}];
+  assign oam_high = mailbox_q[{index_q, 1'b1}];
+  assign oam_word = {oam_high[7:0], oam_high[15:8], oam_high[23:16], oam_high[31:24],
+                     oam_low[7:0], oam_low[15:8], oam_low[23:16], oam_low[31:24]};
+
+  // REPORT body, one octet a cycle in four steps: find the octet's field, pick the queue
+  // value, divide it into time quanta (rounded up, 20 octets for 10G and 2 for 1G), and
+  // take its octet.
+  // The quotient by 20 is y * 52429 / 2^20, exact for every 16-bit sum, and 52429 is
+  // 4 * 3 * 0x1111 + 1, so the product is a few shifted additions.
+  localparam logic [1:0] PICK_FIXED = 2'd0;
+  localparam logic [1:0] PICK_HIGH = 2'd1;
+  localparam logic [1:0] PICK_LOW = 2'd2;
+
+  logic [63:0] assembly_q;
+  logic [2:0]  ask_octet_q;
+  logic        ask_done_q;
+  logic        assembly_valid_q;
+  logic        asking;
+  logic [6:0]  report_position;
+  logic [1:0]  pick;
+  logic [7:0]  fixed_octet;
+  logic [15:0] entry;
+  logic [4:0]  value_index;
+
+  // Pipeline: field, pick, product parts, octet
+  logic        field_valid_q;
+  logic [2:0]  field_octet_q;
+  logic [1:0]  field_kind_q;
+  logic [7:0]  field_fixed_q;
+  logic [4:0]  field_index_q;
+  logic        pick_valid_q;
+  logic [2:0]  pick_octet_q;
+  logic [1:0]  pick_kind_q;
+  logic [7:0]  pick_fixed_q;
+  logic [16:0] pick_rounded_q;
+  logic        part_valid_q;
+  logic [2:0]  part_octet_q;
+  logic [1:0]  part_kind_q;
+  logic [7:0]  part_fixed_q;
+  logic [16:0] part_rounded_q;
+  logic [29:0] part_high_q;
+  logic [21:0] part_low_q;
+  logic [17:0] triple;
+  logic [11:0] quotient;
+  logic [15:0] value;
+  logic [7:0]  report_octet;
+
+  assign asking = (kind == KIND_REPORT) && (index_q >= 4'd2) && !ask_done_q
+                   && (report_settled || (ask_octet_q != 3'd0));
+  assign report_position = {index_q, ask_octet_q};
+
+  always_comb begin
+    logic [6:0] body;
+    logic [2:0] set_index;
+    logic [4:0] item;
+    logic [2:0] queue;
+    logic [1:0] set_slot;
+    body = report_position - 7'd21;
+    set_index = '0;
+    for (int set = 1; set < 4; set++)
+      if (body >= 7'(17 * set))
+        set_index = 3'(set);
+    item = 5'(body - 7'(17) * {4'd0, set_index});
+    queue = 3'((item - 5'd1) >> 1);
+    set_slot = (set_index == set_count - 3'd1) ? 2'd3 : set_index[1:0];
+    value_index = {queue, set_slot};
+    pick = PICK_FIXED;
+    fixed_octet = 8'h00;
+    if (report_position < 7'd20)
+      fixed_octet = header_octet(report_position, source, opcode, timestamp);
+    else if (report_position == 7'd20)
+      fixed_octet = {5'd0, set_count};
+    else if ((set_index >= set_count) || (body >= 7'd68))
+      fixed_octet = 8'h00;
+    else if (item == 5'd0)
+      fixed_octet = 8'hFF;
+    else if (item[0])
+      pick = PICK_HIGH;
+    else
+      pick = PICK_LOW;
+  end
+
+  assign entry = report_values[REPORT_WIDTH * int'(field_index_q) +: REPORT_WIDTH];
+  assign triple = {pick_rounded_q, 1'b0} + {1'b0, pick_rounded_q};
+  assign quotient = 12'(({part_high_q, 2'b00} + {8'd0, part_low_q, 2'b00} + {15'd0, part_rounded_q}) >> 20);
+  assign value = gigabit ? part_rounded_q[16:1] : {4'd0, quotient};
+
+  always_comb begin
+    case (part_kind_q)
+      PICK_HIGH: report_octet = value[15:8];
+      PICK_LOW: report_octet = value[7:0];
+      default: report_octet = part_fixed_q;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start || word_take) begin
+      assembly_q <= '0;
+      ask_octet_q <= '0;
+      ask_done_q <= 1'b0;
+      assembly_valid_q <= 1'b0;
+      field_valid_q <= 1'b0;
+      field_octet_q <= '0;
+      field_kind_q <= PICK_FIXED;
+      field_fixed_q <= '0;
+      field_index_q <= '0;
+      pick_valid_q <= 1'b0;
+      pick_octet_q <= '0;
+      pick_kind_q <= PICK_FIXED;
+      pick_fixed_q <= '0;
+      pick_rounded_q <= '0;
+      part_valid_q <= 1'b0;
+      part_octet_q <= '0;
+      part_kind_q <= PICK_FIXED;
+      part_fixed_q <= '0;
+      part_rounded_q <= '0;
+      part_high_q <= '0;
+      part_low_q <= '0;
+    end else begin
+      field_valid_q <= asking;
+      if (asking) begin
+        ask_octet_q <= ask_octet_q + 3'd1;
+        ask_done_q <= (ask_octet_q == 3'd7);
+        field_octet_q <= ask_octet_q;
+        field_kind_q <= pick;
+        field_fixed_q <= fixed_octet;
+        field_index_q <= value_index;
+      end
+
+      pick_valid_q <= field_valid_q;
+      pick_octet_q <= field_octet_q;
+      pick_kind_q <= field_kind_q;
+      pick_fixed_q <= field_fixed_q;
+      pick_rounded_q <= {1'b0, entry} + (gigabit ? 17'd1 : 17'd19);
+
+      part_valid_q <= pick_valid_q;
+      part_octet_q <= pick_octet_q;
+      part_kind_q <= pick_kind_q;
+      part_fixed_q <= pick_fixed_q;
+      part_rounded_q <= pick_rounded_q;
+      part_high_q <= {triple, 12'd0} + {4'd0, triple, 8'd0};
+      part_low_q <= {triple, 4'd0} + {4'd0, triple};
+
+      if (part_valid_q) begin
+        assembly_q[8 * part_octet_q +: 8] <= report_octet;
+        if (part_octet_q == 3'd7)
+          assembly_valid_q <= 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    word_valid = 1'b1;
+    word = parallel_word;
+    if (kind == KIND_OAM) begin
+      word = oam_word;
+    end else if ((kind == KIND_REPORT) && (index_q >= 4'd2)) begin
+      word = assembly_q;
+      word_valid = assembly_valid_q;
+    end
+  end
+
+endmodule

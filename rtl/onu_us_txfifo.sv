@@ -1,0 +1,65 @@
+// Write side of the transmit crossing: 16 entries clocked by the framer's region clock.
+// The read side in the clk_tx domain reads an entry straight from the storage through
+// fifo_raddr and returns its Gray read pointer, which we synchronize here.
+module onu_us_txfifo
+  import onu_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 clear,
+  input  logic                 write,
+  input  logic [TXF_WIDTH-1:0] write_data,
+  output logic                 full,
+  output logic                 empty,
+  output logic [4:0]           fifo_wptr_gray,
+  input  logic [4:0]           fifo_rptr_gray,
+  input  logic [3:0]           fifo_raddr,
+  output logic [TXF_WIDTH-1:0] fifo_rdata
+);
+
+  function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
+    logic [4:0] binary;
+    binary[4] = gray[4];
+    for (int bit_index = 3; bit_index >= 0; bit_index--)
+      binary[bit_index] = binary[bit_index + 1] ^ gray[bit_index];
+    return binary;
+  endfunction
+
+  logic [TXF_WIDTH-1:0] storage_q [TXF_DEPTH];
+  logic [4:0]           wptr_q;
+  logic [4:0]           wptr_gray_q;
+  logic [4:0]           rptr_gray_sync;
+  logic [4:0]           rptr_sync;
+  logic [4:0]           wptr_next;
+
+  sync_cell #(
+    .WIDTH(5)
+  ) u_rptr_sync (
+    .clk(clk),
+    .d  (fifo_rptr_gray),
+    .q  (rptr_gray_sync)
+  );
+
+  assign rptr_sync = gray_to_binary(rptr_gray_sync);
+  assign wptr_next = wptr_q + 5'd1;
+  assign full = (wptr_q[3:0] == rptr_sync[3:0]) && (wptr_q[4] != rptr_sync[4]);
+  assign empty = (wptr_q == rptr_sync);
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      for (int entry = 0; entry < TXF_DEPTH; entry++)
+        storage_q[entry] <= '0;
+      wptr_q <= '0;
+      wptr_gray_q <= '0;
+    end else if (write) begin
+      storage_q[wptr_q[3:0]] <= write_data;
+      wptr_q <= wptr_next;
+      wptr_gray_q <= wptr_next ^ (wptr_next >> 1);
+    end
+  end
+
+  assign fifo_wptr_gray = wptr_gray_q;
+
+  // Read mux for the clk_tx domain: fifo_raddr passes straight to fifo_rdata.
+  assign fifo_rdata = storage_q[fifo_raddr];
+
+endmodule

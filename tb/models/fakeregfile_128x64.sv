@@ -1,0 +1,30 @@
+// Simulation model of fakeregfile_128x64 with the pins of its LEF.
+// The kit's Liberty view gives setup and hold on the rising edge of both clocks and a
+// rising-edge read arc, and no function, so we take wen_in, ren_in and wmask_in as
+// active high. A read returns the word stored before a write to the same address in
+// the same cycle.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in,
+  input  logic        wen_in,
+  input  logic        ren_in,
+  output logic [63:0] rdata_out
+);
+
+  logic [63:0] memory [128];
+
+  always_ff @(posedge wclk) begin
+    if (wen_in)
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+  end
+
+  always_ff @(posedge rclk) begin
+    if (ren_in)
+      rdata_out <= memory[raddr_in];
+  end
+
+endmodule

@@ -41,14 +41,15 @@ foreach {first last clock} {0 12 clk_core 13 13 clk_rx 14 14 clk_tx 15 15 clk_re
 
 # Crossings
 # Every crossing is bounded from its launching registers into the other clock,
-# with no hold check. Gray pointers get the shorter of the two periods, so two
+# with no hold check. A pointer is named with its binary twin, because synthesis
+# merges the top bit of the two counters into one register. Gray pointers get the shorter of the two periods, so two
 # pointer bits never arrive a whole write apart; held data, synchronizer inputs and
 # configuration get one period of the clock that captures them.
 set gray_rx [expr {min($period(clk_rx), $period(clk_core))}]
 set gray_tx [expr {min($period(clk_tx), $period(clk_core))}]
 
 # Receive crossing, clk_rx to clk_core
-set from [get_cells {u_rx_pcs.wptr_gray_q*}]
+set from [get_cells {u_rx_pcs.wptr_*}]
 set_max_delay -ignore_clock_latency $gray_rx -from $from -to [get_clocks clk_core] ;# write pointer, Gray coded
 set_false_path -hold -from $from -to [get_clocks clk_core] ;# write pointer, no hold across the crossing
 set from [get_cells {u_rx_pcs.storage*}]
@@ -59,12 +60,12 @@ set_max_delay -ignore_clock_latency $period(clk_core) -from $from -to [get_clock
 set_false_path -hold -from $from -to [get_clocks clk_core] ;# block lock, no hold across the crossing
 
 # Receive crossing, clk_core to clk_rx
-set from [get_cells {u_ds_mac.read_pointer_gray*}]
+set from [get_cells {u_ds_mac.read_pointer*}]
 set_max_delay -ignore_clock_latency $gray_rx -from $from -to [get_clocks clk_rx] ;# read pointer, Gray coded
 set_false_path -hold -from $from -to [get_clocks clk_rx] ;# read pointer, no hold across the crossing
 
 # Transmit crossing, clk_core to clk_tx
-set from [get_cells {u_us_framer.u_fifo.wptr_gray_q*}]
+set from [get_cells {u_us_framer.u_fifo.wptr_*}]
 set_max_delay -ignore_clock_latency $gray_tx -from $from -to [get_clocks clk_tx] ;# write pointer, Gray coded
 set_false_path -hold -from $from -to [get_clocks clk_tx] ;# write pointer, no hold across the crossing
 set from [get_cells {u_us_framer.u_fifo.storage_q*}]
@@ -72,7 +73,7 @@ set_max_delay -ignore_clock_latency $period(clk_tx) -from $from -to [get_clocks 
 set_false_path -hold -from $from -to [get_clocks clk_tx] ;# entries, no hold across the crossing
 
 # Transmit crossing, clk_tx to clk_core
-set from [get_cells {u_tx_pcs.rptr_gray_q*}]
+set from [get_cells {u_tx_pcs.rptr_*}]
 set_max_delay -ignore_clock_latency $gray_tx -from $from -to [get_clocks clk_core] ;# read pointer, Gray coded
 set_false_path -hold -from $from -to [get_clocks clk_core] ;# read pointer, no hold across the crossing
 

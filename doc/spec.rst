@@ -88,6 +88,13 @@ MPCPDUs are 64-octet frames to or from the MAC Control group address 01-80-C2-00
 
 Grant lengths and starts are in time quanta (16 ns). Local time advances by one every 17 clk_core cycles. The timestamp of an upstream MPCPDU is the local time, in time quanta and rounded down, at which the first bit of the frame's start block leaves on sd_tx_data, taking the burst as starting on the line exactly at the grant's start time. The framer computes it from the grant start, the synchronization length and the frame's position in the burst, parity blocks included (10G: 6.4 ns a block; 1G: 8 ns a code).
 
+Grant start timing
+~~~~~~~~~~~~~~~~~~
+
+The grant comparator starts a burst in the first clk_core cycle in which local time equals the grant's start. The framer writes the burst's first entry into the transmit crossing at the fourth clk_core edge after that cycle in 10G (the start block) and at the third in 1G (the first preamble entry), so the entry that holds the first frame's DA is written at the fifth edge (K = 5) for every queue and frame kind.
+
+The transmit PCS starts a burst from its first-of-burst entry alone and does not wait for the entries behind it. sd_tx_burst_en rises at the fourth clk_tx edge after the edge at which the synchronized write pointer shows that entry, and that edge is the second clk_tx edge after the write. The delay from the grant match to the first line bit is therefore the same for every burst of a mode, apart from the one clk_tx cycle by which the crossing's sampling can vary.
+
 FEC alignment and decoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -131,7 +138,7 @@ On sd_tx_data the first bit of a burst is bit 0 of the first word in which sd_tx
 1G burst layout
 ~~~~~~~~~~~~~~~
 
-Codes are counted from the first synchronization code (code 0). Each frame starts at a code whose number is a multiple of four with /S/, the seven octets 0x55, 0xD5, 0x55, 0x55, LLID[15:8], LLID[7:0] and CRC-8, and then the octets from DA to FCS. A frame that is followed by another ends with /T/ and /R/, one more /R/ if the next code number is odd, and idle pairs until at least 12 codes follow the FCS and the next code number is a multiple of four. The first idle pair is /I1/ (K28.5 D5.6) when the running disparity is positive and /I2/ (K28.5 D16.2) otherwise, and the others are /I2/. The last frame of a burst ends with /T/ and at least three /R/, with as many /R/ as make the burst a multiple of four codes. Code bit a is sent first.
+Codes are counted from the first synchronization code (code 0). Each frame starts at a code whose number is a multiple of four with /S/, the seven octets 0x55, 0xD5, 0x55, 0x55, LLID[15:8], LLID[7:0] and CRC-8, and then the octets from DA to FCS. A frame that is followed by another ends with /T/ and /R/, one more /R/ if the next code number is odd, and idle pairs until at least 12 codes follow the FCS and the next code number is a multiple of four. The first idle pair is /I1/ (K28.5 D5.6) when the running disparity before its K28.5 is positive and /I2/ (K28.5 D16.2) otherwise, and the others are /I2/. The last frame of a burst ends with /T/ and at least three /R/, with as many /R/ as make the burst a multiple of four codes. Code bit a is sent first.
 
 REPORT values
 ~~~~~~~~~~~~~

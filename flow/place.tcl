@@ -24,8 +24,8 @@ check_placement -verbose
 estimate_parasitics -placement
 check_constraints
 
-write_db $build/3_place.odb
-
 # Reports
 source flow/reports.tcl
 report_stage place
+
+write_db $build/3_place.odb

@@ -2,16 +2,19 @@
 
 # Worst slack and total negative slack of the paths that a clock captures
 proc clock_slack {clock side} {
-  set ends [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
+  set worst NA
+  foreach end [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1] {
+    set slack [get_property $end slack]
+    if {$worst eq "NA" || $slack < $worst} {
+      set worst $slack
+    }
+  }
   set total 0.0
+  set ends [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]
   foreach end $ends {
     set total [expr {$total + [get_property $end slack]}]
   }
-  set worst [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1]
-  if {[llength $worst] == 0} {
-    return [list NA 0.0 0]
-  }
-  return [list [get_property [lindex $worst 0] slack] $total [llength $ends]]
+  return [list $worst $total [llength $ends]]
 }
 
 # Cell area in a window, against the row area left for cells there
@@ -78,10 +81,28 @@ proc report_stage {stage} {
 
   # Slack by clock, slow corner
   puts $out [format "%-8s %10s %12s %8s %10s %12s %8s" clock "setup WNS" "setup TNS" paths "hold WNS" "hold TNS" paths]
-  foreach clock [lsort [get_object_name [all_clocks]]] {
+  foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     lassign [clock_slack $clock max] setup_worst setup_total setup_count
     lassign [clock_slack $clock min] hold_worst hold_total hold_count
-    puts $out [format "%-8s %10s %12.1f %8d %10s %12.1f %8d" $clock $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
+    puts $out [format "%-8s %10.1f %12.1f %8d %10.1f %12.1f %8d" $clock $setup_worst $setup_total $setup_count $hold_worst $hold_total $hold_count]
+  }
+
+  # Setup misses by unit, with the worst endpoint of each
+  set misses {}
+  set worst {}
+  foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+    set pin [get_full_name [get_property $end endpoint]]
+    set unit [lindex [split $pin .] 0]
+    set slack [get_property $end slack]
+    dict incr misses $unit
+    if {![dict exists $worst $unit] || $slack < [lindex [dict get $worst $unit] 0]} {
+      dict set worst $unit [list $slack $pin]
+    }
+  }
+  puts $out [format "%-14s %8s %10s  %s" unit misses worst endpoint]
+  dict for {unit count} $misses {
+    lassign [dict get $worst $unit] slack pin
+    puts $out [format "%-14s %8d %10.1f  %s" $unit $count $slack $pin]
   }
 
   # North band
@@ -107,7 +128,7 @@ proc report_stage {stage} {
   # Worst paths
   report_checks -path_delay max -group_path_count 3 -format end > $build/reports/${stage}_endpoints.txt
   report_checks -path_delay max -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_worst.txt
-  set solver [get_cells -quiet {u_fec_dec.*ribm*}]
+  set solver [get_cells -quiet {u_fec_dec.u_solver.*_reg}]
   if {[llength $solver] > 0} {
     report_checks -path_delay max -to $solver -fields {slew cap fanout} -digits 1 > $build/reports/${stage}_solver.txt
   }

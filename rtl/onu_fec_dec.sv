@@ -159,10 +159,11 @@ module onu_fec_dec
     .busy             (search_busy)
   );
 
-  // Codeword buffer and header array on one pointer
+  // Codeword buffer and header array on one pointer. The array has 64 entries, which
+  // covers the FEC_DELAY / 4.25 blocks that can be in flight when the schedule holds.
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
-  logic [2:0]  block_tag [128];
+  logic [2:0]  block_tag [64];
   logic [63:0] read_data;
   logic        read_request;
 
@@ -175,7 +176,7 @@ module onu_fec_dec
 
   always_ff @(posedge clk) begin
     if (block_valid)
-      block_tag[write_pointer] <= {deliver, block_header};
+      block_tag[write_pointer[5:0]] <= {deliver, block_header};
   end
 
   sram_cw u_buffer (
@@ -188,17 +189,22 @@ module onu_fec_dec
     .write_data   (block_payload)
   );
 
-  // Fixed delay: a block is read DELAY_STAGES cycles after its input register
+  // Fixed delay: a block is read DELAY_STAGES cycles after its input register. The line
+  // has no reset; for DELAY_STAGES cycles after a flush its output is ignored instead.
   logic [DELAY_STAGES-1:0] delay_line;
+  logic [8:0]              blanking;
+
+  always_ff @(posedge clk)
+    delay_line <= {delay_line[DELAY_STAGES-2:0], block_valid};
 
   always_ff @(posedge clk) begin
     if (flush)
-      delay_line <= '0;
-    else
-      delay_line <= {delay_line[DELAY_STAGES-2:0], block_valid};
+      blanking <= 9'(DELAY_STAGES);
+    else if (blanking != '0)
+      blanking <= blanking - 1'b1;
   end
 
-  assign read_request = delay_line[DELAY_STAGES-1];
+  assign read_request = delay_line[DELAY_STAGES-1] && (blanking == '0);
 
   always_ff @(posedge clk) begin
     if (flush)
@@ -218,13 +224,13 @@ module onu_fec_dec
       read_deliver <= 1'b0;
     end else begin
       read_valid <= read_request;
-      read_deliver <= read_request && block_tag[read_pointer][2];
+      read_deliver <= read_request && block_tag[read_pointer[5:0]][2];
     end
   end
 
   always_ff @(posedge clk) begin
     if (read_request)
-      read_header <= block_tag[read_pointer][1:0];
+      read_header <= block_tag[read_pointer[5:0]][1:0];
   end
 
   assign pop = read_deliver;
@@ -274,7 +280,7 @@ module onu_fec_dec
     if (!flush && syndrome_valid)
       assert (!result_valid || take);
     if (!flush && block_valid)
-      assert (in_flight < 8'd128);
+      assert (in_flight < 8'd64);
   end
 
 endmodule

@@ -1,4 +1,6 @@
-// GF(2^8) inverse by table, with the inverse of zero taken as zero
+// GF(2^8) inverse in the tower basis, with the inverse of zero taken as zero.
+// For a = hi * y + lo the conjugate hi * y + (hi + lo) times a is the norm
+// hi^2 * 9 + hi * lo + lo^2 in GF(16), so only a GF(16) inverse is needed.
 module onu_fec_gf_inv
   import onu_fec_pkg::*;
 (
@@ -6,17 +8,28 @@ module onu_fec_gf_inv
   output logic [7:0] inverse
 );
 
-  // inverse(alpha^k) = alpha^-k
-  function automatic logic [2047:0] inverse_table();
-    logic [2047:0] table_bits;
+  // GF(16) inverse, by its defining property, evaluated at elaboration
+  function automatic logic [63:0] nibble_inverse_table();
+    logic [63:0] table_bits;
     table_bits = '0;
-    for (int k = 0; k < 255; k++)
-      table_bits[8*gf_alpha_power(k) +: 8] = gf_alpha_power(-k);
+    for (int a = 1; a < 16; a++)
+      for (int b = 1; b < 16; b++)
+        if (nibble_mul(4'(a), 4'(b)) == 4'h1)
+          table_bits[4*a +: 4] = 4'(b);
     return table_bits;
   endfunction
 
-  localparam logic [2047:0] INVERSE = inverse_table();
+  localparam logic [63:0] NIBBLE_INVERSE = nibble_inverse_table();
 
-  assign inverse = INVERSE[8*value +: 8];
+  logic [3:0] high;
+  logic [3:0] low;
+  logic [3:0] norm;
+  logic [3:0] norm_inverse;
+
+  assign high = value[7:4];
+  assign low = value[3:0];
+  assign norm = nibble_mul(nibble_mul(high, high), 4'h9) ^ nibble_mul(high, low) ^ nibble_mul(low, low);
+  assign norm_inverse = NIBBLE_INVERSE[4*norm +: 4];
+  assign inverse = {nibble_mul(high, norm_inverse), nibble_mul(high ^ low, norm_inverse)};
 
 endmodule

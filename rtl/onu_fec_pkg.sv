@@ -34,51 +34,54 @@ package onu_fec_pkg;
     return {middle ^ low, low ^ nibble_mul(high, 4'h9)};
   endfunction
 
-  // The line's alpha in the tower basis: the smallest root of x^8 + x^4 + x^3 + x^2 + 1
-  function automatic logic [7:0] find_alpha();
-    logic [7:0] square;
-    logic [7:0] fourth;
-    logic [7:0] value;
-    for (int candidate = 2; candidate < 256; candidate++) begin
-      square = gf_mul(8'(candidate), 8'(candidate));
-      fourth = gf_mul(square, square);
-      value = gf_mul(fourth, fourth) ^ fourth ^ gf_mul(square, 8'(candidate)) ^ square ^ 8'h01;
-      if (value == 8'h00)
-        return 8'(candidate);
-    end
-    return 8'h00;
-  endfunction
+  // The line's alpha in the tower basis, the smallest root there of x^8 + x^4 + x^3 + x^2 + 1.
+  // It is a literal because simulators evaluate a searched constant again at every use.
+  localparam logic [7:0] ALPHA = 8'h2D;
 
-  localparam logic [7:0] ALPHA = find_alpha();
-
-  // alpha^0 .. alpha^254, packed by exponent
-  function automatic logic [8*255-1:0] power_table();
-    logic [8*255-1:0] powers;
-    logic [7:0] value;
-    value = 8'h01;
-    for (int exponent = 0; exponent < 255; exponent++) begin
-      powers[8*exponent +: 8] = value;
-      value = gf_mul(value, ALPHA);
-    end
-    return powers;
-  endfunction
-
-  localparam logic [8*255-1:0] POWERS = power_table();
-
-  // alpha^exponent for any integer exponent, evaluated at elaboration
+  // alpha^exponent for any integer exponent by square and multiply, evaluated at elaboration
   function automatic logic [7:0] gf_alpha_power(input int exponent);
-    return POWERS[8*(((exponent % 255) + 255) % 255) +: 8];
+    logic [7:0] value;
+    logic [7:0] base;
+    int reduced;
+    reduced = ((exponent % 255) + 255) % 255;
+    value = 8'h01;
+    base = ALPHA;
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      if (reduced[bit_index])
+        value = gf_mul(value, base);
+      base = gf_mul(base, base);
+    end
+    return value;
   endfunction
 
-  // Basis change matrices, one column a bit
-  function automatic logic [63:0] octet_columns();
+  // Basis changes, one matrix column a bit. An octet's bit i stands for alpha^i, and the
+  // octet map follows alpha^k in both bases at once until it meets each unit element.
+  function automatic logic [63:0] element_columns();
     logic [63:0] columns;
     for (int bit_index = 0; bit_index < 8; bit_index++)
       columns[8*bit_index +: 8] = gf_alpha_power(bit_index);
     return columns;
   endfunction
 
-  localparam logic [63:0] FROM_OCTET = octet_columns();
+  function automatic logic [63:0] octet_columns();
+    logic [63:0] columns;
+    logic [7:0] element;
+    logic [7:0] octet;
+    columns = '0;
+    element = 8'h01;
+    octet = 8'h01;
+    for (int k = 0; k < 255; k++) begin
+      for (int bit_index = 0; bit_index < 8; bit_index++)
+        if (element == 8'(1 << bit_index))
+          columns[8*bit_index +: 8] = octet;
+      element = gf_mul(element, ALPHA);
+      octet = {octet[6:0], 1'b0} ^ (octet[7] ? 8'h1D : 8'h00);
+    end
+    return columns;
+  endfunction
+
+  localparam logic [63:0] FROM_OCTET = element_columns();
+  localparam logic [63:0] TO_OCTET = octet_columns();
 
   function automatic logic [7:0] gf_from_octet(input logic [7:0] octet);
     logic [7:0] element;
@@ -88,21 +91,6 @@ package onu_fec_pkg;
         element = element ^ FROM_OCTET[8*bit_index +: 8];
     return element;
   endfunction
-
-  function automatic logic [63:0] element_columns();
-    logic [63:0] columns;
-    logic [7:0] element;
-    columns = '0;
-    for (int octet = 1; octet < 256; octet++) begin
-      element = gf_from_octet(8'(octet));
-      for (int bit_index = 0; bit_index < 8; bit_index++)
-        if (element == 8'(1 << bit_index))
-          columns[8*bit_index +: 8] = 8'(octet);
-    end
-    return columns;
-  endfunction
-
-  localparam logic [63:0] TO_OCTET = element_columns();
 
   function automatic logic [7:0] gf_to_octet(input logic [7:0] element);
     logic [7:0] octet;

@@ -1,8 +1,8 @@
 // Transmit PCS: read side of the transmit crossing, burst framing and the line gearbox.
-// Between bursts we look for a first-of-burst entry and start once four entries or a
-// last-of-burst mark are in the crossing. A burst is a run of units, 66-bit blocks (10G)
-// or four 8b/10b codes of 40 bits (1G), that the gearbox packs into the line words with
-// no gap, from bit 0 of the word in which sd_tx_burst_en rises. It ends after its last
+// Between bursts we look for a first-of-burst entry and start the synchronization pattern
+// as soon as it is held. A burst is a run of units, 66-bit blocks (10G) or four 8b/10b
+// codes of 40 bits (1G), that the gearbox packs into the line words with no gap, from
+// bit 0 of the word in which sd_tx_burst_en rises. It ends after its last
 // entry, or at once with the end pattern when the crossing runs empty or is flushed.
 module onu_tx_pcs
   import onu_pkg::*;
@@ -97,13 +97,10 @@ module onu_tx_pcs
   // Read side state
   logic [4:0]            rptr_q;
   logic [4:0]            rptr_gray_q;
-  logic [4:0]            raddr_q;
   logic [TXF_WIDTH-1:0]  head_q;
   logic                  head_valid_q;
-  logic                  scan_last_q;
   logic                  burst_last_read_q;
   logic                  entry_present;
-  logic [4:0]            entries_behind_head;
   logic                  burst_phase;
   logic                  unit_free;
   logic                  load_unit;
@@ -115,8 +112,7 @@ module onu_tx_pcs
   logic                  pop;
   logic [4:0]            rptr_next;
 
-  assign entry_present = (raddr_q != wptr_sync);
-  assign entries_behind_head = wptr_sync - rptr_q;
+  assign entry_present = (rptr_q != wptr_sync);
   assign burst_phase = (phase_q == PHASE_SYNC) || (phase_q == PHASE_DELIMITER)
                        || (phase_q == PHASE_DATA) || (phase_q == PHASE_END);
   assign unit_free = !unit_valid_q || take;
@@ -124,11 +120,11 @@ module onu_tx_pcs
   assign underrun = load_unit && (phase_q == PHASE_DATA) && !head_valid_q;
   assign head_take = load_unit && (phase_q == PHASE_DATA) && head_valid_q;
 
-  // Start rule: a first-of-burst head and three more entries, or a last-of-burst mark
-  // With the head already held, sd_tx_burst_en rises at the third edge after the
-  // synchronized write pointer shows the fourth entry.
-  assign start = (phase_q == PHASE_IDLE) && head_valid_q && !flush
-                 && (head_q[ENTRY_LAST] || scan_last_q || (entries_behind_head >= 5'd3));
+  // We start on the first-of-burst head alone, because waiting for more entries would tie
+  // the line start to how fast the framer writes the first frame, and a REPORT is slower
+  // than a bank frame. sd_tx_burst_en rises at the fourth edge after the synchronized
+  // write pointer shows that entry.
+  assign start = (phase_q == PHASE_IDLE) && head_valid_q && !flush;
 
   // Before a burst the head search drops every entry without a first-of-burst mark.
   assign search_load = (phase_q == PHASE_IDLE) && !head_valid_q && entry_present;
@@ -141,16 +137,13 @@ module onu_tx_pcs
     if (rst || flush) begin
       rptr_q <= '0;
       rptr_gray_q <= '0;
-      raddr_q <= '0;
       head_q <= '0;
       head_valid_q <= 1'b0;
-      scan_last_q <= 1'b0;
       burst_last_read_q <= 1'b0;
     end else begin
       if (pop) begin
         rptr_q <= rptr_next;
         rptr_gray_q <= rptr_next ^ (rptr_next >> 1);
-        raddr_q <= raddr_q + 5'd1;
       end
 
       if (head_take)
@@ -161,19 +154,10 @@ module onu_tx_pcs
         head_valid_q <= 1'b1;
         burst_last_read_q <= fifo_rdata[ENTRY_LAST];
       end
-
-      // Scan behind the head for a last-of-burst mark
-      if (start) begin
-        raddr_q <= rptr_q;
-        scan_last_q <= 1'b0;
-      end else if ((phase_q == PHASE_IDLE) && head_valid_q && entry_present) begin
-        raddr_q <= raddr_q + 5'd1;
-        scan_last_q <= scan_last_q || fifo_rdata[ENTRY_LAST];
-      end
     end
   end
 
-  assign fifo_raddr = raddr_q[3:0];
+  assign fifo_raddr = rptr_q[3:0];
   assign fifo_rptr_gray = rptr_gray_q;
 
   // Next unit

@@ -759,25 +759,43 @@ module onu_us_bqm
 
   // ---------------------------------------------------------------------------
   // Drop counter and wake
-  logic [31:0] drop_count_q;
+  // Two 16-bit halves with the high increment registered ahead; drops are frames apart.
+  logic [15:0] drop_low_q;
+  logic [15:0] drop_high_q;
+  logic [15:0] drop_high_next_q;
+  logic [16:0] drop_low_sum;
   logic        drop_event_q;
   logic        busy_q;
 
+  assign drop_low_sum = {1'b0, drop_low_q} + 17'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      drop_count_q <= '0;
+      drop_low_q <= '0;
+      drop_high_q <= '0;
+      drop_high_next_q <= 16'd1;
       drop_event_q <= 1'b0;
       busy_q <= 1'b0;
     end else begin
       drop_event_q <= drop_event;
-      if (drop_event_q)
-        drop_count_q <= drop_count_q + 32'd1;
+      drop_high_next_q <= drop_high_q + 16'd1;
+      if (drop_event_q) begin
+        drop_low_q <= drop_low_sum[15:0];
+        if (drop_low_sum[16])
+          drop_high_q <= drop_high_next_q;
+      end
       busy_q <= ingress_busy || (queue_busy != '0) || reader_active_q || (free_count_q != 3'd0)
                 || freelist_busy || link_req_q || fetch_wait_q || refresh_busy_q || !report_settled;
     end
   end
 
-  assign drop_count = drop_count_q;
+  assign drop_count = {drop_high_q, drop_low_q};
+
+  // The high increment needs one cycle between two drops.
+  always_ff @(posedge clk) begin
+    if (!rst && drop_event_q)
+      assert (!drop_event);
+  end
   assign busy = busy_q || ready_next;
 
 endmodule

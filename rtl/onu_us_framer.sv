@@ -1207,9 +1207,20 @@ module onu_us_framer
   // ---------------------------------------------------------------------------
   // Counters and events
   // Frames count when their burst ends, so a flushed burst adds nothing.
-  logic [31:0] frames_sent_q;
-  logic [31:0] bursts_sent_q;
-  logic [31:0] reports_sent_q;
+  // Each counter is two 16-bit halves. The high half's increment is registered ahead of
+  // time, so an update is a 16-bit add and a select, and the two halves change together.
+  logic [15:0] frames_low_q;
+  logic [15:0] frames_high_q;
+  logic [15:0] frames_high_next_q;
+  logic [15:0] bursts_low_q;
+  logic [15:0] bursts_high_q;
+  logic [15:0] bursts_high_next_q;
+  logic [15:0] reports_low_q;
+  logic [15:0] reports_high_q;
+  logic [15:0] reports_high_next_q;
+  logic [16:0] frames_low_sum;
+  logic [16:0] bursts_low_sum;
+  logic [16:0] reports_low_sum;
   logic        mpcp_sent_q;
   logic        oam_done_q;
   logic        busy_q;
@@ -1219,11 +1230,21 @@ module onu_us_framer
   logic [7:0] burst_frames_q;
   logic       burst_report_q;
 
+  assign frames_low_sum = {1'b0, frames_low_q} + {9'd0, burst_frames_q};
+  assign bursts_low_sum = {1'b0, bursts_low_q} + 17'd1;
+  assign reports_low_sum = {1'b0, reports_low_q} + 17'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      frames_sent_q <= '0;
-      bursts_sent_q <= '0;
-      reports_sent_q <= '0;
+      frames_low_q <= '0;
+      frames_high_q <= '0;
+      frames_high_next_q <= 16'd1;
+      bursts_low_q <= '0;
+      bursts_high_q <= '0;
+      bursts_high_next_q <= 16'd1;
+      reports_low_q <= '0;
+      reports_high_q <= '0;
+      reports_high_next_q <= 16'd1;
       mpcp_sent_q <= 1'b0;
       oam_done_q <= 1'b0;
       busy_q <= 1'b0;
@@ -1236,21 +1257,41 @@ module onu_us_framer
         burst_frames_q <= frames_q + {7'd0, (kind_q == JOB_DATA) && burst_gigabit_q};
         burst_report_q <= report_q || (kind_q == JOB_REPORT);
       end
+
+      // Burst ends are many cycles apart, so the high increments are always ready.
+      frames_high_next_q <= frames_high_q + 16'd1;
+      bursts_high_next_q <= bursts_high_q + 16'd1;
+      reports_high_next_q <= reports_high_q + 16'd1;
       if (burst_done_q) begin
-        frames_sent_q <= frames_sent_q + {24'd0, burst_frames_q};
-        bursts_sent_q <= bursts_sent_q + 32'd1;
-        if (burst_report_q)
-          reports_sent_q <= reports_sent_q + 32'd1;
+        frames_low_q <= frames_low_sum[15:0];
+        if (frames_low_sum[16])
+          frames_high_q <= frames_high_next_q;
+        bursts_low_q <= bursts_low_sum[15:0];
+        if (bursts_low_sum[16])
+          bursts_high_q <= bursts_high_next_q;
+        if (burst_report_q) begin
+          reports_low_q <= reports_low_sum[15:0];
+          if (reports_low_sum[16])
+            reports_high_q <= reports_high_next_q;
+        end
       end
+
       mpcp_sent_q <= frame_complete && ((kind_q == JOB_REQUEST) || (kind_q == JOB_ACK));
       oam_done_q <= oam_done;
       busy_q <= active_q || !fifo_empty || oam_pending_q;
     end
   end
 
+  // The high increments need one cycle between two burst ends.
+  always_ff @(posedge clk) begin
+    if (!rst && burst_done_q)
+      assert (!burst_done);
+  end
+
   assign mpcp_tx_sent = mpcp_sent_q;
   assign ev_oam_tx_done = oam_done_q;
-  assign us_counters = {reports_sent_q, drop_count, bursts_sent_q, frames_sent_q};
+  assign us_counters = {reports_high_q, reports_low_q, drop_count, bursts_high_q, bursts_low_q,
+                        frames_high_q, frames_low_q};
   assign busy = busy_q;
 
 endmodule

@@ -44,6 +44,19 @@ module onu_us_report
 
   localparam int SETS = 3;
 
+  // Unpacked views of the buses, so that a selection by queue is a plain multiplexer
+  logic [15:0] threshold_table [QUEUES][SETS];
+  logic [8:0]  head_table      [QUEUES];
+  logic [8:0]  tail_table      [QUEUES];
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_table_queue
+    assign head_table[q] = head_first[9 * q +: 9];
+    assign tail_table[q] = tail_first[9 * q +: 9];
+    for (genvar s = 0; s < SETS; s++) begin : g_table_set
+      assign threshold_table[q][s] = thresholds[REPORT_WIDTH * (3 * q + s) +: REPORT_WIDTH];
+    end
+  end
+
   typedef enum logic [2:0] {
     EVENT_TAKE,
     EVENT_COMMIT,
@@ -91,10 +104,11 @@ module onu_us_report
   logic [1:0]  restart_set_q;
 
   // Processor: phase A picks an event, phase B reads its queue's trackers into registers,
-  // phase C computes and writes them back. Events arrive far apart, so one in three
-  // cycles is plenty.
+  // phase S registers the sums and threshold tests, and phase C selects and writes the
+  // new state back. Events arrive far apart, so one in four cycles is plenty.
   logic [1:0]  phase_q;
   logic        phase_b_q;
+  logic        phase_s_q;
   logic        phase_c_q;
   event_t      event_q;
   logic [2:0]  queue_q;
@@ -139,10 +153,8 @@ module onu_us_report
     end else begin
       if (pick)
         phase_q <= 2'd1;
-      else if (phase_q == 2'd1)
-        phase_q <= 2'd2;
-      else
-        phase_q <= 2'd0;
+      else if (phase_q != 2'd0)
+        phase_q <= phase_q + 2'd1;
       if (pick_take) begin
         event_q <= EVENT_TAKE;
         queue_q <= take_queue_q;
@@ -175,7 +187,8 @@ module onu_us_report
   end
 
   assign phase_b_q = (phase_q == 2'd1);
-  assign phase_c_q = (phase_q == 2'd2);
+  assign phase_s_q = (phase_q == 2'd2);
+  assign phase_c_q = (phase_q == 2'd3);
 
   // Phase B: the selected queue's trackers and context
   logic [15:0] threshold [SETS];
@@ -210,8 +223,8 @@ module onu_us_report
       end
     end else if (phase_b_q) begin
       frozen <= freeze_q || unfreeze_q[queue_q];
-      tail_page <= tail_first[9 * queue_q +: 9];
-      head_page <= head_first[9 * queue_q +: 9];
+      tail_page <= tail_table[queue_q];
+      head_page <= head_table[queue_q];
       empty <= queue_empty[queue_q];
       held_old <= held_q[queue_q];
       new_page_old <= new_page_q[queue_q];
@@ -219,7 +232,7 @@ module onu_us_report
       for (int s = 0; s < QUEUE_SETS; s++)
         sum_old[s] <= sum_q[queue_q][s];
       for (int s = 0; s < SETS; s++) begin
-        threshold[s] <= thresholds[REPORT_WIDTH * (3 * int'(queue_q) + s) +: REPORT_WIDTH];
+        threshold[s] <= threshold_table[queue_q][s];
         all_old[s] <= all_q[queue_q][s];
         pointer_old[s] <= pointer_q[queue_q][s];
         recheck_old[s] <= recheck_q[queue_q][s];
@@ -241,6 +254,21 @@ module onu_us_report
 
   assign cost_octets = {4'd0, cost_q};
 
+  // Phase S: sums and threshold tests of the three sets
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SETS; s++) begin
+        sum_plus[s] <= '0;
+        fits[s] <= 1'b0;
+      end
+    end else if (phase_s_q) begin
+      for (int s = 0; s < SETS; s++) begin
+        sum_plus[s] <= sum_old[s] + cost_octets;
+        fits[s] <= ({1'b0, sum_old[s]} + {5'd0, cost_q}) <= {1'b0, threshold[s]};
+      end
+    end
+  end
+
   always_comb begin
     for (int s = 0; s < QUEUE_SETS; s++)
       sum_new[s] = sum_old[s];
@@ -251,8 +279,6 @@ module onu_us_report
       all_new[s] = all_old[s];
       pointer_new[s] = pointer_old[s];
       recheck_new[s] = recheck_old[s];
-      sum_plus[s] = sum_old[s] + cost_octets;
-      fits[s] = ({1'b0, sum_old[s]} + {5'd0, cost_q}) <= {1'b0, threshold[s]};
     end
 
     case (event_q)
@@ -344,7 +370,7 @@ module onu_us_report
 
   assign scan_queue = scan_q[4:2];
   assign scan_set = (scan_q[1:0] == 2'd3) ? 2'd2 : scan_q[1:0];
-  assign scan_threshold = thresholds[REPORT_WIDTH * (3 * int'(scan_queue) + int'(scan_set)) +: REPORT_WIDTH];
+  assign scan_threshold = threshold_table[scan_queue][scan_set];
   assign scan_over = sum_q[scan_queue][scan_set] > scan_threshold;
   assign scan_walk = !all_q[scan_queue][scan_set] && recheck_q[scan_queue][scan_set]
                      && (scan_set < sets_used);
@@ -369,7 +395,7 @@ module onu_us_report
           walk_req_queue_q <= scan_queue;
           walk_req_set_q <= scan_set;
           walk_req_page_q <= pointer_q[scan_queue][scan_set];
-          walk_req_tail_q <= (pointer_q[scan_queue][scan_set] == tail_first[9 * scan_queue +: 9]);
+          walk_req_tail_q <= (pointer_q[scan_queue][scan_set] == tail_table[scan_queue]);
         end
       end
       if (desc_grant)

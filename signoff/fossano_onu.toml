@@ -45,3 +45,46 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in before the floorplan and stitched into 16 chains after global placement"
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_pcs.wptr_gray_q*", "u_ds_mac.read_pointer*", "u_us_framer.u_fifo.wptr_gray_q*", "u_us_framer.u_fifo.wptr_q*", "u_tx_pcs.rptr_gray_q*"]
+reason = "Gray-coded FIFO pointers, one two-flop synchronizer a bit; synthesis merges the top Gray bit with the binary counter's"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_pcs.lock_q_reg"]
+reason = "block lock level into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.u_port.request_reg", "u_reg_bridge.u_access.core_ack_reg", "u_reg_bridge.u_file.irq_reg"]
+reason = "levels of the four-phase register handshake, and the interrupt level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_pcs.storage*", "u_us_framer.u_fifo.storage_q*"]
+reason = "FIFO entries, read only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_reg_bridge.u_port.request_we_reg", "u_reg_bridge.u_port.request_addr*", "u_reg_bridge.u_port.request_wdata*", "u_reg_bridge.u_access.core_rdata*"]
+reason = "register request and read data, held while the synchronized request or acknowledge level is high"
+
+[[crossing]]
+scheme = "static"
+from = ["u_reg_bridge.u_file.cfg_us_1g_reg", "u_reg_bridge.u_file.cfg_sync_blocks*"]
+reason = "clk_tx configuration, written only while no grant is pending"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_rx_n", "rst_tx_n", "rst_reg_n", "u_clk_rst.rx_hold_reg", "u_clk_rst.tx_hold_reg"]
+modes = ["func"]
+reason = "asynchronous resets, each released through reset_sync in the domain it resets"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_rx_n", "rst_tx_n", "rst_reg_n", "u_clk_rst.rx_hold_reg", "u_clk_rst.tx_hold_reg"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so in scan the ports drive every reset directly and stay inactive while the chains shift"

@@ -363,6 +363,13 @@ class Run:
     def wait_quantum(self, quantum, extra=20):
         self.wait_until(self.line.cycle_of_quantum(quantum) + extra)
 
+    def wait_burst_end(self, start, length):
+        """Idles until the burst of a grant has left the block.
+
+        The block's local time lags the OLT's by the receive latency of the timestamp (about
+        90 clk_rx cycles with FEC), so its burst ends up to that much after start + length."""
+        self.wait_quantum(start + length, MPCP_LATENCY)
+
     def report_grant_length(self, frames_octets=()):
         """Grant length that just holds the given frames and a REPORT."""
         lengths = [n + 4 for n in frames_octets] + [max(frames.MPCP_BODY_OCTETS, 21 + 17 * self.report_sets) + 4]

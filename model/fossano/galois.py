@@ -165,6 +165,60 @@ class ReedSolomon:
         return corrected, [index for index, _ in roots]
 
 
+    def solve(self, syndromes):
+        """Reformulated inversionless Berlekamp-Massey, as the decoder runs it.
+        Returns (locator, evaluator, length), length None when the locator's
+        length is above the correctable count."""
+        field = self.field
+        t = self.correctable
+        size = 3 * t + 1
+        delta = list(syndromes) + [0] * (size + 1 - len(syndromes))
+        delta[3 * t] = 1
+        theta = delta[:size]
+        gamma = 1
+        k = 0
+        for _ in range(2 * t):
+            discrepancy = delta[0]
+            updated = [field.multiply(gamma, delta[i + 1]) ^ field.multiply(discrepancy, theta[i])
+                       for i in range(size)] + [0]
+            if discrepancy and k >= 0:
+                theta = delta[1:size + 1]
+                gamma = discrepancy
+                k = -k - 1
+            else:
+                k += 1
+            delta = updated
+        length = None if k < 0 else (2 * t - k) // 2
+        return delta[t:2 * t + 1], delta[:t], length
+
+    def decode_in_line(self, received):
+        """The decoder's output: (codeword, corrected positions), positions None
+        for an uncorrectable word. The search corrects each root as its word
+        leaves, before the root count is known, so a word whose roots do not
+        match the locator's length keeps those corrections."""
+        field = self.field
+        locator, evaluator, length = self.solve(self.syndromes(received))
+        if length is None:
+            return list(received), None
+        corrected = list(received)
+        roots = []
+        for index in range(self.length):
+            power = self.length - 1 - index
+            inverse_location = field.power(-power)
+            even = field.evaluate([c if i % 2 == 0 else 0 for i, c in enumerate(locator)], inverse_location)
+            odd = field.evaluate([c if i % 2 == 1 else 0 for i, c in enumerate(locator)], inverse_location)
+            if even != odd:
+                continue
+            roots.append(index)
+            if odd:
+                scaled = field.multiply(field.evaluate(evaluator, inverse_location),
+                                        field.power(-self.parity_symbols * power))
+                corrected[index] ^= field.multiply(scaled, field.inverse(odd))
+        if len(roots) != length:
+            return corrected, None
+        return corrected, roots
+
+
 GF256 = Field(8, 0x11D)
 RS_DATA_OCTETS = 216
 RS_PARITY_OCTETS = 32

@@ -223,7 +223,7 @@ def registration(folder):
     run.traffic(4, [ONU_LLID], lengths=(64, 300))
     run.wait_quantum(start + 900)
     start, length = _report_only(run)
-    run.wait_quantum(start + length)
+    run.wait_burst_end(start, length)
     run.settle()
     run.read(MPCP_REGISTRATIONS, 1)
     run.read(US_FRAMES_SENT, 5)

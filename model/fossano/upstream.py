@@ -134,8 +134,10 @@ def burst_1g(burst_frames, sync_length, start):
             put(line8b10b.K23_7, True)
         first_idle = True
         while len(codes) < end:
+            # /I1/ is chosen from the disparity before its K28.5 (IEEE 802.3, clause 36).
+            positive = disparity > 0
             put(line8b10b.K28_5, True)
-            put(line8b10b.D5_6 if first_idle and disparity > 0 else line8b10b.D16_2)
+            put(line8b10b.D5_6 if first_idle and positive else line8b10b.D16_2)
             first_idle = False
     packer = pcs.WordPacker()
     for code in codes:

@@ -368,26 +368,27 @@ module tb_onu_tx_pcs;
     @(negedge clk);
   endtask
 
-  // Depth from the synchronized write pointer showing the fourth entry to the enable
-  int fourth_entry_edge;
+  // Depth from the synchronized write pointer showing the first-of-burst entry to the
+  // enable, with the rest of the burst written slowly behind it
+  int first_entry_edge;
 
   task automatic measure_start_depth();
-    fourth_entry_edge = -1;
+    first_entry_edge = -1;
     write_gap = 40;
     queue_burst(1'b0, 8, 4, 1'b0);
-    while (fourth_entry_edge < 0 && !in_burst) begin
+    while (first_entry_edge < 0 && !in_burst) begin
       @(negedge clk);
-      if (5'(dut.wptr_sync - dut.rptr_q) + 5'(dut.head_valid_q) == 5'd4)
-        fourth_entry_edge = tx_edge;
+      if (dut.wptr_sync != dut.rptr_q || dut.head_valid_q)
+        first_entry_edge = tx_edge;
     end
-    if (fourth_entry_edge < 0)
-      fail("burst started before four entries were in the crossing");
+    if (first_entry_edge < 0)
+      fail("burst started before its first entry was in the crossing");
     write_gap = 0;
     wait_idle(2000);
-    $display("start depth: enable rises %0d clk_tx edges after the synchronized pointer shows 4 entries",
-             burst_rise_edge - fourth_entry_edge);
-    if (burst_rise_edge - fourth_entry_edge != 3)
-      fail("start depth is not 3 edges");
+    $display("start depth: enable rises %0d clk_tx edges after the synchronized pointer shows the first entry",
+             burst_rise_edge - first_entry_edge);
+    if (burst_rise_edge - first_entry_edge != 4)
+      fail("start depth is not 4 edges");
   endtask
 
   // Flush after a number of burst words, and check when the enable falls

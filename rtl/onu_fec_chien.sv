@@ -1,11 +1,10 @@
 // Chien search and Forney evaluation, with the queue of block corrections.
-// A codeword's locator and evaluator are stepped through 32 blocks of eight positions,
-// SYMBOLS positions a cycle: one block of virtual positions (x^255 down to x^248), then
-// the 27 data blocks and the 4 parity blocks. A root at X^-1 gets the error value
-// X^-32 * Omega(X^-1) / Lambda_odd(X^-1), and the values of a data block are gathered
-// into one 64-bit correction. The search runs at most LEAD_BLOCKS data blocks ahead of
-// the read-out, so its verdict comes only after the last parity position, when the data
-// blocks have nearly all left; a locator longer than 16 suppresses every correction.
+// The locator and evaluator step through 32 blocks of eight positions, SYMBOLS positions a
+// cycle: one block of virtual positions (x^255 down to x^248), 27 data blocks and 4 parity
+// blocks. A root at X^-1 gets the error value X^-32 * Omega(X^-1) / Lambda_odd(X^-1), and a
+// data block's values are gathered into one 64-bit correction. The search runs at most
+// LEAD_BLOCKS data blocks ahead of the read-out, so its verdict, known after the last parity
+// position, comes when the data blocks have nearly all left.
 module onu_fec_chien
   import onu_fec_pkg::*;
 #(
@@ -42,6 +41,17 @@ module onu_fec_chien
     for (int i = 0; i < count; i++)
       row[8*i +: 8] = gf_alpha_power((offset + i) * exponent);
     return row;
+  endfunction
+
+  // Sum of values[i] * weights[i] over i = first, first + 2, ... below count, or every i
+  function automatic logic [7:0] weighted_sum(input logic [8*(CORRECTABLE+1)-1:0] values,
+                                              input logic [8*(CORRECTABLE+1)-1:0] weights,
+                                              input int first, input int stride, input int count);
+    logic [7:0] sum;
+    sum = 8'h00;
+    for (int i = first; i < count; i += stride)
+      sum = sum ^ gf_mul(values[8*i +: 8], weights[8*i +: 8]);
+    return sum;
   endfunction
 
   // Search control
@@ -103,6 +113,10 @@ module onu_fec_chien
   // Locator and evaluator stepping
   logic [7:0] lambda [CORRECTABLE+1];
   logic [7:0] omega [CORRECTABLE];
+  logic [8*(CORRECTABLE+1)-1:0] lambda_packed;
+  logic [8*(CORRECTABLE+1)-1:0] omega_packed;
+
+  assign omega_packed[8*CORRECTABLE +: 8] = 8'h00;
 
   for (genvar i = 0; i <= CORRECTABLE; i++) begin : g_lambda
     localparam logic [7:0] FULL_STEP = gf_alpha_power(i * SYMBOLS);
@@ -114,6 +128,8 @@ module onu_fec_chien
       else if (step)
         lambda[i] <= short_cycle ? gf_mul(lambda[i], SHORT_STEP) : gf_mul(lambda[i], FULL_STEP);
     end
+
+    assign lambda_packed[8*i +: 8] = lambda[i];
   end
 
   for (genvar i = 0; i < CORRECTABLE; i++) begin : g_omega
@@ -126,6 +142,8 @@ module onu_fec_chien
       else if (step)
         omega[i] <= short_cycle ? gf_mul(omega[i], SHORT_STEP) : gf_mul(omega[i], FULL_STEP);
     end
+
+    assign omega_packed[8*i +: 8] = omega[i];
   end
 
   // Evaluation, one register stage
@@ -141,20 +159,9 @@ module onu_fec_chien
     localparam logic [8*(CORRECTABLE+1)-1:0] LAMBDA_OFFSET = power_row(0, s, CORRECTABLE + 1);
     localparam logic [8*(CORRECTABLE+1)-1:0] OMEGA_OFFSET = power_row(SYNDROMES, s, CORRECTABLE);
 
-    always_comb begin
-      even_sum[s] = 8'h00;
-      odd_sum[s] = 8'h00;
-      for (int i = 0; i <= CORRECTABLE; i += 2)
-        even_sum[s] = even_sum[s] ^ gf_mul(lambda[i], LAMBDA_OFFSET[8*i +: 8]);
-      for (int i = 1; i <= CORRECTABLE; i += 2)
-        odd_sum[s] = odd_sum[s] ^ gf_mul(lambda[i], LAMBDA_OFFSET[8*i +: 8]);
-    end
-
-    always_comb begin
-      omega_sum[s] = 8'h00;
-      for (int i = 0; i < CORRECTABLE; i++)
-        omega_sum[s] = omega_sum[s] ^ gf_mul(omega[i], OMEGA_OFFSET[8*i +: 8]);
-    end
+    assign even_sum[s] = weighted_sum(lambda_packed, LAMBDA_OFFSET, 0, 2, CORRECTABLE + 1);
+    assign odd_sum[s] = weighted_sum(lambda_packed, LAMBDA_OFFSET, 1, 2, CORRECTABLE + 1);
+    assign omega_sum[s] = weighted_sum(omega_packed, OMEGA_OFFSET, 0, 1, CORRECTABLE);
 
     always_ff @(posedge clk) begin
       if (step) begin
@@ -191,20 +198,27 @@ module onu_fec_chien
   end
 
   // Root count and verdict
-  logic       r1_root [SYMBOLS];
-  logic [7:0] root_count;
-  logic [7:0] root_total;
-  logic       verdict;
-  logic       verdict_bad;
+  logic               r1_root [SYMBOLS];
+  logic [SYMBOLS-1:0] counted_roots;
+  logic [7:0]         root_count;
+  logic [7:0]         root_total;
+  logic               verdict;
+  logic               verdict_bad;
 
-  always_comb begin
-    root_total = r1_counted ? root_count : 8'd0;
-    for (int s = 0; s < SYMBOLS; s++) begin
-      r1_root[s] = r1_position[s] && (r1_even[s] == r1_odd[s]);
-      root_total = root_total + {7'd0, r1_root[s] && r1_counted};
-    end
+  function automatic logic [7:0] ones(input logic [SYMBOLS-1:0] bits);
+    logic [7:0] count;
+    count = 8'd0;
+    for (int s = 0; s < SYMBOLS; s++)
+      count = count + {7'd0, bits[s]};
+    return count;
+  endfunction
+
+  for (genvar s = 0; s < SYMBOLS; s++) begin : g_root
+    assign r1_root[s] = r1_position[s] && (r1_even[s] == r1_odd[s]);
+    assign counted_roots[s] = r1_root[s] && r1_counted;
   end
 
+  assign root_total = (r1_counted ? root_count : 8'd0) + ones(counted_roots);
   assign verdict = r1_valid && r1_codeword_end;
   assign verdict_bad = stored_too_many || (root_total != {3'd0, stored_length});
 
@@ -247,6 +261,7 @@ module onu_fec_chien
       end
     end
 
+    // A locator longer than 16 corrects nothing
     assign error_value[s] = (r2_root[s] && !stored_too_many) ? gf_mul(r2_omega[s], r2_inverse[s]) : 8'h00;
     assign packed_values[8*s +: 8] = gf_to_octet(error_value[s]);
   end

@@ -24,7 +24,9 @@ module onu_fec_dec
   output logic [4:0]  cw_corrected
 );
 
-  // Cycles from in_valid to out_valid, the same for every block and every FEC_SYMBOLS
+  // Cycles from in_valid to out_valid for every block and every FEC_SYMBOLS. A codeword
+  // arrives over at most 210 cycles, its first correction is queued 51 cycles after its
+  // last parity block at FEC_SYMBOLS = 2, and 11 cycles are kept as margin.
   localparam int FEC_DELAY = 272;
   localparam int DELAY_STAGES = FEC_DELAY - 3;
   localparam int LEAD_BLOCKS = 3;
@@ -159,8 +161,9 @@ module onu_fec_dec
     .busy             (search_busy)
   );
 
-  // Codeword buffer and header array on one pointer. The array has 64 entries, which
-  // covers the FEC_DELAY / 4.25 blocks that can be in flight when the schedule holds.
+  // Codeword buffer and header array on one pointer
+  // The array has 64 entries, enough for FEC_DELAY / 4.25 blocks in flight, and the
+  // schedule already needs more than 4 cycles a block.
   logic [6:0]  write_pointer;
   logic [6:0]  read_pointer;
   logic [2:0]  block_tag [64];
@@ -189,8 +192,9 @@ module onu_fec_dec
     .write_data   (block_payload)
   );
 
-  // Fixed delay: a block is read DELAY_STAGES cycles after its input register. The line
-  // has no reset; for DELAY_STAGES cycles after a flush its output is ignored instead.
+  // Fixed delay
+  // A block is read DELAY_STAGES cycles after its input register. The line has no reset,
+  // so its output is ignored for DELAY_STAGES cycles after a flush instead.
   logic [DELAY_STAGES-1:0] delay_line;
   logic [8:0]              blanking;
 
@@ -270,10 +274,12 @@ module onu_fec_dec
     if (flush)
       busy <= 1'b0;
     else
-      busy <= block_valid || (in_flight != '0) || read_valid || out_valid || syndrome_busy || syndrome_valid || solver_busy || search_busy;
+      busy <= block_valid || (in_flight != '0) || read_valid || out_valid
+              || syndrome_busy || syndrome_valid || solver_busy || search_busy;
   end
 
-  // Schedule checks: the queues are sized for blocks at the line rate
+  // Schedule checks
+  // The queues and the header array are sized for blocks at the line rate.
   always @(posedge clk) begin
     if (!flush && read_deliver)
       assert (correction_valid);

@@ -1,6 +1,4 @@
-// GF(2^8) inverse in the tower basis, with the inverse of zero taken as zero.
-// For a = hi * y + lo the conjugate hi * y + (hi + lo) times a is the norm
-// hi^2 * 9 + hi * lo + lo^2 in GF(16), so only a GF(16) inverse is needed.
+// GF(2^8) inverse in the tower basis, with the inverse of zero taken as zero
 module onu_fec_gf_inv
   import onu_fec_pkg::*;
 (
@@ -21,6 +19,8 @@ module onu_fec_gf_inv
 
   localparam logic [63:0] NIBBLE_INVERSE = nibble_inverse_table();
 
+  // The conjugate hi * y + (hi + lo) times the value is its norm hi^2 * 9 + hi * lo + lo^2,
+  // which lies in GF(16), so only a GF(16) inverse is needed.
   logic [3:0] high;
   logic [3:0] low;
   logic [3:0] norm;

@@ -1,8 +1,4 @@
-// RS(255,223) code sizes and GF(2^8) arithmetic of the decoder.
-// Inside the decoder a field element is held in a tower basis, hi * y + lo with hi and lo
-// in GF(16) = GF(2)[x]/(x^4 + x + 1) and y^2 = y + 9, because its multiplier needs 48 AND
-// gates instead of 64. Octets from the line (polynomial basis, x^8 + x^4 + x^3 + x^2 + 1)
-// are converted on the way in and corrections on the way out; both maps are linear.
+// RS(255,223) code sizes and GF(2^8) arithmetic of the decoder
 package onu_fec_pkg;
 
   localparam int CORRECTABLE = 16;
@@ -10,6 +6,11 @@ package onu_fec_pkg;
   localparam int DATA_BLOCKS = 27;
   localparam int CODEWORD_BLOCKS = 31;
   localparam int BLOCK_OCTETS = 8;
+
+  // Inside the decoder a field element is held in a tower basis, hi * y + lo with hi and lo
+  // in GF(16) = GF(2)[x]/(x^4 + x + 1) and y^2 = y + 9, because its multiplier needs 48 AND
+  // gates instead of 64. Octets from the line (polynomial basis, x^8 + x^4 + x^3 + x^2 + 1)
+  // are converted on the way in and corrections on the way out, and both maps are linear.
 
   // GF(16) product
   function automatic logic [3:0] nibble_mul(input logic [3:0] a, input logic [3:0] b);

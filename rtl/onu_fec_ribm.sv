@@ -63,23 +63,28 @@ module onu_fec_ribm
   // elements gets its own register copy, kept through synthesis, so no broadcast net
   // drives more than about sixty multiplier inputs on the one-cycle iteration path.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    assign update[g] = running && (discrepancy[g] != 8'h00) && (length_count >= 0);
+    logic [7:0] discrepancy_copy;
+    logic [7:0] gamma_copy;
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (start)
-        discrepancy[g] <= syndrome[7:0];
+        discrepancy_copy <= syndrome[7:0];
       else if (running)
-        discrepancy[g] <= delta_next[0];
+        discrepancy_copy <= delta_next[0];
     end
 
     (* keep *)
     always_ff @(posedge clk) begin
       if (start)
-        gamma[g] <= 8'h01;
+        gamma_copy <= 8'h01;
       else if (update[g])
-        gamma[g] <= discrepancy[g];
+        gamma_copy <= discrepancy_copy;
     end
+
+    assign discrepancy[g] = discrepancy_copy;
+    assign gamma[g] = gamma_copy;
+    assign update[g] = running && (discrepancy_copy != 8'h00) && (length_count >= 0);
   end
 
   for (genvar i = 0; i < ELEMENTS; i++) begin : g_element

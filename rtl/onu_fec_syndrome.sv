@@ -23,13 +23,23 @@ module onu_fec_syndrome
   localparam int LAST_OCTETS = last_cycle_octets(SYMBOLS);
   localparam int PHASE_BITS = (CYCLES > 1) ? $clog2(CYCLES) : 1;
 
-  // Horner weights of one cycle: syndrome j multiplies by alpha^(j*count), octet m by alpha^(j*(count-1-m))
+  // Horner weights of one cycle, alpha^(j*count) for the syndrome and alpha^(j*(count-1-m)) for octet m
   function automatic logic [8*SYMBOLS-1:0] octet_weights(input int index, input int count);
     logic [8*SYMBOLS-1:0] weights;
     weights = '0;
     for (int m = 0; m < count; m++)
       weights[8*m +: 8] = gf_alpha_power(index * (count - 1 - m));
     return weights;
+  endfunction
+
+  // Weighted sum of the octets of one Horner step
+  function automatic logic [7:0] octet_sum(input logic [8*SYMBOLS-1:0] octets, input logic [8*SYMBOLS-1:0] weights,
+                                           input int count);
+    logic [7:0] sum;
+    sum = 8'h00;
+    for (int m = 0; m < count; m++)
+      sum = sum ^ gf_mul(gf_from_octet(octets[8*m +: 8]), weights[8*m +: 8]);
+    return sum;
   endfunction
 
   // Block queue
@@ -105,17 +115,10 @@ module onu_fec_syndrome
     logic [7:0] full_sum;
     logic [7:0] short_sum;
 
-    always_comb begin
-      full_sum = restart ? 8'h00 : gf_mul(accumulator, FULL_STEP);
-      for (int m = 0; m < SYMBOLS; m++)
-        full_sum = full_sum ^ gf_mul(gf_from_octet(current_octets[8*m +: 8]), FULL_WEIGHTS[8*m +: 8]);
-    end
-
-    always_comb begin
-      short_sum = restart ? 8'h00 : gf_mul(accumulator, SHORT_STEP);
-      for (int m = 0; m < LAST_OCTETS; m++)
-        short_sum = short_sum ^ gf_mul(gf_from_octet(current_octets[8*m +: 8]), SHORT_WEIGHTS[8*m +: 8]);
-    end
+    assign full_sum = (restart ? 8'h00 : gf_mul(accumulator, FULL_STEP))
+                      ^ octet_sum(current_octets[8*SYMBOLS-1:0], FULL_WEIGHTS, SYMBOLS);
+    assign short_sum = (restart ? 8'h00 : gf_mul(accumulator, SHORT_STEP))
+                       ^ octet_sum(current_octets[8*SYMBOLS-1:0], SHORT_WEIGHTS, LAST_OCTETS);
 
     always_ff @(posedge clk)
       if (current_active)

@@ -4,6 +4,9 @@ package onu_pkg;
   // Clock and local time
   localparam int CORE_CYCLES_PER_TQ = 17;
 
+  // Decoder delay line, from a block's read to its corrected copy; equal to 16 time quanta
+  localparam int FEC_DELAY = 272;
+
   // Receive crossing entry: {restart, header[1:0], payload[63:0]}
   localparam int RXF_WIDTH = 67;
   localparam int RXF_DEPTH = 8;

@@ -1,8 +1,4 @@
-// Simulation model of fakeregfile_128x64 with the pins of its LEF.
-// The kit's Liberty view gives setup and hold on the rising edge of both clocks and a
-// rising-edge read arc, and no function, so we take wen_in, ren_in and wmask_in as
-// active high. A read returns the word stored before a write to the same address in
-// the same cycle.
+// Simulation model of fakeregfile_128x64 with the pins of its LEF
 module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        wclk,
@@ -17,6 +13,9 @@ module fakeregfile_128x64 (
 
   logic [63:0] memory [128];
 
+  // The Liberty view gives only rising-edge setup, hold and read arcs and no function, so
+  // we take wen_in, ren_in and wmask_in as active high. A read in the cycle of a write to
+  // the same address returns the old word.
   always_ff @(posedge wclk) begin
     if (wen_in)
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);

@@ -172,8 +172,6 @@ class Stream:
         self.spacings = spacings
         self.cycles = []
         self.blocks = []
-        self.codewords = []
-        self.epoch = 0
 
     def idle(self, count):
         self.cycles.extend([(0, 0, 0, 0)] * count)
@@ -183,9 +181,9 @@ class Stream:
         self.blocks.append((len(self.cycles) - 1, header, payload, codeword))
         self.idle(self.rng.choice(self.spacings) - 1)
 
-    def clear(self):
-        self.cycles.append((1, 0, 0, 0))
-        self.epoch += 1
+    def clear_at(self, cycle):
+        self.cycles.insert(cycle, (1, 0, 0, 0))
+        self.blocks = [(c + (c >= cycle), h, p, w) for c, h, p, w in self.blocks]
 
     def junk(self, count):
         for _ in range(count):
@@ -225,15 +223,12 @@ class Stream:
             assert [r ^ c for r, c in zip(received, corrections)] == sent
         else:
             assert kind != 'ok', 'miscorrection; pick another seed'
-        record = {'errors': errors, 'kind': kind, 'length': length, 'sent': sent,
-                  'received': received, 'corrections': corrections}
-        self.codewords.append(record)
+        record = {'kind': kind, 'length': length, 'corrections': corrections}
         words = payloads(received)
         for number in range(DATA_BLOCKS):
             self.block(data_header(rng), words[number], (record, number))
         for number in range(PARITY_BLOCKS):
             self.block(parity_headers[number], words[DATA_BLOCKS + number], (record, DATA_BLOCKS + number))
-        return record
 
 
 def frame(stream):
@@ -315,13 +310,11 @@ def main():
     stream.codeword(2, parity_headers=[0b00, 0b11, 0b10, 0b00])
     stream.codeword(16)
 
-    # Clear in mid-codeword with blocks of three codewords in flight
-    record = stream.codeword(5)
-    cut = len(stream.cycles)
+    # Clear in mid-codeword with about 40 blocks in flight
+    stream.codeword(5)
+    cut = len(stream.cycles) + 130
     stream.codeword(7)
-    clear_at = cut + 130
-    stream.cycles.insert(clear_at, (1, 0, 0, 0))
-    stream.blocks = [(c + (c >= clear_at), h, p, w) for c, h, p, w in stream.blocks]
+    stream.clear_at(cut)
 
     # Realign, then four missed patterns lose alignment
     for errors in [0, 16, 33, 1]:
@@ -332,7 +325,6 @@ def main():
     stream.codeword(12)
     stream.codeword(0)
     stream.idle(args.delay + 80)
-    del record
 
     outputs, verdicts, clears = frame(stream)
     kinds = {}

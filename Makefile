@@ -15,7 +15,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place ci-flow check-floorplan early ci clean
+.PHONY: synth floorplan pdn global place image ci-flow check-floorplan check-floorplan-bad early ci clean
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -40,9 +40,19 @@ $(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/setup.tcl flow/scan.tcl flow/glob
 $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/setup.tcl flow/place.tcl flow/reports.tcl $(SDC)
 	$(call TIMED,5_place) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
 
+# Layout picture, drawn offscreen
+image: $(BUILD)/3_place.odb flow/image.tcl
+	IMAGE_STAGE=3_place IMAGE_FILE=runs/$(DESIGN)_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/image.tcl
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_global.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_global.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/1_floorplan.odb $(BUILD)/3_global.odb
+
+# The same check on a damaged copy, which it must reject
+check-floorplan-bad: $(BUILD)/3_global.odb
+	GOOD_DB=$(BUILD)/3_global.odb BAD_DB=$(BUILD)/floorplan_bad.odb $(OPENROAD) tests/cases/floorplan_bad.tcl
+	! openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/1_floorplan.odb $(BUILD)/floorplan_bad.odb
 
 # Constraints and taps by the sign-off command, before routing
 early: $(BUILD)/3_global.odb

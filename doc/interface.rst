@@ -196,7 +196,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - DS counters
      - RO
      - 0
-     - 0x040 frames to UNI, 0x041 CRC-32 errors, 0x042 preamble or LLID drops, 0x043 MPCP frames taken, 0x044 OAM frames taken, 0x045 frames cut on the UNI because their EtherType confirmed MPCP or OAM, 0x046 elastic buffer overflows, 0x047 OAM frames dropped (mailbox full or frame too long)
+     - 0x040 frames delivered to the UNI without uni_ds_error, 0x041 CRC-32 errors, 0x042 preamble or LLID drops, 0x043 MPCP frames taken, 0x044 OAM frames taken, 0x045 frames cut on the UNI because their EtherType confirmed MPCP or OAM, 0x046 elastic buffer overflows, 0x047 OAM frames dropped (mailbox full or frame too long)
    * - 0x048 to 0x049
      - FEC counters
      - RO
@@ -216,7 +216,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - OAM_RX_STATUS
      - RO
      -
-     - bit 0 FULL, bits 15:8 length in octets
+     - bit 0 FULL, bits 15:8 length in octets (0 while the mailbox is free)
    * - 0x081
      - OAM_RX_RELEASE
      - WO

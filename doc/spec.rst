@@ -88,19 +88,28 @@ MPCPDUs are 64-octet frames to or from the MAC Control group address 01-80-C2-00
 
 Grant lengths and starts are in time quanta (16 ns). Local time advances by one every 17 clk_core cycles. The timestamp of an upstream MPCPDU is the local time, in time quanta and rounded down, at which the first bit of the frame's start block leaves on sd_tx_data, taking the burst as starting on the line exactly at the grant's start time. The framer computes it from the grant start, the synchronization length and the frame's position in the burst, parity blocks included (10G: 6.4 ns a block; 1G: 8 ns a code).
 
+Local time
+~~~~~~~~~~
+
+Every GATE and REGISTER that the MPCP engine accepts sets local time from its timestamp. The reference point is the crossing event of the frame's load block, the third block after the start block, which holds octets 16 to 23 counted from the DA. A block whose last bit is on sd_rx_data in clk_rx cycle n is written into the receive crossing at the clk_rx edge that starts cycle n + 3, and its crossing event is the second clk_core rising edge after that write. At the crossing event of the load block local time is the timestamp plus TIME_OFFSET plus 3 quanta, and a new quantum starts at that edge, so 17 m edges later local time is the timestamp plus TIME_OFFSET plus 3 + m.
+
+The 3 quanta stand for the line time of the four blocks up to the end of the load block (25.6 ns), the receive PCS and the synchronizer (about 11 ns) and the rounding of the timestamp (half a quantum on average). The rule is the same with FEC on and in bypass, because the decoder path is exactly 272 clk_core cycles (16 quanta) longer than the bypass path and the downstream MAC adds those 16 quanta to the timestamp before the MPCP engine takes it.
+
+The new value is applied in the cycle in which the engine commits the frame after its CRC-32 check, about 50 cycles after the crossing event in bypass and 330 with FEC on, and local time runs on until then. The drift alarm compares the new value with the one that local time would have had in that cycle. A grant therefore matches at the clk_core edge 17 (S - T - TIME_OFFSET - 3) after the crossing event of the load block of the latest accepted timestamp T, for a grant start S.
+
 Grant start timing
 ~~~~~~~~~~~~~~~~~~
 
-The grant comparator starts a burst in the first clk_core cycle in which local time equals the grant's start. The framer writes the burst's first entry into the transmit crossing at the fourth clk_core edge after that cycle in 10G (the start block) and at the third in 1G (the first preamble entry), so the entry that holds the first frame's DA is written at the fifth edge (K = 5) for every queue and frame kind.
+The grant comparator starts a burst in the first clk_core cycle in which local time equals the grant's start. The framer writes the burst's first entry into the transmit crossing at the fifth clk_core edge after that cycle in 10G (the start block) and at the fourth in 1G (the first preamble entry), so the entry that holds the first frame's DA is written at the sixth edge (K = 6) for every queue and frame kind.
 
 The transmit PCS starts a burst from its first-of-burst entry alone and does not wait for the entries behind it. sd_tx_burst_en rises at the fourth clk_tx edge after the edge at which the synchronized write pointer shows that entry, and that edge is the second clk_tx edge after the write. The delay from the grant match to the first line bit is therefore the same for every burst of a mode, apart from the one clk_tx cycle by which the crossing's sampling can vary.
 
 FEC alignment and decoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-With FEC on, the decoder is aligned once it sees four consecutive headers 00, 11, 11 and 00, and the block after the fourth starts a codeword. Aligned, it expects the pattern again after every 27 blocks. A codeword whose four parity headers do not show the pattern is dropped and alignment is lost, as it is with block lock, and a frame in progress ends with uni_ds_error. Blocks that arrive while the decoder is not aligned are dropped.
+With FEC on, the decoder is aligned once it sees four consecutive headers 00, 11, 11 and 00, and the block after the fourth starts a codeword. Aligned, it expects the pattern again after every 27 blocks. A codeword whose parity headers do not show the pattern is still decoded and delivered, because the sync headers are not covered by the code and one wrong header bit must not cost a codeword. Alignment is lost after four such codewords in a row, and a frame in progress then ends with uni_ds_error. Blocks that arrive while the decoder is not aligned are dropped. When block lock is lost, the codewords that arrived whole are still decoded and delivered and the partial codeword is dropped. In both cases the frame in progress ends with uni_ds_error after the last delivered codeword.
 
-The decoder corrects up to 16 symbol errors. A codeword is uncorrectable when the error locator has a degree above 16, or when fewer of its roots fall on the 248 positions of the shortened codeword than its degree. An uncorrectable codeword leaves the decoder as it arrived. The corrected-symbols counter adds the number of corrected positions of every correctable codeword, parity positions included.
+The decoder corrects up to 16 symbol errors. A codeword is uncorrectable when the error locator has a degree above 16, or when fewer of its roots fall on the 248 positions of the shortened codeword than its degree. With a degree above 16 the codeword leaves the decoder as it arrived. A shortfall of roots is known only after the last position has been searched, when the first blocks have already left, so those blocks carry the corrections found at the roots that were on the codeword. Either way the codeword is counted as uncorrectable and the frames in it are left to the CRC-32 check. The locator and its degree are those of the reformulated inversionless Berlekamp-Massey algorithm, whose length counter gives the degree. The corrected-symbols counter adds the number of corrected positions of every correctable codeword, parity positions included.
 
 Downstream frames and steering
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

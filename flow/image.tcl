@@ -13,4 +13,4 @@ gui::set_display_controls "Layers/M9" visible false
 gui::set_display_controls "Layers/V8" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
-save_image -area $area -width 1600 $::env(IMAGE_FILE)
+save_image -area $area -width 1000 $::env(IMAGE_FILE)

@@ -17,14 +17,16 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 2.7
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # M6 and M8 both run east-west, so the mesh lands on the M5 straps through
-# stacked vias where they cross. The default via arrays from M6 up break the cut
+# stacked vias where they cross. Each M8 strap lies in a gap between M6 straps
+# (offsets 2.0 and 7.4 against the M6 pair at 0.5 to 1.2, all every 5.4 um),
+# because a stack that meets an M6 strap of the other net is dropped. The default via arrays from M6 up break the cut
 # spacing of the DRC deck, so those stacks and the M8 to M9 vias get wider cut pitches.
 add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114

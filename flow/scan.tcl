@@ -107,23 +107,33 @@ proc scan_pin_net {inst pin} {
   return $net
 }
 
-# Move a port onto another net, and remove the tie or buffer that drove it before
-proc scan_move_port {bterm net} {
-  set old [$bterm getNet]
-  $bterm disconnect
-  $bterm connect $net
-  while {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
+# A buffer between a scan port and the chain, placed beside the chain's flop
+proc scan_port_buffer {name inst} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] $name]
+  set box [$inst getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  foreach pin {VDD VSS} {
+    [$buffer findITerm $pin] connect [$block findNet $pin]
+  }
+  return $buffer
+}
+
+# Remove the chain of ties and buffers that drove a net which has lost its loads
+proc scan_prune {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
     set loads 0
     set driver ""
-    foreach term [$old getITerms] {
+    foreach term [$net getITerms] {
       if {[$term isOutputSignal]} {
         set driver [$term getInst]
-      } else {
+      } elseif {[$term isInputSignal]} {
         incr loads
       }
     }
     if {$loads > 0 || $driver eq ""} {
-      break
+      return
     }
     set inputs {}
     foreach term [$driver getITerms] {
@@ -132,12 +142,60 @@ proc scan_move_port {bterm net} {
       }
     }
     odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
+    odb::dbNet_destroy $net
     if {[llength $inputs] != 1} {
-      break
+      return
     }
-    set old [lindex $inputs 0]
+    set net [lindex $inputs 0]
   }
+}
+
+# Drive a scan output from a chain's last flop
+# The port keeps the output buffer that buffer_ports gave it, whose input moves
+# from the constant to the flop. Synthesis names the shared constant net after
+# the first port it drove, so that net is renamed, or the written netlist would
+# drive the port twice.
+proc scan_drive_port {bterm inst} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  set buffer ""
+  foreach term [$port_net getITerms] {
+    if {[$term isOutputSignal] && [string match BUF* [[[$term getInst] getMaster] getName]] && [llength [$port_net getITerms]] == 1} {
+      set buffer [$term getInst]
+    }
+  }
+  if {$buffer eq ""} {
+    set buffer [scan_port_buffer "[string map {\[ _ \] {}} [$bterm getName]]_buffer" $inst]
+    set old $port_net
+    $bterm disconnect
+    set port_net [odb::dbNet_create $block "[string map {\[ _ \] {}} [$bterm getName]]_port"]
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+  } else {
+    set old [[$buffer findITerm A] getNet]
+    [$buffer findITerm A] disconnect
+  }
+  [$buffer findITerm A] connect [scan_pin_net $inst QN]
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && [llength [$named getBTerms]] == 0} {
+    $named rename "[string map {\[ _ \] {}} [$named getName]]_released"
+  }
+  scan_prune $old
+}
+
+# Net that a scan input drives, through a buffer of its own
+proc scan_input_net {bterm inst} {
+  set block [ord::get_db_block]
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "[string map {\[ _ \] {}} [$bterm getName]]_port"]
+    $bterm connect $port_net
+  }
+  set buffer [scan_port_buffer "[string map {\[ _ \] {}} [$bterm getName]]_buffer" $inst]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "[string map {\[ _ \] {}} [$bterm getName]]_chain"]
+  [$buffer findITerm Y] connect $net
+  return $net
 }
 
 # Stitch the chains by placement
@@ -213,17 +271,12 @@ proc scan_stitch {chains} {
         lappend order {*}[lindex $unit 2]
       }
 
-      set in_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-      if {$in_net eq "NULL"} {
-        set in_net [odb::dbNet_create $block "scan_in_$chain"]
-        [$block findBTerm "scan_in\[$chain\]"] connect $in_net
-      }
-      set previous $in_net
+      set previous [scan_input_net [$block findBTerm "scan_in\[$chain\]"] [lindex $order 0]]
       foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [scan_pin_net $inst QN]
       }
-      scan_move_port [$block findBTerm "scan_out\[$chain\]"] $previous
+      scan_drive_port [$block findBTerm "scan_out\[$chain\]"] [lindex $order end]
       lappend report [list $chain $clock [llength $order]]
       incr chain
     }

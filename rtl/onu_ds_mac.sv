@@ -123,6 +123,7 @@ module onu_ds_mac
   localparam logic [1:0] MODE_DRAIN = 2'd2;
 
   logic       kill;
+  logic       lock_drain;
   logic       feed;
   logic       fec_mode;
   logic       cfg_fec_q;
@@ -131,7 +132,7 @@ module onu_ds_mac
   logic       drain_done;
 
   assign kill = flush || !rx_lock_core;
-  assign feed = ((mode_state == MODE_RUN) || (mode_state == MODE_FINISH)) && rx_lock_core;
+  assign feed = ((mode_state == MODE_RUN) || (mode_state == MODE_FINISH)) && rx_lock_core && !lock_drain;
 
   // First entry stage
   logic        entry_bypass;
@@ -169,7 +170,10 @@ module onu_ds_mac
   logic [QUIET_WIDTH-1:0] decoder_quiet;
   logic                   decoder_busy;
   logic                   kill_post;
-  logic                   kill_q;
+  logic                   kill_return;
+  logic                   kill_return_q;
+  logic                   lock_drain_end;
+  logic                   lock_falls;
   logic                   return_valid;
   logic [1:0]             return_header;
   logic [63:0]            return_payload;
@@ -177,7 +181,8 @@ module onu_ds_mac
   assign fec_in_valid = entry_decode;
   assign fec_in_header = entry_header;
   assign fec_in_payload = entry_payload;
-  assign kill_post = kill || decoder_restart;
+  assign kill_return = flush || (!rx_lock_core && !lock_drain && !lock_falls) || lock_drain_end;
+  assign kill_post = kill_return || decoder_restart;
   assign decoder_busy = entry_decode || (decoder_quiet != QUIET_WIDTH'(FEC_DELAY));
 
   always_ff @(posedge clk) begin
@@ -207,11 +212,35 @@ module onu_ds_mac
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      kill_q <= 1'b1;
+      kill_return_q <= 1'b1;
       fec_clear <= 1'b0;
     end else begin
-      kill_q <= kill;
-      fec_clear <= (kill && !kill_q) || decoder_restart || drain_done;
+      kill_return_q <= kill_return;
+      fec_clear <= (kill_return && !kill_return_q) || decoder_restart || drain_done;
+    end
+  end
+
+  // Bypass path
+  // One stage here makes the decoder path exactly FEC_DELAY (16 quanta) longer than the
+  // bypass path, which the timestamp correction in the sink relies on.
+  logic        bypass_valid;
+  logic        bypass_restart;
+  logic [1:0]  bypass_header;
+  logic [63:0] bypass_payload;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bypass_valid <= 1'b0;
+      bypass_restart <= 1'b0;
+      bypass_header <= 2'b00;
+      bypass_payload <= '0;
+    end else begin
+      bypass_valid <= entry_bypass && !kill;
+      if (entry_bypass) begin
+        bypass_restart <= entry_restart;
+        bypass_header <= entry_header;
+        bypass_payload <= entry_payload;
+      end
     end
   end
 
@@ -225,10 +254,10 @@ module onu_ds_mac
   logic [1:0]  plain_header;
   logic [63:0] plain_payload;
 
-  assign scrambled_valid = fec_mode ? return_valid : entry_bypass;
-  assign scrambled_restart = !fec_mode && entry_restart;
-  assign scrambled_header = fec_mode ? return_header : entry_header;
-  assign scrambled_payload = fec_mode ? return_payload : entry_payload;
+  assign scrambled_valid = fec_mode ? return_valid : bypass_valid;
+  assign scrambled_restart = !fec_mode && bypass_restart;
+  assign scrambled_header = fec_mode ? return_header : bypass_header;
+  assign scrambled_payload = fec_mode ? return_payload : bypass_payload;
 
   onu_ds_descrambler u_descrambler (
     .clk        (clk),
@@ -300,8 +329,83 @@ module onu_ds_mac
       codeword_block <= codeword_end ? 5'd0 : codeword_block + 5'd1;
   end
 
+  // Lock loss with FEC on
+  // Whole codewords in the decoder still come back. The first block of the partial
+  // codeword returns FEC_DELAY cycles after it went in, so we let returns through until a
+  // few cycles before that, then end the frame in flight and clear the decoder. The last
+  // data block of the codeword before it went in at least 20 cycles earlier.
+  localparam int DRAIN_MARGIN = 4;
+
+  logic [QUIET_WIDTH-1:0] codeword_age;
+  logic [QUIET_WIDTH-1:0] drain_left;
+
+  assign lock_falls = !rx_lock_core && !kill_return_q && !lock_drain && !flush && fec_mode;
+  assign lock_drain_end = lock_drain && (drain_left == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || fec_clear)
+      codeword_age <= QUIET_WIDTH'(FEC_DELAY);
+    else if (entry_decode && fec_aligned && (codeword_block == 5'd0))
+      codeword_age <= '0;
+    else if (codeword_age != QUIET_WIDTH'(FEC_DELAY))
+      codeword_age <= codeword_age + QUIET_WIDTH'(1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      lock_drain <= 1'b0;
+      drain_left <= '0;
+    end else if (lock_falls) begin
+      lock_drain <= 1'b1;
+      if (codeword_block == 5'd0)
+        drain_left <= QUIET_WIDTH'(FEC_DELAY - DRAIN_MARGIN);
+      else if (codeword_age >= QUIET_WIDTH'(FEC_DELAY - DRAIN_MARGIN))
+        drain_left <= '0;
+      else
+        drain_left <= QUIET_WIDTH'(FEC_DELAY - DRAIN_MARGIN) - codeword_age;
+    end else if (lock_drain_end) begin
+      lock_drain <= 1'b0;
+    end else if (lock_drain) begin
+      drain_left <= drain_left - QUIET_WIDTH'(1);
+    end
+  end
+
+  // Alignment loss
+  // The decoder delivers a codeword without the parity pattern and loses alignment after
+  // the fourth in a row. Nothing comes back after that codeword until it aligns again,
+  // so we end the frame in flight where the next codeword would have begun.
+  logic                   aligned_q;
+  logic                   alignment_lost;
+  logic                   align_wait;
+  logic [QUIET_WIDTH-1:0] align_left;
+  logic                   align_abort;
+
+  assign alignment_lost = aligned_q && !fec_aligned && fec_mode && !fec_clear;
+  assign align_abort = align_wait && (align_left == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst || fec_clear)
+      aligned_q <= 1'b0;
+    else
+      aligned_q <= fec_aligned;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || fec_clear) begin
+      align_wait <= 1'b0;
+      align_left <= '0;
+    end else if (alignment_lost) begin
+      align_wait <= 1'b1;
+      align_left <= QUIET_WIDTH'(FEC_DELAY - DRAIN_MARGIN);
+    end else if (align_abort) begin
+      align_wait <= 1'b0;
+    end else if (align_wait) begin
+      align_left <= align_left - QUIET_WIDTH'(1);
+    end
+  end
+
   // Mode change sequence
-  assign pipeline_empty = !entry_bypass && !entry_decode && !decoder_busy && !return_valid && !plain_valid && !block_valid;
+  assign pipeline_empty = !entry_bypass && !bypass_valid && !entry_decode && !decoder_busy && !return_valid && !plain_valid && !block_valid;
   assign drain_done = (mode_state == MODE_DRAIN) && pipeline_empty;
 
   always_ff @(posedge clk) begin
@@ -355,7 +459,7 @@ module onu_ds_mac
     if (rst)
       abort_request <= 1'b0;
     else
-      abort_request <= kill_post || drain_done;
+      abort_request <= kill_post || drain_done || align_abort;
   end
 
   onu_ds_frame u_frame (
@@ -445,6 +549,7 @@ module onu_ds_mac
     .word_mpcp        (word_mpcp),
     .word_oam         (word_oam),
     .word_confirmed   (word_confirmed),
+    .fec_mode         (fec_mode),
     .mpcp_rx_valid    (mpcp_rx_valid),
     .mpcp_rx_data     (mpcp_rx_data),
     .mpcp_rx_first    (mpcp_rx_first),
@@ -531,7 +636,7 @@ module onu_ds_mac
     if (rst)
       busy <= 1'b0;
     else
-      busy <= entry_visible || entry_bypass || decoder_restart || decoder_busy || return_valid || plain_valid || block_valid || frame_busy || elastic_busy || sink_busy || (mode_state != MODE_RUN) || (cfg_fec_q != fec_mode) || fec_clear || ev_oam_rx || codeword_bad || (codeword_fixed != 5'd0);
+      busy <= entry_visible || entry_bypass || bypass_valid || lock_drain || align_wait || decoder_restart || decoder_busy || return_valid || plain_valid || block_valid || frame_busy || elastic_busy || sink_busy || (mode_state != MODE_RUN) || (cfg_fec_q != fec_mode) || fec_clear || ev_oam_rx || codeword_bad || (codeword_fixed != 5'd0);
   end
 
 endmodule

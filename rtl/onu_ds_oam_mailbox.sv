@@ -45,6 +45,7 @@ module onu_ds_oam_mailbox
       length <= commit_length;
     end else if (release_frame) begin
       full <= 1'b0;
+      length <= '0;
     end
   end
 

@@ -1,8 +1,8 @@
-// MPCP and OAM copies of candidate frames. The words of a frame to the MAC Control,
-// Slow Protocols or own addresses pass two holding registers, so the last two words,
-// which hold the FCS, are known when they arrive and are dropped. MPCP words go out on
-// mpcp_rx with the verdict on the last word, OAM words are written into the mailbox
-// while it is free and committed when the frame is good and fits.
+// MPCP and OAM copies of candidate frames. MPCP words go out on mpcp_rx two cycles
+// after they arrive, FCS included, with the verdict on the last word. OAM words pass two
+// holding registers, so the last two words, which hold the FCS, are known when they
+// arrive and are dropped; they are written into the mailbox while it is free and
+// committed when the frame is good and fits.
 module onu_ds_sink (
   input  logic        clk,
   input  logic        rst,
@@ -16,6 +16,7 @@ module onu_ds_sink (
   input  logic        word_mpcp,
   input  logic        word_oam,
   input  logic        word_confirmed,
+  input  logic        fec_mode,
   output logic        mpcp_rx_valid,
   output logic [15:0] mpcp_rx_data,
   output logic        mpcp_rx_first,
@@ -39,10 +40,8 @@ module onu_ds_sink (
   logic        take;
   logic        older_valid;
   logic [15:0] older_data;
-  logic        older_first;
   logic        newer_valid;
   logic [15:0] newer_data;
-  logic        newer_first;
   logic        emit;
   logic [15:0] emit_data;
   logic        good_end;
@@ -58,10 +57,8 @@ module onu_ds_sink (
     if (rst) begin
       older_valid <= 1'b0;
       older_data <= '0;
-      older_first <= 1'b0;
       newer_valid <= 1'b0;
       newer_data <= '0;
-      newer_first <= 1'b0;
     end else if (take) begin
       if (word_last) begin
         older_valid <= 1'b0;
@@ -69,15 +66,73 @@ module onu_ds_sink (
       end else begin
         older_valid <= newer_valid && !word_first;
         older_data <= newer_data;
-        older_first <= newer_first;
         newer_valid <= 1'b1;
         newer_data <= word_data;
-        newer_first <= word_first;
       end
     end
   end
 
   // MPCP stream
+  // Words leave at a fixed delay after they arrive, so the timestamp (words 8 and 9) is
+  // taken at a fixed delay after its block crossed. The decoder path is exactly 16 quanta
+  // longer than the bypass path, and we add those 16 quanta to the timestamp here. Word 8
+  // waits in the holding stage for the carry out of word 9, which always follows it in
+  // the next cycle because both come from one block.
+  logic        mpcp_take;
+  logic [5:0]  mpcp_index;
+  logic [5:0]  mpcp_next_index;
+  logic        hold_valid;
+  logic [15:0] hold_data;
+  logic        hold_first;
+  logic        hold_last;
+  logic        hold_ok;
+  logic [2:0]  hold_link;
+  logic [5:0]  hold_index;
+  logic        stamp_carry;
+  logic [15:0] stamp_data;
+
+  assign mpcp_take = take && word_mpcp;
+  assign mpcp_index = word_first ? 6'd0 : mpcp_next_index;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      mpcp_next_index <= '0;
+    else if (mpcp_take && (mpcp_index != 6'd63))
+      mpcp_next_index <= mpcp_index + 6'd1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_valid <= 1'b0;
+      hold_data <= '0;
+      hold_first <= 1'b0;
+      hold_last <= 1'b0;
+      hold_ok <= 1'b0;
+      hold_link <= 3'd0;
+      hold_index <= '0;
+    end else begin
+      hold_valid <= mpcp_take;
+      if (mpcp_take) begin
+        hold_data <= word_data;
+        hold_first <= word_first;
+        hold_last <= word_last;
+        hold_ok <= good_end;
+        hold_link <= word_link;
+        hold_index <= mpcp_index;
+      end
+    end
+  end
+
+  assign stamp_carry = fec_mode && (word_data[15:4] == 12'hFFF);
+
+  always_comb begin
+    stamp_data = hold_data;
+    if (fec_mode && (hold_index == 6'd8))
+      stamp_data = hold_data + 16'(stamp_carry);
+    if (fec_mode && (hold_index == 6'd9))
+      stamp_data = hold_data + 16'd16;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       mpcp_rx_valid <= 1'b0;
@@ -87,15 +142,20 @@ module onu_ds_sink (
       mpcp_rx_ok <= 1'b0;
       mpcp_rx_link <= 3'd0;
     end else begin
-      mpcp_rx_valid <= emit && word_mpcp;
-      if (emit && word_mpcp) begin
-        mpcp_rx_data <= emit_data;
-        mpcp_rx_first <= older_first;
-        mpcp_rx_last <= word_last;
-        mpcp_rx_ok <= good_end;
-        mpcp_rx_link <= word_link;
+      mpcp_rx_valid <= hold_valid;
+      if (hold_valid) begin
+        mpcp_rx_data <= stamp_data;
+        mpcp_rx_first <= hold_first;
+        mpcp_rx_last <= hold_last;
+        mpcp_rx_ok <= hold_ok;
+        mpcp_rx_link <= hold_link;
       end
     end
+  end
+
+  always @(posedge clk) begin
+    if (!rst && hold_valid && !hold_last && (hold_index == 6'd8))
+      assert (mpcp_take && (mpcp_index == 6'd9));
   end
 
   // OAM mailbox writes
@@ -153,6 +213,6 @@ module onu_ds_sink (
     end
   end
 
-  assign busy = older_valid || newer_valid || mpcp_rx_valid || oam_write || oam_commit || ev_mpcp_taken || ev_oam_dropped;
+  assign busy = older_valid || newer_valid || hold_valid || mpcp_rx_valid || oam_write || oam_commit || ev_mpcp_taken || ev_oam_dropped;
 
 endmodule

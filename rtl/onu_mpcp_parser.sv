@@ -29,8 +29,9 @@ module onu_mpcp_parser (
 
   localparam int FIELD_FIRST_WORD = 10;
   localparam int FIELD_WORDS = 13;
-  localparam int MIN_WORDS = 30;
-  localparam int MAX_WORDS = 32;
+  // Frame length in words with the FCS, 64 to 68 octets
+  localparam int MIN_WORDS = 32;
+  localparam int MAX_WORDS = 34;
 
   // Word position
   logic       in_frame;

@@ -1,8 +1,11 @@
 // Local time in time quanta, with timestamp correction and the drift check.
-// A shadow counter starts from the received timestamp plus TIME_OFFSET and counts like
-// local time. At the commit local time and its phase are taken from it, so the correction
-// includes every cycle between the timestamp word and the commit. We check drift only while
-// registered, because the first timestamps of a discovery always move local time a long way.
+// Local time is defined from the crossing event of the block that holds a timestamp: at
+// that clk_core edge it is the timestamp plus TIME_OFFSET plus CROSSING_QUANTA, and a new
+// quantum starts there. The parser's timestamp event follows that edge by a fixed number
+// of cycles (the downstream MAC adds the decoder's 16 quanta in FEC mode), so a shadow
+// counter loaded from the timestamp counts on from there, and at the commit local time and
+// its phase are taken from it. We check drift only while registered, because the first
+// timestamps of a discovery always move local time a long way.
 module onu_mpcp_time
   import onu_pkg::*;
 (
@@ -22,9 +25,24 @@ module onu_mpcp_time
 
   localparam logic [4:0] LAST_PHASE = 5'(CORE_CYCLES_PER_TQ - 1);
 
-  // Timestamp plus offset
-  // The sum is formed in two 16-bit halves on consecutive edges, so the shadow starts at
-  // phase 2 to count the two edges since the parser took the timestamp.
+  // Quanta at the crossing event, and clk_core edges from that event to the shadow load
+  localparam int CROSSING_QUANTA = 3;
+  localparam int LOAD_EDGES = 12;
+  localparam logic [16:0] LOAD_QUANTA = 17'(CROSSING_QUANTA + LOAD_EDGES / CORE_CYCLES_PER_TQ);
+  localparam logic [4:0] LOAD_PHASE = 5'(LOAD_EDGES % CORE_CYCLES_PER_TQ);
+
+  // Offset plus the fixed quanta, 17 bits signed; the offset is static while frames arrive
+  logic [16:0] adjust;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      adjust <= '0;
+    else
+      adjust <= {cfg_time_offset[15], cfg_time_offset} + LOAD_QUANTA;
+  end
+
+  // Timestamp plus adjustment
+  // The sum is formed in two 16-bit halves on consecutive edges.
   logic        sum_step;
   logic [16:0] sum_low;
   logic [15:0] sum_low_next;
@@ -37,7 +55,7 @@ module onu_mpcp_time
     .WIDTH(16)
   ) u_sum_low (
     .a        (timestamp[15:0]),
-    .b        (cfg_time_offset),
+    .b        (adjust[15:0]),
     .carry_in (1'b0),
     .sum      (sum_low_next),
     .carry_out(sum_low_carry)
@@ -54,7 +72,7 @@ module onu_mpcp_time
       if (ts_event) begin
         sum_low <= {sum_low_carry, sum_low_next};
         sum_high_timestamp <= timestamp[31:16];
-        sum_high_offset <= {16{cfg_time_offset[15]}};
+        sum_high_offset <= {16{adjust[16]}};
       end
     end
   end
@@ -96,7 +114,7 @@ module onu_mpcp_time
       shadow_phase <= 5'd0;
     end else if (sum_step) begin
       shadow_time <= {sum_high, sum_low[15:0]};
-      shadow_phase <= 5'd2;
+      shadow_phase <= LOAD_PHASE;
     end else begin
       shadow_time <= shadow_time_next;
       shadow_phase <= shadow_phase_next;

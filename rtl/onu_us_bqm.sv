@@ -1,7 +1,7 @@
 // Upstream queue manager: UNI ingress, the 32 KB buffer and the eight priority queues.
 // Frames are stored in 64-octet pages spread over 16 banks (page p in bank p mod 16) and
 // chained through one descriptor per page. The head of every queue is kept in flops, so
-// the framer can read the first word of any queue a fixed three cycles after it asks.
+// the framer can read the first word of any queue a fixed four cycles after it asks.
 // Burst reads own the banks, and ingress writes wait in a staging buffer for a free bank.
 module onu_us_bqm
   import onu_pkg::*;
@@ -458,7 +458,7 @@ module onu_us_bqm
 
   // ---------------------------------------------------------------------------
   // Burst reader
-  // A read asked for in cycle t is on rd_data in cycle t+3. The reader fetches the
+  // A read asked for in cycle t is on rd_data in cycle t+4. The reader fetches the
   // descriptor of a page when it enters it, eight words ahead of its need.
   logic        reader_active_q;
   logic [8:0]  cur_page_q;
@@ -477,23 +477,28 @@ module onu_us_bqm
   logic [7:0]  words_after;
   logic        page_done;
   logic        launch_last;
-  logic [10:0] start_length;
-  logic [7:0]  start_words;
-  logic [5:0]  start_pages;
+  logic [7:0]  head_words_left [QUEUES];
+  logic [5:0]  head_pages_left [QUEUES];
+  logic [QUEUES-1:0] head_one_word;
+  logic [QUEUES-1:0] head_two_pages;
   logic        free_push;
   logic [8:0]  free_push_page;
   logic        abort_step;
   logic        free_room;
 
-  assign start_length = head_length_q[rd_queue];
-  assign start_words = 8'(({1'b0, start_length} + 12'd7) >> 3);
-  assign start_pages = 6'(({1'b0, start_length} + 12'd63) >> 6);
+  // Sizes of every queue head are worked out ahead of rd_queue, which only selects them.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_head_size
+    assign head_words_left[q] = 8'(({1'b0, head_length_q[q]} + 12'd7) >> 3) - 8'd1;
+    assign head_pages_left[q] = 6'(({1'b0, head_length_q[q]} + 12'd63) >> 6) - 6'd1;
+    assign head_one_word[q] = (head_words_left[q] == 8'd0);
+    assign head_two_pages[q] = (head_length_q[q] > 11'd64);
+  end
   assign launch = rd_start || (rd_next && reader_active_q && !abort_q);
   assign launch_page = rd_start ? head_first_q[rd_queue] : cur_page_q;
   assign launch_word = rd_start ? 3'd0 : word_index_q;
-  assign words_after = (rd_start ? start_words : words_left_q) - 8'd1;
-  assign page_done = (launch_word == 3'd7) || (words_after == 8'd0);
-  assign launch_last = (words_after == 8'd0);
+  assign words_after = rd_start ? head_words_left[rd_queue] : (words_left_q - 8'd1);
+  assign launch_last = rd_start ? head_one_word[rd_queue] : (words_left_q == 8'd1);
+  assign page_done = (launch_word == 3'd7) || launch_last;
 
   // Pages go back to the free list through a small queue.
   logic [8:0] free_mem [4];
@@ -564,8 +569,8 @@ module onu_us_bqm
         reader_active_q <= 1'b1;
         abort_q <= 1'b0;
         next_page_q <= head_second_q[rd_queue];
-        next_ok_q <= (start_pages >= 6'd2);
-        pages_left_q <= start_pages - 6'd1;
+        next_ok_q <= head_two_pages[rd_queue];
+        pages_left_q <= head_pages_left[rd_queue];
       end
 
       if (launch) begin
@@ -636,9 +641,13 @@ module onu_us_bqm
   logic [3:0]       select_d1_q;
   logic [3:0]       select_d2_q;
   logic [3:0]       select_d3_q;
-  logic [2:0]       valid_pipe_q;
+  logic [3:0]       valid_pipe_q;
+  logic [63:0]      rd_data_q;
 
-  assign stage_pop = stage_valid && !(launch && (launch_page[3:0] == stage_bank));
+  // A staged write waits in every cycle of a burst start, whatever the bank, so rd_queue
+  // stays off the staging path. Starts are at least a frame apart.
+  assign stage_pop = stage_valid && !rd_start
+                     && !(rd_next && reader_active_q && !abort_q && (cur_page_q[3:0] == stage_bank));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -652,6 +661,7 @@ module onu_us_bqm
       select_d2_q <= '0;
       select_d3_q <= '0;
       valid_pipe_q <= '0;
+      rd_data_q <= '0;
     end else begin
       rreq_hot_q <= launch ? (BANKS'(1) << launch_page[3:0]) : '0;
       rreq_addr_q <= {launch_page[8:4], launch_word};
@@ -664,7 +674,9 @@ module onu_us_bqm
       select_d1_q <= launch_page[3:0];
       select_d2_q <= select_d1_q;
       select_d3_q <= select_d2_q;
-      valid_pipe_q <= {valid_pipe_q[1:0], launch};
+      valid_pipe_q <= {valid_pipe_q[2:0], launch};
+      if (valid_pipe_q[2])
+        rd_data_q <= bank_q[select_d3_q];
     end
   end
 
@@ -691,8 +703,10 @@ module onu_us_bqm
     end
   end
 
-  assign rd_valid = valid_pipe_q[2];
-  assign rd_data = bank_q[select_d3_q];
+  // The 16-way select has a cycle of its own, because the framer codes and scrambles the
+  // word in the cycle in which it arrives.
+  assign rd_valid = valid_pipe_q[3];
+  assign rd_data = rd_data_q;
 
   // ---------------------------------------------------------------------------
   // REPORT trackers

@@ -50,6 +50,8 @@ module onu_us_crc32 (
   logic [31:0] next_64;
   logic [31:0] next_8;
   logic [7:0]  octet;
+  logic [2:0]  left_next;
+  logic        ready_q;
 
   assign octet = (left_q != 3'd0) ? octets_q[7:0] : in_data_q[7:0];
 
@@ -64,11 +66,10 @@ module onu_us_crc32 (
       in_data_q <= '0;
       in_count_q <= '0;
     end else begin
+      // Word and count are used only while in_valid_q is set, so they load in every cycle.
       in_valid_q <= push;
-      if (push) begin
-        in_data_q <= data;
-        in_count_q <= count;
-      end
+      in_data_q <= data;
+      in_count_q <= count;
     end
   end
 
@@ -93,7 +94,23 @@ module onu_us_crc32 (
   end
 
   // A full word may follow a full word in the next cycle; a short one ends the frame.
-  assign ready = (left_q == 3'd0) && !(in_valid_q && (in_count_q != 4'd8));
+  // ready is registered from the next state, so the framer sees a flop.
+  always_comb begin
+    left_next = left_q;
+    if (left_q != 3'd0)
+      left_next = left_q - 3'd1;
+    else if (in_valid_q && (in_count_q != 4'd8))
+      left_next = 3'(in_count_q - 4'd1);
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || start)
+      ready_q <= 1'b1;
+    else
+      ready_q <= (left_next == 3'd0) && !(push && (count != 4'd8));
+  end
+
+  assign ready = ready_q;
   assign fcs = ~state_q;
 
 endmodule

@@ -3,7 +3,8 @@
 // grant is q + 12 n + ceil((r + 2 n) / 5) with 2 SYNC_LENGTH + 4 = 5 q + r. A 1G burst
 // fits when 4 SYNC_LENGTH - 8 + its codes <= 2 L, and the codes are a multiple of four.
 // For every queue head, for the OAM frame and for the REPORT we keep the shortest grant
-// with that frame alone and with the REPORT added, recomputed in turn every ten cycles.
+// with that frame alone and with the REPORT added, recomputed in turn every ten cycles
+// over a four-stage pipeline (cost, codewords, quanta above the base, shortest grant).
 // The one division by 5 runs bit-serially whenever SYNC_LENGTH changes.
 module onu_us_fit
   import onu_pkg::*;
@@ -40,23 +41,28 @@ module onu_us_fit
     return gigabit ? codes : blocks;
   endfunction
 
-  // 10G: quanta for n codewords above q; 1G: half the codes
-  function automatic logic [11:0] extra(input logic [11:0] cost, input logic [2:0] rest,
-                                        input logic gigabit);
+  // Codewords that hold a 10G cost in blocks
+  function automatic logic [3:0] codewords_of(input logic [11:0] cost);
     logic [3:0] codewords;
-    logic [4:0] remainder;
-    logic [2:0] round;
     codewords = '0;
     for (int k = 0; k < 11; k++)
       if (cost > 12'(27 * k))
         codewords = codewords + 4'd1;
+    return codewords;
+  endfunction
+
+  // 10G: quanta for n codewords above q; 1G: half the codes
+  function automatic logic [11:0] extra(input logic [10:0] half, input logic [3:0] codewords,
+                                        input logic [2:0] rest, input logic gigabit);
+    logic [4:0] remainder;
+    logic [2:0] round;
     remainder = {2'd0, rest} + {codewords, 1'b0};
     round = '0;
     for (int k = 0; k < 6; k++)
       if (remainder > 5'(5 * k))
         round = round + 3'd1;
     if (gigabit)
-      return {1'b0, cost[11:1]};
+      return {1'b0, half};
     return {4'd0, codewords, 3'd0} + {5'd0, codewords, 2'd0} + {9'd0, round};
   endfunction
 
@@ -105,6 +111,17 @@ module onu_us_fit
   logic [3:0]  stage_slot_q;
   logic        stage_valid_q;
   logic [10:0] stage_cost_q;
+  logic [3:0]  part_slot_q;
+  logic        part_valid_q;
+  logic [10:0] part_alone_half_q;
+  logic [10:0] part_report_half_q;
+  logic [3:0]  part_alone_words_q;
+  logic [3:0]  part_report_words_q;
+  logic [11:0] report_sum;
+  logic [3:0]  extra_slot_q;
+  logic        extra_valid_q;
+  logic [11:0] extra_alone_q;
+  logic [11:0] extra_report_q;
   logic [10:0] slot_length;
   logic        slot_valid;
   logic [15:0] need_alone_q [SLOTS];
@@ -115,6 +132,7 @@ module onu_us_fit
   logic [9:0]  candidate_valid;
 
   assign candidate_valid = {1'b1, oam_valid, head_valid};
+  assign report_sum = {1'b0, stage_cost_q} + {1'b0, report_cost_q};
 
   always_comb begin
     slot_length = {4'd0, report_length_q};
@@ -134,6 +152,16 @@ module onu_us_fit
       stage_slot_q <= '0;
       stage_valid_q <= 1'b0;
       stage_cost_q <= '0;
+      part_slot_q <= '0;
+      part_valid_q <= 1'b0;
+      part_alone_half_q <= '0;
+      part_report_half_q <= '0;
+      part_alone_words_q <= '0;
+      part_report_words_q <= '0;
+      extra_slot_q <= '0;
+      extra_valid_q <= 1'b0;
+      extra_alone_q <= '0;
+      extra_report_q <= '0;
       fresh_q <= '0;
       for (int slot = 0; slot < SLOTS; slot++) begin
         need_alone_q[slot] <= '0;
@@ -159,17 +187,27 @@ module onu_us_fit
         shortest_base_q <= quotient_q;
         shortest_rest_q <= rest_q + 3'd2;
       end
-      need_alone_q[stage_slot_q] <= shortest_base_q
-                                    + {4'd0, extra({1'b0, stage_cost_q}, shortest_rest_q, gigabit_q)};
-      need_report_q[stage_slot_q] <= shortest_base_q
-                                     + {4'd0, extra({1'b0, stage_cost_q} + {1'b0, report_cost_q},
-                                                    shortest_rest_q, gigabit_q)};
+      // A candidate that went away while in the pipeline is not marked fresh.
+      part_slot_q <= stage_slot_q;
+      part_valid_q <= stage_valid_q && candidate_valid[stage_slot_q];
+      part_alone_half_q <= {1'b0, stage_cost_q[10:1]};
+      part_report_half_q <= report_sum[11:1];
+      part_alone_words_q <= codewords_of({1'b0, stage_cost_q});
+      part_report_words_q <= codewords_of(report_sum);
+
+      extra_slot_q <= part_slot_q;
+      extra_valid_q <= part_valid_q && candidate_valid[part_slot_q];
+      extra_alone_q <= extra(part_alone_half_q, part_alone_words_q, shortest_rest_q, gigabit_q);
+      extra_report_q <= extra(part_report_half_q, part_report_words_q, shortest_rest_q, gigabit_q);
+
+      need_alone_q[extra_slot_q] <= shortest_base_q + {4'd0, extra_alone_q};
+      need_report_q[extra_slot_q] <= shortest_base_q + {4'd0, extra_report_q};
 
       // A head that changed waits for its next turn.
       for (int slot = 0; slot < SLOTS; slot++) begin
         if (!candidate_valid[slot])
           fresh_q[slot] <= 1'b0;
-        else if ((stage_slot_q == 4'(slot)) && stage_valid_q)
+        else if ((extra_slot_q == 4'(slot)) && extra_valid_q)
           fresh_q[slot] <= 1'b1;
       end
     end
@@ -179,7 +217,10 @@ module onu_us_fit
     assign need_alone[16 * slot +: 16] = need_alone_q[slot];
     assign need_with_report[16 * slot +: 16] = need_report_q[slot];
   end
-  assign fresh = fresh_q & candidate_valid;
+  // fresh is a flop, which keeps the queue manager's head_valid out of the first decision.
+  // A head goes away between grants only through a take, and a take clears its bit a
+  // cycle later, well before the next grant is decided.
+  assign fresh = fresh_q;
 
   // Timestamp offset: 2 (SYNC_LENGTH + 1) = 5 quanta + rest, one quotient bit a cycle
 

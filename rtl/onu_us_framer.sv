@@ -1,6 +1,6 @@
 // Upstream burst framer: chooses the frames of a grant and writes the burst into the
 // transmit crossing. The first frame is chosen in the cycle after grant_start from sizes
-// kept ready by onu_us_fit, and the entry with its DA is written exactly five cycles after
+// kept ready by onu_us_fit, and the entry with its DA is written exactly six cycles after
 // grant_start for every queue and frame kind. The other frames are chosen one at a time
 // while the burst is written: a pending REGISTER_ACK, data frames by strict priority, the
 // OAM frame and the REPORT of a force-report grant. 10G frames become scrambled 64b/66b
@@ -83,9 +83,9 @@ module onu_us_framer
 
   // First entries of a burst, counted from the decision: the start block (10G) or the
   // first preamble entry (1G) waits for this age, so that the entry with the DA is written
-  // in the cycle in which the first bank word arrives, five cycles after grant_start.
-  localparam logic [2:0] FIRST_ENTRY_AGE_10G = 3'd3;
-  localparam logic [2:0] FIRST_ENTRY_AGE_1G = 3'd2;
+  // in the cycle in which the first bank word arrives, six cycles after grant_start.
+  localparam logic [2:0] FIRST_ENTRY_AGE_10G = 3'd4;
+  localparam logic [2:0] FIRST_ENTRY_AGE_1G = 3'd3;
 
   // 1G codes as {control, octet}
   localparam logic [8:0] CODE_S = 9'h1FB;
@@ -269,6 +269,9 @@ module onu_us_framer
   logic        grant_force_q;
   logic        grant_discovery_q;
   logic [31:0] grant_time_q;
+  logic [16:0] line_low_q;
+  logic [16:0] line_offset_q;
+  logic [2:0]  line_start_rest_q;
   logic [19:0] high_above_q;
   logic [19:0] high_equal_q;
   logic [19:0] low_enough_q;
@@ -280,11 +283,18 @@ module onu_us_framer
       grant_force_q <= 1'b0;
       grant_discovery_q <= 1'b0;
       grant_time_q <= '0;
+      line_low_q <= '0;
+      line_offset_q <= '0;
+      line_start_rest_q <= '0;
       high_above_q <= '0;
       high_equal_q <= '0;
       low_enough_q <= '0;
     end else begin
       grant_q <= grant_start;
+      // Line time of the first block, ready for the cycle after the decision
+      line_offset_q <= gigabit_q ? {cfg_sync_blocks, 1'b0} : {1'b0, stamp_quanta};
+      line_low_q <= {1'b0, grant_time_q[15:0]} + {1'b0, line_offset_q[15:0]};
+      line_start_rest_q <= gigabit_q ? 3'd0 : stamp_rest;
       if (grant_start) begin
         grant_length_q <= grant_length;
         grant_force_q <= grant_force_report;
@@ -361,16 +371,36 @@ module onu_us_framer
   logic [2:0]  age_q;
   logic [31:0] line_time_q;
   logic [2:0]  line_rest_q;
+  logic [23:0] line_high_next_q;
+  logic [8:0]  line_low_sum;
+
+  // Line time steps in its low octet, and a carry out of it loads the high part's
+  // increment, registered ahead of time because carries are at least 128 writes apart.
+  assign line_low_sum = {1'b0, line_time_q[7:0]} + (burst_gigabit_q ? 9'd2 : 9'd1);
   logic        burst_done;
   logic        entry_write;
-  // Limit of the fit test for the frames after the first, from the registered grant
-  assign limit = burst_gigabit_q ? ({3'd0, grant_length_q, 1'b0} + 20'd8)
-                                 : ({2'd0, grant_length_q, 2'd0} + {4'd0, grant_length_q});
+  // Limit of the fit test for the frames after the first, from the registered grant: the
+  // low half is added in the cycle of the decision and the high half in the next.
+  logic [19:0] limit_left;
+  logic [19:0] limit_right;
+  logic [10:0] limit_low_q;
+
+  assign limit_left = gigabit_q ? {3'd0, grant_length_q, 1'b0} : {2'd0, grant_length_q, 2'd0};
+  assign limit_right = gigabit_q ? 20'd8 : {4'd0, grant_length_q};
+  assign limit = {limit_left[19:10] + limit_right[19:10] + {9'd0, limit_low_q[10]}, limit_low_q[9:0]};
+
+  always_ff @(posedge clk) begin
+    if (rst || flush)
+      limit_low_q <= '0;
+    else
+      limit_low_q <= {1'b0, limit_left[9:0]} + {1'b0, limit_right[9:0]};
+  end
 
   // Scheduler
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     SEL_IDLE,
     SEL_START,
+    SEL_SPLIT,
     SEL_DATA,
     SEL_TAKEN,
     SEL_EVAL,
@@ -381,13 +411,20 @@ module onu_us_framer
 
   select_t     select_q;
   logic [2:0]  scan_q;
-  logic [1:0]  eval_step_q;
+  logic [2:0]  eval_step_q;
   logic        eval_oam_q;
   logic [10:0] eval_length_q;
   logic [9:0]  eval_blocks_q;
   logic [10:0] eval_codes_q;
   logic [3:0]  eval_whole_q;
   logic [4:0]  eval_rest_q;
+  logic [9:0]  eval_total_q;
+  logic [19:0] eval_need_q;
+  logic        eval_over_q;
+  logic [15:0] eval_codewords_q;
+  logic [15:0] eval_codewords_with_q;
+  logic [19:0] eval_span_q;
+  logic [19:0] eval_codes_sum_q;
   logic        eval_fits;
   logic [15:0] codewords_q;
   logic [4:0]  fill_q;
@@ -428,18 +465,16 @@ module onu_us_framer
   logic [8:0]  split;
 
   assign scan_length = eval_oam_q ? {3'd0, oam_length_q} : head_length[11 * scan_q +: 11];
-  assign split = by_27({5'd0, fill_q} + eval_blocks_q);
+  assign split = by_27(eval_total_q);
   assign scan_fits_room = (job_count_q != 2'd2) && (eval_oam_q || (fetch_idle && (words_owed_q != 3'd4)));
 
-  always_comb begin
-    logic [15:0] codewords;
-    logic [19:0] need_value;
-    codewords = codewords_q + {12'd0, eval_whole_q} + {15'd0, (eval_rest_q != 5'd0)};
-    need_value = {codewords[13:0], 6'd0} - {3'd0, codewords, 1'b0} + fit_base;
-    if (burst_gigabit_q)
-      need_value = fit_base + codes_q + {9'd0, eval_codes_q};
-    eval_fits = (need_value <= limit_q) && (codewords_q[15:14] == 2'd0);
-  end
+  // The fit test takes four cycles: the codewords with the frame, their blocks (or the
+  // codes in 1G), the need of the burst, and the compare with the limit.
+  logic [19:0] need_with;
+
+  assign need_with = fit_base + eval_span_q;
+
+  assign eval_fits = (eval_need_q <= limit_q) && !eval_over_q;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -452,6 +487,13 @@ module onu_us_framer
       eval_codes_q <= '0;
       eval_whole_q <= '0;
       eval_rest_q <= '0;
+      eval_total_q <= '0;
+      eval_need_q <= '0;
+      eval_over_q <= 1'b0;
+      eval_codewords_q <= '0;
+      eval_codewords_with_q <= '0;
+      eval_span_q <= '0;
+      eval_codes_sum_q <= '0;
       codewords_q <= '0;
       fill_q <= '0;
       codes_q <= '0;
@@ -472,11 +514,11 @@ module onu_us_framer
           end
         end
 
-        // Room taken by the first frame and by the REPORT of a force-report grant
+        // Room taken by the first frame and by the REPORT of a force-report grant, over
+        // two cycles: sizes, then the codeword split
         SEL_START: begin
           logic [10:0] blocks;
           logic [10:0] codes;
-          logic [8:0]  first_split;
           limit_q <= limit;
           blocks = blocks_of(first_length_q);
           codes = codes_of(first_length_q);
@@ -484,10 +526,15 @@ module onu_us_framer
             blocks = blocks + report_cost;
             codes = codes + report_cost;
           end
-          first_split = by_27(blocks[9:0]);
-          codewords_q <= {12'd0, first_split[8:5]};
-          fill_q <= first_split[4:0];
-          codes_q <= {9'd0, codes};
+          eval_total_q <= blocks[9:0];
+          eval_codes_sum_q <= {9'd0, codes};
+          select_q <= SEL_SPLIT;
+        end
+
+        SEL_SPLIT: begin
+          codewords_q <= {12'd0, split[8:5]};
+          fill_q <= split[4:0];
+          codes_q <= eval_codes_sum_q;
           case (first_kind_q)
             JOB_REQUEST, JOB_REPORT: select_q <= SEL_DONE;
             JOB_OAM: select_q <= SEL_REPORT;
@@ -523,19 +570,41 @@ module onu_us_framer
           end
         end
 
-        // Three steps: sizes, codeword split, fit test
+        // Steps: sizes, block total, codeword split, codewords, their blocks, need, fit test
         SEL_EVAL: begin
           case (eval_step_q)
-            2'd0: begin
+            3'd0: begin
               eval_length_q <= scan_length;
               eval_blocks_q <= 10'(blocks_of(scan_length));
               eval_codes_q <= codes_of(scan_length);
-              eval_step_q <= 2'd1;
+              eval_step_q <= 3'd1;
             end
-            2'd1: begin
+            3'd1: begin
+              eval_total_q <= {5'd0, fill_q} + eval_blocks_q;
+              eval_codes_sum_q <= codes_q + {9'd0, eval_codes_q};
+              eval_step_q <= 3'd2;
+            end
+            3'd2: begin
               eval_whole_q <= split[8:5];
               eval_rest_q <= split[4:0];
-              eval_step_q <= 2'd2;
+              eval_step_q <= 3'd3;
+            end
+            3'd3: begin
+              eval_codewords_q <= codewords_q + {12'd0, eval_whole_q};
+              eval_codewords_with_q <= codewords_q + {12'd0, eval_whole_q} + {15'd0, (eval_rest_q != 5'd0)};
+              eval_over_q <= (codewords_q[15:14] != 2'd0);
+              eval_step_q <= 3'd4;
+            end
+            3'd4: begin
+              if (burst_gigabit_q)
+                eval_span_q <= eval_codes_sum_q;
+              else
+                eval_span_q <= {eval_codewords_with_q[13:0], 6'd0} - {3'd0, eval_codewords_with_q, 1'b0};
+              eval_step_q <= 3'd5;
+            end
+            3'd5: begin
+              eval_need_q <= need_with;
+              eval_step_q <= 3'd6;
             end
             default: begin
               if (!eval_fits) begin
@@ -548,9 +617,9 @@ module onu_us_framer
                   select_q <= SEL_DATA;
                 end
               end else if (scan_fits_room) begin
-                codewords_q <= codewords_q + {12'd0, eval_whole_q};
+                codewords_q <= eval_codewords_q;
                 fill_q <= eval_rest_q;
-                codes_q <= codes_q + {9'd0, eval_codes_q};
+                codes_q <= eval_codes_sum_q;
                 if (eval_oam_q) begin
                   oam_chosen_q <= 1'b1;
                   select_q <= SEL_REPORT;
@@ -586,7 +655,7 @@ module onu_us_framer
 
   logic eval_take;
 
-  assign eval_take = (select_q == SEL_EVAL) && (eval_step_q == 2'd2) && eval_fits && scan_fits_room;
+  assign eval_take = (select_q == SEL_EVAL) && (eval_step_q == 3'd6) && eval_fits && scan_fits_room;
   assign start_fetch = (take_grant && (first_kind == JOB_DATA)) || (eval_take && !eval_oam_q);
 
   always_comb begin
@@ -662,10 +731,11 @@ module onu_us_framer
       fetch_left_q <= '0;
       words_owed_q <= '0;
     end else begin
-      if (buffer_push) begin
+      // A free entry follows rd_data, and buffer_push only moves the pointer.
+      if (buffer_count_q != 3'd4)
         buffer_mem[buffer_wr_q] <= rd_data;
+      if (buffer_push)
         buffer_wr_q <= buffer_wr_q + 2'd1;
-      end
       if (word_consumed && (buffer_count_q != 3'd0))
         buffer_rd_q <= buffer_rd_q + 2'd1;
       buffer_count_q <= buffer_count_q + {2'd0, buffer_push}
@@ -704,8 +774,9 @@ module onu_us_framer
 
   emit_t       emit_q;
   logic [2:0]  kind_q;
-  logic [7:0]  words_q;
-  logic [7:0]  word_index_q;
+  logic        kind_data_q;
+  logic [7:0]  words_left_q;
+  logic        at_last_q;
   logic [3:0]  last_count_q;
   logic        half_q;
   logic [63:0] last_word_q;
@@ -744,16 +815,20 @@ module onu_us_framer
     endcase
   end
 
-  assign source_valid = (kind_q == JOB_DATA) ? word_available : gen_valid;
-  assign source_word = (kind_q == JOB_DATA) ? queue_word : gen_word;
+  assign source_valid = kind_data_q ? word_available : gen_valid;
+  assign source_word = kind_data_q ? queue_word : gen_word;
 
   // Frame words and the tail
   logic        last_word;
   logic [3:0]  word_count;
   logic [95:0] tail_octets;
+  logic [95:0] tail_q;
+  logic [63:0] tail_block_q;
+  logic [63:0] tail_term_q;
+  logic [31:0] fcs_q;
   logic [7:0]  data_words;
 
-  assign last_word = (word_index_q == words_q - 8'd1);
+  assign last_word = at_last_q;
   assign word_count = last_word ? last_count_q : 4'd8;
   assign tail_octets = ({32'd0, last_word_q} & ~({96{1'b1}} << {last_count_q, 3'd0}))
                        | ({64'd0, fcs} << {last_count_q, 3'd0});
@@ -800,6 +875,7 @@ module onu_us_framer
   logic        emit_parity;
   logic [1:0]  entry_header;
   logic [63:0] entry_payload;
+  logic [63:0] code_payload;
   logic        entry_last;
   logic        consume;
   logic        rs_ready;
@@ -817,7 +893,30 @@ module onu_us_framer
   assign final_frame = !job_valid && (select_q == SEL_DONE);
   assign first_age = burst_gigabit_q ? FIRST_ENTRY_AGE_1G : FIRST_ENTRY_AGE_10G;
   assign first_wait = first_entry_q && (age_q < first_age);
-  assign fcs_ready = crc_ready && !crc_pending_q;
+  // The tail is registered once the FCS is final, and it goes out a cycle later, so the
+  // FCS shift stays off the path into the crossing.
+  logic fcs_final;
+  logic fcs_seen_q;
+
+  assign fcs_final = crc_ready && !crc_pending_q;
+  assign fcs_ready = fcs_final && fcs_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      fcs_seen_q <= 1'b0;
+      fcs_q <= '0;
+      tail_q <= '0;
+      tail_block_q <= '0;
+      tail_term_q <= '0;
+    end else begin
+      fcs_seen_q <= fcs_final;
+      fcs_q <= fcs;
+      tail_q <= tail_octets;
+      tail_block_q <= (last_count_q >= 4'd4) ? tail_octets[63:0]
+                                              : terminate(tail_octets[55:0], last_count_q[2:0] + 3'd4);
+      tail_term_q <= terminate({24'd0, tail_octets[95:64]}, 3'(last_count_q - 4'd4));
+    end
+  end
 
   always_comb begin
     emit = 1'b0;
@@ -825,6 +924,7 @@ module onu_us_framer
     emit_parity = 1'b0;
     entry_header = burst_gigabit_q ? 2'b00 : 2'b01;
     entry_payload = '0;
+    code_payload = '0;
     entry_last = 1'b0;
     consume = 1'b0;
     crc_push = 1'b0;
@@ -843,27 +943,22 @@ module onu_us_framer
         EM_START: begin
           emit = !first_wait;
           if (burst_gigabit_q)
-            entry_payload = {28'd0, {1'b0, 8'h55}, {1'b0, 8'hD5}, {1'b0, 8'h55}, CODE_S};
+            code_payload = {28'd0, {1'b0, 8'h55}, {1'b0, 8'hD5}, {1'b0, 8'h55}, CODE_S};
           else
             entry_payload = {frame_crc, frame_llid[7:0], frame_llid[15:8], 8'h55, 8'h55, 8'hD5, 8'h55, 8'h78};
         end
         EM_PRE1: begin
           emit = !first_wait;
-          entry_payload = {28'd0, {1'b0, frame_crc}, {1'b0, frame_llid[7:0]}, {1'b0, frame_llid[15:8]},
-                           {1'b0, 8'h55}};
+          code_payload = {28'd0, {1'b0, frame_crc}, {1'b0, frame_llid[7:0]}, {1'b0, frame_llid[15:8]},
+                          {1'b0, 8'h55}};
         end
         EM_BODY: begin
           if (!last_word) begin
             emit = source_valid;
             if (burst_gigabit_q) begin
-              entry_payload = half_q ? {28'd0, 1'b0, source_word[63:56], 1'b0, source_word[55:48],
-                                        1'b0, source_word[47:40], 1'b0, source_word[39:32]}
-                                     : {28'd0, 1'b0, source_word[31:24], 1'b0, source_word[23:16],
-                                        1'b0, source_word[15:8], 1'b0, source_word[7:0]};
               consume = half_q && source_valid;
             end else begin
               entry_header = 2'b10;
-              entry_payload = source_word;
               consume = source_valid;
             end
           end else begin
@@ -876,22 +971,22 @@ module onu_us_framer
           if (burst_gigabit_q) begin
             emit = fcs_ready && next_known;
             for (int code = 0; code < 4; code++)
-              entry_payload[9 * code +: 9] = tail_code(5'({tail_index_q, 2'(code)}), last_count_q,
-                                                       tail_octets, final_frame,
-                                                       flip_q ^ word_flip(fcs_bytes(fcs), 4'd4));
+              code_payload[9 * code +: 9] = tail_code(5'({tail_index_q, 2'(code)}), last_count_q,
+                                                      tail_q, final_frame,
+                                                      flip_q ^ word_flip(fcs_bytes(fcs_q), 4'd4));
             entry_last = final_frame && (tail_index_q == tail_entries - 3'd1);
           end else if (last_count_q >= 4'd4) begin
             emit = fcs_ready;
             entry_header = 2'b10;
-            entry_payload = tail_octets[63:0];
+            entry_payload = tail_block_q;
           end else begin
             emit = fcs_ready;
-            entry_payload = terminate(tail_octets[55:0], last_count_q[2:0] + 3'd4);
+            entry_payload = tail_block_q;
           end
         end
         EM_TERM: begin
           emit = 1'b1;
-          entry_payload = terminate({24'd0, tail_octets[95:64]}, 3'(last_count_q - 4'd4));
+          entry_payload = tail_term_q;
         end
         EM_IDLE_BLOCK, EM_FILL: begin
           emit = 1'b1;
@@ -932,11 +1027,31 @@ module onu_us_framer
 
   assign write_ok = !fifo_full && (!emit_data_class || emit_parity || rs_ready);
   assign entry_write = emit && write_ok;
-  assign word_consumed = consume && (emit ? write_ok : 1'b1) && (kind_q == JOB_DATA);
-  assign scrambled = scramble(entry_payload, scrambler_q);
+  assign word_consumed = consume && (emit ? write_ok : 1'b1) && kind_data_q;
+  // Frame words join the entry at its last multiplexer, behind the scrambler, because they
+  // arrive late from the bank read. The body selects depend on flops only.
+  logic        body_10g;
+  logic        body_1g;
+  logic [63:0] body_scrambled;
+  logic [63:0] other_scrambled;
+  logic [63:0] body_codes;
+  logic [63:0] other_data;
+
+  assign body_10g = (emit_q == EM_BODY) && !burst_gigabit_q && (cw_fill_q != 5'd27);
+  assign body_1g = (emit_q == EM_BODY) && burst_gigabit_q;
+  assign body_scrambled = scramble(source_word, scrambler_q);
+  assign other_scrambled = scramble(entry_payload, scrambler_q);
+  assign body_codes = half_q ? {28'd0, 1'b0, source_word[63:56], 1'b0, source_word[55:48],
+                                1'b0, source_word[47:40], 1'b0, source_word[39:32]}
+                             : {28'd0, 1'b0, source_word[31:24], 1'b0, source_word[23:16],
+                                1'b0, source_word[15:8], 1'b0, source_word[7:0]};
+  // 1G codes are never scrambled and keep their own path to the crossing.
+  assign other_data = burst_gigabit_q ? code_payload
+                                      : ((emit_data_class && !emit_parity) ? other_scrambled : entry_payload);
+  assign scrambled = body_10g ? body_scrambled : other_scrambled;
   assign scrambler_next = scrambled[63:6];
   assign entry = {first_entry_q && !emit_parity, entry_last, entry_header,
-                  (emit_data_class && !emit_parity) ? scrambled : entry_payload};
+                  body_10g ? body_scrambled : (body_1g ? body_codes : other_data)};
 
   logic consume_done;
 
@@ -949,8 +1064,9 @@ module onu_us_framer
     if (rst || flush) begin
       emit_q <= EM_IDLE;
       kind_q <= JOB_DATA;
-      words_q <= '0;
-      word_index_q <= '0;
+      kind_data_q <= 1'b1;
+      words_left_q <= '0;
+      at_last_q <= 1'b0;
       last_count_q <= '0;
       half_q <= 1'b0;
       last_word_q <= '0;
@@ -970,8 +1086,9 @@ module onu_us_framer
       // First frame, straight from the decision
       if (take_q) begin
         kind_q <= first_kind_q;
-        words_q <= 8'((first_length_q + 11'd7) >> 3);
-        word_index_q <= '0;
+        kind_data_q <= (first_kind_q == JOB_DATA);
+        words_left_q <= 8'((first_length_q + 11'd7) >> 3) - 8'd1;
+        at_last_q <= (first_length_q <= 11'd8);
         last_count_q <= (first_length_q[2:0] == 3'd0) ? 4'd8 : {1'b0, first_length_q[2:0]};
         half_q <= 1'b0;
         flip_q <= 1'b0;
@@ -1007,7 +1124,8 @@ module onu_us_framer
       if (consume_done) begin
         if (burst_gigabit_q)
           half_q <= 1'b0;
-        word_index_q <= word_index_q + 8'd1;
+        words_left_q <= words_left_q - 8'd1;
+        at_last_q <= (words_left_q == 8'd1);
         if (last_word) begin
           last_word_q <= source_word;
           tail_index_q <= '0;
@@ -1022,8 +1140,9 @@ module onu_us_framer
           EM_NEXT: begin
             if (job_valid) begin
               kind_q <= job_kind;
-              words_q <= data_words;
-              word_index_q <= '0;
+              kind_data_q <= (job_kind == JOB_DATA);
+              words_left_q <= data_words - 8'd1;
+              at_last_q <= (data_words == 8'd1);
               last_count_q <= (job_length[2:0] == 3'd0) ? 4'd8 : {1'b0, job_length[2:0]};
               half_q <= 1'b0;
               flip_q <= 1'b0;
@@ -1053,7 +1172,7 @@ module onu_us_framer
               if (burst_gigabit_q) begin
                 tail_index_q <= tail_index_q + 3'd1;
                 if (tail_index_q == tail_entries - 3'd1) begin
-                  frames_q <= frames_q + {7'd0, kind_q == JOB_DATA};
+                  frames_q <= frames_q + {7'd0, kind_data_q};
                   report_q <= report_q || (kind_q == JOB_REPORT);
                   if (final_frame)
                     emit_q <= EM_IDLE;
@@ -1073,7 +1192,7 @@ module onu_us_framer
           end
           EM_IDLE_BLOCK: begin
             if (entry_write) begin
-              frames_q <= frames_q + {7'd0, kind_q == JOB_DATA};
+              frames_q <= frames_q + {7'd0, kind_data_q};
               report_q <= report_q || (kind_q == JOB_REPORT);
               emit_q <= EM_NEXT;
             end
@@ -1109,34 +1228,46 @@ module onu_us_framer
       burst_gigabit_q <= 1'b0;
       force_q <= 1'b0;
       age_q <= '0;
-      line_time_q <= '0;
-      line_rest_q <= '0;
     end else begin
       if (take_grant) begin
         active_q <= 1'b1;
         burst_gigabit_q <= gigabit_q;
         force_q <= grant_force_q && !grant_discovery_q;
         age_q <= 3'd1;
-      end else if (take_q) begin
+      end else if (age_q != 3'd7 && age_q != 3'd0) begin
         age_q <= age_q + 3'd1;
-        line_time_q <= grant_time_q + (burst_gigabit_q ? {15'd0, cfg_sync_blocks, 1'b0} : {16'd0, stamp_quanta});
-        line_rest_q <= burst_gigabit_q ? 3'd0 : stamp_rest;
-      end else begin
-        if (age_q != 3'd7 && age_q != 3'd0)
-          age_q <= age_q + 3'd1;
-        if (entry_write) begin
-          if (burst_gigabit_q) begin
-            line_time_q <= line_time_q + 32'd2;
-          end else if (line_rest_q >= 3'd3) begin
-            line_time_q <= line_time_q + 32'd1;
-            line_rest_q <= line_rest_q - 3'd3;
-          end else begin
-            line_rest_q <= line_rest_q + 3'd2;
-          end
-        end
       end
       if (burst_done)
         active_q <= 1'b0;
+    end
+  end
+
+  // Line time is loaded in the cycle after the decision and steps with the entries.
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      line_time_q <= '0;
+      line_rest_q <= '0;
+      line_high_next_q <= 24'd1;
+    end else begin
+      line_high_next_q <= line_time_q[31:8] + 24'd1;
+      if (take_q) begin
+        line_time_q <= {grant_time_q[31:16] + {15'd0, line_offset_q[16]} + {15'd0, line_low_q[16]},
+                        line_low_q[15:0]};
+        line_rest_q <= line_start_rest_q;
+      end else if (entry_write) begin
+        if (burst_gigabit_q) begin
+          line_time_q[7:0] <= line_low_sum[7:0];
+          if (line_low_sum[8])
+            line_time_q[31:8] <= line_high_next_q;
+        end else if (line_rest_q >= 3'd3) begin
+          line_time_q[7:0] <= line_low_sum[7:0];
+          if (line_low_sum[8])
+            line_time_q[31:8] <= line_high_next_q;
+          line_rest_q <= line_rest_q - 3'd3;
+        end else begin
+          line_rest_q <= line_rest_q + 3'd2;
+        end
+      end
     end
   end
 
@@ -1166,7 +1297,7 @@ module onu_us_framer
     .oam_wr_data    (oam_tx_wr_data),
     .word_valid     (gen_valid),
     .word           (gen_word),
-    .word_take      (consume_done && (kind_q != JOB_DATA))
+    .word_take      (consume_done && !kind_data_q)
   );
 
   onu_us_crc32 u_crc (
@@ -1254,7 +1385,7 @@ module onu_us_framer
     end else begin
       burst_done_q <= burst_done;
       if (burst_done) begin
-        burst_frames_q <= frames_q + {7'd0, (kind_q == JOB_DATA) && burst_gigabit_q};
+        burst_frames_q <= frames_q + {7'd0, kind_data_q && burst_gigabit_q};
         burst_report_q <= report_q || (kind_q == JOB_REPORT);
       end
 

@@ -51,6 +51,7 @@ module onu_us_freelist (
   logic [9:0] fresh_q;
   logic [8:0] top_q;
   logic [9:0] depth_q;
+  logic [5:0] pushed_q;
   logic [8:0] cache_q [3];
   logic [1:0] cache_count_q;
   logic [8:0] write_page_q;
@@ -71,15 +72,16 @@ module onu_us_freelist (
   assign pop_return = (op_q == OP_POP_WAIT) && desc_rsp_valid;
   assign count_after_take = cache_count_q - {1'b0, page_take};
 
-  // One slot stays free for a page that a pop will return.
+  // One slot stays free for a page that a pop will return. The fill decisions count the
+  // cache as if no page were taken in this cycle, so page_take only steers the cache.
   assign direct_limit = (op_q == OP_POP_REQUEST || op_q == OP_POP_WAIT) ? 2'd2 : 2'd3;
-  assign direct_free = free_valid && !pop_return && (count_after_take < direct_limit);
+  assign direct_free = free_valid && !pop_return && (cache_count_q < direct_limit);
   assign single_push = free_valid && !direct_free && (op_q == OP_IDLE);
   assign chain_push = chain_valid && !single_push && (op_q == OP_IDLE);
   assign pop_start = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
-                     && (count_after_take < 2'd2) && (depth_q != 10'd0);
+                     && (cache_count_q < 2'd2) && (depth_q != 10'd0);
   assign fresh_insert = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
-                        && (count_after_take < 2'd2) && (depth_q == 10'd0) && (fresh_q != PAGES);
+                        && (cache_count_q < 2'd2) && (depth_q == 10'd0) && (fresh_q != PAGES);
   assign insert = pop_return || direct_free || fresh_insert;
 
   always_comb begin
@@ -99,6 +101,7 @@ module onu_us_freelist (
       fresh_q <= '0;
       top_q <= '0;
       depth_q <= '0;
+      pushed_q <= '0;
       cache_q[0] <= '0;
       cache_q[1] <= '0;
       cache_q[2] <= '0;
@@ -118,6 +121,14 @@ module onu_us_freelist (
       if (fresh_insert)
         fresh_q <= fresh_q + 10'd1;
 
+      // Pushed pages reach the depth a cycle later, off the page_take path. The stack
+      // is then in OP_WRITE, and the depth is read again only in OP_IDLE.
+      pushed_q <= '0;
+      if (op_q == OP_POP_WAIT && desc_rsp_valid)
+        depth_q <= depth_q - 10'd1;
+      else
+        depth_q <= depth_q + {4'd0, pushed_q};
+
       // Stack
       case (op_q)
         OP_IDLE: begin
@@ -125,13 +136,13 @@ module onu_us_freelist (
             write_page_q <= free_page;
             write_next_q <= top_q;
             top_q <= free_page;
-            depth_q <= depth_q + 10'd1;
+            pushed_q <= 6'd1;
             op_q <= OP_WRITE;
           end else if (chain_push) begin
             write_page_q <= chain_last;
             write_next_q <= top_q;
             top_q <= chain_first;
-            depth_q <= depth_q + {4'd0, chain_pages};
+            pushed_q <= chain_pages;
             op_q <= OP_WRITE;
           end else if (pop_start) begin
             op_q <= OP_POP_REQUEST;
@@ -148,7 +159,6 @@ module onu_us_freelist (
         default: begin
           if (desc_rsp_valid) begin
             top_q <= desc_rsp_next;
-            depth_q <= depth_q - 10'd1;
             op_q <= OP_IDLE;
           end
         end
@@ -165,7 +175,8 @@ module onu_us_freelist (
   assign desc_rd_req = (op_q == OP_POP_REQUEST);
   assign desc_rd_page = top_q;
 
-  assign pages_free = (fresh_q != PAGES) || (depth_q != 10'd0) || (cache_count_q != 2'd0);
+  assign pages_free = (fresh_q != PAGES) || (depth_q != 10'd0) || (pushed_q != 6'd0)
+                      || (cache_count_q != 2'd0);
   assign busy = (op_q != OP_IDLE);
 
 endmodule

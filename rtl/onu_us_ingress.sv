@@ -88,6 +88,8 @@ module onu_us_ingress (
   logic        dropping_q;
   logic [2:0]  queue_q;
   logic [11:0] octets_q;
+  logic        octets_long_q;
+  logic        octets_page_q;
   logic [8:0]  page_cur_q;
   logic [8:0]  page_first_q;
   logic [8:0]  page_second_q;
@@ -117,9 +119,11 @@ module onu_us_ingress (
   logic        chain_push;
 
   assign offset = in_first_q ? 12'd0 : octets_q;
-  assign page_start = (offset[5:0] == 6'd0);
+  assign page_start = in_first_q || octets_page_q;
   assign dropped_before = !in_first_q && dropping_q;
-  assign too_long = (offset >= 12'(MAX_OCTETS));
+  // The page and length tests are registered with the octet count, so page_take starts
+  // from flops.
+  assign too_long = !in_first_q && octets_long_q;
   assign page_needed = in_valid_q && page_start && !dropped_before && !too_long;
   assign page_take = page_needed && page_valid;
   assign dropping_now = dropped_before || too_long || (page_needed && !page_valid);
@@ -150,6 +154,8 @@ module onu_us_ingress (
       dropping_q <= 1'b0;
       queue_q <= '0;
       octets_q <= '0;
+      octets_long_q <= 1'b0;
+      octets_page_q <= 1'b1;
       page_cur_q <= '0;
       page_first_q <= '0;
       page_second_q <= '0;
@@ -159,6 +165,8 @@ module onu_us_ingress (
       dropping_q <= dropping_now;
       queue_q <= queue_now;
       octets_q <= octets_next;
+      octets_long_q <= (octets_next >= 12'(MAX_OCTETS));
+      octets_page_q <= (octets_next[5:0] == 6'd0);
       page_cur_q <= page_now;
       page_first_q <= first_now;
       page_second_q <= second_now;

@@ -51,14 +51,24 @@ module onu_us_mpcp_gen
   end
 
   // Word counter
+  // A take is registered before it moves the counter, and word_index adds it back, so
+  // the framer's late take strobe ends at one flop.
   logic [3:0] index_q;
+  logic       taken_q;
+  logic [3:0] word_index;
 
   always_ff @(posedge clk) begin
-    if (rst || start)
+    if (rst || start) begin
       index_q <= '0;
-    else if (word_take)
-      index_q <= index_q + 4'd1;
+      taken_q <= 1'b0;
+    end else begin
+      taken_q <= word_take;
+      if (taken_q)
+        index_q <= index_q + 4'd1;
+    end
   end
+
+  assign word_index = index_q + {3'd0, taken_q};
 
   // Header octets, common to the three MPCPDUs
   logic [47:0] source;
@@ -135,7 +145,7 @@ module onu_us_mpcp_gen
   always_comb begin
     for (int octet = 0; octet < 8; octet++) begin
       logic [6:0] position;
-      position = {index_q, 3'(octet)};
+      position = {word_index, 3'(octet)};
       if (position < 7'd20)
         parallel_word[8 * octet +: 8] = header_octet(position, source, opcode, timestamp);
       else
@@ -148,14 +158,14 @@ module onu_us_mpcp_gen
   logic [31:0] oam_high;
   logic [63:0] oam_word;
 
-  assign oam_low = mailbox_q[{index_q, 1'b0}];
-  assign oam_high = mailbox_q[{index_q, 1'b1}];
+  assign oam_low = mailbox_q[{word_index, 1'b0}];
+  assign oam_high = mailbox_q[{word_index, 1'b1}];
   assign oam_word = {oam_high[7:0], oam_high[15:8], oam_high[23:16], oam_high[31:24],
                      oam_low[7:0], oam_low[15:8], oam_low[23:16], oam_low[31:24]};
 
-  // REPORT body, one octet a cycle in four steps: find the octet's field, pick the queue
-  // value, divide it into time quanta (rounded up, 20 octets for 10G and 2 for 1G), and
-  // take its octet.
+  // REPORT body, one octet a cycle in five steps: find the octet's field, pick the queue
+  // value, scale it by three, divide it into time quanta (rounded up, 20 octets for 10G
+  // and 2 for 1G), and take its octet.
   // The quotient by 20 is y * 52429 / 2^20, exact for every 16-bit sum, and 52429 is
   // 4 * 3 * 0x1111 + 1, so the product is a few shifted additions.
   localparam logic [1:0] PICK_FIXED = 2'd0;
@@ -173,7 +183,7 @@ module onu_us_mpcp_gen
   logic [15:0] entry;
   logic [4:0]  value_index;
 
-  // Pipeline: field, pick, product parts, octet
+  // Pipeline: field, pick, scale, product parts, octet
   logic        field_valid_q;
   logic [2:0]  field_octet_q;
   logic [1:0]  field_kind_q;
@@ -184,6 +194,12 @@ module onu_us_mpcp_gen
   logic [1:0]  pick_kind_q;
   logic [7:0]  pick_fixed_q;
   logic [16:0] pick_rounded_q;
+  logic        scale_valid_q;
+  logic [2:0]  scale_octet_q;
+  logic [1:0]  scale_kind_q;
+  logic [7:0]  scale_fixed_q;
+  logic [16:0] scale_rounded_q;
+  logic [17:0] scale_triple_q;
   logic        part_valid_q;
   logic [2:0]  part_octet_q;
   logic [1:0]  part_kind_q;
@@ -191,14 +207,13 @@ module onu_us_mpcp_gen
   logic [16:0] part_rounded_q;
   logic [29:0] part_high_q;
   logic [21:0] part_low_q;
-  logic [17:0] triple;
   logic [11:0] quotient;
   logic [15:0] value;
   logic [7:0]  report_octet;
 
-  assign asking = (kind == KIND_REPORT) && (index_q >= 4'd2) && !ask_done_q
+  assign asking = (kind == KIND_REPORT) && (word_index >= 4'd2) && !ask_done_q
                    && (report_settled || (ask_octet_q != 3'd0));
-  assign report_position = {index_q, ask_octet_q};
+  assign report_position = {word_index, ask_octet_q};
 
   always_comb begin
     logic [6:0] body;
@@ -232,7 +247,6 @@ module onu_us_mpcp_gen
   end
 
   assign entry = report_values[REPORT_WIDTH * int'(field_index_q) +: REPORT_WIDTH];
-  assign triple = {pick_rounded_q, 1'b0} + {1'b0, pick_rounded_q};
   assign quotient = 12'(({part_high_q, 2'b00} + {8'd0, part_low_q, 2'b00} + {15'd0, part_rounded_q}) >> 20);
   assign value = gigabit ? part_rounded_q[16:1] : {4'd0, quotient};
 
@@ -244,23 +258,47 @@ module onu_us_mpcp_gen
     endcase
   end
 
+  // Only the control flops restart for a new word. The data flops are written before
+  // they are used, which keeps word_take off their enables.
   always_ff @(posedge clk) begin
     if (rst || start || word_take) begin
-      assembly_q <= '0;
       ask_octet_q <= '0;
       ask_done_q <= 1'b0;
       assembly_valid_q <= 1'b0;
       field_valid_q <= 1'b0;
+      pick_valid_q <= 1'b0;
+      scale_valid_q <= 1'b0;
+      part_valid_q <= 1'b0;
+    end else begin
+      field_valid_q <= asking;
+      if (asking) begin
+        ask_octet_q <= ask_octet_q + 3'd1;
+        ask_done_q <= (ask_octet_q == 3'd7);
+      end
+      pick_valid_q <= field_valid_q;
+      scale_valid_q <= pick_valid_q;
+      part_valid_q <= scale_valid_q;
+      if (part_valid_q && (part_octet_q == 3'd7))
+        assembly_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      assembly_q <= '0;
       field_octet_q <= '0;
       field_kind_q <= PICK_FIXED;
       field_fixed_q <= '0;
       field_index_q <= '0;
-      pick_valid_q <= 1'b0;
       pick_octet_q <= '0;
       pick_kind_q <= PICK_FIXED;
       pick_fixed_q <= '0;
       pick_rounded_q <= '0;
-      part_valid_q <= 1'b0;
+      scale_octet_q <= '0;
+      scale_kind_q <= PICK_FIXED;
+      scale_fixed_q <= '0;
+      scale_rounded_q <= '0;
+      scale_triple_q <= '0;
       part_octet_q <= '0;
       part_kind_q <= PICK_FIXED;
       part_fixed_q <= '0;
@@ -268,47 +306,65 @@ module onu_us_mpcp_gen
       part_high_q <= '0;
       part_low_q <= '0;
     end else begin
-      field_valid_q <= asking;
       if (asking) begin
-        ask_octet_q <= ask_octet_q + 3'd1;
-        ask_done_q <= (ask_octet_q == 3'd7);
         field_octet_q <= ask_octet_q;
         field_kind_q <= pick;
         field_fixed_q <= fixed_octet;
         field_index_q <= value_index;
       end
-
-      pick_valid_q <= field_valid_q;
       pick_octet_q <= field_octet_q;
       pick_kind_q <= field_kind_q;
       pick_fixed_q <= field_fixed_q;
       pick_rounded_q <= {1'b0, entry} + (gigabit ? 17'd1 : 17'd19);
-
-      part_valid_q <= pick_valid_q;
-      part_octet_q <= pick_octet_q;
-      part_kind_q <= pick_kind_q;
-      part_fixed_q <= pick_fixed_q;
-      part_rounded_q <= pick_rounded_q;
-      part_high_q <= {triple, 12'd0} + {4'd0, triple, 8'd0};
-      part_low_q <= {triple, 4'd0} + {4'd0, triple};
-
-      if (part_valid_q) begin
+      scale_octet_q <= pick_octet_q;
+      scale_kind_q <= pick_kind_q;
+      scale_fixed_q <= pick_fixed_q;
+      scale_rounded_q <= pick_rounded_q;
+      scale_triple_q <= {pick_rounded_q, 1'b0} + {1'b0, pick_rounded_q};
+      part_octet_q <= scale_octet_q;
+      part_kind_q <= scale_kind_q;
+      part_fixed_q <= scale_fixed_q;
+      part_rounded_q <= scale_rounded_q;
+      part_high_q <= {scale_triple_q, 12'd0} + {4'd0, scale_triple_q, 8'd0};
+      part_low_q <= {scale_triple_q, 4'd0} + {4'd0, scale_triple_q};
+      if (part_valid_q)
         assembly_q[8 * part_octet_q +: 8] <= report_octet;
-        if (part_octet_q == 3'd7)
-          assembly_valid_q <= 1'b1;
-      end
     end
   end
+
+  // Word port, registered so that the framer's word select starts from flops. A taken
+  // word is followed by one cycle without a word while the next one is registered.
+  logic        next_valid;
+  logic [63:0] next_word;
+  logic        word_valid_q;
+  logic [63:0] word_q;
 
   always_comb begin
-    word_valid = 1'b1;
-    word = parallel_word;
+    next_valid = 1'b1;
+    next_word = parallel_word;
     if (kind == KIND_OAM) begin
-      word = oam_word;
-    end else if ((kind == KIND_REPORT) && (index_q >= 4'd2)) begin
-      word = assembly_q;
-      word_valid = assembly_valid_q;
+      next_word = oam_word;
+    end else if ((kind == KIND_REPORT) && (word_index >= 4'd2)) begin
+      next_word = assembly_q;
+      next_valid = assembly_valid_q;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst || start || word_take)
+      word_valid_q <= 1'b0;
+    else
+      word_valid_q <= next_valid;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      word_q <= '0;
+    else
+      word_q <= next_word;
+  end
+
+  assign word_valid = word_valid_q;
+  assign word = word_q;
 
 endmodule

@@ -104,11 +104,12 @@ module onu_us_report
   logic [1:0]  restart_set_q;
 
   // Processor: phase A picks an event, phase B reads its queue's trackers into registers,
-  // phase S registers the sums and threshold tests, and phase C selects and writes the
-  // new state back. Events arrive far apart, so one in four cycles is plenty.
-  logic [1:0]  phase_q;
+  // phase S registers the sums, phase T the threshold tests, and phase C selects and
+  // writes the new state back. Events arrive far apart, so one in five cycles is plenty.
+  logic [2:0]  phase_q;
   logic        phase_b_q;
   logic        phase_s_q;
+  logic        phase_t_q;
   logic        phase_c_q;
   event_t      event_q;
   logic [2:0]  queue_q;
@@ -132,11 +133,11 @@ module onu_us_report
         unfreeze_queue = 3'(q);
   end
 
-  assign pick_take = (phase_q == 2'd0) && take_hold_q;
-  assign pick_commit = (phase_q == 2'd0) && !take_hold_q && commit_hold_q;
-  assign pick_walk = (phase_q == 2'd0) && !take_hold_q && !commit_hold_q && walk_hold_q;
-  assign pick_restart = (phase_q == 2'd0) && !take_hold_q && !commit_hold_q && !walk_hold_q && restart_hold_q;
-  assign pick_unfreeze = (phase_q == 2'd0) && !take_hold_q && !commit_hold_q && !walk_hold_q && !restart_hold_q
+  assign pick_take = (phase_q == 3'd0) && take_hold_q;
+  assign pick_commit = (phase_q == 3'd0) && !take_hold_q && commit_hold_q;
+  assign pick_walk = (phase_q == 3'd0) && !take_hold_q && !commit_hold_q && walk_hold_q;
+  assign pick_restart = (phase_q == 3'd0) && !take_hold_q && !commit_hold_q && !walk_hold_q && restart_hold_q;
+  assign pick_unfreeze = (phase_q == 3'd0) && !take_hold_q && !commit_hold_q && !walk_hold_q && !restart_hold_q
                          && (unfreeze_q != '0);
   assign pick = pick_take || pick_commit || pick_walk || pick_restart || pick_unfreeze;
 
@@ -152,9 +153,11 @@ module onu_us_report
       cost_q <= '0;
     end else begin
       if (pick)
-        phase_q <= 2'd1;
-      else if (phase_q != 2'd0)
-        phase_q <= phase_q + 2'd1;
+        phase_q <= 3'd1;
+      else if (phase_q == 3'd4)
+        phase_q <= 3'd0;
+      else if (phase_q != 3'd0)
+        phase_q <= phase_q + 3'd1;
       if (pick_take) begin
         event_q <= EVENT_TAKE;
         queue_q <= take_queue_q;
@@ -186,9 +189,10 @@ module onu_us_report
     end
   end
 
-  assign phase_b_q = (phase_q == 2'd1);
-  assign phase_s_q = (phase_q == 2'd2);
-  assign phase_c_q = (phase_q == 2'd3);
+  assign phase_b_q = (phase_q == 3'd1);
+  assign phase_s_q = (phase_q == 3'd2);
+  assign phase_t_q = (phase_q == 3'd3);
+  assign phase_c_q = (phase_q == 3'd4);
 
   // Phase B: the selected queue's trackers and context
   logic [15:0] threshold [SETS];
@@ -249,23 +253,57 @@ module onu_us_report
   logic [15:0] held_new;
   logic [8:0]  new_page_new;
   logic        new_valid_new;
-  logic [15:0] sum_plus    [SETS];
+  logic [15:0] sum_plus    [QUEUE_SETS];
+  logic [15:0] sum_minus   [QUEUE_SETS];
+  logic [16:0] sum_wide    [SETS];
   logic        fits        [SETS];
+  logic        at_pointer  [SETS];
+  logic [15:0] held_plus;
+  logic [15:0] sum_unheld;
+  logic        at_tail;
+  logic        at_new;
 
   assign cost_octets = {4'd0, cost_q};
 
-  // Phase S: sums and threshold tests of the three sets
+  // Phases S and T: every sum, threshold test and pointer compare, so that phase C only
+  // selects
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int s = 0; s < SETS; s++) begin
+      for (int s = 0; s < QUEUE_SETS; s++) begin
         sum_plus[s] <= '0;
-        fits[s] <= 1'b0;
+        sum_minus[s] <= '0;
       end
-    end else if (phase_s_q) begin
       for (int s = 0; s < SETS; s++) begin
-        sum_plus[s] <= sum_old[s] + cost_octets;
-        fits[s] <= ({1'b0, sum_old[s]} + {5'd0, cost_q}) <= {1'b0, threshold[s]};
+        sum_wide[s] <= '0;
+        at_pointer[s] <= 1'b0;
       end
+      held_plus <= '0;
+      sum_unheld <= '0;
+      at_tail <= 1'b0;
+      at_new <= 1'b0;
+    end else if (phase_s_q) begin
+      for (int s = 0; s < QUEUE_SETS; s++) begin
+        sum_plus[s] <= sum_old[s] + cost_octets;
+        sum_minus[s] <= sum_old[s] - cost_octets;
+      end
+      for (int s = 0; s < SETS; s++) begin
+        sum_wide[s] <= {1'b0, sum_old[s]} + {5'd0, cost_q};
+        at_pointer[s] <= !all_old[s] && (pointer_old[s] == page_q);
+      end
+      held_plus <= held_old + cost_octets;
+      sum_unheld <= sum_old[3] + held_old;
+      at_tail <= (page_q == tail_page);
+      at_new <= new_valid_old && (page_q == new_page_old);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int s = 0; s < SETS; s++)
+        fits[s] <= 1'b0;
+    end else if (phase_t_q) begin
+      for (int s = 0; s < SETS; s++)
+        fits[s] <= (sum_wide[s] <= {1'b0, threshold[s]});
     end
   end
 
@@ -283,27 +321,27 @@ module onu_us_report
 
     case (event_q)
       EVENT_TAKE: begin
-        sum_new[3] = sum_old[3] - cost_octets;
+        sum_new[3] = sum_minus[3];
         for (int s = 0; s < SETS; s++) begin
-          if (!all_old[s] && (pointer_old[s] == page_q)) begin
+          if (at_pointer[s]) begin
             pointer_new[s] = next_q;
             all_new[s] = flag_q;
             recheck_new[s] = !flag_q;
           end else begin
-            sum_new[s] = sum_old[s] - cost_octets;
+            sum_new[s] = sum_minus[s];
             recheck_new[s] = !all_old[s];
           end
         end
       end
       EVENT_COMMIT: begin
         if (frozen) begin
-          held_new = held_old + cost_octets;
+          held_new = held_plus;
           if (!new_valid_old) begin
             new_page_new = page_q;
             new_valid_new = 1'b1;
           end
         end else begin
-          sum_new[3] = sum_old[3] + cost_octets;
+          sum_new[3] = sum_plus[3];
         end
         for (int s = 0; s < SETS; s++) begin
           if (all_old[s]) begin
@@ -318,12 +356,12 @@ module onu_us_report
         end
       end
       EVENT_WALK: begin
-        if (!all_old[set_q] && (pointer_old[set_q] == page_q)) begin
-          if (frozen && new_valid_old && (page_q == new_page_old)) begin
+        if (at_pointer[set_q]) begin
+          if (frozen && at_new) begin
             recheck_new[set_q] = 1'b0;
           end else if (!fits[set_q]) begin
             recheck_new[set_q] = 1'b0;
-          end else if (page_q == tail_page) begin
+          end else if (at_tail) begin
             sum_new[set_q] = sum_plus[set_q];
             all_new[set_q] = 1'b1;
             recheck_new[set_q] = 1'b0;
@@ -340,7 +378,7 @@ module onu_us_report
         recheck_new[set_q] = !empty;
       end
       default: begin
-        sum_new[3] = sum_old[3] + held_old;
+        sum_new[3] = sum_unheld;
         held_new = '0;
         new_valid_new = 1'b0;
         for (int s = 0; s < SETS; s++)
@@ -542,7 +580,15 @@ module onu_us_report
     end
   end
 
+  // A held take or commit is picked before the next one of its kind arrives.
+  always_ff @(posedge clk) begin
+    if (!rst && take_valid)
+      assert (!take_hold_q || pick_take);
+    if (!rst && commit_valid)
+      assert (!commit_hold_q || pick_commit);
+  end
+
   assign settled = !take_hold_q && !commit_hold_q && !walk_hold_q && !restart_hold_q && !walk_busy_q
-                   && (phase_q == 2'd0) && (unfreeze_q == '0) && !recheck_any && !take_valid && !commit_valid;
+                   && (phase_q == 3'd0) && (unfreeze_q == '0) && !recheck_any && !take_valid && !commit_valid;
 
 endmodule

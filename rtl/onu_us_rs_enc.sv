@@ -63,6 +63,25 @@ module onu_us_rs_enc (
     return result;
   endfunction
 
+  // Two division steps are linear in the top two remainder symbols and the two data
+  // symbols. Column c of the matrix is the remainder that input bit c alone adds, and
+  // each remainder bit becomes one balanced XOR tree instead of two chained steps.
+  function automatic logic [32*256-1:0] pair_matrix();
+    logic [32*256-1:0] matrix;
+    logic [31:0]       unit;
+    logic [255:0]      column;
+    matrix = '0;
+    for (int input_bit = 0; input_bit < 32; input_bit++) begin
+      unit = 32'd1 << input_bit;
+      column = divide_step(divide_step({unit[31:16], 240'd0}, unit[7:0]), unit[15:8]);
+      for (int row = 0; row < 256; row++)
+        matrix[32 * row + input_bit] = column[row];
+    end
+    return matrix;
+  endfunction
+
+  localparam logic [32*256-1:0] PAIR_MATRIX = pair_matrix();
+
   // Input queue
   logic [63:0] queue_mem [4];
   logic [1:0]  queue_rd_q;
@@ -81,7 +100,15 @@ module onu_us_rs_enc (
   assign load = (!busy_q || (pair_q == 2'd3)) && (queue_count_q != 3'd0);
   assign push_ready = (queue_count_q != 3'd4);
   // The block shifts by two symbols a cycle, so the divider always takes bits 15:0.
-  assign remainder_next = divide_step(divide_step(remainder_q, block_q[7:0]), block_q[15:8]);
+  logic [31:0]  pair_input;
+  logic [255:0] remainder_shifted;
+
+  assign pair_input = {remainder_q[255:240], block_q[15:0]};
+  assign remainder_shifted = {remainder_q[239:0], 16'd0};
+
+  for (genvar row = 0; row < 256; row++) begin : g_pair
+    assign remainder_next[row] = remainder_shifted[row] ^ (^(pair_input & PAIR_MATRIX[32 * row +: 32]));
+  end
 
   always_ff @(posedge clk) begin
     if (rst || clear) begin
@@ -96,10 +123,11 @@ module onu_us_rs_enc (
       pair_q <= '0;
       blocks_q <= '0;
     end else begin
-      if (push) begin
+      // The free entry at the write pointer follows push_data, so push only moves the pointer.
+      if (queue_count_q != 3'd4)
         queue_mem[queue_wr_q] <= push_data;
+      if (push)
         queue_wr_q <= queue_wr_q + 2'd1;
-      end
       if (load)
         queue_rd_q <= queue_rd_q + 2'd1;
       queue_count_q <= queue_count_q + {2'd0, push} - {2'd0, load};

@@ -29,6 +29,7 @@ module onu_us_txfifo
   logic [4:0]           wptr_gray_q;
   logic [4:0]           rptr_gray_sync;
   logic [4:0]           rptr_sync;
+  logic [4:0]           rptr_q;
   logic [4:0]           wptr_next;
 
   sync_cell #(
@@ -41,17 +42,36 @@ module onu_us_txfifo
 
   assign rptr_sync = gray_to_binary(rptr_gray_sync);
   assign wptr_next = wptr_q + 5'd1;
-  assign full = (wptr_q[3:0] == rptr_sync[3:0]) && (wptr_q[4] != rptr_sync[4]);
-  assign empty = (wptr_q == rptr_sync);
 
+  // The read pointer is converted a cycle ahead, so full starts from flops. Full then
+  // clears one cycle later than it could, which only delays a write.
+  always_ff @(posedge clk) begin
+    if (clear)
+      rptr_q <= '0;
+    else
+      rptr_q <= rptr_sync;
+  end
+
+  assign full = (wptr_q[3:0] == rptr_q[3:0]) && (wptr_q[4] != rptr_q[4]);
+  assign empty = (wptr_q == rptr_q);
+
+  // The entry at the write pointer is loaded in every cycle in which the FIFO is not full,
+  // and write only moves the pointer. That entry is not yet visible to the read side, and
+  // the late write strobe then drives five flops instead of the whole storage.
   always_ff @(posedge clk) begin
     if (clear) begin
       for (int entry = 0; entry < TXF_DEPTH; entry++)
         storage_q[entry] <= '0;
+    end else if (!full) begin
+      storage_q[wptr_q[3:0]] <= write_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
       wptr_q <= '0;
       wptr_gray_q <= '0;
     end else if (write) begin
-      storage_q[wptr_q[3:0]] <= write_data;
       wptr_q <= wptr_next;
       wptr_gray_q <= wptr_next ^ (wptr_next >> 1);
     end

@@ -262,6 +262,26 @@ def next_stage(inst):
     return found[0] if len(found) == 1 else None
 
 
+def through_buffers(net):
+    """The net behind a port's input buffer."""
+    loads = [term for term in net.getITerms() if term.isInputSignal()]
+    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
+        return loads[0].getInst().getFirstOutput().getNet()
+    return net
+
+
+def reaches_port(bterm):
+    """Ids of the port's net and of the net in front of its output buffer."""
+    net = bterm.getNet()
+    ids = {net.getId()}
+    drivers = [term for term in net.getITerms() if term.isOutputSignal()]
+    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF"):
+        ahead = drivers[0].getInst().findITerm("A").getNet()
+        if ahead is not None:
+            ids.add(ahead.getId())
+    return ids
+
+
 def check_scan(block, chains):
     flops = {inst.getName(): inst for inst in block.getInsts() if inst.getMaster().getName().startswith("SDFH")}
     plain = [inst.getName() for inst in block.getInsts()
@@ -280,10 +300,10 @@ def check_scan(block, chains):
         if start is None or end is None or start.getNet() is None:
             problems.append(f"chain {number}: port missing or open")
             continue
-        net = start.getNet()
+        net = through_buffers(start.getNet())
         order = []
         while True:
-            if end.getNet() is not None and net.getId() == end.getNet().getId():
+            if end.getNet() is not None and net.getId() in reaches_port(end):
                 break
             loads = [term for term in net.getITerms() if term.getMTerm().getName() == "SI" and term.getInst().getName() in flops]
             if len(loads) != 1:

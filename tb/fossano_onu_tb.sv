@@ -14,10 +14,11 @@ module fossano_onu_tb;
   // latency is counted from the crossing of its DA block, the block after the start block.
   localparam int RX_WRITE_CYCLES = 3;
 
-  // Local time takes an MPCPDU's timestamp at a fixed delay after the crossing of the block
-  // MPCP_LOAD_BLOCK data blocks after the start block (the block with timestamp octets 16 to
-  // 19), and counts its quanta from there.
+  // Local time is the MPCPDU's timestamp plus TIME_OFFSET plus MPCP_CROSSING_QUANTA at the
+  // crossing of the block MPCP_LOAD_BLOCK data blocks after the start block (the block with
+  // timestamp octets 16 to 19), and a quantum starts at that clk_core edge.
   localparam int MPCP_LOAD_BLOCK = 3;
+  localparam int MPCP_CROSSING_QUANTA = 3;
 
   // Reset effects at the ports, in edges of the port's clock. Flops reset synchronously, and a
   // sleeping region needs one edge for its gate to open, so outputs are judged from the third
@@ -1390,8 +1391,7 @@ module fossano_onu_tb;
   // ------------------------------------------------------------------------------------------
 
   // The latest MPCPDU whose load comes before the grant's start: its crossing cycle and the
-  // quanta from its loaded value to the start. The constant delay of the load itself is left
-  // out, so it appears in the measured grant delay.
+  // quanta from the local time at that crossing to the start.
   function automatic bit grant_load(int g, output longint load_cycle, output longint quanta);
     longint stamp;
     longint start;
@@ -1406,7 +1406,7 @@ module fossano_onu_tb;
       if (ds_frames[f][111:104] == 8'd4 && !ds_frames[f][100] && crossing_cycle[2 * f + 1] >= 0) begin
         first_line = int'(ds_frames[f][63:32]);
         stamp = longint'({ds_expected[first_line + 8][15:0], ds_expected[first_line + 9][15:0]});
-        stamp = stamp + longint'($signed(time_offset));
+        stamp = stamp + longint'($signed(time_offset)) + longint'(MPCP_CROSSING_QUANTA);
         distance = start - stamp;
         if (distance > 0) begin
           found = 1'b1;

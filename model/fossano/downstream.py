@@ -210,11 +210,13 @@ class OnuReceiver:
         self.aligned = False
         self.headers = []
         self.pending = []
+        self.missed = 0
 
     def _clear_fec(self):
         self.aligned = False
         self.headers = []
         self.pending = []
+        self.missed = 0
 
     def _apply(self, cycle, kind, value, lock):
         if kind == "config":
@@ -273,10 +275,11 @@ class OnuReceiver:
     # FEC alignment and decoding
     def _fec_block(self, position, block):
         header, payload = block
+        self.headers = (self.headers + [header])[-4:]
         if not self.aligned:
-            self.headers = (self.headers + [header])[-4:]
             if tuple(self.headers) == pcs.PARITY_HEADERS:
                 self.aligned = True
+                self.missed = 0
                 self.pending = []
             return
         self.pending.append((position, header, payload))
@@ -284,15 +287,16 @@ class OnuReceiver:
             return
         codeword = self.pending
         self.pending = []
-        if tuple(entry[1] for entry in codeword[27:]) != pcs.PARITY_HEADERS:
-            self.aligned = False
-            self.headers = []
-            self._end_frame(error=True)
-            return
+        # A codeword without the parity pattern is still decoded; the fourth in a row
+        # loses alignment after it has been delivered
+        if tuple(self.headers) == pcs.PARITY_HEADERS:
+            self.missed = 0
+        else:
+            self.missed += 1
         octets = []
         for entry in codeword:
             octets += pcs.unpack_octets(entry[2])
-        corrected, positions = galois.EPON_RS.decode(octets)
+        corrected, positions = galois.EPON_RS.decode_in_line(octets)
         self.counters["codewords"] += 1
         if positions is None:
             self.counters["uncorrectable"] += 1
@@ -301,6 +305,9 @@ class OnuReceiver:
         for index, entry in enumerate(codeword[:27]):
             payload = pcs.pack_octets(corrected[8 * index:8 * index + 8])
             self._mac_block(entry[0], entry[1], payload)
+        if self.missed == 4:
+            self.aligned = False
+            self._end_frame(error=True)
 
     # Frame delineation and steering
     def _mac_block(self, position, header, line_payload):

@@ -1,6 +1,7 @@
 """The runs of the test cases, each with a fixed seed."""
 
 from . import frames, galois
+from .timing import MPCP_LATENCY
 from .cases import (DOMAIN_CORE, DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, KIND_BROADCAST, KIND_OWN_ADDRESS,
                     OUTCOME_EITHER, OUTCOME_NONE, OUTCOME_RESET, CaseError, Run)
 from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, DRIFT_THRESHOLD, DS_CRC_ERRORS,
@@ -48,7 +49,6 @@ def bypass(folder):
             counts["drops"] += 1
         elif choice == 2:
             run.data_frame(SECOND_LLID, length, bad_fcs=True)
-            counts["uni"] += 1
             counts["crc"] += 1
         else:
             llid = run.rng.choice((SECOND_LLID, BROADCAST))
@@ -119,7 +119,7 @@ def fec(folder):
         if index == bad_index:
             data_octets = [8 * block + k for block in range(27) for k in range(8)]
             run.line.corrupt(index, run.rng.sample(data_octets, 20))
-            if galois.EPON_RS.decode(run.line.codeword_octets(index))[1] is not None:
+            if galois.EPON_RS.decode_in_line(run.line.codeword_octets(index))[1] is not None:
                 raise CaseError("the uncorrectable codeword decodes")
             bad_frame.record.damaged = True
         elif index == bad_index + 2:
@@ -137,7 +137,7 @@ def fec(folder):
         run.line.corrupt(index, run.rng.sample(range(248), 1 + run.rng.randrange(16)))
     for index in range(last, len(run.line.codewords)):
         octets = run.line.codeword_octets(index)
-        _, positions = galois.EPON_RS.decode(octets)
+        _, positions = galois.EPON_RS.decode_in_line(octets)
         corrected += len(positions or [])
     run.traffic(10, [SECOND_LLID, BROADCAST])
     run.wait(200)
@@ -369,10 +369,14 @@ def fec_switch(folder):
     run.traffic(20, [SECOND_LLID, BROADCAST], lengths=(64, 800))
 
     for enable in (False, True, False, True):
-        # The line changes first, the register follows; a frame is in flight
+        # The line changes first, the register follows; a frame is in flight. After the
+        # line drops FEC the decoder still takes its blocks as codewords until it loses
+        # alignment, so that frame reaches the UNI garbled and ended with an error.
         run.line.set_fec(enable)
         with run.uncertain():
-            run.data_frame(SECOND_LLID, 1518)
+            sent = run.data_frame(SECOND_LLID, 1518)
+            if not enable:
+                sent.record.damaged = True
             run.write(CTRL, CTRL_FEC_ENABLE if enable else 0)
             run.settle()
             run.wait(200)
@@ -465,8 +469,9 @@ def lock(folder):
     run.line.bad_headers(10, spacing=5)
     run.traffic(6, [ONU_LLID, BROADCAST], lengths=(64, 600))
 
-    # Sixteen bad headers in a frame: lock is lost in the middle of it
-    run.data_frame(ONU_LLID, 1518, header_errors=tuple(range(30, 46)))
+    # Bad headers in a frame: lock is lost in the middle of it. A run of 31 puts 16 of them
+    # into one window of 64 blocks wherever the windows fall.
+    run.data_frame(ONU_LLID, 1518, header_errors=tuple(range(30, 61)))
     run.acquire(relock=True)
     run.read(IRQ_STATUS, IRQ_LOCK_LOST, IRQ_LOCK_LOST)
     run.write(IRQ_STATUS, IRQ_LOCK_LOST)
@@ -478,6 +483,8 @@ def lock(folder):
     for number in range(3):
         start, length = _report_only(run)
         if number == 0:
+            # After the GATE is taken, which ends more than 1,024 quanta without one
+            run.wait(MPCP_LATENCY)
             run.write(REG_TIMEOUT, 1)
         run.traffic(4, [ONU_LLID], lengths=(64, 400))
         run.wait_quantum(start + length)

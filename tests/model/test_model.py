@@ -13,7 +13,7 @@ ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)
 sys.path.insert(0, os.path.join(ROOT, "model"))
 
 from fossano import (cases, check, crc, frames, galois, hexfiles, line8b10b, pcs,  # noqa: E402
-                     upstream)
+                     runs, upstream)
 
 
 def carryless_multiply(a, b, polynomial=0x11D, bits=8):
@@ -159,6 +159,32 @@ class ReedSolomon(unittest.TestCase):
                 else:
                     self.assertFalse(any(code.syndromes(corrected)))
                     self.assertLessEqual(sum(a != b for a, b in zip(corrected, received)), 16)
+
+    def test_in_line_decoder_agrees_when_correctable(self):
+        rng = random.Random(12)
+        code = galois.EPON_RS
+        for errors in (0, 1, 5, 16, 16):
+            word = code.encode([rng.getrandbits(8) for _ in range(216)])
+            received = list(word)
+            for position in rng.sample(range(248), errors):
+                received[position] ^= rng.randrange(1, 256)
+            self.assertEqual(code.decode_in_line(received), code.decode(received))
+
+    def test_in_line_decoder_keeps_search_corrections(self):
+        # Twenty errors give a locator of length 16 whose roots do not all lie on the
+        # shortened word; the roots that do are still corrected
+        rng = random.Random(13)
+        code = galois.EPON_RS
+        kept = 0
+        for _ in range(20):
+            received = code.encode([rng.getrandbits(8) for _ in range(216)])
+            for position in rng.sample(range(248), 20):
+                received[position] ^= rng.randrange(1, 256)
+            output, found = code.decode_in_line(received)
+            self.assertIsNone(found)
+            self.assertIsNone(code.decode(received)[1])
+            kept += output != received
+        self.assertGreater(kept, 0)
 
     def test_single_error_against_exhaustive_search(self):
         rng = random.Random(9)
@@ -372,8 +398,9 @@ class Cases(unittest.TestCase):
         self.assertNotEqual(check.check_case(self.folder), [])
 
     def test_committed_cases(self):
+        # Other folders under tests/cases hold inputs of the flow's own checks
         root = os.path.join(ROOT, "tests", "cases")
-        names = sorted(name for name in os.listdir(root) if os.path.isdir(os.path.join(root, name)))
+        names = sorted(runs.RUNS)
         self.assertTrue(names, "no committed cases")
         for name in names:
             self.assertEqual(check.check_case(os.path.join(root, name)), [], name)

@@ -209,11 +209,16 @@ module mpcp_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // Local time expected from a timestamp taken at timestamp_cycle
+  // Local time expected from a timestamp whose word 9 the parser took at timestamp_cycle.
+  // Local time is the timestamp plus the offset plus CROSSING_QUANTA at the crossing of
+  // the timestamp's block, which in the full block comes LOAD_LEAD edges before that.
+  localparam int CROSSING_QUANTA = 3;
+  localparam int LOAD_LEAD = 10;
+
   function automatic logic [31:0] expected_time(input logic [31:0] timestamp, input logic [15:0] offset);
     longint elapsed;
-    elapsed = cycle - timestamp_cycle;
-    return timestamp + {{16{offset[15]}}, offset} + 32'(elapsed / 17);
+    elapsed = cycle - timestamp_cycle + LOAD_LEAD;
+    return timestamp + {{16{offset[15]}}, offset} + 32'(CROSSING_QUANTA) + 32'(elapsed / 17);
   endfunction
 
   task automatic wait_local_time(input logic [31:0] target);
@@ -414,7 +419,7 @@ module mpcp_tb;
     send_frame(1'b1, 3'd0);
     wait_local_time(base_time + 32'd36);
     cfg_time_offset = 16'd0;
-    frame_header(MAC_BASE, 16'h0002, local_time + 32'd6);
+    frame_header(MAC_BASE, 16'h0002, local_time + 32'd6 - 32'(CROSSING_QUANTA));
     octets[20] = 8'h00;
     send_frame(1'b1, 3'd0);
     wait_cycles(10);

@@ -5,7 +5,7 @@ module onu_ds_mac_tb;
   import onu_pkg::*;
 
   localparam int FEC_DELAY = 272;
-  localparam int BYPASS_LATENCY = 6;
+  localparam int BYPASS_LATENCY = 7;
   localparam int FEC_LATENCY = FEC_DELAY + 7;
 
   localparam logic [47:0] MAC_BASE = 48'h02_11_22_33_44_50;
@@ -192,6 +192,7 @@ module onu_ds_mac_tb;
   logic        line_running = 1'b0;
   logic        line_restart = 1'b1;
   logic        rx_flush = 1'b0;
+  logic        parity_fault = 1'b0;
   int          line_data_blocks = 0;
   logic [57:0] scrambler = '1;
 
@@ -244,6 +245,10 @@ module onu_ds_mac_tb;
           block.parity = 1'b1;
           block.payload = {$urandom, $urandom};
           block.header = ((line_data_blocks == 28) || (line_data_blocks == 29)) ? 2'b11 : 2'b00;
+          if (parity_fault && (line_data_blocks == 28)) begin
+            block.header = 2'b10;
+            parity_fault = 1'b0;
+          end
           line_data_blocks = (line_data_blocks == 30) ? 0 : line_data_blocks + 1;
         end else begin
           if (line_queue.size() != 0)
@@ -361,6 +366,7 @@ module onu_ds_mac_tb;
     int              latency_cycles;
     bit              mpcp;
     bit              mpcp_ok;
+    bit              fec;
   endclass
 
   frame_record uni_expected[$];
@@ -493,12 +499,15 @@ module onu_ds_mac_tb;
   end
 
   // MPCP monitor
+  // The MPCP copy holds the whole frame with its FCS. Through the decoder its timestamp
+  // (octets 16 to 19) is 16 quanta later.
   logic [15:0] mpcp_words[$];
 
   always @(posedge clk) begin
     frame_record expected;
-    int          payload;
+    int          total;
     logic [15:0] word;
+    logic [31:0] stamp;
     if (mpcp_rx_valid) begin
       if (mpcp_rx_first != (mpcp_words.size() == 0))
         fail("mpcp_rx_first misplaced");
@@ -509,15 +518,22 @@ module onu_ds_mac_tb;
         end else begin
           expected = mpcp_expected.pop_front();
           mpcp_frames_seen++;
-          payload = expected.octets.size() - 4;
-          if (mpcp_words.size() != (payload + 1) / 2)
-            fail($sformatf("frame %0d: %0d MPCP words, expected %0d", expected.index, mpcp_words.size(), (payload + 1) / 2));
+          total = expected.octets.size();
+          if (mpcp_words.size() != (total + 1) / 2)
+            fail($sformatf("frame %0d: %0d MPCP words, expected %0d", expected.index, mpcp_words.size(), (total + 1) / 2));
           if (mpcp_rx_ok != expected.mpcp_ok)
             fail($sformatf("frame %0d: mpcp_rx_ok %0d", expected.index, mpcp_rx_ok));
           if (int'(mpcp_rx_link) != expected.link)
             fail($sformatf("frame %0d: mpcp_rx_link %0d", expected.index, mpcp_rx_link));
+          stamp = {expected.octets[16], expected.octets[17], expected.octets[18], expected.octets[19]};
+          if (expected.fec)
+            stamp = stamp + 32'd16;
           foreach (mpcp_words[index]) begin
-            word = {expected.octets[2*index], (2*index + 1 < payload) ? expected.octets[2*index + 1] : 8'h00};
+            word = {expected.octets[2*index], (2*index + 1 < total) ? expected.octets[2*index + 1] : 8'h00};
+            if (index == 8)
+              word = stamp[31:16];
+            if (index == 9)
+              word = stamp[15:0];
             if (mpcp_words[index] != word)
               fail($sformatf("frame %0d: MPCP word %0d is %h, expected %h", expected.index, index, mpcp_words[index], word));
           end
@@ -629,6 +645,7 @@ module onu_ds_mac_tb;
     record.crc_good = crc_good;
     record.latency = latency;
     record.latency_cycles = line_fec ? FEC_LATENCY : BYPASS_LATENCY;
+    record.fec = line_fec;
     mpcp_candidate = (destination == MAC_CONTROL) || (destination[47:3] == MAC_BASE[47:3]);
     oam_candidate = (destination == SLOW_PROTOCOLS);
     confirmed = (length >= 16) && ((mpcp_candidate && (ether_type == 16'h8808)) || (oam_candidate && (ether_type == 16'h8809) && (subtype == 3)));
@@ -966,6 +983,43 @@ module onu_ds_mac_tb;
     queue_frame(OTHER_HOST, 16'h0800, -1, 1518, 2, UNI_WHOLE, 1'b1, 1'b1);
     queue_frame(MAC_CONTROL, 16'h8808, -1, 64, 7, UNI_WHOLE, 1'b1, 1'b1);
     queue_frame(OTHER_HOST, 16'h0800, -1, 300, 2, UNI_WHOLE, 1'b0, 1'b1);
+    settle(FEC_DELAY + 100);
+
+    // Lock lost with FEC on: whole codewords still in the decoder come out, so a frame
+    // that ended before the partial codeword is delivered whole
+    $display("FEC lock loss");
+    base_count = uni_frames_seen;
+    queue_frame(OTHER_HOST, 16'h0800, -1, 600, 2, UNI_WHOLE, 1'b1, 1'b1);
+    wait_line_empty();
+    @(posedge clk_rx);
+    while (line_data_blocks != 0)
+      @(posedge clk_rx);
+    while (line_data_blocks != 5)
+      @(posedge clk_rx);
+    drop_lock(FEC_DELAY + 100);
+    if (uni_frames_seen != base_count + 1)
+      fail("frame before the partial codeword not delivered");
+    while (!decoder_aligned)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    queue_frame(OTHER_HOST, 16'h0800, -1, 64, 3, UNI_WHOLE, 1'b1, 1'b1);
+    settle(FEC_DELAY + 100);
+
+    // A parity header off the pattern makes the stand-in decoder lose alignment after that
+    // codeword, and the frame in flight ends with an error after the codeword
+    $display("FEC alignment loss");
+    base_count = uni_first_seen;
+    queue_frame(OTHER_HOST, 16'h0800, -1, 1518, 2, UNI_ENDED, 1'b1, 1'b1);
+    wait_first_word(base_count + 1);
+    @(posedge clk_rx);
+    parity_fault = 1'b1;
+    wait_line_empty();
+    while (!decoder_aligned)
+      @(posedge clk);
+    settle(FEC_DELAY + 100);
+    if (uni_words.size() != 0)
+      fail("UNI frame still open after the alignment loss");
+    queue_frame(OTHER_HOST, 16'h0800, -1, 64, 3, UNI_WHOLE, 1'b1, 1'b1);
     settle(FEC_DELAY + 100);
 
     // FEC off in the middle of a frame

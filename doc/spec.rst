@@ -3,6 +3,114 @@ Fossano-ONU specification
 
 Fossano-ONU is the 10G/1G EPON ONU MAC of the fiber access SoC. It sits between the SerDes on its east edge and the packet switch on its west edge, runs its datapath on clk_core at 1.0625 GHz and holds 19 SRAM macros. Downstream it receives 10.3125 Gb/s 64b/66b blocks with optional RS(255,223) FEC and delivers data frames on a 16-bit UNI stream. Upstream it buffers frames from the switch in a 32 KB buffer and sends them in bursts at the times that the OLT grants through MPCP, at 10 Gb/s with FEC or at 1 Gb/s with 8b/10b coding. Ports and registers are in interface.rst.
 
+Units and clock regions
+-----------------------
+
+The block is built from nine units. The core units run on clk_core at 941.18 ps; the two PCS units run on the SerDes clocks, and the register bridge straddles clk_reg and clk_core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+     - Clock
+   * - onu_rx_pcs
+     - 32-to-66 gearbox, block lock, write side of the receive crossing (eight entries of scrambled blocks)
+     - clk_rx
+   * - onu_ds_mac
+     - read side of the receive crossing, FEC bypass, descrambler, block decode, preamble and LLID check, CRC-32 check, steering, UNI output with a 32-word elastic buffer, OAM receive mailbox
+     - clk_core, region dsmac
+   * - onu_fec_dec
+     - RS(255,223) decoder: syndromes, RiBM key-equation solver at one iteration a cycle, Chien search and Forney, correction from the codeword buffer (fakeregfile_128x64)
+     - clk_core, region fec
+   * - onu_mpcp
+     - local time, the four-deep grant list and comparator, discovery and registration with their timeouts, LLID table, MPCPDU parser (parser in region dsmac)
+     - clk_core, ungated
+   * - onu_us_bqm
+     - UNI ingress, 32 KB buffer in 16 banks (fakeram_256x64), page descriptors in two fakeram7_256x32, free list and eight queues, REPORT trackers
+     - clk_core, region bqm (uni_us_ready ungated)
+   * - onu_us_framer
+     - frame selection for a grant, MPCPDU and OAM frame assembly, 64b/66b coding, scrambler, RS parity, 8b/10b code groups for 1G, write side of the transmit crossing (16 entries)
+     - clk_core, region usfr
+   * - onu_tx_pcs
+     - read side of the transmit crossing, synchronization pattern and delimiters, 66-to-32 gearbox (10G) or 8b/10b with a 40-to-32 gearbox (1G), sd_tx_burst_en
+     - clk_tx
+   * - onu_reg_bridge
+     - register port, four-phase crossing to clk_core, register file, interrupt
+     - clk_reg and clk_core, ungated
+   * - onu_clk_rst
+     - the four regional clock gates and their enable flops, reset synchronizers, lock synchronizer
+     - all
+
+Kit cells appear only in six wrappers: sram_bank, sram_desc and sram_cw for the memories, clock_gate for the ICG, sync_cell for two-flop synchronizers and reset_sync for the reset synchronizers.
+
+Clock gating
+~~~~~~~~~~~~
+
+clk_core enters at the middle of the north edge and feeds four regional gates (fec, bqm, dsmac, usfr) and the ungated branch. Each gate's enable is the output of one flop in onu_clk_rst, next to the gate, and every term of it is a registered signal of its region, so no enable path needs a timing exception. The enables are:
+
+* dsmac: block lock held, or the downstream pipeline not empty, or a register access to the region.
+* fec: block lock held with FEC on, or a codeword in flight, or a register access.
+* bqm: uni_us_valid, a non-empty queue or staging buffer, a grant within 64 quanta, or a register access.
+* usfr: a grant within 64 quanta or a burst in progress, a pending MPCPDU, or a register access.
+
+Every gate is forced on while the core reset or its crossing's flush is asserted and for 8 cycles after, so that a sleeping region is cleared by its synchronous reset before the crossing and its ports are released. The test enable of every gate is scan_en. At the first placement 88% of the clk_core flops sit behind the four gates (the target is at least 70%).
+
+Resets and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+Each domain has its own port reset, asserted asynchronously and released by reset_sync after two edges of its clock; the flops behind it use a synchronous reset. A crossing is flushed on both sides while either side's port reset is low. The crossings are:
+
+* the receive FIFO (clk_rx to clk_core), with Gray pointers through sync_cell and storage clocked by clk_rx,
+* the transmit FIFO (clk_core to clk_tx), with Gray pointers and storage clocked by clk_core,
+* the register handshake (clk_reg to clk_core and back), four-phase with the request's fields held,
+* block lock, through sync_cell into clk_core,
+* the configuration of onu_tx_pcs (US_1G and SYNC_LENGTH), which changes only while no burst is pending.
+
+Each crossing is bounded in both SDC files by set_max_delay -ignore_clock_latency with set_false_path -hold. There are no clock groups and no blanket false paths.
+
+Downstream latency
+~~~~~~~~~~~~~~~~~~
+
+The crossing event of a block is the second clk_core edge after clk_rx writes it into the receive crossing, and the downstream MAC's read strobe for the block is high in the cycle that starts at that edge. The latency is counted from the crossing event of the block that holds a frame's first DA octet to the clk_core edge that takes the frame's first word from the UNI. It is 8 cycles in bypass and 280 cycles with FEC on, for every frame, as long as uni_ds_ready stays high. The decoder is a delay line of exactly 272 cycles (16 quanta), long enough for the last parity block of a codeword to arrive at the slowest line rate (210 cycles), for the syndromes and the 32 solver iterations (39 cycles) and for the first block's search and correction (12 cycles), with 11 cycles of margin.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Macro
+     - Count
+     - Region
+   * - Upstream buffer, 512 pages of 64 octets, page p in bank p mod 16
+     - fakeram_256x64
+     - 16
+     - bqm
+   * - Page descriptors (next page, frame length, queue)
+     - fakeram7_256x32
+     - 2
+     - bqm
+   * - Codeword buffer, one 64-bit block payload per entry
+     - fakeregfile_128x64
+     - 1
+     - fec
+
+All three masters have a typical view only, so sign-off derates them by 10% and every figure that rests on them is an estimate. Their pins are on the left edge on M4.
+
+Floorplan
+~~~~~~~~~
+
+The outline is a 1.6:1 rectangle, long axis east-west, sized for 54% utilization of the synthesized netlist plus 12,219 um2 of macros. The banks stand in the middle in two rows of eight, as mirrored pairs that face 10 um north-south pin channels; the upper row is unflipped and the lower row is mirrored about x, so all bank clock pins lie on the array's north and south edges. The descriptor RAMs form a column at the west end of the array and the codeword RAM stands at its east end. The north band holds the clock root and gates, the register bridge and the MPCP engine in the centre, the decoder in the east beside the codeword RAM and the receive PCS, and the downstream MAC in the west toward the UNI. The south band holds the queue manager in the west and the framer in the east, with the transmit PCS at the east edge. The band heights are set by the floorplan script from the synthesized area of the units in each band. Data flows straight from edge to edge: downstream from east to west through the north band, upstream from west to east through the banks and the south band.
+
+Signals route on M1 to M7. The power grid has M1 rails with M2 followpins, M5 and M6 straps over cells and across the macros (which join the macros' M4 rails), and an M8 and M9 mesh whose M9 straps are the block's supply pins. Static IR drop must stay within 2% per rail at the typical corner, with 3 mW for each bank, 2 mW for each descriptor RAM and 3 mW for the codeword RAM.
+
+Test
+~~~~
+
+The design has full scan with 16 chains: 13 on clk_core and one each on clk_rx, clk_tx and clk_reg, none mixing clock domains and none ending on a synchronizer's first stage. Flops are swapped for SDFH scan flops after synthesis and stitched in placement order. test_mode bypasses the reset synchronizers, whose asynchronous flops are the only non-scan flops. The func mode holds test_mode and scan_en at 0 and the shift mode holds both at 1.
+
 Line formats
 ------------
 

@@ -20,6 +20,17 @@ module fossano_onu_tb;
   localparam int MPCP_LOAD_BLOCK = 3;
   localparam int MPCP_CROSSING_QUANTA = 3;
 
+  // Transmit crossing: the entry with the first frame's DA is written at most GRANT_K_LIMIT
+  // core edges after the grant match, DA_ENTRY_AFTER_FIRST edges after the first-of-burst
+  // entry. The second clk_tx edge after a write shows the entry (TX_SYNC_EDGES), and
+  // sd_tx_burst_en rises TX_START_EDGES clk_tx edges after that.
+  localparam int GRANT_K_LIMIT = 6;
+  localparam int DA_ENTRY_AFTER_FIRST_10G = 1;
+  localparam int DA_ENTRY_AFTER_FIRST_1G = 2;
+  localparam int TX_SYNC_EDGES = 2;
+  localparam int TX_START_EDGES = 4;
+  localparam int GRANT_K_SEARCH = 1024;
+
   // Reset effects at the ports, in edges of the port's clock. Flops reset synchronously, and a
   // sleeping region needs one edge for its gate to open, so outputs are judged from the third
   // edge of a reset on.
@@ -647,6 +658,7 @@ module fossano_onu_tb;
   int ds_latency_bypass;
   int ds_latency_fec_count;
   int ds_latency_bypass_count;
+  int ds_frame_latency[0:DS_FRAMES_MAX-1];
   bit ds_ready_request;
   int core_reset_edges;
 
@@ -660,6 +672,9 @@ module fossano_onu_tb;
     ds_latency_bypass = -1;
     ds_latency_fec_count = 0;
     ds_latency_bypass_count = 0;
+    foreach (ds_frame_latency[i]) begin
+      ds_frame_latency[i] = -1;
+    end
     ds_first_cycle = 0;
     core_reset_edges = 0;
   end
@@ -829,6 +844,7 @@ module fossano_onu_tb;
         return;
       end
       latency = int'(ds_first_cycle - crossing_cycle[2 * f]);
+      ds_frame_latency[f] = latency;
       if (latency > limit || latency < 0) begin
         fail($sformatf("frame %0d latency %0d cycles, limit %0d (FEC %s)", f, latency, limit,
                        choose(fec, "on", "off")));
@@ -1268,7 +1284,8 @@ module fossano_onu_tb;
 
     // Grant start to the line, kept for the consistency check at the end
     if (outcome == 0 && bursts_measured < GRANTS_MAX && !core_reset_by_event) begin
-      burst_rise_edge[bursts_measured] = (burst.rise_fs - TX_PHASE_FS) / tx_period_fs;
+      // The receiver samples sd_tx_burst_en one edge after the edge that raised it
+      burst_rise_edge[bursts_measured] = (burst.rise_fs - TX_PHASE_FS) / tx_period_fs - 1;
       burst_grant[bursts_measured] = g;
       if (grant_load(g, burst_load_cycle[bursts_measured], burst_quanta[bursts_measured])) begin
         bursts_measured++;
@@ -1423,54 +1440,74 @@ module fossano_onu_tb;
     return burst_load_cycle[b] + 17 * burst_quanta[b];
   endfunction
 
-  // All bursts must agree on one K (core cycles from the match to the crossing write) and one
-  // P (clk_tx cycles from the second synchronizer edge to the rise of sd_tx_burst_en).
-  function automatic bit delay_consistent(output int found_k, output int found_p);
-    longint write_fs;
-    longint pipeline;
-    longint first_pipeline;
-    bit consistent;
-    found_k = -1;
-    found_p = -1;
-    for (int k = 0; k < 1024; k++) begin
-      consistent = 1'b1;
-      first_pipeline = 0;
-      for (int b = 0; b < bursts_measured && consistent; b++) begin
-        write_fs = core_edge_fs(match_cycle(b) + longint'(k));
-        pipeline = burst_rise_edge[b] - (tx_edge_after(write_fs) + 1);
-        if (b == 0) begin
-          first_pipeline = pipeline;
-        end else if (pipeline != first_pipeline) begin
-          consistent = 1'b0;
+  // The K that explain one burst's rise through the synchronizer copy: the first-of-burst
+  // entry is written DA_ENTRY_AFTER_FIRST edges before the entry with the DA, the second
+  // clk_tx edge after its write shows it, and sd_tx_burst_en rises TX_START_EDGES later.
+  // The rise edge grows with K, so the K that fit form one range; it is empty when none fits.
+  function automatic void grant_k_window(int b, output int low, output int high);
+    longint first_write;
+    longint rise;
+    int da_gap;
+    da_gap = gigabit_upstream ? DA_ENTRY_AFTER_FIRST_1G : DA_ENTRY_AFTER_FIRST_10G;
+    low = GRANT_K_SEARCH;
+    high = -GRANT_K_SEARCH;
+    for (int k = -GRANT_K_SEARCH; k <= GRANT_K_SEARCH; k++) begin
+      first_write = match_cycle(b) + longint'(k - da_gap);
+      rise = tx_edge_after(core_edge_fs(first_write)) + (TX_SYNC_EDGES - 1) + TX_START_EDGES;
+      if (rise == burst_rise_edge[b]) begin
+        if (k < low) begin
+          low = k;
         end
-      end
-      if (consistent && first_pipeline >= 0) begin
-        found_k = k;
-        found_p = int'(first_pipeline);
-        return 1'b1;
+        high = k;
       end
     end
-    return 1'b0;
   endfunction
 
+  // Grant match to the crossing write of the DA entry: one K for every burst, at most
+  // GRANT_K_LIMIT. Each burst leaves a range of three or four K in 10G and about 27 in 1G,
+  // and the run's bursts narrow it down because their matches fall at different phases of
+  // clk_tx. A run fails when no K up to the limit explains every burst. Runs whose bursts
+  // do not pin K print the range. The ports show only the first entry's write, so the
+  // white-box latency test checks that the DA entry follows it as stated.
   function automatic void check_grant_delay();
-    int k;
-    int p;
-    if (bursts_measured < 2) begin
+    int low;
+    int high;
+    int burst_low;
+    int burst_high;
+    if (bursts_measured == 0) begin
       return;
     end
-    if (delay_consistent(k, p)) begin
-      note($sformatf("Grant start to line: %0d bursts agree on %0d core cycles and %0d clk_tx cycles after the synchronizer",
-                     bursts_measured, k, p));
-      return;
-    end
-    fail($sformatf("the delay from grant start to the line differs between the %0d bursts",
-                   bursts_measured));
+    low = -GRANT_K_SEARCH;
+    high = GRANT_K_SEARCH;
     for (int b = 0; b < bursts_measured; b++) begin
-      note($sformatf("  grant %0d, first frame kind %0d: sd_tx_burst_en rises %0.1f ns after the match",
-                     burst_grant[b], us_frames[int'(grants[burst_grant[b]][79:64])][103:96],
-                     real'(TX_PHASE_FS + burst_rise_edge[b] * tx_period_fs
-                           - core_edge_fs(match_cycle(b))) / 1.0e6));
+      grant_k_window(b, burst_low, burst_high);
+      if (burst_low > burst_high) begin
+        fail($sformatf("grant %0d: sd_tx_burst_en rises at clk_tx edge %0d, which no K from %0d to %0d explains",
+                       burst_grant[b], burst_rise_edge[b], -GRANT_K_SEARCH, GRANT_K_SEARCH));
+      end
+      low = burst_low > low ? burst_low : low;
+      high = burst_high < high ? burst_high : high;
+    end
+    if (low > high) begin
+      fail($sformatf("the delay from grant match to the transmit crossing differs between the %0d bursts",
+                     bursts_measured));
+      for (int b = 0; b < bursts_measured; b++) begin
+        grant_k_window(b, burst_low, burst_high);
+        note($sformatf("  grant %0d, first frame kind %0d: K from %0d to %0d", burst_grant[b],
+                       us_frames[int'(grants[burst_grant[b]][79:64])][103:96], burst_low,
+                       burst_high));
+      end
+      return;
+    end
+    if (low > GRANT_K_LIMIT) begin
+      fail($sformatf("K is at least %0d core cycles from the grant match to the transmit crossing, limit %0d",
+                     low, GRANT_K_LIMIT));
+    end
+    if (low == high) begin
+      note($sformatf("FIGURE grant_k_cycles %0d", low));
+    end else begin
+      note($sformatf("Grant match to transmit crossing: the %0d bursts leave K from %0d to %0d core cycles",
+                     bursts_measured, low, high));
     end
   endfunction
 

@@ -1,7 +1,7 @@
 // Upstream queue manager: UNI ingress, the 32 KB buffer and the eight priority queues.
 // Frames are stored in 64-octet pages spread over 16 banks (page p in bank p mod 16) and
 // chained through one descriptor per page. The head of every queue is kept in flops, so
-// the framer can read the first word of any queue a fixed four cycles after it asks.
+// the framer can read the first word of any queue a fixed three cycles after it asks.
 // Burst reads own the banks, and ingress writes wait in a staging buffer for a free bank.
 module onu_us_bqm
   import onu_pkg::*;
@@ -378,16 +378,21 @@ module onu_us_bqm
         logic       taken;
         logic       committed;
         logic [9:0] count_left;
+        logic       left_none;
+        logic       left_one;
         taken = take && (rd_queue == 3'(q));
         committed = commit && (commit_queue == 3'(q));
         count_left = count_q[q] - {9'd0, taken};
+        // Counts after a take come from compares on the flops, so rd_queue only selects.
+        left_none = taken ? (count_q[q] == 10'd1) : (count_q[q] == 10'd0);
+        left_one = taken ? (count_q[q] == 10'd2) : (count_q[q] == 10'd1);
         count_d1_q[q] <= count_q[q];
 
         // Take of the head: the next frame's descriptor is read back for its head fields
         if (taken) begin
           head_ok_q[q] <= 1'b0;
           head_next_ok_q[q] <= 1'b0;
-          if (count_left != 10'd0) begin
+          if (!left_none) begin
             head_first_q[q] <= head_next_q[q];
             refresh_q[q] <= 1'b1;
           end
@@ -395,7 +400,7 @@ module onu_us_bqm
 
         // Commit at the tail
         if (committed) begin
-          if (count_left == 10'd0) begin
+          if (left_none) begin
             head_first_q[q] <= commit_first;
             head_length_q[q] <= commit_length;
             head_second_q[q] <= commit_second;
@@ -405,7 +410,7 @@ module onu_us_bqm
             link_req_q <= 1'b1;
             link_page_q <= tail_first_q[q];
             link_data_q <= {3'(q), commit_first, tail_length_q[q], tail_second_q[q]};
-            if (count_left == 10'd1) begin
+            if (left_one) begin
               head_next_q[q] <= commit_first;
               head_next_ok_q[q] <= 1'b1;
             end
@@ -428,7 +433,7 @@ module onu_us_bqm
           head_ok_q[q] <= 1'b1;
           head_length_q[q] <= refresh_data[19:9];
           head_second_q[q] <= refresh_data[8:0];
-          if (!head_next_ok_q[q] && !(committed && (count_left == 10'd1))) begin
+          if (!head_next_ok_q[q] && !(committed && left_one)) begin
             head_next_q[q] <= refresh_data[28:20];
             head_next_ok_q[q] <= (count_q[q] >= 10'd2);
           end
@@ -458,7 +463,7 @@ module onu_us_bqm
 
   // ---------------------------------------------------------------------------
   // Burst reader
-  // A read asked for in cycle t is on rd_data in cycle t+4. The reader fetches the
+  // A read asked for in cycle t is on rd_data in cycle t+3. The reader fetches the
   // descriptor of a page when it enters it, eight words ahead of its need.
   logic        reader_active_q;
   logic [8:0]  cur_page_q;
@@ -481,6 +486,7 @@ module onu_us_bqm
   logic [5:0]  head_pages_left [QUEUES];
   logic [QUEUES-1:0] head_one_word;
   logic [QUEUES-1:0] head_two_pages;
+  logic [BANKS-1:0] head_hot [QUEUES];
   logic        free_push;
   logic [8:0]  free_push_page;
   logic        abort_step;
@@ -492,6 +498,7 @@ module onu_us_bqm
     assign head_pages_left[q] = 6'(({1'b0, head_length_q[q]} + 12'd63) >> 6) - 6'd1;
     assign head_one_word[q] = (head_words_left[q] == 8'd0);
     assign head_two_pages[q] = (head_length_q[q] > 11'd64);
+    assign head_hot[q] = BANKS'(1) << head_first_q[q][3:0];
   end
   assign launch = rd_start || (rd_next && reader_active_q && !abort_q);
   assign launch_page = rd_start ? head_first_q[rd_queue] : cur_page_q;
@@ -636,12 +643,9 @@ module onu_us_bqm
   logic [BANKS-1:0] bank_we;
   logic [7:0]       bank_addr [BANKS];
   logic [63:0]      bank_rdata [BANKS];
-  logic [63:0]      bank_q [BANKS];
-  logic [BANKS-1:0] bank_read_d1_q;
   logic [3:0]       select_d1_q;
   logic [3:0]       select_d2_q;
-  logic [3:0]       select_d3_q;
-  logic [3:0]       valid_pipe_q;
+  logic [2:0]       valid_pipe_q;
   logic [63:0]      rd_data_q;
 
   // A staged write waits in every cycle of a burst start, whatever the bank, so rd_queue
@@ -656,27 +660,31 @@ module onu_us_bqm
       wreq_hot_q <= '0;
       wreq_addr_q <= '0;
       wreq_data_q <= '0;
-      bank_read_d1_q <= '0;
       select_d1_q <= '0;
       select_d2_q <= '0;
-      select_d3_q <= '0;
       valid_pipe_q <= '0;
       rd_data_q <= '0;
     end else begin
-      rreq_hot_q <= launch ? (BANKS'(1) << launch_page[3:0]) : '0;
+      if (rd_start)
+        rreq_hot_q <= head_hot[rd_queue];
+      else
+        rreq_hot_q <= launch ? (BANKS'(1) << cur_page_q[3:0]) : '0;
       rreq_addr_q <= {launch_page[8:4], launch_word};
       wreq_hot_q <= stage_pop ? (BANKS'(1) << stage_bank) : '0;
-      if (stage_pop) begin
-        wreq_addr_q <= stage_addr;
-        wreq_data_q <= stage_data;
-      end
-      bank_read_d1_q <= rreq_hot_q;
+      // Address and data follow the staging head in every cycle, and wreq_hot_q alone
+      // marks the write, so stage_pop stays off the 64-bit enable.
+      wreq_addr_q <= stage_addr;
+      wreq_data_q <= stage_data;
       select_d1_q <= launch_page[3:0];
       select_d2_q <= select_d1_q;
-      select_d3_q <= select_d2_q;
-      valid_pipe_q <= {valid_pipe_q[2:0], launch};
-      if (valid_pipe_q[2])
-        rd_data_q <= bank_q[select_d3_q];
+      valid_pipe_q <= {valid_pipe_q[1:0], launch};
+
+      // The read is registered after the 16-way select, not in the bank's channel. The
+      // bank's output delay and the select across the array fit one cycle, the framer
+      // codes and scrambles the word in the next, and a channel register as well would
+      // cost the grant start a cycle.
+      if (valid_pipe_q[1])
+        rd_data_q <= bank_rdata[select_d2_q];
     end
   end
 
@@ -693,19 +701,9 @@ module onu_us_bqm
       .wdata(wreq_data_q),
       .rdata(bank_rdata[bank])
     );
-
-    // Read register beside the bank
-    always_ff @(posedge clk) begin
-      if (rst)
-        bank_q[bank] <= '0;
-      else if (bank_read_d1_q[bank])
-        bank_q[bank] <= bank_rdata[bank];
-    end
   end
 
-  // The 16-way select has a cycle of its own, because the framer codes and scrambles the
-  // word in the cycle in which it arrives.
-  assign rd_valid = valid_pipe_q[3];
+  assign rd_valid = valid_pipe_q[2];
   assign rd_data = rd_data_q;
 
   // ---------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 // Upstream burst framer: chooses the frames of a grant and writes the burst into the
 // transmit crossing. The first frame is chosen in the cycle after grant_start from sizes
-// kept ready by onu_us_fit, and the entry with its DA is written exactly six cycles after
+// kept ready by onu_us_fit, and the entry with its DA is written exactly five cycles after
 // grant_start for every queue and frame kind. The other frames are chosen one at a time
 // while the burst is written: a pending REGISTER_ACK, data frames by strict priority, the
 // OAM frame and the REPORT of a force-report grant. 10G frames become scrambled 64b/66b
@@ -83,9 +83,9 @@ module onu_us_framer
 
   // First entries of a burst, counted from the decision: the start block (10G) or the
   // first preamble entry (1G) waits for this age, so that the entry with the DA is written
-  // in the cycle in which the first bank word arrives, six cycles after grant_start.
-  localparam logic [2:0] FIRST_ENTRY_AGE_10G = 3'd4;
-  localparam logic [2:0] FIRST_ENTRY_AGE_1G = 3'd3;
+  // in the cycle in which the first bank word arrives, five cycles after grant_start.
+  localparam logic [2:0] FIRST_ENTRY_AGE_10G = 3'd3;
+  localparam logic [2:0] FIRST_ENTRY_AGE_1G = 3'd2;
 
   // 1G codes as {control, octet}
   localparam logic [8:0] CODE_S = 9'h1FB;
@@ -403,6 +403,7 @@ module onu_us_framer
     SEL_SPLIT,
     SEL_DATA,
     SEL_TAKEN,
+    SEL_SETTLE,
     SEL_EVAL,
     SEL_OAM,
     SEL_REPORT,
@@ -424,6 +425,9 @@ module onu_us_framer
   logic [15:0] eval_codewords_q;
   logic [15:0] eval_codewords_with_q;
   logic [19:0] eval_span_q;
+  logic [10:0] eval_span_low_q;
+  logic [19:0] span_left;
+  logic [19:0] span_right;
   logic [19:0] eval_codes_sum_q;
   logic        eval_fits;
   logic [15:0] codewords_q;
@@ -459,6 +463,23 @@ module onu_us_framer
   assign fetch_idle = (fetch_left_q == 8'd0) && !rd_start_q;
 
   // ---------------------------------------------------------------------------
+  // Registered view of the queue heads
+  // The queue manager's head_valid depends on our burst output, so the scheduler reads a
+  // registered copy and the loop between the two units holds a flop.
+  logic [QUEUES-1:0] head_seen_q;
+  logic [QUEUES-1:0] pending_seen_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      head_seen_q <= '0;
+      pending_seen_q <= '0;
+    end else begin
+      head_seen_q <= head_valid;
+      pending_seen_q <= head_pending;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Scheduler: frames after the first one
   logic [10:0] scan_length;
   logic        scan_fits_room;
@@ -468,8 +489,12 @@ module onu_us_framer
   assign split = by_27(eval_total_q);
   assign scan_fits_room = (job_count_q != 2'd2) && (eval_oam_q || (fetch_idle && (words_owed_q != 3'd4)));
 
-  // The fit test takes four cycles: the codewords with the frame, their blocks (or the
-  // codes in 1G), the need of the burst, and the compare with the limit.
+  // The fit test takes five cycles: the codewords with the frame, their blocks (62 a
+  // codeword, or the codes in 1G) in two halves, the need of the burst, and the compare
+  // with the limit.
+  assign span_left = {eval_codewords_with_q[13:0], 6'd0};
+  assign span_right = {3'd0, eval_codewords_with_q, 1'b0};
+
   logic [19:0] need_with;
 
   assign need_with = fit_base + eval_span_q;
@@ -493,6 +518,7 @@ module onu_us_framer
       eval_codewords_q <= '0;
       eval_codewords_with_q <= '0;
       eval_span_q <= '0;
+      eval_span_low_q <= '0;
       eval_codes_sum_q <= '0;
       codewords_q <= '0;
       fill_q <= '0;
@@ -543,16 +569,22 @@ module onu_us_framer
           endcase
         end
 
+        // The queue manager's view of a taken head needs two cycles to reach the
+        // registered copy below.
         SEL_TAKEN: begin
+          select_q <= SEL_SETTLE;
+        end
+
+        SEL_SETTLE: begin
           select_q <= SEL_DATA;
         end
 
         SEL_DATA: begin
-          if (head_valid[scan_q]) begin
+          if (head_seen_q[scan_q]) begin
             eval_oam_q <= 1'b0;
             eval_step_q <= '0;
             select_q <= SEL_EVAL;
-          end else if (!head_pending[scan_q]) begin
+          end else if (!pending_seen_q[scan_q]) begin
             if (scan_q == 3'd0)
               select_q <= SEL_OAM;
             else
@@ -570,7 +602,8 @@ module onu_us_framer
           end
         end
 
-        // Steps: sizes, block total, codeword split, codewords, their blocks, need, fit test
+        // Steps: sizes, block total, codeword split, codewords, their blocks in two halves,
+        // need, fit test
         SEL_EVAL: begin
           case (eval_step_q)
             3'd0: begin
@@ -596,15 +629,20 @@ module onu_us_framer
               eval_step_q <= 3'd4;
             end
             3'd4: begin
-              if (burst_gigabit_q)
-                eval_span_q <= eval_codes_sum_q;
-              else
-                eval_span_q <= {eval_codewords_with_q[13:0], 6'd0} - {3'd0, eval_codewords_with_q, 1'b0};
+              eval_span_low_q <= {1'b0, span_left[9:0]} + {1'b0, ~span_right[9:0]} + 11'd1;
               eval_step_q <= 3'd5;
             end
             3'd5: begin
-              eval_need_q <= need_with;
+              if (burst_gigabit_q)
+                eval_span_q <= eval_codes_sum_q;
+              else
+                eval_span_q <= {span_left[19:10] + ~span_right[19:10] + {9'd0, eval_span_low_q[10]},
+                                eval_span_low_q[9:0]};
               eval_step_q <= 3'd6;
+            end
+            3'd6: begin
+              eval_need_q <= need_with;
+              eval_step_q <= 3'd7;
             end
             default: begin
               if (!eval_fits) begin
@@ -655,7 +693,7 @@ module onu_us_framer
 
   logic eval_take;
 
-  assign eval_take = (select_q == SEL_EVAL) && (eval_step_q == 3'd6) && eval_fits && scan_fits_room;
+  assign eval_take = (select_q == SEL_EVAL) && (eval_step_q == 3'd7) && eval_fits && scan_fits_room;
   assign start_fetch = (take_grant && (first_kind == JOB_DATA)) || (eval_take && !eval_oam_q);
 
   always_comb begin
@@ -788,6 +826,7 @@ module onu_us_framer
   logic        final_frame;
   logic [1:0]  parity_index_q;
   logic [4:0]  cw_fill_q;
+  logic        parity_due_q;
   logic        first_entry_q;
   logic [57:0] scrambler_q;
   logic [31:0] stamp_q;
@@ -930,7 +969,7 @@ module onu_us_framer
     crc_push = 1'b0;
     crc_count = word_count;
 
-    if (!burst_gigabit_q && (cw_fill_q == 5'd27) && (emit_q != EM_NEXT) && (emit_q != EM_IDLE)) begin
+    if (!burst_gigabit_q && parity_due_q && (emit_q != EM_NEXT) && (emit_q != EM_IDLE)) begin
       // Parity blocks, neither scrambled nor counted in the codeword
       emit = parity_ready;
       emit_data_class = 1'b0;
@@ -1037,7 +1076,7 @@ module onu_us_framer
   logic [63:0] body_codes;
   logic [63:0] other_data;
 
-  assign body_10g = (emit_q == EM_BODY) && !burst_gigabit_q && (cw_fill_q != 5'd27);
+  assign body_10g = (emit_q == EM_BODY) && !burst_gigabit_q && !parity_due_q;
   assign body_1g = (emit_q == EM_BODY) && burst_gigabit_q;
   assign body_scrambled = scramble(source_word, scrambler_q);
   assign other_scrambled = scramble(entry_payload, scrambler_q);
@@ -1077,6 +1116,7 @@ module onu_us_framer
       crc_pending_q <= 1'b0;
       parity_index_q <= '0;
       cw_fill_q <= '0;
+      parity_due_q <= 1'b0;
       first_entry_q <= 1'b0;
       scrambler_q <= '1;
       stamp_q <= '0;
@@ -1096,6 +1136,7 @@ module onu_us_framer
         first_entry_q <= 1'b1;
         scrambler_q <= '1;
         cw_fill_q <= '0;
+        parity_due_q <= 1'b0;
         parity_index_q <= '0;
         frames_q <= '0;
         report_q <= 1'b0;
@@ -1106,11 +1147,14 @@ module onu_us_framer
         if (emit_data_class && !emit_parity) begin
           scrambler_q <= scrambler_next;
           cw_fill_q <= cw_fill_q + 5'd1;
+          parity_due_q <= (cw_fill_q == 5'd26);
         end
         if (emit_parity) begin
           parity_index_q <= parity_index_q + 2'd1;
-          if (parity_index_q == 2'd3)
+          if (parity_index_q == 2'd3) begin
             cw_fill_q <= '0;
+            parity_due_q <= 1'b0;
+          end
         end
       end
 

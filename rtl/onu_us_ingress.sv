@@ -136,10 +136,16 @@ module onu_us_ingress (
   assign octets_next = offset + ((in_last_q && in_odd_q) ? 12'd1 : 12'd2);
 
   // Octet k of a bank word is bits 8k+7:8k, and the first octet of a UNI word is bits 15:8.
+  // Lanes are picked by compare, not by a part-select at a variable offset, because Yosys
+  // writes such a select back with a negative offset that Verilator does not honour.
   always_comb begin
     pack_next = (octet_pos == 3'd0) ? 64'd0 : pack_q;
-    pack_next[8 * octet_pos +: 8] = in_data_q[15:8];
-    pack_next[8 * octet_pos + 8 +: 8] = (in_last_q && in_odd_q) ? 8'd0 : in_data_q[7:0];
+    for (int octet = 0; octet < 8; octet++) begin
+      if (octet_pos == 3'(octet))
+        pack_next[8 * octet +: 8] = in_data_q[15:8];
+      if ((octet != 0) && (octet_pos == 3'(octet - 1)))
+        pack_next[8 * octet +: 8] = (in_last_q && in_odd_q) ? 8'd0 : in_data_q[7:0];
+    end
   end
 
   assign bank_word_done = (octet_pos == 3'd6) || in_last_q;

@@ -51,24 +51,28 @@ module onu_us_mpcp_gen
   end
 
   // Word counter
-  // A take is registered before it moves the counter, and word_index adds it back, so
-  // the framer's late take strobe ends at one flop.
+  // A take is registered before it moves the counter, and word_index selects the counter
+  // or its increment, so the framer's late take strobe ends at one flop.
   logic [3:0] index_q;
+  logic [3:0] index_next_q;
   logic       taken_q;
   logic [3:0] word_index;
 
   always_ff @(posedge clk) begin
     if (rst || start) begin
       index_q <= '0;
+      index_next_q <= 4'd1;
       taken_q <= 1'b0;
     end else begin
       taken_q <= word_take;
-      if (taken_q)
-        index_q <= index_q + 4'd1;
+      if (taken_q) begin
+        index_q <= index_next_q;
+        index_next_q <= index_next_q + 4'd1;
+      end
     end
   end
 
-  assign word_index = index_q + {3'd0, taken_q};
+  assign word_index = taken_q ? index_next_q : index_q;
 
   // Header octets, common to the three MPCPDUs
   logic [47:0] source;
@@ -76,7 +80,13 @@ module onu_us_mpcp_gen
   logic [2:0]  set_count;
 
   assign source = {cfg_mac_base, 3'b000};
-  assign set_count = {1'b0, cfg_report_sets} + 3'd1;
+  // The set count is registered, because it comes from the register file across the die.
+  always_ff @(posedge clk) begin
+    if (rst)
+      set_count <= 3'd1;
+    else
+      set_count <= {1'b0, cfg_report_sets} + 3'd1;
+  end
 
   always_comb begin
     case (kind)
@@ -163,9 +173,9 @@ module onu_us_mpcp_gen
   assign oam_word = {oam_high[7:0], oam_high[15:8], oam_high[23:16], oam_high[31:24],
                      oam_low[7:0], oam_low[15:8], oam_low[23:16], oam_low[31:24]};
 
-  // REPORT body, one octet a cycle in five steps: find the octet's field, pick the queue
-  // value, scale it by three, divide it into time quanta (rounded up, 20 octets for 10G
-  // and 2 for 1G), and take its octet.
+  // REPORT body, one octet a cycle in six steps: find the octet's field, pick the queue
+  // value, round it, scale it by three, divide it into time quanta (rounded up, 20 octets
+  // for 10G and 2 for 1G), and take its octet.
   // The quotient by 20 is y * 52429 / 2^20, exact for every 16-bit sum, and 52429 is
   // 4 * 3 * 0x1111 + 1, so the product is a few shifted additions.
   localparam logic [1:0] PICK_FIXED = 2'd0;
@@ -183,7 +193,7 @@ module onu_us_mpcp_gen
   logic [15:0] entry;
   logic [4:0]  value_index;
 
-  // Pipeline: field, pick, scale, product parts, octet
+  // Pipeline: field, pick, round, scale, product parts, octet
   logic        field_valid_q;
   logic [2:0]  field_octet_q;
   logic [1:0]  field_kind_q;
@@ -193,7 +203,12 @@ module onu_us_mpcp_gen
   logic [2:0]  pick_octet_q;
   logic [1:0]  pick_kind_q;
   logic [7:0]  pick_fixed_q;
-  logic [16:0] pick_rounded_q;
+  logic [15:0] pick_value_q;
+  logic        round_valid_q;
+  logic [2:0]  round_octet_q;
+  logic [1:0]  round_kind_q;
+  logic [7:0]  round_fixed_q;
+  logic [16:0] round_rounded_q;
   logic        scale_valid_q;
   logic [2:0]  scale_octet_q;
   logic [1:0]  scale_kind_q;
@@ -267,6 +282,7 @@ module onu_us_mpcp_gen
       assembly_valid_q <= 1'b0;
       field_valid_q <= 1'b0;
       pick_valid_q <= 1'b0;
+      round_valid_q <= 1'b0;
       scale_valid_q <= 1'b0;
       part_valid_q <= 1'b0;
     end else begin
@@ -276,7 +292,8 @@ module onu_us_mpcp_gen
         ask_done_q <= (ask_octet_q == 3'd7);
       end
       pick_valid_q <= field_valid_q;
-      scale_valid_q <= pick_valid_q;
+      round_valid_q <= pick_valid_q;
+      scale_valid_q <= round_valid_q;
       part_valid_q <= scale_valid_q;
       if (part_valid_q && (part_octet_q == 3'd7))
         assembly_valid_q <= 1'b1;
@@ -293,7 +310,11 @@ module onu_us_mpcp_gen
       pick_octet_q <= '0;
       pick_kind_q <= PICK_FIXED;
       pick_fixed_q <= '0;
-      pick_rounded_q <= '0;
+      pick_value_q <= '0;
+      round_octet_q <= '0;
+      round_kind_q <= PICK_FIXED;
+      round_fixed_q <= '0;
+      round_rounded_q <= '0;
       scale_octet_q <= '0;
       scale_kind_q <= PICK_FIXED;
       scale_fixed_q <= '0;
@@ -315,56 +336,59 @@ module onu_us_mpcp_gen
       pick_octet_q <= field_octet_q;
       pick_kind_q <= field_kind_q;
       pick_fixed_q <= field_fixed_q;
-      pick_rounded_q <= {1'b0, entry} + (gigabit ? 17'd1 : 17'd19);
-      scale_octet_q <= pick_octet_q;
-      scale_kind_q <= pick_kind_q;
-      scale_fixed_q <= pick_fixed_q;
-      scale_rounded_q <= pick_rounded_q;
-      scale_triple_q <= {pick_rounded_q, 1'b0} + {1'b0, pick_rounded_q};
+      pick_value_q <= entry;
+      round_octet_q <= pick_octet_q;
+      round_kind_q <= pick_kind_q;
+      round_fixed_q <= pick_fixed_q;
+      round_rounded_q <= {1'b0, pick_value_q} + (gigabit ? 17'd1 : 17'd19);
+      scale_octet_q <= round_octet_q;
+      scale_kind_q <= round_kind_q;
+      scale_fixed_q <= round_fixed_q;
+      scale_rounded_q <= round_rounded_q;
+      scale_triple_q <= {round_rounded_q, 1'b0} + {1'b0, round_rounded_q};
       part_octet_q <= scale_octet_q;
       part_kind_q <= scale_kind_q;
       part_fixed_q <= scale_fixed_q;
       part_rounded_q <= scale_rounded_q;
       part_high_q <= {scale_triple_q, 12'd0} + {4'd0, scale_triple_q, 8'd0};
       part_low_q <= {scale_triple_q, 4'd0} + {4'd0, scale_triple_q};
-      if (part_valid_q)
-        assembly_q[8 * part_octet_q +: 8] <= report_octet;
+      for (int octet = 0; octet < 8; octet++) begin
+        if (part_valid_q && (part_octet_q == 3'(octet)))
+          assembly_q[8 * octet +: 8] <= report_octet;
+      end
     end
   end
 
   // Word port, registered so that the framer's word select starts from flops. A taken
-  // word is followed by one cycle without a word while the next one is registered.
-  logic        next_valid;
+  // word is followed by one cycle without a word while the next one is registered. An
+  // assembled REPORT word is already a flop and goes out directly, behind a registered
+  // select. In the cycle after a take the select may still be the old one, but both
+  // valid flags are clear then.
   logic [63:0] next_word;
   logic        word_valid_q;
   logic [63:0] word_q;
+  logic        assembled_q;
 
-  always_comb begin
-    next_valid = 1'b1;
-    next_word = parallel_word;
-    if (kind == KIND_OAM) begin
-      next_word = oam_word;
-    end else if ((kind == KIND_REPORT) && (word_index >= 4'd2)) begin
-      next_word = assembly_q;
-      next_valid = assembly_valid_q;
-    end
-  end
+  assign next_word = (kind == KIND_OAM) ? oam_word : parallel_word;
 
   always_ff @(posedge clk) begin
     if (rst || start || word_take)
       word_valid_q <= 1'b0;
     else
-      word_valid_q <= next_valid;
+      word_valid_q <= 1'b1;
   end
 
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst) begin
       word_q <= '0;
-    else
+      assembled_q <= 1'b0;
+    end else begin
       word_q <= next_word;
+      assembled_q <= (kind == KIND_REPORT) && (word_index >= 4'd2);
+    end
   end
 
-  assign word_valid = word_valid_q;
-  assign word = word_q;
+  assign word_valid = assembled_q ? assembly_valid_q : word_valid_q;
+  assign word = assembled_q ? assembly_q : word_q;
 
 endmodule

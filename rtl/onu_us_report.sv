@@ -44,6 +44,16 @@ module onu_us_report
 
   localparam int SETS = 3;
 
+  // The set count comes from the register file across the die and is taken a cycle late.
+  logic [1:0] sets_q;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      sets_q <= '0;
+    else
+      sets_q <= sets_used;
+  end
+
   // Unpacked views of the buses, so that a selection by queue is a plain multiplexer
   logic [15:0] threshold_table [QUEUES][SETS];
   logic [8:0]  head_table      [QUEUES];
@@ -391,12 +401,24 @@ module onu_us_report
   // It visits one tracker a cycle and reads the descriptor at a pointer that may move on.
   // A sum above a lowered threshold restarts its tracker from the head. Every 1024 cycles
   // all trackers are looked at again, to follow a threshold that was raised.
+  // A visit takes two cycles: the tracker's fields are registered, then tested. A visit
+  // that the walker cannot act on is made again, so no tracker is skipped.
   logic [4:0]  scan_q;
   logic [2:0]  scan_queue;
   logic [1:0]  scan_set;
-  logic [15:0] scan_threshold;
-  logic        scan_over;
-  logic        scan_walk;
+  logic        scan_advance;
+  logic        look_valid_q;
+  logic [4:0]  look_index_q;
+  logic [2:0]  look_queue_q;
+  logic [1:0]  look_set_q;
+  logic [15:0] look_sum_q;
+  logic [15:0] look_threshold_q;
+  logic        look_open_q;
+  logic [8:0]  look_page_q;
+  logic [8:0]  look_tail_q;
+  logic        look_over;
+  logic        issue_walk;
+  logic        issue_restart;
   logic        walk_busy_q;
   logic        walk_wait_q;
   logic [2:0]  walk_req_queue_q;
@@ -408,15 +430,24 @@ module onu_us_report
 
   assign scan_queue = scan_q[4:2];
   assign scan_set = (scan_q[1:0] == 2'd3) ? 2'd2 : scan_q[1:0];
-  assign scan_threshold = threshold_table[scan_queue][scan_set];
-  assign scan_over = sum_q[scan_queue][scan_set] > scan_threshold;
-  assign scan_walk = !all_q[scan_queue][scan_set] && recheck_q[scan_queue][scan_set]
-                     && (scan_set < sets_used);
+  assign scan_advance = !walk_busy_q && !restart_hold_q && !walk_hold_q;
+  assign look_over = look_sum_q > look_threshold_q;
+  assign issue_walk = scan_advance && look_valid_q && !look_over && look_open_q && (look_set_q < sets_q);
+  assign issue_restart = scan_advance && look_valid_q && look_over;
   assign sweep = (sweep_q == 10'd1023);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       scan_q <= '0;
+      look_valid_q <= 1'b0;
+      look_index_q <= '0;
+      look_queue_q <= '0;
+      look_set_q <= '0;
+      look_sum_q <= '0;
+      look_threshold_q <= '0;
+      look_open_q <= 1'b0;
+      look_page_q <= '0;
+      look_tail_q <= '0;
       sweep_q <= '0;
       walk_busy_q <= 1'b0;
       walk_wait_q <= 1'b0;
@@ -426,15 +457,29 @@ module onu_us_report
       walk_req_tail_q <= 1'b0;
     end else begin
       sweep_q <= sweep_q + 10'd1;
-      if (!walk_busy_q && !restart_hold_q && !walk_hold_q) begin
+      if (scan_advance && !issue_walk && !issue_restart) begin
         scan_q <= (scan_q == 5'd31) ? 5'd0 : scan_q + 5'd1;
-        if (!scan_over && scan_walk && (scan_q[1:0] != 2'd3)) begin
-          walk_busy_q <= 1'b1;
-          walk_req_queue_q <= scan_queue;
-          walk_req_set_q <= scan_set;
-          walk_req_page_q <= pointer_q[scan_queue][scan_set];
-          walk_req_tail_q <= (pointer_q[scan_queue][scan_set] == tail_table[scan_queue]);
-        end
+        look_valid_q <= (scan_q[1:0] != 2'd3);
+        look_index_q <= scan_q;
+        look_queue_q <= scan_queue;
+        look_set_q <= scan_set;
+        look_sum_q <= sum_q[scan_queue][scan_set];
+        look_threshold_q <= threshold_table[scan_queue][scan_set];
+        look_open_q <= !all_q[scan_queue][scan_set] && recheck_q[scan_queue][scan_set];
+        look_page_q <= pointer_q[scan_queue][scan_set];
+        look_tail_q <= tail_table[scan_queue];
+      end else begin
+        look_valid_q <= 1'b0;
+        if (!scan_advance && look_valid_q)
+          scan_q <= look_index_q;
+      end
+
+      if (issue_walk) begin
+        walk_busy_q <= 1'b1;
+        walk_req_queue_q <= look_queue_q;
+        walk_req_set_q <= look_set_q;
+        walk_req_page_q <= look_page_q;
+        walk_req_tail_q <= (look_page_q == look_tail_q);
       end
       if (desc_grant)
         walk_wait_q <= 1'b1;
@@ -512,10 +557,10 @@ module onu_us_report
         walk_hold_q <= 1'b0;
       end
 
-      if (!walk_busy_q && !restart_hold_q && !walk_hold_q && scan_over && (scan_q[1:0] != 2'd3)) begin
+      if (issue_restart) begin
         restart_hold_q <= 1'b1;
-        restart_queue_q <= scan_queue;
-        restart_set_q <= scan_set;
+        restart_queue_q <= look_queue_q;
+        restart_set_q <= look_set_q;
       end else if (pick_restart) begin
         restart_hold_q <= 1'b0;
       end
@@ -571,7 +616,7 @@ module onu_us_report
     recheck_any = 1'b0;
     for (int q = 0; q < QUEUES; q++)
       for (int s = 0; s < SETS; s++)
-        recheck_any = recheck_any || (recheck_q[q][s] && (2'(s) < sets_used));
+        recheck_any = recheck_any || (recheck_q[q][s] && (2'(s) < sets_q));
   end
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_value_queue

@@ -897,7 +897,7 @@ module usq_tb;
     // Entry with the DA: the second write (10G) or the third (1G)
     da_write = write_cycles[first_write + (cfg_us_1g ? 2 : 1)];
     k_measured = da_write - grant_cycle - 1;
-    if (k_measured != 6) begin
+    if (k_measured != 5) begin
       $display("ERROR: DA entry %0d cycles after grant_start", k_measured);
       errors++;
     end

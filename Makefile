@@ -15,7 +15,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place image ci-flow check-floorplan check-floorplan-bad early ci clean
+.PHONY: synth floorplan pdn global place image congestion ci-flow check-floorplan check-floorplan-bad early ci clean
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -44,6 +44,10 @@ $(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/setup.tcl flow/place.tcl flow/r
 image: $(BUILD)/3_place.odb flow/image.tcl
 	IMAGE_STAGE=3_place IMAGE_FILE=runs/$(DESIGN)_place.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/image.tcl
+
+# Global routing for congestion, outside the stage sequence
+congestion: $(BUILD)/3_place.odb flow/congestion.tcl
+	$(call TIMED,6_congestion) $(OPENROAD) -log $(BUILD)/logs/6_congestion.log flow/congestion.tcl
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_global.odb

@@ -41,10 +41,11 @@ foreach {first last clock} {0 12 clk_core 13 13 clk_rx 14 14 clk_tx 15 15 clk_re
 
 # Crossings
 # Every crossing is bounded from its launching registers into the other clock,
-# with no hold check. A pointer is named with its binary twin, because synthesis
-# merges the top bit of the two counters into one register. Gray pointers get the shorter of the two periods, so two
-# pointer bits never arrive a whole write apart; held data, synchronizer inputs and
-# configuration get one period of the clock that captures them.
+# with no hold check. Gray pointers get the shorter of the two periods, so two
+# pointer bits never arrive a whole write apart. Held data, synchronizer inputs
+# and configuration get one period of the clock that captures them. A pointer is
+# named together with its binary twin, because synthesis merges the top bits of
+# the two counters into one register.
 set gray_rx [expr {min($period(clk_rx), $period(clk_core))}]
 set gray_tx [expr {min($period(clk_tx), $period(clk_core))}]
 

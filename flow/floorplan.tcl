@@ -230,10 +230,12 @@ set_io_pin_constraint -pin_names [ports_like {sd_rx_* clk_rx rst_rx_n}] -region 
 set_io_pin_constraint -pin_names [ports_like {sd_tx_* clk_tx rst_tx_n}] -region [format "right:0-%.3f" $centre_y]
 set_io_pin_constraint -pin_names [ports_like {reg_* clk_reg rst_core_n rst_reg_n test_mode scan_*}] -region "top:*"
 
-# The core clock enters at the middle of the north edge, above the clock root.
-set m5_pitch 0.048
-set m5_offset 0.012
-set clock_x [expr {$m5_offset + round(($die_width / 2 - $m5_offset) / $m5_pitch) * $m5_pitch}]
+# The core clock enters at the middle of the north edge, above the clock root,
+# on the M5 track nearest the middle.
+set m5_tracks [[$block findTrackGrid [[$db getTech] findLayer M5]] getGridX]
+set m5_origin [expr {[lindex $m5_tracks 0] / double($dbu)}]
+set m5_pitch [expr {([lindex $m5_tracks 1] - [lindex $m5_tracks 0]) / double($dbu)}]
+set clock_x [expr {$m5_origin + round(($die_width / 2 - $m5_origin) / $m5_pitch) * $m5_pitch}]
 place_pin -pin_name clk_core -layer M5 -location [list $clock_x $die_height] -pin_size {0.024 0.48} -force_to_die_boundary
 
 # A quick placement without pins gives the pin placer its net positions. The

@@ -30,6 +30,7 @@ puts [exec cat $build/reports/scan_chains.txt]
 # Constraints complete once the chains exist
 estimate_parasitics -placement
 check_constraints
+connect_supplies
 report_worst_slack -max
 report_tns
 

@@ -44,18 +44,7 @@ add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch {0.34 0.08}
 pdngen
 
 # Every supply pin on its net, and each net in one piece
-set unconnected 0
-foreach inst [[ord::get_db_block] getInsts] {
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
-      puts "pdn: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
-      incr unconnected
-    }
-  }
-}
-if {$unconnected > 0} {
-  error "pdn: $unconnected supply pins unconnected"
-}
+connect_supplies
 check_power_grid -net VDD
 check_power_grid -net VSS
 

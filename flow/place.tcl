@@ -8,8 +8,16 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
 # Electrical repair
+# Case analysis holds scan_en and test_mode, and the repair passes over constant
+# nets, although scan_en reaches every flop. Both get a port buffer and are
+# released for the repair, then held again for timing.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
+foreach port {scan_en test_mode} {
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets $port] -buffer_name ${port}_buffer
+}
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
@@ -23,6 +31,7 @@ optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 check_constraints
+connect_supplies
 
 # Reports
 source flow/reports.tcl

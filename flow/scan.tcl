@@ -114,9 +114,6 @@ proc scan_port_buffer {name inst} {
   set box [$inst getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
-  foreach pin {VDD VSS} {
-    [$buffer findITerm $pin] connect [$block findNet $pin]
-  }
   return $buffer
 }
 
@@ -262,7 +259,16 @@ proc scan_stitch {chains} {
     }
     lappend strips $strip
 
-    foreach strip $strips {
+    # Strips go to the clock's chains in the order of their scan_in pins, west to east
+    set numbers {}
+    for {set number $chain} {$number < $chain + $count} {incr number} {
+      set pin [lindex [[$block findBTerm "scan_in\[$number\]"] getBPins] 0]
+      lappend numbers [list $number [[$pin getBBox] xMin]]
+    }
+    set numbers [lsort -integer -index 1 $numbers]
+
+    foreach strip $strips entry $numbers {
+      set number [lindex $entry 0]
       set half [expr {[llength $strip] / 2}]
       set down [lsort -real -decreasing -index 1 [lrange $strip 0 [expr {$half - 1}]]]
       set up [lsort -real -index 1 [lrange $strip $half end]]
@@ -271,18 +277,18 @@ proc scan_stitch {chains} {
         lappend order {*}[lindex $unit 2]
       }
 
-      set previous [scan_input_net [$block findBTerm "scan_in\[$chain\]"] [lindex $order 0]]
+      set previous [scan_input_net [$block findBTerm "scan_in\[$number\]"] [lindex $order 0]]
       foreach inst $order {
         [$inst findITerm SI] connect $previous
         set previous [scan_pin_net $inst QN]
       }
-      scan_drive_port [$block findBTerm "scan_out\[$chain\]"] [lindex $order end]
-      lappend report [list $chain $clock [llength $order]]
-      incr chain
+      scan_drive_port [$block findBTerm "scan_out\[$number\]"] [lindex $order end]
+      lappend report [list $number $clock [llength $order]]
     }
+    incr chain $count
   }
   if {[dict size $flops] > 0} {
     error "scan: flops on clocks without chains: [dict keys $flops]"
   }
-  return $report
+  return [lsort -integer -index 0 $report]
 }

@@ -11,10 +11,12 @@ set site asap7sc7p5t
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# Slow corner
+# Library warnings
 # The kit's SIMPLE libraries carry timing groups on output pins, which the timer
 # ignores with a warning each time they are read.
 utl::suppress_message STA 1212
+
+# Slow corner
 # SLVT is not loaded, which keeps its share at zero. The macros ship a typical
 # view only, and the SDC derates them by 10%.
 foreach vt {L R} {
@@ -66,5 +68,24 @@ proc check_constraints {} {
   set messages [utl::teeStringEnd]
   if {[string match {*Warning*} $messages]} {
     error "constraints: check_setup is not clean"
+  }
+}
+
+# Supplies
+# Cells added since the grid (port, repair and scan buffers, ties) join the
+# supply nets here, and a stage stops on any supply pin left open.
+proc connect_supplies {} {
+  global_connect
+  set open 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        puts "supplies: [$inst getName]/[[$iterm getMTerm] getName] is open"
+        incr open
+      }
+    }
+  }
+  if {$open > 0} {
+    error "supplies: $open supply pins open"
   }
 }

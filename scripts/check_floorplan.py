@@ -1,7 +1,4 @@
-"""Holds fossano_onu's floorplan, placement and scan chains to the plan's targets.
-
-Run under OpenROAD's Python: openroad -python -exit scripts/check_floorplan.py FLOORPLAN.odb PLACED.odb
-"""
+"""fossano_onu's floorplan, placement and scan chains against the plan (under openroad -python)."""
 
 import re
 import sys

@@ -23,11 +23,11 @@ set top [expr {[$box yMin] + 24}]
 odb::dbBox_destroy $box
 odb::dbBox_create $pin $layer [expr {[$die xMax] - 48}] $bottom [$die xMax] $top
 
-# Chain 0's first flop taken over by the clk_rx chain's input
-set start [[$block findBTerm "scan_in\[0\]"] getNet]
-foreach term [$start getITerms] {
+# Chain 0's first flop, behind the port buffer, taken over by the clk_rx chain's input
+set buffer [[lindex [[[$block findBTerm "scan_in\[0\]"] getNet] getITerms] 0] getInst]
+foreach term [[[$buffer findITerm Y] getNet] getITerms] {
   if {[[$term getMTerm] getName] eq "SI"} {
-    [[$term getInst] findITerm SI] connect [[$block findBTerm "scan_in\[13\]"] getNet]
+    $term connect [[$block findBTerm "scan_in\[13\]"] getNet]
   }
 }
 

@@ -1,0 +1,82 @@
+r04, r08 and r09: first placements at SS
+========================================
+
+Placement runs in two stages: timing-driven global placement with scan
+stitching (``make global``, the end of CI's flow), then electrical repair, setup
+repair on placement parasitics and detailed placement (``make place``). Slack is
+at SS 0.63 V 100 C with the locked uncertainty and the 5% and 10% derates, on
+ideal clocks, so hold figures only show that no path is short by itself.
+
+The first placement (r04) ran on the RTL of the time and missed clk_core by
+426 ps, with 5,288 endpoints left after repair::
+
+   unit             misses      worst  endpoint
+   u_us_framer        3473     -426.4  u_us_framer.fetch_left_q[7]_reg/D
+   u_us_bqm           1476     -402.4  u_us_bqm.u_report.sum_q[0][47]_reg/D
+   u_mpcp              210     -152.1  u_mpcp.u_grants.entries[189]_reg/D
+   u_clk_rst             2     -109.1  u_clk_rst.region_clock_on[1]_reg/D
+   u_ds_mac             65      -45.9  u_ds_mac.ds_count[1][98]_reg/D
+   u_reg_bridge          3      -12.6  u_reg_bridge.u_file.read_oam[31]_reg/D
+
+These went to the units' owners as the misses by unit in the stage report. The
+key-equation solver met with 39 ps at that point. With the reworked units, r08
+missed by 30.8 ps on 138 endpoints (bqm report sums, framer fit, the bqm gate's
+status flop) and r09 meets every clock.
+
+.. list-table:: r09, FEC_SYMBOLS = 2
+   :header-rows: 1
+
+   * - Clock
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - clk_core
+     - +0.3
+     - 0
+     - +35.1
+   * - clk_rx
+     - +662.2
+     - 0
+     - +40.3
+   * - clk_tx
+     - +448.3
+     - 0
+     - +39.0
+   * - clk_reg
+     - +813.3
+     - 0
+     - +40.1
+
+.. list-table:: r09 figures
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Synthesized cells, area
+     - 128,930 cells, 16,369 um2 of standard cells (28,588 um2 with macros)
+   * - Flops
+     - 19,061 scan flops and 16 reset synchronizer flops
+   * - Die, core
+     - 302.832 x 189.270 um, core 299.376 x 187.110 um (56,016 um2)
+   * - Utilization
+     - 53.96% at the floorplan, 53.45% placed (123,326 cells)
+   * - Bands
+     - north 47.91 um, south 52.92 um, bank array 190.61 x 84.12 um
+   * - North band density
+     - 40.5%, densest 10 um column 46.4% (south band 40.2%)
+   * - Solver (u_fec_dec.u_solver)
+     - worst path into it +122.8 ps
+   * - Chains
+     - 13 of 1,379 or 1,380 flops on clk_core, 741 on clk_rx, 301 on clk_tx, 91 on clk_reg
+   * - Run time, peak memory (4 threads)
+     - synthesis 146 s, 0.76 GB; floorplan 76 s, 0.98 GB; grid 142 s, 2.25 GB; global placement 433 s, 1.88 GB; placement 178 s, 1.40 GB
+
+Synthesis gives about 2.6 times the standard-cell area and cell count that the
+plan estimated (6,000 um2, 50,000 cells), so the die grew to 302.8 x 189.3 um.
+Of the 128,930 cells, 14,055 are buffers and 14,868 inverters that the mapper
+adds, and the flow removes the buffers before placement. The unit areas split
+the free height almost evenly (8,832 um2 north, 9,146 um2 south), so the plan's
+37 and 20 um bands became 47.9 and 52.9 um.
+
+Not run yet: global routing (the ``congestion`` target exists but has no
+result), clock tree, the fast corner and the shift mode in the flow's own timing.

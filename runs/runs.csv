@@ -1,0 +1,13 @@
+run,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cells,cell_area_um2,die_area_um2,record
+r01,floorplan (failed),,,,,,127751,15904,56178,macro_rows.rst
+r02,power grid (failed),,,,,,127751,15904,56178,grid_stacks.rst
+r03,global placement,-561.1,-1534257,,,,127751,17455,56178,crossing_pointer.rst
+r04,detailed placement,-426.4,-1065077,5.1,,,127188,17642,56178,placement.rst
+r05,power grid (failed),,,,,,126568,15883,56178,grid_stacks.rst
+r06,global placement,-459.9,-1241258,,,,126568,17455,56178,placement.rst
+r07,global placement,-287.8,-219408,,,,128359,17810,56828,scan_ports.rst
+r08,detailed placement,-30.8,-1187.6,35.1,,,124140,17655,56828,placement.rst
+r09,global placement,-243.8,-22628,,,,128930,18007,57317,placement.rst
+r09,detailed placement,0.3,0.0,35.1,,,123326,17724,57317,placement.rst
+r10,synthesis (FEC_SYMBOLS 3),,,,,,132712,16857,,fec_symbols.rst
+r11,synthesis (FEC_SYMBOLS 4),,,,,,131481,16771,,fec_symbols.rst

@@ -4,6 +4,7 @@ include flow/config.mk
 PYTHON  ?= python3
 BUILD   ?= build/$(DESIGN)
 SIGNOFF := signoff/$(DESIGN).toml
+SIGNOFF_CORES ?= 8
 export BUILD NUM_CORES FEC_SYMBOLS FLOW_HOME SCAN_CHAINS
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -15,7 +16,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place image congestion ci-flow check-floorplan check-floorplan-bad early ci clean
+.PHONY: synth floorplan pdn global place image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -65,8 +66,36 @@ early: $(BUILD)/3_global.odb
 # Synthesis through global placement, with the checks that CI needs
 ci-flow: global check-floorplan early
 
+# Own checks beside sign-off
+check-xprop:
+	$(PYTHON) scripts/check_xprop.py --build $(BUILD)/checks/xprop
+
+check-latency:
+	$(PYTHON) scripts/check_latency.py --out $(BUILD)/checks/latency
+
+check-vt: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/report_vt.py $(BUILD)/3_place.odb
+
+check-clocks: $(BUILD)/3_place.odb
+	openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/3_place.odb
+
+check-scan: $(BUILD)/3_global.odb
+	$(PYTHON) scripts/check_scan.py $(BUILD)/3_global.odb --build $(BUILD)/checks/scan
+
+model-test:
+	$(PYTHON) -m unittest discover -s tests/model
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+	$(PYTHON) model/gen_cases.py --check --out tests/cases
+
+# Everything CI runs on a landing: function checks by sign-off, the model, the
+# four-state and latency checks, and the flow through global placement
 ci:
-	signoff run $(SIGNOFF) --only lock,design,bench
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	$(MAKE) model-test
+	$(MAKE) check-xprop
+	$(MAKE) check-latency
 	$(MAKE) ci-flow
 
 clean:

@@ -194,6 +194,8 @@ MPCPDUs are 64-octet frames to or from the MAC Control group address 01-80-C2-00
      - 0x0006
      - flags (1, 1 = success), echoed assigned port (2), echoed sync time (2)
 
+A discovery GATE leads to a REGISTER_REQ only when the GATE's sync time plus 40 quanta for the request fits in the discovery window; otherwise, including when that 16-bit sum overflows, the ONU lets the window pass.
+
 Grant lengths and starts are in time quanta (16 ns). Local time advances by one every 17 clk_core cycles. The timestamp of an upstream MPCPDU is the local time, in time quanta and rounded down, at which the first bit of the frame's start block leaves on sd_tx_data, taking the burst as starting on the line exactly at the grant's start time. The framer computes it from the grant start, the synchronization length and the frame's position in the burst, parity blocks included (10G: 6.4 ns a block; 1G: 8 ns a code).
 
 Local time

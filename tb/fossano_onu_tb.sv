@@ -38,6 +38,10 @@ module fossano_onu_tb;
   localparam int CORE_RESET_TO_TX_EDGES = 2;
   localparam int BURST_END_AFTER_RESET_EDGES = 8;
 
+  // uni_us_ready falls once uni_us_valid has been low for 64 clk_core cycles; the idle count
+  // and the ready flop add two edges. It stays low from a core reset until uni_us_valid.
+  localparam int US_READY_IDLE_EDGES = 66;
+
   // Clocks in fs; half periods are multiples of 10 fs and the phases differ modulo 10 fs,
   // so no two clocks ever have an edge at the same instant.
   localparam longint RX_PERIOD_FS = 3103040;
@@ -878,8 +882,10 @@ module fossano_onu_tb;
   int us_block_accepted;
   longint us_block_first_cycle;
   longint us_block_last_cycle;
+  int us_idle_edges;
 
   initial begin
+    us_idle_edges = US_READY_IDLE_EDGES;
     uni_us_valid = 1'b0;
     uni_us_data = '0;
     uni_us_first = 1'b0;
@@ -893,6 +899,24 @@ module fossano_onu_tb;
     us_last_accept_cycle = -1;
     us_block_first_cycle = -1;
     us_block_last_cycle = -1;
+  end
+
+  // Ready without an offer
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      us_idle_edges = US_READY_IDLE_EDGES;
+    end else begin
+      if (us_idle_edges < US_READY_IDLE_EDGES) begin
+        us_idle_edges++;
+      end
+      if (us_idle_edges >= US_READY_IDLE_EDGES && uni_us_ready === 1'b1) begin
+        fail($sformatf("uni_us_ready is high %0d or more cycles after uni_us_valid was last high",
+                       US_READY_IDLE_EDGES));
+      end
+      if (uni_us_valid === 1'b1) begin
+        us_idle_edges = 0;
+      end
+    end
   end
 
   always @(posedge clk_core) begin

@@ -319,12 +319,13 @@ class Run:
         arrival = (sent.blocks[-1].position + 65) // 32 + MPCP_LATENCY
         return timestamp, arrival
 
-    def gate(self, grants, discovery=False, jump=0, own=False, outcomes=None):
+    def gate(self, grants, discovery=False, jump=0, own=False, outcomes=None, sync_time=None):
         """grants: list of (start, length, force_report). Returns the
         timestamp and the cycle by which the grants are listed."""
         if discovery:
             llid = frames.BROADCAST_LLID
-            fields = frames.gate_fields(grants, True, self.sync_length, 0x0011)
+            sync_time = self.sync_length if sync_time is None else sync_time
+            fields = frames.gate_fields(grants, True, sync_time, 0x0011)
         else:
             if not self.registered:
                 raise CaseError("unicast GATE before registration")
@@ -615,8 +616,11 @@ class Run:
         for frame in receiver.uni:
             record = damaged.pop(frame.start_position, None)
             if record is not None:
+                # The receive path gives the exact end of a damaged frame, so it must
+                # arrive in full and end where the decoder lost alignment
                 record.octets = frame.octets
                 record.error = frame.error
+                record.flags &= ~(FRAME_OPTIONAL | FRAME_MAY_CUT)
         if damaged:
             raise CaseError("%d damaged frames never reach the UNI" % len(damaged))
 

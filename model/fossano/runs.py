@@ -10,9 +10,9 @@ from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, DRIFT_THRE
                         IRQ_DEREGISTERED, IRQ_DRIFT, IRQ_ENABLE, IRQ_FEC_UNCORRECTABLE,
                         IRQ_GRANT_DROPPED, IRQ_GRANT_LATE, IRQ_LOCK_LOST, IRQ_OAM_RX,
                         IRQ_REGISTERED, IRQ_STATUS, LLID_ENTRY, LLID_VALID,
-                        LOCAL_TIME, MAC_HIGH, MAC_LOW, MPCP_DRIFT_ALARMS, MPCP_GRANTS_DROPPED,
-                        MPCP_GRANTS_LATE, MPCP_REGISTRATIONS, OAM_RX_DATA, OAM_RX_RELEASE,
-                        OAM_RX_STATUS, OAM_TX_CTRL, REG_TIMEOUT, REPORT_CTRL, STATUS,
+                        LOCAL_TIME, MAC_HIGH, MAC_LOW, MPCP_DISCARDED, MPCP_DRIFT_ALARMS,
+                        MPCP_GRANTS_DROPPED, MPCP_GRANTS_LATE, MPCP_REGISTRATIONS, OAM_RX_DATA,
+                        OAM_RX_RELEASE, OAM_RX_STATUS, OAM_TX_CTRL, REG_TIMEOUT, REPORT_CTRL, STATUS,
                         STATUS_BLOCK_LOCK, STATUS_FEC_ALIGNED, STATUS_OAM_RX_FULL,
                         STATUS_REGISTERED, SYNC_LENGTH, THRESHOLD, TIME_OFFSET,
                         US_BURSTS_SENT, US_FRAMES_SENT, US_INGRESS_DROPS, US_REPORTS_SENT)
@@ -174,6 +174,12 @@ def registration(folder):
     run.traffic(6, [BROADCAST], lengths=(64, 400))
     run.read(STATUS, 0, STATUS_REGISTERED)
 
+    # A discovery GATE whose sync time leaves no room for a REGISTER_REQ; the sum with the
+    # request's length runs past 16 bits
+    start = run.quantum() + 60
+    run.gate([(start, 200, False)], discovery=True, outcomes=[OUTCOME_NONE], sync_time=0xFFF0)
+    run.wait_quantum(start + 200)
+
     # Discovery GATE, REGISTER_REQ, REGISTER, and REGISTER_ACK in the first grant
     run.discover(ONU_LLID)
     run.read(STATUS, STATUS_REGISTERED | ONU_LLID << 16, STATUS_REGISTERED | 0xFFFF0000)
@@ -214,6 +220,7 @@ def registration(folder):
     run.settle()
     run.read(OAM_RX_STATUS, 128 << 8 | 1, 0xFF01)
     run.read(DS_OAM_TAKEN, 2)
+    run.read(MPCP_DISCARDED, 0)
 
     # Unicast GATEs to the group and to the own address, with upstream frames
     for queue, length in ((0, 60), (3, 200), (7, 1000), (3, 61), (0, 1500)):
@@ -292,6 +299,14 @@ def grants(folder):
     run.read(MPCP_DRIFT_ALARMS, 1)
     run.read(IRQ_STATUS, IRQ_GRANT_LATE | IRQ_DRIFT, IRQ_GRANT_LATE | IRQ_DRIFT)
     run.read(US_INGRESS_DROPS, 0)
+
+    # A head in queue 4 that fills its grant exactly
+    run.wait(600)
+    run.offer(4, 200)
+    run.ingress_done()
+    length = run.report_grant_length([200])
+    start = run.grant(length, True)
+    run.wait_quantum(start + length)
     run.finish(folder)
 
 

@@ -11,3 +11,4 @@ r09,global placement,-243.8,-22628,,,,128930,18007,57317,placement.rst
 r09,detailed placement,0.3,0.0,35.1,,,123326,17724,57317,placement.rst
 r10,synthesis (FEC_SYMBOLS 3),,,,,,132712,16857,,fec_symbols.rst
 r11,synthesis (FEC_SYMBOLS 4),,,,,,131481,16771,,fec_symbols.rst
+r12,global placement (CI rehearsal of 7ce4c70),-185.0,-484962,,,,125871,17474,56340,ci_rehearsal.rst

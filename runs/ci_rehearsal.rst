@@ -1,0 +1,37 @@
+r12: CI rehearsal on a clean clone
+==================================
+
+``bash .ci/run`` ran on a fresh clone of commit 7ce4c70, with an empty HOME, CI=true and no standard input, in 30 minutes. Every step passed (exit 0)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 8 s
+    PASS  bench        16 of 16 items passed, 53 s
+    PASS  mutants      2 of 2 items passed, 588 s
+    check_xprop: PASS 2821 core cycles with known outputs, 15 accesses after resets (0.9 s)
+    LATENCY PASS
+    check_floorplan: 24 passed, 0 failed
+    PASS  placement    2 of 2 items passed, 18 s
+    PASS  exceptions   3 of 3 items passed, 211 s
+    PASS  constrained  19 of 19 items passed, 211 s
+    PASS  sdc          23 of 23 items passed, 211 s
+
+.. list-table:: Flow through global placement, current RTL
+   :header-rows: 1
+
+   * - Stage
+     - Time
+     - Figure
+   * - Synthesis
+     - 154 s
+     - 125,871 cells, 28,122 um2 with macros
+   * - Floorplan
+     - 75 s
+     - die 300.240 x 187.650 um, utilization 53.94%
+   * - Power grid
+     - 151 s
+     -
+   * - Global placement
+     - 389 s
+     - clk_core WNS -185 ps, TNS -485 ns before any repair
+
+Most of the global-placement misses start at the core reset synchronizer, whose net is not yet buffered at that stage. Detailed placement with repair was then tried on the same database and stopped at the flow's own check_setup gate on 73 endpoints driven by constants, a regression of the scripts after run r09; it is listed in signoff/pending.

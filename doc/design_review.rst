@@ -44,7 +44,7 @@ First review
      - uni_us_ready came from a gated flop that stayed high while the queue manager slept, so the first words after idle were lost.
      - high
      - uni_us_ready comes from an ungated flop at the west edge and is low while the region sleeps or wakes.
-     - bench run workload (frames after idle gaps)
+     - bench run grants (frames in four queues after a long idle, every octet checked) and the bench's uni_us_ready check in every run
    * - R7
      - At one UNI word per codeword-buffer entry, about 144 words were in flight against 128 entries.
      - high
@@ -59,7 +59,7 @@ First review
      - Registration timeouts stopped during a fiber cut, because the registration state was gated with the downstream.
      - medium
      - Registration state and its timeouts are in the ungated branch.
-     - bench run registration (cut longer than the timeout)
+     - bench run lock (a fiber cut longer than the registration timeout, then a new registration)
    * - R10
      - An uncorrectable codeword is known only after the Chien search, too late to flag frames that already left.
      - medium
@@ -74,12 +74,12 @@ First review
      - With the bank array centred, the north band was about 28 um high and the FEC decoder would have sat above 80% local density.
      - medium
      - The array sits south of centre, and the band heights are set again from the first synthesis.
-     - first placement (runs/)
+     - runs r09 and r12: north band at 40.5% density, densest 10 um column 46.4% (runs/placement.rst)
    * - R13
      - One RiBM iteration leaves almost no slack at 941 ps after clock-to-output and local skew.
      - medium
      - The solver is placed as one cluster, with LVT cells and a balanced broadcast tree on its path.
-     - first placement, solver worst path (runs/)
+     - run r09: the solver's worst path meets with 122.8 ps (runs/placement.rst)
 
 Second review
 -------------
@@ -102,12 +102,12 @@ Second review
      - A reset while a region was gated left that region's flops uncleared, and a stale transmit FIFO pointer could send an old REPORT outside any grant.
      - high
      - Every regional gate is forced open during each reset and crossing flush and for 8 cycles after, before the crossing and its ports are released.
-     - bench run resets (regions asleep)
+     - bench run resets (rst_core_n while the downstream is cut and the regions sleep)
    * - S3
      - Upstream MPCPDU timestamps had no fixed relation to the line, so the OLT saw the round-trip time move by about 58 quanta between a REPORT that opens a burst and one that follows data.
      - high
      - The timestamp is defined at the line position of the frame's start block, computed from the grant start, the synchronization length and the block position.
-     - bench runs grants and registration (timestamps decoded from the line)
+     - bench runs grants and registration, whose OLT decoder checks every upstream timestamp against the line position
    * - S4
      - Address steering discarded valid data: a time-transfer frame to the Slow Protocols address with subtype 10, or an IPv4 frame to the own address.
      - high

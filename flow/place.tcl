@@ -7,6 +7,13 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
 
+# Ties
+# Synthesis leaves one tie cell of each kind for the whole design, so every
+# constant load gets its own tie before the repair could buffer those nets.
+estimate_parasitics -placement
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
+repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
+
 # Electrical repair
 # Case analysis holds scan_en and test_mode, and the repair passes over constant
 # nets, although scan_en reaches every flop. Both get a port buffer and are
@@ -18,8 +25,6 @@ foreach port {scan_en test_mode} {
 }
 repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
-repair_tie_fanout -separation 2 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
 
 # Setup repair on placement parasitics
 set_placement_padding -global -left 1 -right 1

@@ -12,3 +12,5 @@ r09,detailed placement,0.3,0.0,35.1,,,123326,17724,57317,placement.rst
 r10,synthesis (FEC_SYMBOLS 3),,,,,,132712,16857,,fec_symbols.rst
 r11,synthesis (FEC_SYMBOLS 4),,,,,,131481,16771,,fec_symbols.rst
 r12,global placement (CI rehearsal of 7ce4c70),-185.0,-484962,,,,125871,17474,56340,ci_rehearsal.rst
+r13,global placement,-109.3,-55103,,,,125879,17477,56340,placement.rst
+r13,detailed placement,-23.7,-896.4,31.9,12,,120516,17334,56340,placement.rst

@@ -259,24 +259,22 @@ def next_stage(inst):
     return found[0] if len(found) == 1 else None
 
 
-def through_buffers(net):
-    """The net behind a port's input buffer."""
-    loads = [term for term in net.getITerms() if term.isInputSignal()]
-    if len(loads) == 1 and loads[0].getInst().getMaster().getName().startswith("BUF"):
-        return loads[0].getInst().getFirstOutput().getNet()
-    return net
-
-
-def reaches_port(bterm):
-    """Ids of the port's net and of the net in front of its output buffer."""
-    net = bterm.getNet()
-    ids = {net.getId()}
-    drivers = [term for term in net.getITerms() if term.isOutputSignal()]
-    if len(drivers) == 1 and drivers[0].getInst().getMaster().getName().startswith("BUF"):
-        ahead = drivers[0].getInst().findITerm("A").getNet()
-        if ahead is not None:
-            ids.add(ahead.getId())
-    return ids
+def buffered_fanout(net):
+    """Scan inputs and ports that a net reaches through buffers and inverters, which repair may add."""
+    inputs, ports, nets = [], [], [net]
+    while nets:
+        current = nets.pop()
+        ports += [bterm.getName() for bterm in current.getBTerms()]
+        for term in current.getITerms():
+            if term.isOutputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            if term.getMTerm().getName() == "SI":
+                inputs.append(term)
+            elif re.match(r"(BUF|INV|HB)", master) and inst.getFirstOutput().getNet() is not None:
+                nets.append(inst.getFirstOutput().getNet())
+    return inputs, ports
 
 
 def check_scan(block, chains):
@@ -297,14 +295,15 @@ def check_scan(block, chains):
         if start is None or end is None or start.getNet() is None:
             problems.append(f"chain {number}: port missing or open")
             continue
-        net = through_buffers(start.getNet())
+        net = start.getNet()
         order = []
         while True:
-            if end.getNet() is not None and net.getId() in reaches_port(end):
+            loads, ports = buffered_fanout(net)
+            loads = [term for term in loads if term.getInst().getName() in flops]
+            if end.getName() in ports and not loads:
                 break
-            loads = [term for term in net.getITerms() if term.getMTerm().getName() == "SI" and term.getInst().getName() in flops]
             if len(loads) != 1:
-                problems.append(f"chain {number}: {len(loads)} scan inputs on net {net.getName()}")
+                problems.append(f"chain {number}: {len(loads)} scan inputs behind net {net.getName()}")
                 break
             inst = loads[0].getInst()
             if inst.getName() in seen:

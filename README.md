@@ -4,11 +4,11 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Placed layout](runs/fossano_onu_place.png)
 
-The picture is the detailed placement of run r08 (runs/runs.csv): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end.
+The picture is the detailed placement of run r13 (runs/runs.csv): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end.
 
 ## Status
 
-The design is not signed off. The full-size RTL, the bench, the constraints and the flow through detailed placement are in, and CI passes on a clean checkout. Clock tree, routing, GDS and the full sign-off run are the next work (signoff/pending lists every open item). Function figures come from commit 6ac92e9; layout figures name their run in runs/runs.csv.
+The design is not signed off. The full-size RTL, the bench, the constraints and the flow through detailed placement are in, and CI passes on a clean checkout. Clock tree, routing, GDS and the full sign-off run are the next work (signoff/pending lists every open item). Function figures come from commit 6ac92e9, whose RTL is also that of runs r12 and r13; layout figures name their run in runs/runs.csv.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
@@ -19,11 +19,12 @@ The design is not signed off. The full-size RTL, the bench, the constraints and 
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, clk_core, SS 0.63 V 100 C, 5% OCV, placed | no worse than -47 ps at placement | +0.3 ps, TNS 0 | run r09 (RTL before the last upstream timing edits) |
-| Setup WNS, clk_rx / clk_tx / clk_reg, placed | met | +662 / +448 / +813 ps | run r09 |
-| Key-equation solver worst path, placed | met | +122.8 ps | run r09 |
-| Die and utilization at the floorplan | 1.6:1, 54% | 300.24 x 187.65 um, 53.94% | run r12 |
-| Cells | about 50,000 (estimate) | 125,871 synthesized, 123,326 placed (r09) | runs r12, r09 |
+| Setup WNS / TNS, clk_core, SS 0.63 V 100 C, 5% OCV, placed | no worse than -47 ps at placement | -23.7 ps / -0.90 ns on 128 endpoints | run r13 |
+| Setup WNS, clk_rx / clk_tx / clk_reg, placed | met | +768 / +626 / +799 ps | run r13 |
+| Key-equation solver worst path, placed | met | +130.7 ps | run r13 |
+| Die and utilization at the floorplan | 1.6:1, 54% | 300.24 x 187.65 um, 53.94% (53.68% placed) | runs r12, r13 |
+| North band density, global-route overflow | about 50%, none | 40.7% (densest 10 um column 48.7%), 12 gcells over by one track above the bank array | run r13 |
+| Cells | about 50,000 (estimate) | 125,879 synthesized, 120,516 placed | run r13 |
 | Gated share of clk_core flops | at least 70% | 88.0% | scripts/report_clocks.py |
 | SLVT share | at most 32% | 0% | scripts/report_vt.py |
 | Insertion delay, skew, gate arrivals | 350 ps, 80 ps, 25 ps | not measured: no clock tree yet | |

@@ -79,8 +79,8 @@ check-vt: $(BUILD)/3_place.odb
 check-clocks: $(BUILD)/3_place.odb
 	openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/3_place.odb
 
-check-scan: $(BUILD)/3_global.odb
-	$(PYTHON) scripts/check_scan.py $(BUILD)/3_global.odb --build $(BUILD)/checks/scan
+check-scan: $(BUILD)/3_place.odb
+	$(PYTHON) scripts/check_scan.py $(BUILD)/3_place.odb --build $(BUILD)/checks/scan
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model

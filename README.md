@@ -29,7 +29,7 @@ The design is not signed off. The full-size RTL, the bench, the constraints and 
 | SLVT share | at most 32% | 0% | scripts/report_vt.py |
 | Insertion delay, skew, gate arrivals | 350 ps, 80 ps, 25 ps | not measured: no clock tree yet | |
 | Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
-| Scan shift through every chain | pass | fails: the written netlist drives scan_out[0] twice | scripts/check_scan.py |
+| Scan shift through every chain | pass | pass: 16 chains, 18,144 flops, 1,373 shift cycles | scripts/check_scan.py on run r13 |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 

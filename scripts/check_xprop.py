@@ -59,7 +59,7 @@ def main():
         fail(f"iverilog stopped (status {status}), see {compile_log}")
 
     # Simulation
-    # The bench prints a line at each milestone, so a time-out tells how far it got.
+    # The bench prints a line at each step, so a time-out tells how far it got.
     simulate_log = build / "simulate.log"
     command = ["vvp", "-n", str(image)]
     if args.skip_reset:
@@ -68,21 +68,21 @@ def main():
     status = run(command, simulate_log, args.timeout)
     seconds = time.monotonic() - start
     lines = simulate_log.read_text(errors="replace").splitlines()
-    milestones = [line for line in lines if line.startswith("XPROP ")]
+    progress = [line for line in lines if line.startswith("XPROP ")]
 
     if status is None:
-        where = milestones[-1] if milestones else "nothing, so it hung before the reset release"
+        where = progress[-1] if progress else "nothing, so it hung before the reset release"
         fail(f"simulation hung: no finish within {args.timeout} s; last line: {where}")
     if status != 0:
         fail(f"vvp stopped with status {status} after {seconds:.1f} s, see {simulate_log}")
 
     # Verdict
     errors = [line for line in lines if re.match(r"^(ERROR|FATAL|VVP ERROR)", line)]
-    verdicts = [line for line in milestones if re.match(r"^XPROP (PASS|FAIL): ", line)]
-    phases = [line for line in milestones if re.match(r"^XPROP phase [12] (PASS|FAIL): ", line)]
+    verdicts = [line for line in progress if re.match(r"^XPROP (PASS|FAIL): ", line)]
+    phases = [line for line in progress if re.match(r"^XPROP phase [12] (PASS|FAIL): ", line)]
     if len(verdicts) != 1 or len(phases) != 2:
         fail(f"bench verdict missing or repeated ({len(verdicts)} verdicts, {len(phases)} phases), see {simulate_log}")
-    for line in milestones:
+    for line in progress:
         if "PASS" not in line and "reset released" not in line:
             print(line)
     for line in errors[:10]:

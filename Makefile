@@ -2,6 +2,7 @@
 include flow/config.mk
 
 PYTHON  ?= python3
+PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD   ?= build/$(DESIGN)
 SIGNOFF := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
@@ -16,30 +17,85 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases
+.PHONY: synth floorplan pdn global place cts route final gds image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-routed check-vt-routed check-scan-routed own-checks signoff
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
 pdn: $(BUILD)/2_pdn.odb
 global: $(BUILD)/3_global.odb
 place: $(BUILD)/3_place.odb
+cts: $(BUILD)/4_cts.odb
+route: $(BUILD)/5_route.odb
+final: $(BUILD)/final.odb
+gds: $(BUILD)/final.gds
 
-$(BUILD)/synth/$(DESIGN).v: design.json $(RTL_FILES) flow/synth.tcl flow/config.mk
+# Stage stamps
+# A stamp holds a digest of its stage's scripts and settings and is rewritten
+# only when that digest changes. A stage is then redone when the content of its
+# inputs changes, not their dates, so a fresh checkout reuses a kept build.
+STAMPS := $(BUILD)/stamps
+INPUTS_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.mk
+INPUTS_floorplan := flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
+INPUTS_pdn       := flow/setup.tcl flow/pdn.tcl
+INPUTS_global    := flow/setup.tcl flow/scan.tcl flow/global_place.tcl $(SDC)
+INPUTS_place     := flow/setup.tcl flow/place.tcl flow/reports.tcl $(SDC)
+INPUTS_cts       := flow/setup.tcl flow/trunk.tcl flow/cts.tcl flow/reports.tcl $(SDC)
+INPUTS_route     := flow/setup.tcl flow/route.tcl flow/reports.tcl $(SDC)
+INPUTS_final     := flow/setup.tcl flow/final.tcl flow/reports.tcl $(SDC)
+INPUTS_gds       := Makefile
+SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route,$(1)),$(ROUTE_CORES))
+
+$(STAMPS)/%: FORCE
+	@mkdir -p $(STAMPS)
+	@{ cat $(INPUTS_$*); echo '$(call SETTINGS,$*)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+.PHONY: FORCE
+FORCE:
+
+$(BUILD)/synth/$(DESIGN).v: $(STAMPS)/synth
 	@mkdir -p $(BUILD)/synth $(BUILD)/logs $(BUILD)/reports
 	$(call TIMED,1_synth) $(YOSYS) -q -l $(BUILD)/logs/1_synth.log -c flow/synth.tcl
 	@grep -E 'Chip area|cells$$' $(BUILD)/reports/synth_stat.txt | tail -2
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth/$(DESIGN).v flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth/$(DESIGN).v $(STAMPS)/floorplan
 	$(call TIMED,2_floorplan) $(OPENROAD) -log $(BUILD)/logs/2_floorplan.log flow/floorplan.tcl
 
-$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb flow/setup.tcl flow/pdn.tcl
+$(BUILD)/2_pdn.odb: $(BUILD)/1_floorplan.odb $(STAMPS)/pdn
 	$(call TIMED,3_pdn) $(OPENROAD) -log $(BUILD)/logs/3_pdn.log flow/pdn.tcl
 
-$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb flow/setup.tcl flow/scan.tcl flow/global_place.tcl $(SDC)
+$(BUILD)/3_global.odb: $(BUILD)/2_pdn.odb $(STAMPS)/global
 	$(call TIMED,4_global) $(OPENROAD) -log $(BUILD)/logs/4_global.log flow/global_place.tcl
 
-$(BUILD)/3_place.odb: $(BUILD)/3_global.odb flow/setup.tcl flow/place.tcl flow/reports.tcl $(SDC)
+$(BUILD)/3_place.odb: $(BUILD)/3_global.odb $(STAMPS)/place
 	$(call TIMED,5_place) $(OPENROAD) -log $(BUILD)/logs/5_place.log flow/place.tcl
+
+$(BUILD)/4_cts.odb: $(BUILD)/3_place.odb $(STAMPS)/cts
+	$(call TIMED,6_cts) $(OPENROAD) -log $(BUILD)/logs/6_cts.log flow/cts.tcl
+
+$(BUILD)/5_route.odb: $(BUILD)/4_cts.odb $(STAMPS)/route
+	NUM_CORES=$(ROUTE_CORES) $(call TIMED,7_route) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(BUILD)/logs/7_route.log flow/route.tcl
+
+$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final
+	$(call TIMED,8_final) $(OPENROAD) -log $(BUILD)/logs/8_final.log flow/final.tcl
+
+# Stream out
+# KLayout merges the cell layouts into the routed DEF with the kit's own merge
+# script and a technology file written at run time. The memories have no layout
+# in the kit, so their cells stay empty.
+KIT := $(FLOW_HOME)/platforms/$(PLATFORM)
+$(BUILD)/klayout.lyt: $(STAMPS)/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $@ --reference-dir $(abspath $(BUILD)) \
+	  --lef-files $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	    $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach m,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(KIT)/lef/$(m).lef)
+
+$(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*' $(call TIMED,9_gds) klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(abspath $(BUILD))/final.def -rd seal_file="" -rd layer_map="" \
+	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds" \
+	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/9_gds.log 2>&1 || { tail -20 $(BUILD)/logs/9_gds.log; rm -f $@; exit 1; }
 
 # Layout picture, drawn offscreen
 image: $(BUILD)/3_place.odb flow/image.tcl
@@ -81,6 +137,35 @@ check-clocks: $(BUILD)/3_place.odb
 
 check-scan: $(BUILD)/3_place.odb
 	$(PYTHON) scripts/check_scan.py $(BUILD)/3_place.odb --build $(BUILD)/checks/scan
+
+# Own checks on the routed design, with the parasitics that sign-off extracted
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+check-clocks-routed: $(BUILD)/final.odb
+	@status=0; for corner in SS TT FF; do \
+	  spef=$$(ls $(SIGNOFF_OUT)/parasitics/*$$(echo $$corner | tr A-Z a-z)*.spef 2>/dev/null | head -1); \
+	  if [ -z "$$spef" ]; then echo "check-clocks-routed: FAIL no $$corner parasitics in $(SIGNOFF_OUT)/parasitics"; status=1; continue; fi; \
+	  openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/final.odb --require-tree --corner $$corner --spef $$spef \
+	    | tee $(BUILD)/reports/clocks_$$corner.txt; \
+	  grep -q "report_clocks: PASS" $(BUILD)/reports/clocks_$$corner.txt || status=1; \
+	done; exit $$status
+
+check-vt-routed: $(BUILD)/final.odb
+	$(PYTHON) scripts/report_vt.py $(BUILD)/final.odb
+
+check-scan-routed: $(BUILD)/final.odb
+	$(PYTHON) scripts/check_scan.py $(BUILD)/final.odb --build $(BUILD)/checks/scan_routed
+
+own-checks: check-floorplan check-vt-routed check-clocks-routed check-scan-routed check-xprop check-latency
+
+# Every stage from a clean checkout to GDS, the whole sign-off run, then the
+# project's own checks; the table of checks and figures lands in the build.
+RUN ?= local
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	$(PYTHON) scripts/signoff_table.py $(SIGNOFF_OUT)/report.json --run $(RUN) --out $(BUILD)/signoff.csv || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 model-test:
 	$(PYTHON) -m unittest discover -s tests/model

@@ -4,6 +4,9 @@
 DESIGN    := fossano_onu
 PLATFORM  := asap7
 NUM_CORES ?= 4
+# Detailed routing is most of the run and takes twice the threads. Results repeat
+# exactly only at the same thread counts.
+ROUTE_CORES ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 
 # Synthesis

@@ -16,18 +16,55 @@ set clock_layers M4-M7
 # ignores with a warning each time they are read.
 utl::suppress_message STA 1212
 
-# Slow corner
-# SLVT is not loaded, which keeps its share at zero. The macros ship a typical
-# view only, and the SDC derates them by 10%.
-foreach vt {L R} {
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_AO_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_SS_nldm_220122.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_OA_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_SS_nldm_211120.lib.gz
-  read_liberty $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+# Corners
+# Placement and earlier stages time at SS alone. From the clock tree on, a stage
+# sets corners to "ss ff" before it sources this file, so that hold repair sees
+# the fast corner. SLVT is not loaded, which keeps its share at zero. The macros
+# ship a typical view only, which both corners read, and the SDC derates it by 10%.
+if {![info exists corners]} {
+  set corners ss
 }
-foreach macro $macro_masters {
-  read_liberty $kit/lib/NLDM/$macro.lib
+set corner_files {ss SS ff FF}
+proc corner_libraries {kit flavour} {
+  set files {}
+  foreach vt {L R} {
+    lappend files \
+      $kit/lib/NLDM/asap7sc7p5t_AO_${vt}VT_${flavour}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_INVBUF_${vt}VT_${flavour}_nldm_220122.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_OA_${vt}VT_${flavour}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}VT_${flavour}_nldm_211120.lib.gz \
+      $kit/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_${flavour}_nldm_220123.lib
+  }
+  return $files
+}
+if {$corners eq "ss"} {
+  foreach file [corner_libraries $kit SS] {
+    read_liberty $file
+  }
+  foreach macro $macro_masters {
+    read_liberty $kit/lib/NLDM/$macro.lib
+  }
+} else {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach file [corner_libraries $kit [dict get $corner_files $corner]] {
+      read_liberty -corner $corner $file
+    }
+    # The timer keeps one library of a name, so the second corner reads a
+    # run-time copy of each macro view under a name of its own.
+    foreach macro $macro_masters {
+      set copy $build/libs/${macro}_$corner.lib
+      file mkdir $build/libs
+      set in [open $kit/lib/NLDM/$macro.lib]
+      set text [read $in]
+      close $in
+      regsub {library\s*\(\s*(\w+)\s*\)} $text "library (\\1_$corner)" text
+      set out [open $copy w]
+      puts -nonewline $out $text
+      close $out
+      read_liberty -corner $corner $copy
+    }
+  }
 }
 
 # Cells the resizer leaves alone

@@ -1,0 +1,183 @@
+# Clock trunk, clock trees and repair of fossano_onu
+read_db $::env(BUILD)/3_place.odb
+set corners {ss ff}
+source flow/setup.tcl
+source flow/trunk.tcl
+set_parasitics
+read_constraints constraints/${design}_func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+set block [ord::get_db_block]
+
+# Root and regional gates
+# The root buffer stands below the clk_core pin in the middle of the north edge.
+# The four gates and the head of the ungated branch stand on a 6 um circle
+# around it, so the root net reaches each of them over the same short wire. Each
+# gate becomes an LVT ICGx5, because it drives several trunks.
+set clock_pin [lindex [[$block findBTerm clk_core] getBPins] 0]
+set pin_box [$clock_pin getBBox]
+set root_x [to_um [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
+set root_y [expr {[to_um [[$block getCoreArea] yMax]] - 4.0}]
+set core_net [[$block findBTerm clk_core] getNet]
+set root_loads [loads_of $core_net]
+set root [new_buffer clk_core_root BUFx24_ASAP7_75t_L $root_x $root_y]
+set root_net [new_net clk_core_root_net]
+move_loads $root_loads $root_net
+[pin_of $root A] connect $core_net
+[pin_of $root Y] connect $root_net
+
+# Each enable flop moves next to its gate but stays on the ungated tree. Its
+# late edge only moves the enable later in a cycle that has room for it, and
+# keeps the flop within the skew of the rest of clk_core.
+set heads {}
+set angle 180.0
+foreach region {fec bqm ungated dsmac usfr} {
+  set x [expr {$root_x + 6.0 * cos($angle * acos(-1) / 180.0)}]
+  set y [expr {$root_y + 6.0 * sin($angle * acos(-1) / 180.0)}]
+  set angle [expr {$angle + 45.0}]
+  if {$region eq "ungated"} {
+    set head_xy [list $x $y]
+    continue
+  }
+  set gate [$block findInst u_clk_rst.u_gate_$region.u_icg]
+  if {$gate eq "NULL"} {
+    error "trunk: no gate u_clk_rst.u_gate_$region.u_icg"
+  }
+  place_near $gate $x $y
+  $gate swapMaster [master ICGx5_ASAP7_75t_L]
+  set driver [enable_flop [pin_of $gate ENA]]
+  place_near $driver $x [expr {$y - 1.5}]
+  dict set heads $region [pin_of $gate GCLK]
+}
+
+# Ungated branch
+set head [new_buffer clk_core_ungated BUFx12f_ASAP7_75t_L {*}$head_xy]
+set branch_net [new_net clk_core_ungated_net]
+set loads {}
+foreach iterm [loads_of $root_net] {
+  set cell [[$iterm getInst] getMaster]
+  if {![string match ICG* [$cell getName]]} {
+    lappend loads $iterm
+  }
+}
+move_loads $loads $branch_net
+[pin_of $head A] connect $root_net
+[pin_of $head Y] connect $branch_net
+dict set heads ungated [pin_of $head Y]
+
+# Trunks
+# Every branch is cut into groups of about 700 sinks by position, and each group
+# gets a tap in the middle of its extent, so that no tree below a tap grows deep.
+# Every trunk has the same number of stages, spaced along an L from the head
+# across and then down, so that near and far taps differ only by wire. A stage
+# that would land on a macro moves to its edge, so a trunk to the south band
+# crosses the array on M5 to M7 without a buffer on it.
+set stage_length 125.0
+set group_size 700
+set plans {}
+set longest 0.0
+dict for {region head} $heads {
+  set loads [loads_of [$head getNet]]
+  set head_xy [iterm_xy $head]
+  set index 0
+  foreach members [cluster_loads $loads $group_size] {
+    lassign [group_centre $members] tap_x tap_y
+    set points [list $head_xy [list $tap_x [lindex $head_xy 1]] [list $tap_x $tap_y]]
+    set length [expr {abs($tap_x - [lindex $head_xy 0]) + abs($tap_y - [lindex $head_xy 1])}]
+    set longest [expr {max($longest, $length)}]
+    lappend plans [list $region $index $head $points $members $length]
+    incr index
+  }
+}
+set stages [expr {max(2, int(ceil($longest / $stage_length)))}]
+set tap_nets {}
+set taps {}
+set trunk_nets {}
+set report [open $build/reports/clock_trunk.txt w]
+puts $report [format "root at (%.2f, %.2f), %d stages a trunk" $root_x $root_y $stages]
+foreach plan $plans {
+  lassign $plan region side head points members length
+  set nets [build_trunk clk_core_${region}_$side $head $points $stages BUFx24_ASAP7_75t_L]
+  set tap [lindex $nets end]
+  move_loads $members $tap
+  lappend taps clk_core_${region}_${side}_stage$stages
+  lappend tap_nets [$tap getName]
+  foreach net [lrange $nets 0 end-1] {
+    lappend trunk_nets [$net getName]
+  }
+  puts $report [format "%-8s %-3s %5d sinks, tap at (%.2f, %.2f), %.1f um from the head" \
+    $region $side [llength $members] {*}[lindex $points end] $length]
+}
+close $report
+puts [exec cat $build/reports/clock_trunk.txt]
+
+# Trunk wiring
+# Trunk nets carry a double-width, double-spacing rule on M5 to M7.
+create_ndr -name clock_trunk -width {M1:M4 *1 M5:M7 *2 M8:M9 *1} -spacing {M1:M4 *1 M5:M7 *2 M8:M9 *1}
+foreach name [lsort -unique [concat [$root_net getName] $trunk_nets]] {
+  assign_ndr -ndr clock_trunk -net $name
+  set_dont_touch [get_nets $name]
+}
+
+# New cells onto legal sites before the trees are built
+connect_supplies
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+foreach name [concat [list clk_core_root clk_core_ungated] [lsearch -all -inline [lmap inst [$block getInsts] {$inst getName}] clk_core_*_stage*]] {
+  [$block findInst $name] setPlacementStatus FIRM
+}
+
+# Trees
+# The tree builder takes the tap nets of clk_core and the port nets of the
+# other three clocks, so the trunk above the taps stays as built.
+set other_roots {}
+foreach clock {clk_rx clk_tx clk_reg} {
+  lappend other_roots [[[$block findBTerm $clock] getNet] getName]
+}
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $tap_nets $other_roots] \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+  -root_buf BUFx12f_ASAP7_75t_L \
+  -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+connect_supplies
+set_placement_padding -global -left 1 -right 1
+detailed_placement
+
+# Propagated clocks from here on
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+write_db $build/4_1_tree.odb
+
+# Balance the taps against each other on placement parasitics
+set report [open $build/reports/clock_balance.txt w]
+set taps [balance_taps $taps BUFx4_ASAP7_75t_L 25.0 10.0 3 $report]
+close $report
+puts [exec cat $build/reports/clock_balance.txt]
+foreach tap $taps {
+  [$block findInst $tap] setPlacementStatus FIRM
+}
+connect_supplies
+
+# Port budgets follow the balanced tree.
+read_constraints constraints/${design}_func.sdc
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair on the built tree
+# Setup first, then hold at both corners with a 10 ps margin.
+repair_timing -setup -skip_last_gasp -max_utilization 70
+repair_timing -hold -hold_margin 10 -max_utilization 70
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+check_constraints
+connect_supplies
+
+source flow/reports.tcl
+report_stage cts
+
+write_db $build/4_cts.odb

@@ -1,0 +1,365 @@
+# Planned clk_core trunk: root buffer, regional gates and buffered trunks to tap nets
+
+proc um {value} {
+  return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc to_um {value} {
+  return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc master {name} {
+  set found [[ord::get_db] findMaster $name]
+  if {$found eq "NULL"} {
+    error "trunk: no master $name"
+  }
+  return $found
+}
+
+# Place a cell with its lower left corner on the nearest site of the row below
+# the point; legalization later moves it by a site or two at most.
+proc place_near {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set width [[$inst getMaster] getWidth]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set px [expr {max([$core xMin], min([$core xMax] - $width, [um $x]))}]
+  set py [expr {max([$core yMin], min([$core yMax] - $row_height, [um $y]))}]
+  set px [expr {[$core xMin] + (($px - [$core xMin]) / $site_width) * $site_width}]
+  set py [expr {[$core yMin] + (($py - [$core yMin]) / $row_height) * $row_height}]
+  $inst setLocation $px $py
+  $inst setPlacementStatus PLACED
+}
+
+proc inst_xy {inst} {
+  set box [$inst getBBox]
+  return [list [to_um [expr {([$box xMin] + [$box xMax]) / 2}]] [to_um [expr {([$box yMin] + [$box yMax]) / 2}]]]
+}
+
+proc new_buffer {name master_name x y} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block [master $master_name] $name]
+  place_near $inst $x $y
+  return $inst
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+proc pin_of {inst name} {
+  set iterm [$inst findITerm $name]
+  if {$iterm eq "NULL"} {
+    error "trunk: [$inst getName] has no pin $name"
+  }
+  return $iterm
+}
+
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] || [[$iterm getMTerm] getIoType] eq "INPUT"} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc iterm_xy {iterm} {
+  return [inst_xy [$iterm getInst]]
+}
+
+# Chain of buffers from a driver pin to a tap point, evenly spaced along a path
+# of corner points. Returns the tap net, which the tree builder takes over.
+proc build_trunk {name driver points stages master_name} {
+  set total 0.0
+  set legs {}
+  for {set i 1} {$i < [llength $points]} {incr i} {
+    lassign [lindex $points [expr {$i - 1}]] x1 y1
+    lassign [lindex $points $i] x2 y2
+    set length [expr {abs($x2 - $x1) + abs($y2 - $y1)}]
+    lappend legs [list $x1 $y1 $x2 $y2 $length]
+    set total [expr {$total + $length}]
+  }
+  set net [$driver getNet]
+  set trunk_nets [list $net]
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set distance [expr {$total * $stage / double($stages)}]
+    set x [lindex $points end 0]
+    set y [lindex $points end 1]
+    foreach leg $legs {
+      lassign $leg x1 y1 x2 y2 length
+      if {$distance <= $length} {
+        set f [expr {$length > 0 ? $distance / $length : 0.0}]
+        set x [expr {$x1 + ($x2 - $x1) * $f}]
+        set y [expr {$y1 + ($y2 - $y1) * $f}]
+        break
+      }
+      set distance [expr {$distance - $length}]
+    }
+    set buffer [new_buffer ${name}_stage$stage $master_name $x $y]
+    [pin_of $buffer A] connect $net
+    set net [new_net ${name}_stage${stage}_net]
+    [pin_of $buffer Y] connect $net
+    lappend trunk_nets $net
+  }
+  return $trunk_nets
+}
+
+# Move loads onto another net
+proc move_loads {loads net} {
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# A point inside a macro (with a margin) moves up or down out of the macro
+# column to the nearer free row, because no buffer can stand there.
+proc clear_of_macros {x y} {
+  set margin 2.0
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {$x > [to_um [$box xMin]] - $margin && $x < [to_um [$box xMax]] + $margin} {
+      lappend boxes [list [expr {[to_um [$box yMin]] - $margin}] [expr {[to_um [$box yMax]] + $margin}]]
+    }
+  }
+  set candidates {}
+  foreach direction {1 -1} {
+    set candidate $y
+    set moved 1
+    while {$moved} {
+      set moved 0
+      foreach box $boxes {
+        lassign $box y1 y2
+        if {$candidate > $y1 && $candidate < $y2} {
+          set candidate [expr {$direction > 0 ? $y2 : $y1}]
+          set moved 1
+        }
+      }
+    }
+    lappend candidates $candidate
+  }
+  lassign $candidates up down
+  return [list $x [expr {$up - $y <= $y - $down ? $up : $down}]]
+}
+
+proc median {values} {
+  set sorted [lsort -real $values]
+  return [lindex $sorted [expr {[llength $sorted] / 2}]]
+}
+
+# Loads of a branch in groups of about the given size, by k-means on their
+# positions. The first centres are quantiles along the longer side of the
+# branch, which keeps the result the same from run to run.
+proc cluster_loads {loads size} {
+  set count [expr {max(1, int(ceil([llength $loads] / double($size))))}]
+  set points {}
+  foreach iterm $loads {
+    lappend points [iterm_xy $iterm]
+  }
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set order [lsort -real -indices [lmap point $points {lindex $point $axis}]]
+  set centres {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend centres [lindex $points [lindex $order [expr {int(([llength $order] - 1) * ($i + 0.5) / $count)}]]]
+  }
+  for {set iteration 0} {$iteration < 20} {incr iteration} {
+    array unset members
+    array unset sum_x
+    array unset sum_y
+    for {set i 0} {$i < $count} {incr i} {
+      set members($i) {}
+      set sum_x($i) 0.0
+      set sum_y($i) 0.0
+    }
+    set index 0
+    foreach x $xs y $ys {
+      set best 0
+      set best_distance 1e18
+      set i 0
+      foreach centre $centres {
+        lassign $centre cx cy
+        set distance [expr {($x - $cx) * ($x - $cx) + ($y - $cy) * ($y - $cy)}]
+        if {$distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+        }
+        incr i
+      }
+      lappend members($best) $index
+      set sum_x($best) [expr {$sum_x($best) + $x}]
+      set sum_y($best) [expr {$sum_y($best) + $y}]
+      incr index
+    }
+    set next {}
+    for {set i 0} {$i < $count} {incr i} {
+      set size [llength $members($i)]
+      lappend next [expr {$size > 0 ? [list [expr {$sum_x($i) / $size}] [expr {$sum_y($i) / $size}]] : [lindex $centres $i]}]
+    }
+    if {$next eq $centres} {
+      break
+    }
+    set centres $next
+  }
+  set groups {}
+  for {set i 0} {$i < $count} {incr i} {
+    if {[llength $members($i)] > 0} {
+      lappend groups [lmap j $members($i) {lindex $loads $j}]
+    }
+  }
+  return $groups
+}
+
+proc group_centre {loads} {
+  set xs {}
+  set ys {}
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [clear_of_macros [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}] \
+    [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]]
+}
+
+# The flop behind a gate enable, through at most one inverter or buffer, since
+# the scan flops have only an inverted output
+proc enable_flop {enable_pin} {
+  set pin $enable_pin
+  for {set depth 0} {$depth < 2} {incr depth} {
+    set driver ""
+    foreach iterm [[$pin getNet] getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "trunk: no driver on [[$pin getNet] getName]"
+    }
+    set cell [[$driver getMaster] getName]
+    if {[regexp {^(SDF|DFF)} $cell]} {
+      return $driver
+    }
+    if {![regexp {^(INV|BUF)} $cell]} {
+      break
+    }
+    set pin [pin_of $driver A]
+  }
+  error "trunk: the gate enable [[$enable_pin getNet] getName] does not come from a flop"
+}
+
+# Flop and macro clock pins below a net, through the buffers of its tree
+proc tree_sinks {net} {
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        lappend pending [[$inst getFirstOutput] getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return $sinks
+}
+
+# Mean latest rising arrival at the flop clock pins of a list, in ps
+proc mean_arrival {sinks} {
+  set total 0.0
+  set count 0
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    return 0.0
+  }
+  return [expr {$total / $count}]
+}
+
+# Balance the taps of the trunk
+# The latest tap of the first measurement sets the target. Each round puts
+# delay buffers in front of the taps that are early by more than the tolerance,
+# as many as the delay of one buffer at that tap fits into the deficit without
+# passing the target. The delay of one buffer starts from an estimate and is
+# then taken from what the previous round gained at the same tap.
+proc balance_taps {taps buffer step tolerance rounds report} {
+  set block [ord::get_db_block]
+  set target ""
+  set steps {}
+  set before {}
+  set counts {}
+  for {set round 1} {$round <= $rounds + 1} {incr round} {
+    estimate_parasitics -placement
+    set means {}
+    foreach tap $taps {
+      set net [[[$block findInst $tap] getFirstOutput] getNet]
+      dict set means $tap [mean_arrival [tree_sinks $net]]
+    }
+    if {$target eq ""} {
+      set target [tcl::mathfunc::max {*}[dict values $means]]
+      puts $report [format "target %.1f ps" $target]
+    }
+    set added 0
+    set next {}
+    set index 0
+    foreach tap $taps {
+      set mean [dict get $means $tap]
+      set tap_step [expr {[dict exists $steps $index] ? [dict get $steps $index] : $step}]
+      if {[dict exists $counts $index] && [dict get $counts $index] > 0} {
+        set gained [expr {($mean - [dict get $before $index]) / [dict get $counts $index]}]
+        if {$gained > 3.0} {
+          set tap_step $gained
+        }
+      }
+      dict set steps $index $tap_step
+      dict set before $index $mean
+      set deficit [expr {$target - $mean}]
+      set count 0
+      if {$deficit > $tolerance && $round <= $rounds} {
+        set count [expr {max(1, int(($deficit + 0.3 * $tap_step) / $tap_step))}]
+      }
+      dict set counts $index $count
+      puts $report [format "round %d  %-36s mean %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps" \
+        $round [lindex $taps $index] $mean $deficit $count $tap_step]
+      set driver $tap
+      lassign [inst_xy [$block findInst $tap]] x y
+      for {set i 1} {$i <= $count} {incr i} {
+        set net [[[$block findInst $driver] getFirstOutput] getNet]
+        set inst [insert_buffer -buffer_cell $buffer -net [$net getName] -buffer_name ${tap}_delay \
+          -net_name ${tap}_delay_net -location [list $x [expr {$y + 0.27 * $i}]]]
+        set driver [get_full_name $inst]
+        incr added
+      }
+      lappend next $driver
+      incr index
+    }
+    set taps $next
+    if {$added == 0} {
+      break
+    }
+    detailed_placement
+  }
+  return $taps
+}

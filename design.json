@@ -117,7 +117,8 @@
       "+test=us1g",
       "+test=resets",
       "+test=lock",
-      "+test=regs"
+      "+test=regs",
+      "+test=oam_tx"
     ]
   },
   "spec": "doc/spec.rst",

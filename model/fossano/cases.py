@@ -6,7 +6,8 @@ import random
 from . import check, downstream, frames, hexfiles, pcs, upstream
 from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, CTRL_US_1G, DOMAIN_CORE,
                         DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, IRQ_ENABLE, LLID_BROADCAST, LLID_ENTRY,
-                        LLID_VALID, MAC_HIGH, MAC_LOW, REPORT_CTRL, SYNC_LENGTH, THRESHOLD)
+                        LLID_VALID, MAC_HIGH, MAC_LOW, OAM_TX_CTRL, OAM_TX_DATA, OAM_TX_SEND,
+                        REPORT_CTRL, SYNC_LENGTH, THRESHOLD)
 from .timing import (ACCESS_CYCLES, BQM_SLEEP_CORE_CYCLES, BQM_WAKE_CORE_CYCLES, INGRESS_MARGIN,
                      MPCP_LATENCY, PAGE_OCTETS, PAGES, RESET_RELEASE, RX_PER_CORE, RX_PER_REG,
                      RX_PER_TX_1G)
@@ -27,6 +28,7 @@ US_DATA = 0
 US_REPORT = 1
 US_REGISTER_REQ = 2
 US_REGISTER_ACK = 3
+US_OAM = 4
 
 OUTCOME_BURST = 0
 OUTCOME_DISCOVERY = 1
@@ -110,6 +112,7 @@ class Run:
         self.assigned_llid = None
         self.registered = False
         self.acks = []
+        self.oam_sends = []
         self.core_resets = []
         self.sync_length = 64
         self.report_sets = 1
@@ -295,6 +298,26 @@ class Run:
         kind = KIND_OAM if subtype == frames.OAM_SUBTYPE else KIND_SLOW_PROTOCOLS
         self.send(llid, body, kind)
         return body
+
+    def oam_frame(self, length):
+        """An OAM frame of length octets from DA to the end of the payload."""
+        source = HOST_ADDRESS | 0xFFFF
+        payload = [frames.OAM_SUBTYPE] + [self.rng.getrandbits(8) for _ in range(length - 14 - 1)]
+        return frames.ethernet(frames.SLOW_PROTOCOLS_ADDRESS, source, frames.SLOW_PROTOCOLS_ETHERTYPE, payload)
+
+    def oam_send(self, body, at=None):
+        """Fills the transmit mailbox and asks for the frame to be sent. Returns the cycle
+        by which the request has been made."""
+        if not 60 <= len(body) <= 128:
+            raise CaseError("OAM frame of %d octets" % len(body))
+        padded = list(body) + [0] * (-len(body) % 4)
+        for word in range(len(padded) // 4):
+            octets = padded[4 * word:4 * word + 4]
+            self.write(OAM_TX_DATA + word, octets[0] << 24 | octets[1] << 16 | octets[2] << 8 | octets[3],
+                       at if word == 0 else None)
+        done = self.write(OAM_TX_CTRL, OAM_TX_SEND | len(body))
+        self.oam_sends.append((done, list(body)))
+        return done
 
     def traffic(self, count, llids, lengths=(64, 1518), gap=(1, 3)):
         for _ in range(count):
@@ -505,6 +528,8 @@ class Run:
         queues = [[] for _ in range(frames.QUEUES)]
         pending = list(self.offers)
         acks = [list(ack) for ack in self.acks]
+        oams = list(self.oam_sends)
+        oam_ready = None
         resets = list(self.core_resets)
         previous_end = 0
         for number, grant in enumerate(self.grants):
@@ -517,6 +542,8 @@ class Run:
                 queues = [[] for _ in range(frames.QUEUES)]
                 pending = [offer for offer in pending if offer.begun > reset]
                 acks = [ack for ack in acks if ack[0] > reset]
+                oams = [oam for oam in oams if oam[0] > reset]
+                oam_ready = None
             for offer in list(pending):
                 slack = INGRESS_MARGIN + 0.1 * (offer.done - offer.begun)
                 if offer.done + slack < grant.start_cycle:
@@ -524,6 +551,12 @@ class Run:
                     pending.remove(offer)
                 elif offer.done - slack < grant.start_cycle:
                     raise CaseError("frame %d ends ingress too close to grant %d" % (offer.index, number))
+            while oams and oams[0][0] + INGRESS_MARGIN < grant.start_cycle:
+                if oam_ready is not None:
+                    raise CaseError("OAM frame sent while another one is pending before grant %d" % number)
+                oam_ready = oams.pop(0)[1]
+            if oams and oams[0][0] - INGRESS_MARGIN < grant.start_cycle:
+                raise CaseError("OAM request too close to grant %d" % number)
             queued_pages = sum(offer.pages for queue in queues for offer in queue)
             if queued_pages > PAGES:
                 raise CaseError("buffer overflows before grant %d" % number)
@@ -533,7 +566,7 @@ class Run:
                 self._discovery_burst(grant)
                 continue
             ack = acks[0] if acks and acks[0][0] < grant.start_cycle else None
-            taken = self._select(grant, queues, ack)
+            taken = self._select(grant, queues, ack, oam_ready)
             if grant.outcome in (OUTCOME_EITHER, OUTCOME_RESET) and any(
                     frame.kind != US_REPORT for frame in taken):
                 raise CaseError("grant %d of uncertain outcome carries more than a REPORT" % number)
@@ -543,12 +576,14 @@ class Run:
             self._build(grant, taken)
             if ack is not None:
                 acks.pop(0)
+            if any(frame.kind == US_OAM for frame in taken):
+                oam_ready = None
 
     def _mpcp_body(self, grant, opcode, fields, padded=frames.MPCP_BODY_OCTETS):
         source = grant.snapshot["mac_base"] & ~7
         return frames.mpcpdu(frames.MAC_CONTROL_ADDRESS, source, opcode, 0, fields, padded)
 
-    def _select(self, grant, queues, ack):
+    def _select(self, grant, queues, ack, oam=None):
         """The frames of a grant in burst order; takes data frames out of
         the queues."""
         snapshot = grant.snapshot
@@ -573,6 +608,8 @@ class Run:
             while queues[queue] and fits([len(queues[queue][0].body) + 4]):
                 offer = queues[queue].pop(0)
                 chosen.append(upstream.BurstFrame(US_DATA, llid, offer.body, False, offer))
+        if oam is not None and fits([len(oam) + 4]):
+            chosen.append(upstream.BurstFrame(US_OAM, llid, oam))
         if grant.force_report:
             values = frames.report_values([[len(offer.body) for offer in queue] for queue in queues],
                                           snapshot["thresholds"], report_sets, self.gigabit)

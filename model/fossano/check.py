@@ -237,7 +237,7 @@ def check_upstream(files, gigabit):
             got = hexfiles.frame_lines(decoded.octets, 0)
             if len(got) != len(lines) or not all(_same(e & 0xFFFFFF, g) for e, g in zip(lines, got)):
                 problems.append("%s: content differs" % label)
-            if hexfiles.unpack(record, 96, 8) != 0:
+            if hexfiles.unpack(record, 96, 8) in (1, 2, 3):
                 timestamp = frames.field(decoded.octets, 16, 4)
                 rule = start + (decoded.position // 2 if gigabit else 2 * decoded.position // 5)
                 if timestamp != rule:

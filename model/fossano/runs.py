@@ -1,6 +1,6 @@
 """The runs of the test cases, each with a fixed seed."""
 
-from . import frames, galois
+from . import frames, galois, upstream
 from .timing import MPCP_LATENCY
 from .cases import (DOMAIN_CORE, DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, KIND_BROADCAST, KIND_OWN_ADDRESS,
                     OUTCOME_EITHER, OUTCOME_NONE, OUTCOME_RESET, CaseError, Run)
@@ -9,12 +9,12 @@ from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, DRIFT_THRE
                         DS_OAM_TAKEN, DS_PREAMBLE_DROPS, FEC_CORRECTED, FEC_UNCORRECTABLE, ID,
                         IRQ_DEREGISTERED, IRQ_DRIFT, IRQ_ENABLE, IRQ_FEC_UNCORRECTABLE,
                         IRQ_GRANT_DROPPED, IRQ_GRANT_LATE, IRQ_LOCK_LOST, IRQ_OAM_RX,
-                        IRQ_REGISTERED, IRQ_STATUS, LLID_ENTRY, LLID_VALID,
+                        IRQ_OAM_TX_DONE, IRQ_REGISTERED, IRQ_STATUS, LLID_ENTRY, LLID_VALID,
                         LOCAL_TIME, MAC_HIGH, MAC_LOW, MPCP_DISCARDED, MPCP_DRIFT_ALARMS,
                         MPCP_GRANTS_DROPPED, MPCP_GRANTS_LATE, MPCP_REGISTRATIONS, OAM_RX_DATA,
-                        OAM_RX_RELEASE, OAM_RX_STATUS, OAM_TX_CTRL, REG_TIMEOUT, REPORT_CTRL, STATUS,
-                        STATUS_BLOCK_LOCK, STATUS_FEC_ALIGNED, STATUS_OAM_RX_FULL,
-                        STATUS_REGISTERED, SYNC_LENGTH, THRESHOLD, TIME_OFFSET,
+                        OAM_RX_RELEASE, OAM_RX_STATUS, OAM_TX_CTRL, OAM_TX_SEND, REG_TIMEOUT,
+                        REPORT_CTRL, STATUS, STATUS_BLOCK_LOCK, STATUS_FEC_ALIGNED,
+                        STATUS_OAM_RX_FULL, STATUS_OAM_TX_BUSY, STATUS_REGISTERED, SYNC_LENGTH, THRESHOLD, TIME_OFFSET,
                         US_BURSTS_SENT, US_FRAMES_SENT, US_INGRESS_DROPS, US_REPORTS_SENT)
 
 BROADCAST = frames.BROADCAST_LLID
@@ -597,6 +597,84 @@ def regs(folder):
     run.finish(folder)
 
 
+def oam_tx(folder):
+    run = Run("oam_tx", 1111)
+    thresholds = [[150 + 40 * q, 600 + 60 * q, 1600] for q in range(8)]
+    _bring_up(run, False, report_sets=3, thresholds=thresholds, sync_length=16)
+    run.traffic(4, [ONU_LLID, BROADCAST], lengths=(64, 300))
+    run.settle()
+    run.write(IRQ_STATUS, ALL_BITS)
+    run.expect_irq(0)
+
+    # An OAM frame alone leads a report grant, and a second request while it waits is ignored
+    run.oam_send(run.oam_frame(60))
+    run.read(OAM_TX_CTRL, OAM_TX_SEND | 60)
+    run.read(STATUS, STATUS_OAM_TX_BUSY, STATUS_OAM_TX_BUSY)
+    run.write(OAM_TX_CTRL, OAM_TX_SEND | 100)
+    run.read(OAM_TX_CTRL, OAM_TX_SEND, OAM_TX_SEND)
+    run.read(IRQ_STATUS, 0, IRQ_OAM_TX_DONE)
+    run.settle()
+    length = run.report_grant_length([60])
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
+    run.settle()
+    run.read(OAM_TX_CTRL, 0, OAM_TX_SEND)
+    run.read(STATUS, 0, STATUS_OAM_TX_BUSY)
+    run.read(IRQ_STATUS, IRQ_OAM_TX_DONE, IRQ_OAM_TX_DONE)
+    run.expect_irq(1)
+    run.write(IRQ_STATUS, IRQ_OAM_TX_DONE)
+    run.expect_irq(0)
+
+    # Data frames by priority, then the OAM frame, then the REPORT of three sets
+    for queue, length in ((1, 300), (6, 150), (1, 90), (3, 700)):
+        run.offer(queue, length)
+    run.ingress_done()
+    run.oam_send(run.oam_frame(128))
+    run.settle()
+    length = run.report_grant_length([300, 150, 90, 700, 128])
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
+    run.settle()
+    run.read(IRQ_STATUS, IRQ_OAM_TX_DONE, IRQ_OAM_TX_DONE)
+    run.write(IRQ_STATUS, IRQ_OAM_TX_DONE)
+
+    # A grant that holds the data frames and the REPORT in two codewords but not the OAM
+    # frame, which waits for the next grant
+    lengths = [200, 84]
+    for queue, length in zip((5, 2), lengths):
+        run.offer(queue, length)
+    run.ingress_done()
+    oam = run.oam_frame(96)
+    run.oam_send(oam)
+    run.settle()
+    length = run.report_grant_length(lengths)
+    report = max(frames.MPCP_BODY_OCTETS, 21 + 17 * run.report_sets)
+    if upstream.fits([n + 4 for n in lengths + [96, report]], run.sync_length, length, False):
+        raise CaseError("the OAM frame fits the short grant")
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
+    run.settle()
+    run.read(OAM_TX_CTRL, OAM_TX_SEND, OAM_TX_SEND)
+    run.read(IRQ_STATUS, 0, IRQ_OAM_TX_DONE)
+
+    # Grants without a REPORT: the OAM frame, then data frames alone
+    start = run.grant(run.report_grant_length([96]), False)
+    run.wait_burst_end(start, run.report_grant_length([96]))
+    run.settle()
+    run.read(OAM_TX_CTRL, 0, OAM_TX_SEND)
+    for queue, length in ((4, 64), (4, 64), (7, 64), (0, 64), (4, 64), (7, 64)):
+        run.offer(queue, length)
+    run.ingress_done()
+    length = run.report_grant_length([64] * 6)
+    start = run.grant(length, False)
+    run.wait_burst_end(start, length)
+    run.settle()
+    run.read(US_FRAMES_SENT, 12)
+    run.read(US_REPORTS_SENT, 4)
+    run.read(US_BURSTS_SENT, 7)
+    run.finish(folder)
+
+
 RUNS = {
     "workload": workload,
     "fec": fec,
@@ -608,4 +686,5 @@ RUNS = {
     "resets": resets,
     "lock": lock,
     "regs": regs,
+    "oam_tx": oam_tx,
 }

@@ -958,8 +958,10 @@ module fossano_onu_tb;
   bit reg_ack_before;
   logic [15:0] sync_length;
   logic [15:0] time_offset;
+  int accesses;
 
   initial begin
+    accesses = 0;
     reg_req = 1'b0;
     reg_we = 1'b0;
     reg_addr = '0;
@@ -1020,6 +1022,15 @@ module fossano_onu_tb;
     read_data = reg_rdata;
     if (!write && $isunknown(read_data)) begin
       fail($sformatf("read of 0x%03h returns unknown bits %h", address, read_data));
+    end
+
+    // Every third access keeps reg_req high for one more edge, and reg_ack must wait for it
+    accesses++;
+    if (accesses % 3 == 0) begin
+      @(posedge clk_reg);
+      if (reg_ack !== 1'b1 && rst_reg_n === 1'b1) begin
+        fail($sformatf("reg_ack falls before reg_req after the access to 0x%03h", address));
+      end
     end
     reg_req <= 1'b0;
     waited = 0;

@@ -58,11 +58,12 @@ class DsExpected:
 
 
 class Offer:
-    def __init__(self, index, queue, body, earliest):
+    def __init__(self, index, queue, body, earliest, dropped=False):
         self.index = index
         self.queue = queue
         self.body = body
         self.earliest = earliest
+        self.dropped = dropped
         self.done = None
         self.begun = None
 
@@ -409,15 +410,16 @@ class Run:
             self.wait_until(int(last.done + 0.1 * (last.done - last.begun)) + extra + 10)
 
     # Upstream offers
-    def offer(self, queue, length, earliest=None):
-        """A frame of length octets from DA to the end of the payload."""
+    def offer(self, queue, length, earliest=None, dropped=False):
+        """A frame of length octets from DA to the end of the payload. A dropped frame
+        finds too few free pages and never reaches its queue."""
         earliest = self.now if earliest is None else earliest
         self.host_count += 1
         source = HOST_ADDRESS | (self.host_count & 0xFFFF)
         payload = [self.host_count >> 8 & 0xFF, self.host_count & 0xFF]
         payload += [self.rng.getrandbits(8) for _ in range(length - 14 - 2)]
         body = frames.ethernet(OLT_ADDRESS, source, 0x88B5, payload)
-        offer = Offer(len(self.offers), queue, body, earliest)
+        offer = Offer(len(self.offers), queue, body, earliest, dropped)
         words, odd = hexfiles.uni_words(body)
         for number, word in enumerate(words):
             value = word | (queue << 19)
@@ -547,8 +549,13 @@ class Run:
             for offer in list(pending):
                 slack = INGRESS_MARGIN + 0.1 * (offer.done - offer.begun)
                 if offer.done + slack < grant.start_cycle:
-                    queues[offer.queue].append(offer)
                     pending.remove(offer)
+                    queued_pages = sum(offer.pages for queue in queues for offer in queue)
+                    if offer.dropped:
+                        if queued_pages + offer.pages <= PAGES:
+                            raise CaseError("frame %d fits in the free pages" % offer.index)
+                        continue
+                    queues[offer.queue].append(offer)
                 elif offer.done - slack < grant.start_cycle:
                     raise CaseError("frame %d ends ingress too close to grant %d" % (offer.index, number))
             while oams and oams[0][0] + INGRESS_MARGIN < grant.start_cycle:

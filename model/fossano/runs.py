@@ -236,6 +236,24 @@ def registration(folder):
     run.read(US_FRAMES_SENT, 5)
     run.read(US_REPORTS_SENT, 3)
     run.read(US_BURSTS_SENT, 4)
+
+    # MPCPDUs that the engine discards: an unknown opcode, a GATE of five grants, a GATE
+    # longer than an MPCPDU and a REGISTER with an unknown flag
+    run._mpcp(frames.MAC_CONTROL_ADDRESS, ONU_LLID, 0x0007, [0] * 8)
+    start = run.quantum() + 100
+    five = frames.gate_fields([(start + 40 * k, 30, True) for k in range(4)])
+    five[0] += 1
+    five += frames.big_endian(start + 160, 4) + frames.big_endian(30, 2)
+    run._mpcp(frames.MAC_CONTROL_ADDRESS, ONU_LLID, frames.GATE, five)
+    run._mpcp(frames.MAC_CONTROL_ADDRESS, ONU_LLID, frames.GATE,
+              frames.gate_fields([(start, 30, True)]) + [0] * 100)
+    run._mpcp(run.own_address(), BROADCAST, frames.REGISTER, frames.register_fields(ONU_LLID, 5, 64, 4))
+    run.wait(MPCP_LATENCY)
+    run.settle()
+    run.read(MPCP_DISCARDED, 4)
+    run.read(MPCP_REGISTRATIONS, 1)
+    run.read(STATUS, STATUS_REGISTERED | ONU_LLID << 16, STATUS_REGISTERED | 0xFFFF0000)
+    run.read(US_BURSTS_SENT, 4)
     run.finish(folder)
 
 
@@ -672,6 +690,37 @@ def oam_tx(folder):
     run.read(US_FRAMES_SENT, 12)
     run.read(US_REPORTS_SENT, 4)
     run.read(US_BURSTS_SENT, 7)
+
+    _full_buffer(run, back_to_back=False)
+    run.read(US_FRAMES_SENT, 13)
+    run.finish(folder)
+
+
+def _full_buffer(run, back_to_back):
+    """With 496 of the 512 pages queued, a frame of 24 pages runs out of pages and is
+    dropped, and its pages come back for the frame after it. The REPORT shows the queues
+    without the dropped frame. Expects empty queues."""
+    for number in range(16):
+        run.offer(number % 6, 1984)
+    run.offer(1, 1500, dropped=True)
+    if not back_to_back:
+        run.ingress_done()
+    run.offer(7, 100)
+    run.ingress_done()
+    run.read(US_INGRESS_DROPS, 1)
+    length = run.report_grant_length([100])
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
+    run.settle()
+
+
+def ingress_full(folder):
+    """The full buffer with the next frame right behind the dropped one. It is not among
+    the sign-off runs, because the block drops that frame as well."""
+    run = Run("ingress_full", 1212)
+    _bring_up(run, False, report_sets=2, thresholds=[[1000, 4000, 0]] * 8, sync_length=16)
+    run.settle()
+    _full_buffer(run, back_to_back=True)
     run.finish(folder)
 
 
@@ -687,4 +736,5 @@ RUNS = {
     "lock": lock,
     "regs": regs,
     "oam_tx": oam_tx,
+    "ingress_full": ingress_full,
 }

@@ -88,3 +88,9 @@ scheme = "other"
 from = ["rst_core_n", "rst_rx_n", "rst_tx_n", "rst_reg_n", "u_clk_rst.rx_hold_reg", "u_clk_rst.tx_hold_reg"]
 modes = ["shift"]
 reason = "test_mode bypasses the reset synchronizers, so in scan the ports drive every reset directly and stay inactive while the chains shift"
+
+# Coverage
+[[coverage.exclude]]
+module = "reset_sync"
+text = ["assign rst = test_mode ? !rst_n : release2_qn;"]
+reason = "the bypass arm serves scan only; in functional use test_mode is held low, as the bench does"

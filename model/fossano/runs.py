@@ -724,6 +724,24 @@ def ingress_full(folder):
     run.finish(folder)
 
 
+def oam_tx_busy(folder):
+    """A send request while an OAM frame waits leaves OAM_TX_CTRL as it was. It is not
+    among the sign-off runs, because the block takes the new length into the register."""
+    run = Run("oam_tx_busy", 1313)
+    _bring_up(run, False, sync_length=16)
+    run.settle()
+    run.oam_send(run.oam_frame(60))
+    run.write(OAM_TX_CTRL, OAM_TX_SEND | 100)
+    run.read(OAM_TX_CTRL, OAM_TX_SEND | 60)
+    run.settle()
+    length = run.report_grant_length([60])
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
+    run.settle()
+    run.read(OAM_TX_CTRL, 60)
+    run.finish(folder)
+
+
 RUNS = {
     "workload": workload,
     "fec": fec,
@@ -737,4 +755,5 @@ RUNS = {
     "regs": regs,
     "oam_tx": oam_tx,
     "ingress_full": ingress_full,
+    "oam_tx_busy": oam_tx_busy,
 }

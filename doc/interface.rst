@@ -102,7 +102,7 @@ Both streams carry one 16-bit word per clk_core cycle. The first octet of a word
 
 Downstream frames run from DA to FCS. ``uni_ds_link`` is the index of the LLID filter entry that matched, valid on every word of the frame. ``uni_ds_error`` is valid with ``last`` and marks a frame whose CRC-32 failed or which was ended early (loss of block lock, overflow of the output elastic buffer, a change of the FEC enable, or a frame that turned out to be MPCP or OAM after it had started on the UNI). The block holds no frame buffer on this side. When uni_ds_ready is low, up to 32 words wait in an elastic buffer; a frame that would overflow it is cut and ended with uni_ds_error, and the words of the rest of that frame are dropped. The fixed latency holds only while uni_ds_ready stays high.
 
-Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises and the queue manager has been clocked, while the queue manager's clock region sleeps or wakes, and while no 64-octet page is free. The region goes to sleep once uni_us_valid has been low for 64 clk_core cycles and no queue holds a frame, so uni_us_ready falls then and rises again two or three cycles after uni_us_valid returns. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend.
+Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises and the queue manager has been clocked, while the queue manager's clock region sleeps or wakes, and while no 64-octet page is free. The region goes to sleep once uni_us_valid has been low for 64 clk_core cycles and no queue holds a frame, so uni_us_ready falls then and rises again two or three cycles after uni_us_valid returns. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend. The pages of a dropped frame become free again a few clk_core cycles after its last word, and uni_us_ready stays low until then, so a frame offered right behind it is kept when those pages hold it.
 
 Register port
 -------------

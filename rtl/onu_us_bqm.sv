@@ -112,7 +112,6 @@ module onu_us_bqm
   logic        chain_ready;
   logic        drop_event;
   logic        ingress_busy;
-  logic        pages_free;
   logic [6:0]  desc_grant;
 
   onu_us_ingress u_ingress (
@@ -152,9 +151,10 @@ module onu_us_bqm
     .busy         (ingress_busy)
   );
 
-  // A new frame needs a free page, and the staging buffer keeps room for the words
-  // already on their way.
-  assign space_ok = (stage_count <= 4'd3) && (pages_free || in_frame_next);
+  // A new frame needs a page waiting in the free list's cache, and the staging buffer
+  // keeps room for the words already on their way. Pages that a dropped frame returns
+  // reach the cache only after a descriptor read, so they do not count before that.
+  assign space_ok = (stage_count <= 4'd3) && (page_valid || in_frame_next);
 
   // ---------------------------------------------------------------------------
   // Descriptor arbiter
@@ -292,7 +292,6 @@ module onu_us_bqm
     .desc_rd_grant (desc_grant[5]),
     .desc_rsp_valid(desc_rsp_valid[5]),
     .desc_rsp_next (desc_rsp_data[5][8:0]),
-    .pages_free    (pages_free),
     .busy          (freelist_busy)
   );
 

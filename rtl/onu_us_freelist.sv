@@ -34,7 +34,6 @@ module onu_us_freelist (
   input  logic        desc_rsp_valid,
   input  logic [8:0]  desc_rsp_next,
 
-  output logic        pages_free,
   output logic        busy
 );
 
@@ -175,8 +174,6 @@ module onu_us_freelist (
   assign desc_rd_req = (op_q == OP_POP_REQUEST);
   assign desc_rd_page = top_q;
 
-  assign pages_free = (fresh_q != PAGES) || (depth_q != 10'd0) || (pushed_q != 6'd0)
-                      || (cache_count_q != 2'd0);
   assign busy = (op_q != OP_IDLE);
 
 endmodule

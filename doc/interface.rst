@@ -246,7 +246,7 @@ Where requests meet
 * A register write and a hardware update of the same field in one cycle: the LLID entry 0 written by REGISTER and by the register port in the same cycle takes the REGISTER value. IRQ_STATUS bits set by an event in the cycle in which a write clears them stay set.
 * A frame that arrives for the OAM receive mailbox while it is full is dropped and counted (0x047). A read of OAM_RX_DATA while a new frame is being written returns the previous frame, because a frame is written only after OAM_RX_RELEASE.
 * A GATE that arrives while the grant list holds four grants is dropped and counted, and GRANT_DROPPED is set. A GATE that is written in the cycle in which the comparator retires the head is placed behind the remaining grants.
-* A write of OAM_TX_CTRL with bit 31 while a frame is being sent is ignored. An OAM frame waits for the next grant after any frames already chosen for the current one.
+* A write of OAM_TX_CTRL with bit 31 while bit 31 reads 1 is ignored, length included, so the register keeps the length of the frame that waits or is being sent. An OAM frame waits for the next grant after any frames already chosen for the current one.
 
 Resets
 ------

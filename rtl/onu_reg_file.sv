@@ -145,7 +145,7 @@ module onu_reg_file
       if (write_threshold) begin
         thresholds[threshold_index] <= access_wdata[REPORT_WIDTH-1:0];
       end
-      if (write_oam_ctrl) begin
+      if (write_oam_ctrl && !(access_wdata[31] && oam_tx_busy)) begin
         oam_tx_length <= access_wdata[7:0];
       end
     end

@@ -624,19 +624,20 @@ def oam_tx(folder):
     run.write(IRQ_STATUS, ALL_BITS)
     run.expect_irq(0)
 
-    # An OAM frame alone leads a report grant, and a second request while it waits is ignored
+    # An OAM frame alone leads a report grant, and a second request while it waits is
+    # ignored, length included
     run.oam_send(run.oam_frame(60))
     run.read(OAM_TX_CTRL, OAM_TX_SEND | 60)
     run.read(STATUS, STATUS_OAM_TX_BUSY, STATUS_OAM_TX_BUSY)
     run.write(OAM_TX_CTRL, OAM_TX_SEND | 100)
-    run.read(OAM_TX_CTRL, OAM_TX_SEND, OAM_TX_SEND)
+    run.read(OAM_TX_CTRL, OAM_TX_SEND | 60)
     run.read(IRQ_STATUS, 0, IRQ_OAM_TX_DONE)
     run.settle()
     length = run.report_grant_length([60])
     start = run.grant(length, True)
     run.wait_burst_end(start, length)
     run.settle()
-    run.read(OAM_TX_CTRL, 0, OAM_TX_SEND)
+    run.read(OAM_TX_CTRL, 60)
     run.read(STATUS, 0, STATUS_OAM_TX_BUSY)
     run.read(IRQ_STATUS, IRQ_OAM_TX_DONE, IRQ_OAM_TX_DONE)
     run.expect_irq(1)
@@ -691,54 +692,24 @@ def oam_tx(folder):
     run.read(US_REPORTS_SENT, 4)
     run.read(US_BURSTS_SENT, 7)
 
-    _full_buffer(run, back_to_back=False)
-    run.read(US_FRAMES_SENT, 13)
-    run.finish(folder)
-
-
-def _full_buffer(run, back_to_back):
-    """With 496 of the 512 pages queued, a frame of 24 pages runs out of pages and is
-    dropped, and its pages come back for the frame after it. The REPORT shows the queues
-    without the dropped frame. Expects empty queues."""
+    # Full buffer: 496 of the 512 pages are queued. A frame of 24 pages runs out of pages
+    # and is dropped, and the frame right behind it must get the 16 pages it returns. A
+    # second frame that runs out of pages is followed by one offered after a pause.
     for number in range(16):
         run.offer(number % 6, 1984)
     run.offer(1, 1500, dropped=True)
-    if not back_to_back:
-        run.ingress_done()
     run.offer(7, 100)
     run.ingress_done()
-    run.read(US_INGRESS_DROPS, 1)
-    length = run.report_grant_length([100])
+    run.offer(2, 1200, dropped=True)
+    run.ingress_done()
+    run.offer(7, 100)
+    run.ingress_done()
+    run.read(US_INGRESS_DROPS, 2)
+    length = run.report_grant_length([100, 100])
     start = run.grant(length, True)
     run.wait_burst_end(start, length)
     run.settle()
-
-
-def ingress_full(folder):
-    """The full buffer with the next frame right behind the dropped one. It is not among
-    the sign-off runs, because the block drops that frame as well."""
-    run = Run("ingress_full", 1212)
-    _bring_up(run, False, report_sets=2, thresholds=[[1000, 4000, 0]] * 8, sync_length=16)
-    run.settle()
-    _full_buffer(run, back_to_back=True)
-    run.finish(folder)
-
-
-def oam_tx_busy(folder):
-    """A send request while an OAM frame waits leaves OAM_TX_CTRL as it was. It is not
-    among the sign-off runs, because the block takes the new length into the register."""
-    run = Run("oam_tx_busy", 1313)
-    _bring_up(run, False, sync_length=16)
-    run.settle()
-    run.oam_send(run.oam_frame(60))
-    run.write(OAM_TX_CTRL, OAM_TX_SEND | 100)
-    run.read(OAM_TX_CTRL, OAM_TX_SEND | 60)
-    run.settle()
-    length = run.report_grant_length([60])
-    start = run.grant(length, True)
-    run.wait_burst_end(start, length)
-    run.settle()
-    run.read(OAM_TX_CTRL, 60)
+    run.read(US_FRAMES_SENT, 14)
     run.finish(folder)
 
 
@@ -754,6 +725,4 @@ RUNS = {
     "lock": lock,
     "regs": regs,
     "oam_tx": oam_tx,
-    "ingress_full": ingress_full,
-    "oam_tx_busy": oam_tx_busy,
 }

@@ -78,6 +78,8 @@ Two scenarios fail, and each is kept as a case folder that design.json does not 
 
 ``oam_tx_busy`` writes OAM_TX_CTRL with bit 31 and a length of 100 while a 60-octet frame waits. The interface says that such a write is ignored. The frame that goes out has 60 octets, as it should, but OAM_TX_CTRL reads back 0x80000064 while the frame waits and 0x00000064 after it, because the register file takes the length on every write. oam_tx masks this field.
 
+Both were fixed in the RTL afterwards, and their checks now run in oam_tx, as the record "Full-buffer ingress and OAM_TX_CTRL while busy" describes.
+
 Mutants
 -------
 

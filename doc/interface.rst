@@ -102,7 +102,7 @@ Both streams carry one 16-bit word per clk_core cycle. The first octet of a word
 
 Downstream frames run from DA to FCS. ``uni_ds_link`` is the index of the LLID filter entry that matched, valid on every word of the frame. ``uni_ds_error`` is valid with ``last`` and marks a frame whose CRC-32 failed or which was ended early (loss of block lock, overflow of the output elastic buffer, a change of the FEC enable, or a frame that turned out to be MPCP or OAM after it had started on the UNI). The block holds no frame buffer on this side. When uni_ds_ready is low, up to 32 words wait in an elastic buffer; a frame that would overflow it is cut and ended with uni_ds_error, and the words of the rest of that frame are dropped. The fixed latency holds only while uni_ds_ready stays high.
 
-Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises and the queue manager has been clocked, while the queue manager's clock region sleeps or wakes, and while no 64-octet page is free. The region goes to sleep once uni_us_valid has been low for 64 clk_core cycles and no queue holds a frame, so uni_us_ready falls then and rises again two or three cycles after uni_us_valid returns. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend.
+Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises and the queue manager has been clocked, while the queue manager's clock region sleeps or wakes, and while no 64-octet page is free. The region goes to sleep once uni_us_valid has been low for 64 clk_core cycles and no queue holds a frame, so uni_us_ready falls then and rises again two or three cycles after uni_us_valid returns. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend. The pages of a dropped frame become free again a few clk_core cycles after its last word, and uni_us_ready stays low until then, so a frame offered right behind it is kept when those pages hold it.
 
 Register port
 -------------
@@ -246,7 +246,7 @@ Where requests meet
 * A register write and a hardware update of the same field in one cycle: the LLID entry 0 written by REGISTER and by the register port in the same cycle takes the REGISTER value. IRQ_STATUS bits set by an event in the cycle in which a write clears them stay set.
 * A frame that arrives for the OAM receive mailbox while it is full is dropped and counted (0x047). A read of OAM_RX_DATA while a new frame is being written returns the previous frame, because a frame is written only after OAM_RX_RELEASE.
 * A GATE that arrives while the grant list holds four grants is dropped and counted, and GRANT_DROPPED is set. A GATE that is written in the cycle in which the comparator retires the head is placed behind the remaining grants.
-* A write of OAM_TX_CTRL with bit 31 while a frame is being sent is ignored. An OAM frame waits for the next grant after any frames already chosen for the current one.
+* A write of OAM_TX_CTRL with bit 31 while bit 31 reads 1 is ignored, length included, so the register keeps the length of the frame that waits or is being sent. An OAM frame waits for the next grant after any frames already chosen for the current one.
 
 Resets
 ------

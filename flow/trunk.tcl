@@ -338,7 +338,7 @@ proc balance_taps {taps buffer step tolerance rounds report} {
       set deficit [expr {$target - $mean}]
       set count 0
       if {$deficit > $tolerance && $round <= $rounds} {
-        set count [expr {max(1, int(($deficit + 0.3 * $tap_step) / $tap_step))}]
+        set count [expr {int(($deficit + 0.3 * $tap_step) / $tap_step)}]
       }
       dict set counts $index $count
       puts $report [format "round %d  %-36s mean %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps" \

@@ -230,35 +230,80 @@ module onu_us_mpcp_gen
                    && (report_settled || (ask_octet_q != 3'd0));
   assign report_position = {word_index, ask_octet_q};
 
-  always_comb begin
+  // Layout of a REPORT, one entry an octet position: the octet's class, and the set and
+  // queue of the value that a body octet picks. The table is built at elaboration, so the
+  // position only drives a lookup and no subtraction or compare.
+  localparam logic [2:0] CLASS_HEADER = 3'd0;
+  localparam logic [2:0] CLASS_SETS = 3'd1;
+  localparam logic [2:0] CLASS_ZERO = 3'd2;
+  localparam logic [2:0] CLASS_MARK = 3'd3;
+  localparam logic [2:0] CLASS_HIGH = 3'd4;
+  localparam logic [2:0] CLASS_LOW = 3'd5;
+
+  function automatic logic [8*128-1:0] report_layout();
+    logic [8*128-1:0] layout;
     logic [6:0] body;
-    logic [2:0] set_index;
+    logic [1:0] set_index;
     logic [4:0] item;
     logic [2:0] queue;
-    logic [1:0] set_slot;
-    body = report_position - 7'd21;
-    set_index = '0;
-    for (int set = 1; set < 4; set++)
-      if (body >= 7'(17 * set))
-        set_index = 3'(set);
-    item = 5'(body - 7'(17) * {4'd0, set_index});
-    queue = 3'((item - 5'd1) >> 1);
-    set_slot = (set_index == set_count - 3'd1) ? 2'd3 : set_index[1:0];
-    value_index = {queue, set_slot};
+    logic [2:0] octet_class;
+    layout = '0;
+    for (int position = 0; position < 128; position++) begin
+      body = 7'(position - 21);
+      set_index = '0;
+      for (int set = 1; set < 4; set++)
+        if (body >= 7'(17 * set))
+          set_index = 2'(set);
+      item = 5'(body - 7'(17 * set_index));
+      queue = 3'((item - 5'd1) >> 1);
+      if (position < 20)
+        octet_class = CLASS_HEADER;
+      else if (position == 20)
+        octet_class = CLASS_SETS;
+      else if (body >= 7'd68)
+        octet_class = CLASS_ZERO;
+      else if (item == 5'd0)
+        octet_class = CLASS_MARK;
+      else if (item[0])
+        octet_class = CLASS_HIGH;
+      else
+        octet_class = CLASS_LOW;
+      layout = {octet_class, set_index, queue, layout[8*128-1:8]};
+    end
+    return layout;
+  endfunction
+
+  localparam logic [8*128-1:0] REPORT_LAYOUT = report_layout();
+
+  // Octet of the position being asked
+  // Asking starts at word 2, so the only header octets that reach the field stage are
+  // those of the timestamp (positions 16 to 19), and the address and opcode stay off it.
+  always_comb begin
+    logic [2:0] octet_class;
+    logic [1:0] set_index;
+    logic [2:0] queue;
+    logic       counted;
+    {octet_class, set_index, queue} = REPORT_LAYOUT[8 * int'(report_position) +: 8];
+    counted = {1'b0, set_index} < set_count;
+    value_index = {queue, ({1'b0, set_index} == set_count - 3'd1) ? 2'd3 : set_index};
     pick = PICK_FIXED;
     fixed_octet = 8'h00;
-    if (report_position < 7'd20)
-      fixed_octet = header_octet(report_position, source, opcode, timestamp);
-    else if (report_position == 7'd20)
-      fixed_octet = {5'd0, set_count};
-    else if ((set_index >= set_count) || (body >= 7'd68))
-      fixed_octet = 8'h00;
-    else if (item == 5'd0)
-      fixed_octet = 8'hFF;
-    else if (item[0])
-      pick = PICK_HIGH;
-    else
-      pick = PICK_LOW;
+    case (octet_class)
+      CLASS_HEADER: begin
+        case (report_position[1:0])
+          2'd0: fixed_octet = timestamp[31:24];
+          2'd1: fixed_octet = timestamp[23:16];
+          2'd2: fixed_octet = timestamp[15:8];
+          default: fixed_octet = timestamp[7:0];
+        endcase
+      end
+      CLASS_SETS: fixed_octet = {5'd0, set_count};
+      CLASS_MARK: fixed_octet = counted ? 8'hFF : 8'h00;
+      CLASS_HIGH: pick = counted ? PICK_HIGH : PICK_FIXED;
+      CLASS_LOW: pick = counted ? PICK_LOW : PICK_FIXED;
+      default: begin
+      end
+    endcase
   end
 
   assign entry = report_values[REPORT_WIDTH * int'(field_index_q) +: REPORT_WIDTH];

@@ -601,26 +601,59 @@ module onu_ds_mac
   assign ev_fec_uncorrectable = codeword_bad;
 
   // Counters
+  // Each counter is a low octet and a high part. The high part loads its increment,
+  // which was registered in the cycle before, so an event reaches only the octet carry
+  // and a select. Two carries are at least eight cycles apart, because no step is larger
+  // than 31, so the registered increment is always that of the current high part.
   logic [31:0] ds_count [8];
   logic [31:0] fec_count [2];
+  logic [23:0] ds_count_high_next [8];
+  logic [23:0] fec_count_high_next [2];
+  logic [4:0]  ds_step [8];
+  logic [4:0]  fec_step [2];
+  logic [8:0]  ds_low_sum [8];
+  logic [8:0]  fec_low_sum [2];
+
+  always_comb begin
+    ds_step[0] = 5'(ev_frame_done);
+    ds_step[1] = 5'(ev_crc_errors);
+    ds_step[2] = 5'(ev_preamble_drop);
+    ds_step[3] = 5'(ev_mpcp_taken);
+    ds_step[4] = 5'(ev_oam_rx);
+    ds_step[5] = 5'(ev_cut);
+    ds_step[6] = 5'(ev_overflow);
+    ds_step[7] = 5'(ev_oam_dropped);
+    fec_step[0] = codeword_fixed;
+    fec_step[1] = 5'(codeword_bad);
+    for (int index = 0; index < 8; index++)
+      ds_low_sum[index] = {1'b0, ds_count[index][7:0]} + {4'd0, ds_step[index]};
+    for (int index = 0; index < 2; index++)
+      fec_low_sum[index] = {1'b0, fec_count[index][7:0]} + {4'd0, fec_step[index]};
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      for (int index = 0; index < 8; index++)
+      for (int index = 0; index < 8; index++) begin
         ds_count[index] <= '0;
-      fec_count[0] <= '0;
-      fec_count[1] <= '0;
+        ds_count_high_next[index] <= 24'd1;
+      end
+      for (int index = 0; index < 2; index++) begin
+        fec_count[index] <= '0;
+        fec_count_high_next[index] <= 24'd1;
+      end
     end else begin
-      ds_count[0] <= ds_count[0] + 32'(ev_frame_done);
-      ds_count[1] <= ds_count[1] + 32'(ev_crc_errors);
-      ds_count[2] <= ds_count[2] + 32'(ev_preamble_drop);
-      ds_count[3] <= ds_count[3] + 32'(ev_mpcp_taken);
-      ds_count[4] <= ds_count[4] + 32'(ev_oam_rx);
-      ds_count[5] <= ds_count[5] + 32'(ev_cut);
-      ds_count[6] <= ds_count[6] + 32'(ev_overflow);
-      ds_count[7] <= ds_count[7] + 32'(ev_oam_dropped);
-      fec_count[0] <= fec_count[0] + 32'(codeword_fixed);
-      fec_count[1] <= fec_count[1] + 32'(codeword_bad);
+      for (int index = 0; index < 8; index++) begin
+        ds_count[index][7:0] <= ds_low_sum[index][7:0];
+        if (ds_low_sum[index][8])
+          ds_count[index][31:8] <= ds_count_high_next[index];
+        ds_count_high_next[index] <= ds_count[index][31:8] + 24'd1;
+      end
+      for (int index = 0; index < 2; index++) begin
+        fec_count[index][7:0] <= fec_low_sum[index][7:0];
+        if (fec_low_sum[index][8])
+          fec_count[index][31:8] <= fec_count_high_next[index];
+        fec_count_high_next[index] <= fec_count[index][31:8] + 24'd1;
+      end
     end
   end
 

@@ -226,6 +226,21 @@ module onu_reg_file
   assign counters = {us_counters, mpcp_counters, fec_counters, ds_counters};
   assign counter_index = access_addr[4:0];
 
+  // Thresholds are read by set inside every queue first, then by queue, so the read
+  // address needs no multiply. Set 3 reads as zero.
+  logic [QUEUES-1:0][REPORT_WIDTH-1:0] threshold_row;
+
+  always_comb begin
+    for (int queue = 0; queue < QUEUES; queue++) begin
+      case (access_addr[1:0])
+        2'd0: threshold_row[queue] = thresholds[3 * queue];
+        2'd1: threshold_row[queue] = thresholds[3 * queue + 1];
+        2'd2: threshold_row[queue] = thresholds[3 * queue + 2];
+        default: threshold_row[queue] = '0;
+      endcase
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       read_control <= '0;
@@ -256,10 +271,7 @@ module onu_reg_file
         end
       endcase
 
-      read_table <= '0;
-      if (access_addr[1:0] != 2'd3) begin
-        read_table <= {{(32 - REPORT_WIDTH){1'b0}}, thresholds[threshold_index]};
-      end
+      read_table <= {{(32 - REPORT_WIDTH){1'b0}}, threshold_row[access_addr[4:2]]};
 
       read_counter <= '0;
       if (counter_index < 5'd20) begin

@@ -194,6 +194,13 @@ module onu_us_ingress (
 
   assign stage_head = stage_mem[stage_rd_q];
 
+  // Both counts are formed ahead of the bank arbiter's pop, which only selects one.
+  logic [3:0] stage_count_more;
+  logic [3:0] stage_count_less;
+
+  assign stage_count_more = stage_count_q + {3'd0, stage_push};
+  assign stage_count_less = stage_count_more - 4'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int entry = 0; entry < STAGE_DEPTH; entry++)
@@ -208,7 +215,7 @@ module onu_us_ingress (
       end
       if (stage_pop)
         stage_rd_q <= stage_rd_q + 3'd1;
-      stage_count_q <= stage_count_q + {3'd0, stage_push} - {3'd0, stage_pop};
+      stage_count_q <= stage_pop ? stage_count_less : stage_count_more;
     end
   end
 

@@ -201,6 +201,19 @@ module onu_us_ingress (
   assign stage_count_more = stage_count_q + {3'd0, stage_push};
   assign stage_count_less = stage_count_more - 4'd1;
 
+  // Bank of the head entry, kept in its own flops
+  // The arbiter compares the head's bank before it pops, so the bank comes from a flop
+  // and not through the entry select. Both possible heads of the next cycle are formed,
+  // each with the entry being written, and the pop picks one.
+  logic [3:0] stage_head_bank_q;
+  logic [2:0] stage_rd_after;
+  logic [3:0] stage_bank_stay;
+  logic [3:0] stage_bank_move;
+
+  assign stage_rd_after = stage_rd_q + 3'd1;
+  assign stage_bank_stay = (stage_push && (stage_wr_q == stage_rd_q)) ? page_now[3:0] : stage_mem[stage_rd_q][75:72];
+  assign stage_bank_move = (stage_push && (stage_wr_q == stage_rd_after)) ? page_now[3:0] : stage_mem[stage_rd_after][75:72];
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int entry = 0; entry < STAGE_DEPTH; entry++)
@@ -208,6 +221,7 @@ module onu_us_ingress (
       stage_rd_q <= '0;
       stage_wr_q <= '0;
       stage_count_q <= '0;
+      stage_head_bank_q <= '0;
     end else begin
       if (stage_push) begin
         stage_mem[stage_wr_q] <= {in_last_q, page_now[3:0], page_now[8:4], offset[5:3], pack_next};
@@ -216,11 +230,17 @@ module onu_us_ingress (
       if (stage_pop)
         stage_rd_q <= stage_rd_q + 3'd1;
       stage_count_q <= stage_pop ? stage_count_less : stage_count_more;
+      stage_head_bank_q <= stage_pop ? stage_bank_move : stage_bank_stay;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst)
+      assert (stage_head_bank_q == stage_head[75:72]);
+  end
+
   assign stage_valid = (stage_count_q != 4'd0);
-  assign stage_bank = stage_head[75:72];
+  assign stage_bank = stage_head_bank_q;
   assign stage_addr = stage_head[71:64];
   assign stage_data = stage_head[63:0];
   assign stage_count = stage_count_q;

@@ -69,11 +69,12 @@ dict set heads ungated [pin_of $head Y]
 # Trunks
 # Every branch is cut into groups of about 700 sinks by position, and each group
 # gets a tap in the middle of its extent, so that no tree below a tap grows deep.
-# Every trunk has the same number of stages, spaced along an L from the head
-# across and then down, so that near and far taps differ only by wire. A stage
+# Every trunk has the same number of stages: one at the head, the others spaced
+# along an L from the head across and then down, so that near and far taps
+# differ only by wire. A stage
 # that would land on a macro moves to its edge, so a trunk to the south band
 # crosses the array on M5 to M7 without a buffer on it.
-set stage_length 125.0
+set stage_length 140.0
 set group_size 700
 set plans {}
 set longest 0.0
@@ -90,7 +91,7 @@ dict for {region head} $heads {
     incr index
   }
 }
-set stages [expr {max(2, int(ceil($longest / $stage_length)))}]
+set stages [expr {1 + max(1, int(ceil($longest / $stage_length)))}]
 set tap_nets {}
 set taps {}
 set trunk_nets {}

@@ -1,48 +1,24 @@
-# Global routing, repair on routed parasitics, fill and detailed routing of fossano_onu
-read_db $::env(BUILD)/4_cts.odb
+# Fill and detailed routing of fossano_onu
+read_db $::env(BUILD)/5_1_grt.odb
 set corners {ss ff}
 source flow/setup.tcl
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/${design}_func.sdc
-set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment $signal_layers 0.25
-
-# Global routing
-# The stage stops on any overflow, since detailed routing would not converge.
-global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
-write_db $build/5_1_grt.odb
-
-# Repair on global-route parasitics
-# Each repair reroutes only what it touched.
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-global_route -start_incremental
-repair_design
-repair_timing -setup -skip_last_gasp -max_utilization 72
-repair_timing -hold -hold_margin 10 -max_utilization 72
-detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
-estimate_parasitics -global_routing
-check_constraints
-
-# Antennas
-# The kit's technology LEF states no antenna rules, so this finds nothing; it
-# stays in the stage so that a LEF with rules is honoured.
-repair_antennas
-check_antennas
 
 # Fill before detailed routing
 # Fillers and decaps go in now, so the router sees them and routes clean
-# around their rails.
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# around their rails. Each Vt takes fillers of its own implant.
+set fillers {}
+foreach vt {L R} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
 check_placement -verbose
 connect_supplies
-
-source flow/reports.tcl
-report_stage grt
 write_db $build/5_2_fill.odb
 
 # Detailed routing

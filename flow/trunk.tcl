@@ -72,8 +72,11 @@ proc iterm_xy {iterm} {
   return [inst_xy [$iterm getInst]]
 }
 
-# Chain of buffers from a driver pin to a tap point, evenly spaced along a path
-# of corner points. Returns the tap net, which the tree builder takes over.
+# Chain of buffers from a driver pin to a tap point. The first stage stands at
+# the driver, so that the gate only drives short wires to its trunks, and the
+# others are evenly spaced along a path of corner points up to the tap. Returns
+# the nets of the chain; the last one is the tap net, which the tree builder
+# takes over.
 proc build_trunk {name driver points stages master_name} {
   set total 0.0
   set legs {}
@@ -87,7 +90,7 @@ proc build_trunk {name driver points stages master_name} {
   set net [$driver getNet]
   set trunk_nets [list $net]
   for {set stage 1} {$stage <= $stages} {incr stage} {
-    set distance [expr {$total * $stage / double($stages)}]
+    set distance [expr {min(1.5, $total) + ($total - min(1.5, $total)) * ($stage - 1) / double($stages - 1)}]
     set x [lindex $points end 0]
     set y [lindex $points end 1]
     foreach leg $legs {

@@ -1,0 +1,38 @@
+# Global routing and repair on global-route parasitics of fossano_onu
+read_db $::env(BUILD)/4_cts.odb
+set corners {ss ff}
+source flow/setup.tcl
+set_parasitics
+set ::clock_tree_built 1
+read_constraints constraints/${design}_func.sdc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers 0.25
+
+# Global routing
+# The stage stops on any overflow, since detailed routing would not converge.
+global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
+
+# Repair on global-route parasitics
+# Each repair reroutes only what it touched.
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+global_route -start_incremental
+repair_design
+repair_timing -setup -skip_last_gasp -max_utilization 72
+repair_timing -hold -hold_margin 10 -max_utilization 72
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+estimate_parasitics -global_routing
+check_constraints
+
+# Antennas
+# The kit's technology LEF states no antenna rules, so this finds nothing; it
+# stays in the stage so that a LEF with rules is honoured.
+repair_antennas
+check_antennas
+
+source flow/reports.tcl
+report_stage grt
+write_db $build/5_1_grt.odb

@@ -17,7 +17,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route final gds image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-routed check-vt-routed check-scan-routed own-checks signoff
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-routed check-vt-routed check-scan-routed own-checks signoff
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -27,6 +27,7 @@ place: $(BUILD)/3_place.odb
 cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
+eco: $(BUILD)/6_eco.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -43,9 +44,11 @@ INPUTS_place     := flow/setup.tcl flow/place.tcl flow/reports.tcl $(SDC)
 INPUTS_cts       := flow/setup.tcl flow/trunk.tcl flow/cts.tcl flow/reports.tcl $(SDC)
 INPUTS_grt       := flow/setup.tcl flow/grt.tcl flow/reports.tcl $(SDC)
 INPUTS_route     := flow/setup.tcl flow/route.tcl $(SDC)
+INPUTS_extract   := flow/setup.tcl flow/extract.tcl
+INPUTS_eco       := flow/setup.tcl flow/eco.tcl flow/reports.tcl $(SDC)
 INPUTS_final     := flow/setup.tcl flow/final.tcl flow/reports.tcl $(SDC)
 INPUTS_gds       := Makefile
-SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route,$(1)),$(ROUTE_CORES))
+SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco,$(1)),$(ROUTE_CORES))
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(STAMPS)
@@ -81,8 +84,14 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/4_cts.odb $(STAMPS)/grt
 $(BUILD)/5_route.odb: $(BUILD)/5_1_grt.odb $(STAMPS)/route
 	NUM_CORES=$(ROUTE_CORES) $(call TIMED,8_route) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(BUILD)/logs/8_route.log flow/route.tcl
 
+$(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract
+	$(call TIMED,9_extract) $(OPENROAD) -log $(BUILD)/logs/9_extract.log flow/extract.tcl
+
+$(BUILD)/6_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco
+	NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(BUILD)/logs/10_eco.log flow/eco.tcl
+
 $(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final
-	$(call TIMED,9_final) $(OPENROAD) -log $(BUILD)/logs/9_final.log flow/final.tcl
+	$(call TIMED,11_final) $(OPENROAD) -log $(BUILD)/logs/11_final.log flow/final.tcl
 
 # Stream out
 # KLayout merges the cell layouts into the routed DEF with the kit's own merge
@@ -96,15 +105,19 @@ $(BUILD)/klayout.lyt: $(STAMPS)/gds
 	    $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(foreach m,fakeram_256x64 fakeram7_256x32 fakeregfile_128x64,$(KIT)/lef/$(m).lef)
 
 $(BUILD)/final.gds: $(BUILD)/final.odb $(BUILD)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake(ram|regfile).*' $(call TIMED,10_gds) klayout -zz -rd design_name=$(DESIGN) \
+	GDS_ALLOW_EMPTY='fake(ram|regfile).*' $(call TIMED,12_gds) klayout -zz -rd design_name=$(DESIGN) \
 	  -rd in_def=$(abspath $(BUILD))/final.def -rd seal_file="" -rd layer_map="" \
 	  -rd in_files="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_R_220121a.gds" \
 	  -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD))/klayout.lyt \
-	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/10_gds.log 2>&1 || { tail -20 $(BUILD)/logs/10_gds.log; rm -f $@; exit 1; }
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/12_gds.log 2>&1 || { tail -20 $(BUILD)/logs/12_gds.log; rm -f $@; exit 1; }
 
 # Layout picture, drawn offscreen
 image: $(BUILD)/3_place.odb flow/image.tcl
 	IMAGE_STAGE=3_place IMAGE_FILE=runs/$(DESIGN)_place.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/image.tcl
+
+image-route: $(BUILD)/final.odb flow/image.tcl
+	IMAGE_STAGE=final IMAGE_FILE=runs/$(DESIGN)_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/image.tcl
 
 # Global routing for congestion, outside the stage sequence

@@ -14,13 +14,15 @@ set_global_routing_layer_adjustment $signal_layers 0.25
 global_route -congestion_iterations 100 -congestion_report_file $build/reports/congestion.rpt -verbose
 
 # Repair on global-route parasitics
-# Each repair reroutes only what it touched.
+# Each repair reroutes only what it touched. Buffer removal stays off: in the
+# incremental router it drove one edge's usage below zero (GRT-0228, usage
+# 65535 against 3300) at the first move of the frozen netlist's repair.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -max_utilization 72
+repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
 repair_timing -hold -hold_margin 10 -max_utilization 72
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt

@@ -14,3 +14,8 @@ r11,synthesis (FEC_SYMBOLS 4),,,,,,131481,16771,,fec_symbols.rst
 r12,global placement (CI rehearsal of 7ce4c70),-185.0,-484962,,,,125871,17474,56340,ci_rehearsal.rst
 r13,global placement,-109.3,-55103,,,,125879,17477,56340,placement.rst
 r13,detailed placement,-23.7,-896.4,31.9,12,,120516,17334,56340,placement.rst
+r14,detailed placement (RTL of 6ac92e9 placed again),-20.9,-424.1,38.1,,,120389,17310,56340,clock_trunk.rst
+r14,clock tree and repair at SS and FF,-7.8,-7.8,6.8,,,128580,18240,56340,clock_trunk.rst
+r14,global route and repair,-25.5,-586.5,5.3,0,,128979,18275,56340,clock_trunk.rst
+r15,detailed placement (frozen RTL),3.9,0,36.8,,,120846,17448,56502,freeze.rst
+r15,clock tree and repair at SS and FF,3.3,0,5.1,,,129332,18404,56502,freeze.rst

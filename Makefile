@@ -6,7 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD   ?= build/$(DESIGN)
 SIGNOFF := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
-export BUILD NUM_CORES FEC_SYMBOLS FLOW_HOME SCAN_CHAINS
+export BUILD NUM_CORES FEC_SYMBOLS FLOW_HOME SCAN_CHAINS FINAL_FROM
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 export RTL_FILES
@@ -48,7 +48,7 @@ INPUTS_extract   := flow/setup.tcl flow/extract.tcl
 INPUTS_eco       := flow/setup.tcl flow/eco.tcl flow/reports.tcl $(SDC)
 INPUTS_final     := flow/setup.tcl flow/final.tcl flow/reports.tcl $(SDC)
 INPUTS_gds       := Makefile
-SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco,$(1)),$(ROUTE_CORES))
+SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco,$(1)),$(ROUTE_CORES)) $(if $(filter final,$(1)),$(FINAL_FROM))
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(STAMPS)
@@ -90,7 +90,7 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract
 $(BUILD)/6_eco.odb: $(BUILD)/5_route.spef $(STAMPS)/eco
 	NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) -log $(BUILD)/logs/10_eco.log flow/eco.tcl
 
-$(BUILD)/final.odb: $(BUILD)/5_route.odb $(STAMPS)/final
+$(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final
 	$(call TIMED,11_final) $(OPENROAD) -log $(BUILD)/logs/11_final.log flow/final.tcl
 
 # Stream out

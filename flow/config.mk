@@ -17,3 +17,8 @@ FEC_SYMBOLS ?=
 # Chains 0 to 12 on clk_core, 13 on clk_rx, 14 on clk_tx and 15 on clk_reg; the
 # SDC gives the scan ports the same clocks.
 SCAN_CHAINS := clk_core:13 clk_rx:1 clk_tx:1 clk_reg:1
+
+# Final views
+# The database that the final views come from: the routed one, or the one after
+# the timing ECO (6_eco).
+FINAL_FROM ?= 5_route

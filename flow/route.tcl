@@ -22,6 +22,6 @@ connect_supplies
 write_db $build/5_2_fill.odb
 
 # Detailed routing
-detailed_route -output_drc $build/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $build/reports/route_drc.rpt \
   -droute_end_iter 64 -or_seed 1 -verbose 1
 write_db $build/5_route.odb

@@ -1,0 +1,82 @@
+r15: the frozen RTL through routing and sign-off
+================================================
+
+The RTL was frozen at commit 57a8180. Three kinds of change went in after r13,
+each with its reason. The coverage work found two places where the block
+disagreed with the interface text (runs/ingress_oam_fixes.rst). The placed
+timing of r13 missed clk_core by 23.7 ps in four groups, and five changes
+shortened those paths without changing any cycle at the ports. The bench,
+the mutant check, the latency and four-state checks and the unit benches
+passed after each of them.
+
+.. list-table:: Timing changes, slack at SS in ps
+   :header-rows: 1
+
+   * - Group and endpoint
+     - Change
+     - Logic only, before and after
+     - Placed, r13 and a trial placement with the changes
+   * - u_ds_mac statistics counters (ds_count)
+     - each counter adds its event into the low octet, and the high part loads a registered increment of itself, exact because two carries are at least 8 cycles apart
+     - +81.5, +339.0
+     - -23.7, +59.3
+   * - u_us_framer.u_gen REPORT fields (field_fixed_q)
+     - the REPORT layout is a table of octet positions built at elaboration, in place of subtractions and compares
+     - +118.2, +327.7
+     - -18.2, +86.7
+   * - u_reg_bridge.u_file read_table
+     - REPORT thresholds are read by set and then by queue, without the 3q+s product
+     - +273.0, +415.3
+     - -7.6, +102.0
+   * - u_us_bqm.u_ingress stage_count_q
+     - the bank pop only selects between two counts computed ahead, and the head of queue's bank is kept in its own flops (an assertion checks the copy)
+     - +102.2, +379.3
+     - -1.3, +187.3
+
+Logic-only slack comes from OpenSTA on the synthesized netlist with ideal
+clocks and no wires. The counter scheme was also run for 3 million cycles
+against a plain 32-bit counter in a scratch harness, and the REPORT table was
+compared with the old arithmetic for every position and set count, with no
+mismatch (both harnesses caught a deliberately broken copy). The bench never
+takes a counter past 255, so these carries are not covered by the bench.
+
+Frozen outline
+--------------
+
+The floorplan sizes the core at 54% from the synthesized netlist of the frozen
+RTL (126,676 cells, 17,626 um2 of cells and 12,219 um2 of macros)::
+
+    die 300.672 x 187.920 um (56502.3 um2), core 297.216 x 185.760 um (55210.8 um2)
+    cells 17626.1 um2, macros 12219.0 um2, utilization 54.06%
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - clk_core setup WNS / TNS (ps)
+     - Hold WNS (ps)
+     - Cells
+     - Utilization
+   * - detailed placement (ideal clocks)
+     - +3.9 / 0
+     - +36.8
+     - 120,846
+     - 53.73%
+   * - clock tree, balance and repair at SS and FF
+     - +3.3 / 0
+     - +5.1
+     - 129,332
+     - 55.46%
+   * - global route and repair
+     - -13.7 / -238.7 (53 endpoints, u_reg_bridge.u_file read counters)
+     - +8.4
+     - 129,626
+     - 55.51%
+
+The first global-route stage stopped at the first repair move with GRT-0228
+(an edge's usage of 65535 against a limit of 3300), an underflow in the
+incremental router after a buffer was removed. Repair there now runs without
+buffer removal.

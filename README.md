@@ -35,15 +35,17 @@ The cell count is about 2.5 times the estimate. Most of the difference is storag
 
 ## Use
 
-Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts' asap7 platform (`$FLOW_HOME`), Verilator, Icarus Verilog, KLayout and Python 3.
+Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PASS is signed off), Yosys with read_slang, OpenROAD and OpenROAD-flow-scripts' asap7 platform (`$FLOW_HOME`, whose KLayout merge script and technology template the stream-out uses at run time), Verilator, Icarus Verilog, KLayout and Python 3.
 
 The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench`, the model's self-test, the four-state reset check, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
+It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-Other targets: `make synth`, `make floorplan`, `make place` (each stage saves a database under build/), `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-scan`, `make check-latency`.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, final, gds), runs the whole `signoff run`, writes the table of checks and figures, and runs the project's own checks on the routed design (`make own-checks`). It takes about three hours on this machine and needs about 45 GB of memory during detailed routing. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. `make eco` extracts the routed wires and runs the timing ECO on the routed database (flow/eco.tcl); `FINAL_FROM=6_eco` then takes the final views from it.
+
+Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-scan`, `make check-latency`, `make image` and `make image-route` (layout pictures).
 
 ## Layout of the repository
 
@@ -54,7 +56,7 @@ Other targets: `make synth`, `make floorplan`, `make place` (each stage saves a 
 | model/ | the Python reference model and the generator of tests/cases |
 | tests/ | generated cases, unit tests per unit, model self-test, white-box latency, four-state and scan checks |
 | constraints/ | SDC for the func and shift modes |
-| flow/ | synthesis, scan, floorplan, power grid and placement scripts |
+| flow/ | synthesis, scan, floorplan, power grid, placement, clock trunk and trees, routing, ECO and final-view scripts |
 | scripts/ | the project's own checks |
 | signoff/ | the sign-off configuration and the locked limits |
 | doc/ | specification, interface, design review |

@@ -80,3 +80,37 @@ The first global-route stage stopped at the first repair move with GRT-0228
 (an edge's usage of 65535 against a limit of 3300), an underflow in the
 incremental router after a buffer was removed. Repair there now runs without
 buffer removal.
+
+Detailed routing ran on 8 threads with fill placed beforehand (239,061 filler
+and decap cells). It peaked at about 44 GB, so a 24 GB swap file was added to
+the machine while it ran. The violations fell from 38,937 after the first
+iteration to 5,251, 3,209, 120, 13 and 12, and then stayed at 6 from the
+ninth iteration on. The session ended before the router did, so r15 has no routed
+database, and the extraction, ECO, final views, stream-out and sign-off did
+not run on it. The next run should write the router's marker report at each
+few iterations (-drc_report_iter_step) to find what holds the last six.
+
+Clock figures after the tree
+----------------------------
+
+scripts/report_clocks.py on 4_cts.odb at SS, with placement estimates and the
+kit's default clock wire::
+
+    gate arrival spread 0.6 ps (target at most 25 ps)
+    sinks                count  insertion  earliest    skew
+    clk_core ungated      2055    444.9ps   376.4ps  68.4ps
+    clk_core fec          2580    470.7ps   417.2ps  53.5ps
+    clk_core bqm          3938    465.4ps   405.5ps  59.9ps
+    clk_core dsmac        3535    430.2ps   383.9ps  46.4ps
+    clk_core usfr         5153    455.0ps   363.9ps  91.1ps
+    clk_core             17261    470.7ps   363.9ps 106.8ps
+    clk_rx                 745    150.0ps   134.6ps  15.4ps
+    clk_tx                 305    343.3ps   259.5ps  83.8ps
+    clk_reg                 93     89.9ps    84.7ps   5.2ps
+    report_clocks: FAIL gated share 88.1%, 9 misses
+
+These are estimates. The insertion target is missed by about 100 ps on
+clk_core, and the skew target by 27 ps. The tap balance in flow/cts.tcl put
+the mean arrivals below the 27 taps between 366 and 408 ps with the flow's
+clock wire setting. The rest of the skew is inside the leaf trees, and usfr is
+the widest. clk_tx's 84 ps was not looked at yet.

@@ -8,30 +8,46 @@ The picture is the detailed placement of run r13 (runs/runs.csv): the 16 banks i
 
 ## Status
 
-The design is not signed off. The full-size RTL, the bench, the constraints and the flow through detailed placement are in, and CI passes on a clean checkout. Clock tree, routing, GDS and the full sign-off run are the next work (signoff/pending lists every open item). Function figures come from commit 6ac92e9, whose RTL is also that of runs r12 and r13; layout figures name their run in runs/runs.csv.
+The design is not signed off, and no whole sign-off run has been made yet. The RTL is frozen at commit 57a8180 (see below). The flow now runs from synthesis through the scripted clock trunk, the trees, global routing with repair and fill into detailed routing; the final-view and stream-out stages are written and were tried on r15's filled database before detailed routing (the views and the GDS merge work; extraction had no wires to read), and the extraction and ECO stages are written but have not run. Run r15, the frozen RTL, reached detailed routing with 6 router violations left after 16 iterations when this README was written. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+
+Function figures come from commit 57a8180. Layout figures name their run in runs/runs.csv (r14 is the RTL of r13 through the first clock trunk, r15 the frozen RTL).
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Bench runs (10) | all pass | 10 of 10 | `signoff run --only lock,design,bench`, commit 6ac92e9 |
-| Mutants | 26 of 30 and 14 of 20 | 26 of 30 and 16 of 20 (sweep with the new checks: 29 and 18) | runs/mutants.rst |
+| Bench runs (11) | all pass | 11 of 11 | `signoff run --only lock,design,bench`, commit 57a8180 |
+| Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 | `signoff run --only mutants`, commit 57a8180 |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
 | Downstream latency, bypass | constant, at most 12 cycles | 8 for every frame | bench and scripts/check_latency.py |
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS / TNS, clk_core, SS 0.63 V 100 C, 5% OCV, placed | no worse than -47 ps at placement | -23.7 ps / -0.90 ns on 128 endpoints | run r13 |
-| Setup WNS, clk_rx / clk_tx / clk_reg, placed | met | +768 / +626 / +799 ps | run r13 |
-| Key-equation solver worst path, placed | met | +130.7 ps | run r13 |
-| Die and utilization at the floorplan | 1.6:1, 54% | 300.24 x 187.65 um, 53.94% (53.68% placed) | runs r12, r13 |
-| North band density, global-route overflow | about 50%, none | 40.7% (densest 10 um column 48.7%), 12 gcells over by one track above the bank array | run r13 |
-| Cells | about 50,000 (estimate) | 125,879 synthesized, 120,516 placed | run r13 |
-| Gated share of clk_core flops | at least 70% | 88.0% | scripts/report_clocks.py |
-| SLVT share | at most 32% | 0% | scripts/report_vt.py |
-| Insertion delay, skew, gate arrivals | 350 ps, 80 ps, 25 ps | not measured: no clock tree yet | |
-| Hold at FF, IR drop, DRC, LVS | pass | not run yet | |
-| Scan shift through every chain | pass | pass: 16 chains, 18,144 flops, 1,373 shift cycles | scripts/check_scan.py on run r13 |
+| Setup WNS, clk_core, SS 0.63 V 100 C, 5% OCV | met | +3.9 ps placed (ideal clocks), +3.3 ps after the tree, -13.7 ps / -239 ps on 53 endpoints after global route | run r15, runs/freeze.rst |
+| Setup WNS, clk_rx / clk_tx / clk_reg | met | +786 / +594 / +723 ps after global route | run r15 |
+| Hold WNS, every clock, SS and FF with a 10 ps repair margin | met | +8.4 ps after global route | run r15 |
+| Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
+| Utilization after global route | (no bar) | 55.51% | run r15 |
+| Global-route overflow | none | none | runs r14, r15 |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 126,676 synthesized, 129,626 after global route | run r15 |
+| Gated share of clk_core flops | at least 70% | 88.1% | scripts/report_clocks.py on r15 after the tree |
+| Gate clock-pin arrivals | within 25 ps | 0.6 ps apart (SS, placement estimates) | scripts/report_clocks.py on r15 after the tree |
+| Insertion delay, every clock and corner | at most 350 ps | missed: clk_core 431 to 471 ps by region (SS, placement estimates) | scripts/report_clocks.py on r15 after the tree |
+| Skew, every clock and corner | at most 80 ps | missed: clk_core 107 ps, clk_tx 84 ps (SS, placement estimates) | scripts/report_clocks.py on r15 after the tree |
+| SLVT share | at most 32% | 0% (SLVT is not loaded) | scripts/report_vt.py |
+| Scan shift through every chain | pass | pass: 16 chains, 18,144 flops (placed r13) | scripts/check_scan.py |
+| DRC, LVS, antenna, IR drop, power, hold at FF on extracted wires | pass | not run: no routed database yet | |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
+
+### RTL freeze
+
+The RTL is frozen at commit 57a8180. From here on an RTL change needs a reason from a report, a review finding or a failing test, named in its commit. The frozen outline, from 54% starting utilization of the frozen netlist (126,676 cells, 17,626 um2 of cells and 12,219 um2 of macros), is:
+
+| Figure | Value |
+|---|---|
+| Die width | 300.672 um |
+| Die height | 187.920 um |
+| Die area | 56,502.3 um2 (core 297.216 x 185.760 um, 55,210.8 um2) |
 
 ## Use
 

@@ -4,7 +4,7 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Placed layout](runs/fossano_onu_place.png)
 
-The picture is the detailed placement of run r13 (runs/runs.csv): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end.
+The picture is the detailed placement of run r15 (runs/runs.csv), the frozen RTL: the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end.
 
 ## Status
 

@@ -59,7 +59,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, final, gds), runs the whole `signoff run`, writes the table of checks and figures, and runs the project's own checks on the routed design (`make own-checks`). It takes about three hours on this machine and needs about 45 GB of memory during detailed routing. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. `make eco` extracts the routed wires and runs the timing ECO on the routed database (flow/eco.tcl); `FINAL_FROM=6_eco` then takes the final views from it.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, final, gds), runs the whole `signoff run`, writes the table of checks and figures, and runs the project's own checks on the routed design (`make own-checks`). It takes several hours on this machine (about three to the start of detailed routing, which alone ran longer than an hour in r15) and needs about 45 GB of memory during detailed routing. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. `make eco` extracts the routed wires and runs the timing ECO on the routed database (flow/eco.tcl); `FINAL_FROM=6_eco` then takes the final views from it.
 
 Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-scan`, `make check-latency`, `make image` and `make image-route` (layout pictures).
 

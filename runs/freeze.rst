@@ -82,13 +82,23 @@ incremental router after a buffer was removed. Repair there now runs without
 buffer removal.
 
 Detailed routing ran on 8 threads with fill placed beforehand (239,061 filler
-and decap cells). It peaked at about 44 GB, so a 24 GB swap file was added to
-the machine while it ran. The violations fell from 38,937 after the first
-iteration to 5,251, 3,209, 120, 13 and 12, and then stayed at 6 from the
-ninth iteration on. The session ended before the router did, so r15 has no routed
-database, and the extraction, ECO, final views, stream-out and sign-off did
-not run on it. The next run should write the router's marker report at each
-few iterations (-drc_report_iter_step) to find what holds the last six.
+and decap cells). It took 10,788 s and peaked at 46.7 GB, so a 24 GB swap
+file was added to the machine while it ran. The violations fell from 38,937
+after the first iteration to 5,251, 3,209, 120, 13 and 12, stayed at 6 from
+the ninth iteration, and the router ended its iterations (the last logged is the sixtieth) with 6.
+All six are the same marker on one trunk net, on M5::
+
+    violation type: Rect Only
+        srcs: net:clk_core_bqm_1_stage1_net
+        bbox = (138.0960, 177.5890) - (138.1200, 177.6160) on Layer M5
+
+The trunk rule doubles the wire width on M5 to M7, and M5 in this kit allows
+only rectangles of its own width there, so the router cannot mend the jogs of
+a double-width M5 wire. The rule should double the width on M6 and M7 only and
+keep M5 at double spacing. The routed database has 854,824 um of signal wire
+(M2 255,900, M3 288,025, M4 193,858, M5 42,570, M6 68,171, M7 6,298 um) and
+1,443,667 vias, nothing above M7. The final views were still being written
+when the session ended, so no extraction, ECO, stream-out or sign-off ran on it.
 
 Clock figures after the tree
 ----------------------------

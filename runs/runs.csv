@@ -20,4 +20,4 @@ r14,global route and repair,-25.5,-586.5,5.3,0,,128979,18275,56340,clock_trunk.r
 r15,detailed placement (frozen RTL),3.9,0,36.8,,,120846,17448,56502,freeze.rst
 r15,clock tree and repair at SS and FF,3.3,0,5.1,,,129332,18404,56502,freeze.rst
 r15,global route and repair,-13.7,-238.7,8.4,0,,129626,18428,56502,freeze.rst
-r15,detailed route (stopped at session end: 6 violations after 16 iterations),,,,,6,,,56502,freeze.rst
+r15,detailed route (6 Rect Only markers on one M5 trunk net),,,,,6,,,56502,freeze.rst

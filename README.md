@@ -8,7 +8,7 @@ The picture is the detailed placement of run r15 (runs/runs.csv), the frozen RTL
 
 ## Status
 
-The design is not signed off, and no whole sign-off run has been made yet. The RTL is frozen at commit 57a8180 (see below). The flow now runs from synthesis through the scripted clock trunk, the trees, global routing with repair and fill into detailed routing; the final-view and stream-out stages are written and were tried on r15's filled database before detailed routing (the views and the GDS merge work; extraction had no wires to read), and the extraction and ECO stages are written but have not run. Run r15, the frozen RTL, reached detailed routing with 6 router violations left after 16 iterations when this README was written. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off, and no whole sign-off run has been made yet. The RTL is frozen at commit 57a8180 (see below). The flow now runs from synthesis through the scripted clock trunk, the trees, global routing with repair and fill into detailed routing; the final-view and stream-out stages are written and were tried on r15's filled database before detailed routing (the views and the GDS merge work; extraction had no wires to read), and the extraction and ECO stages are written but have not run. Run r15, the frozen RTL, is routed with 6 router markers left, all on one M5 trunk net, where the trunk's double-width rule meets the kit's rule that M5 wires keep their own width; its final views, extraction, ECO and sign-off have not run yet. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from commit 57a8180. Layout figures name their run in runs/runs.csv (r14 is the RTL of r13 through the first clock trunk, r15 the frozen RTL).
 
@@ -35,7 +35,8 @@ Function figures come from commit 57a8180. Layout figures name their run in runs
 | Skew, every clock and corner | at most 80 ps | missed: clk_core 107 ps, clk_tx 84 ps (SS, placement estimates) | scripts/report_clocks.py on r15 after the tree |
 | SLVT share | at most 32% | 0% (SLVT is not loaded) | scripts/report_vt.py |
 | Scan shift through every chain | pass | pass: 16 chains, 18,144 flops (placed r13) | scripts/check_scan.py |
-| DRC, LVS, antenna, IR drop, power, hold at FF on extracted wires | pass | not run: no routed database yet | |
+| Router markers | none | 6, Rect Only on M5 of one trunk net | run r15, runs/freeze.rst |
+| DRC, LVS, antenna, IR drop, power, timing on extracted wires | pass | not run on the routed database yet | |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 

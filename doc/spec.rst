@@ -61,7 +61,7 @@ Clock trunk
 
 The clk_core trunk is built by script after placement (flow/cts.tcl), not by the tree builder. A BUFx24 root stands 4 um inside the core below the clk_core pin and drives the four gates and the head buffer of the ungated branch, which stand on a 6 um circle around it, so every gate clock pin sees the same short wire. In the layout each gate is an LVT ICGx5 in place of the ICGx2 that the RTL names, because it drives several trunks. The gate enable flops stand next to their gates but are clocked from the ungated tree, so their edge comes one tree insertion after the gate's. The enable still has the rest of the cycle to reach the gate, and the flop stays within the skew of the other clk_core flops.
 
-Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position, and each group gets a tap at the middle of its extent. Each tap has a trunk of three BUFx24 stages, the first beside the gate and the others evenly spaced on a path across the north band and then south to the tap, routed on M5 to M7 with double width and spacing. The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of the latest one.
+Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position, and each group gets a tap at the middle of its extent. Each tap has a trunk of three BUFx24 stages, the first beside the gate and the others evenly spaced on a path across the north band and then south to the tap, routed on M5 to M7 with double spacing, and double width on M6 and M7 (M5 keeps its own width, which is the only one the kit allows there). The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of the latest one.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~

@@ -97,8 +97,22 @@ only rectangles of its own width there, so the router cannot mend the jogs of
 a double-width M5 wire. The rule should double the width on M6 and M7 only and
 keep M5 at double spacing. The routed database has 854,824 um of signal wire
 (M2 255,900, M3 288,025, M4 193,858, M5 42,570, M6 68,171, M7 6,298 um) and
-1,443,667 vias, nothing above M7. The final views were still being written
-when the session ended, so no extraction, ECO, stream-out or sign-off ran on it.
+1,443,667 vias, nothing above M7. flow/final.tcl then wrote the final views
+and timed them on wires extracted with the kit's rules (OpenRCX), SS for setup
+and both corners for hold::
+
+    clock     setup WNS    setup TNS    paths   hold WNS     hold TNS    paths
+    clk_core       -7.7        -20.9        6       -5.5        -28.0       12
+    clk_reg       743.4          0.0        0       10.4          0.0        0
+    clk_rx        797.3          0.0        0        6.2          0.0        0
+    clk_tx        610.8          0.0        0        9.3          0.0        0
+    u_us_bqm              2       -7.7  u_us_bqm.g_bank[6].u_bank.u_macro/wd_in[3]
+    u_us_framer           4       -3.1  u_us_framer.u_fifo.storage_q[1][5]_reg/D
+
+Antenna check: 0 net and 0 pin violations (the kit states no rules). The
+stage report's cell count and band densities include the fill cells and say
+nothing there. The ECO stage, which is for exactly these misses, and the
+sign-off run did not run before the session ended.
 
 Clock figures after the tree
 ----------------------------

@@ -8,7 +8,7 @@ The picture is the detailed placement of run r15 (runs/runs.csv), the frozen RTL
 
 ## Status
 
-The design is not signed off, and no whole sign-off run has been made yet. The RTL is frozen at commit 57a8180 (see below). The flow now runs from synthesis through the scripted clock trunk, the trees, global routing with repair and fill into detailed routing; the final-view and stream-out stages are written and were tried on r15's filled database before detailed routing (the views and the GDS merge work; extraction had no wires to read), and the extraction and ECO stages are written but have not run. Run r15, the frozen RTL, is routed with 6 router markers left, all on one M5 trunk net, where the trunk's double-width rule meets the kit's rule that M5 wires keep their own width; its final views, extraction, ECO and sign-off have not run yet. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off, and no whole sign-off run has been made yet. The RTL is frozen at commit 57a8180 (see below). The flow now runs from synthesis through the scripted clock trunk, the trees, global routing with repair and fill into detailed routing; the final-view and stream-out stages are written and were tried on r15's filled database before detailed routing (the views and the GDS merge work; extraction had no wires to read), and the extraction and ECO stages are written but have not run. Run r15, the frozen RTL, is routed with 6 router markers left, all on one M5 trunk net, where the trunk's double-width rule meets the kit's rule that M5 wires keep their own width; its final views are written, and on wires extracted with the kit's rules (OpenRCX, flow/final.tcl) clk_core misses setup by 7.7 ps on 6 endpoints and hold by 5.5 ps on 12; the ECO and the sign-off run have not run yet. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from commit 57a8180. Layout figures name their run in runs/runs.csv (r14 is the RTL of r13 through the first clock trunk, r15 the frozen RTL).
 
@@ -25,6 +25,7 @@ Function figures come from commit 57a8180. Layout figures name their run in runs
 | Setup WNS, clk_core, SS 0.63 V 100 C, 5% OCV | met | +3.9 ps placed (ideal clocks), +3.3 ps after the tree, -13.7 ps / -239 ps on 53 endpoints after global route | run r15, runs/freeze.rst |
 | Setup WNS, clk_rx / clk_tx / clk_reg | met | +786 / +594 / +723 ps after global route | run r15 |
 | Hold WNS, every clock, SS and FF with a 10 ps repair margin | met | +8.4 ps after global route | run r15 |
+| Routed timing on extracted wires, SS and FF (own extraction, not sign-off's) | met | clk_core setup -7.7 ps / -20.9 ps on 6 endpoints (bank write data, transmit FIFO storage), hold -5.5 ps / -28.0 ps on 12; clk_rx +797, clk_tx +611, clk_reg +743 ps | run r15, build report of flow/final.tcl |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
 | Utilization after global route | (no bar) | 55.51% | run r15 |
 | Global-route overflow | none | none | runs r14, r15 |

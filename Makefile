@@ -6,6 +6,7 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 BUILD   ?= build/$(DESIGN)
 SIGNOFF := signoff/$(DESIGN).toml
 SIGNOFF_CORES ?= 8
+SIGNOFF_RUN_CORES ?= 12
 export BUILD NUM_CORES FEC_SYMBOLS FLOW_HOME SCAN_CHAINS FINAL_FROM
 
 RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
@@ -210,12 +211,13 @@ own-checks: check-floorplan check-vt-routed check-clocks-routed check-scan-route
 
 # Every stage from a clean checkout to GDS, the whole sign-off run, then the
 # project's own checks and the views for the top; the table of checks and
-# figures lands in the build.
+# figures lands in the build, and sign-off records its figures in
+# runs/signoff.csv.
 RUN ?= local
 signoff: $(BUILD)/final.gds
 	@mkdir -p $(BUILD)/logs; status=0; \
 	$(PYTHON) scripts/watch_memory.py $(BUILD)/logs/14_signoff.time & watcher=$$!; \
-	signoff run $(SIGNOFF) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF) --record -j $(SIGNOFF_RUN_CORES) || status=1; \
 	kill $$watcher; wait $$watcher; \
 	$(PYTHON) scripts/signoff_table.py $(SIGNOFF_OUT)/report.json --run $(RUN) --out $(BUILD)/signoff.csv || status=1; \
 	$(MAKE) -k own-checks || status=1; \

@@ -2,6 +2,7 @@
 read_db $::env(BUILD)/3_place.odb
 set corners {ss ff}
 source flow/setup.tcl
+source flow/repair.tcl
 source flow/trunk.tcl
 source flow/scan_enable.tcl
 set_parasitics
@@ -205,8 +206,8 @@ report_worst_slack -min
 # routing, repair_timing on global-route parasitics stops on EST-0104
 # (inconsistent parasitics state), and the grt stage repairs again on its own
 # route.
-repair_timing -setup -skip_last_gasp -max_utilization 70
-repair_timing -hold -hold_margin 10 -max_utilization 70
+repair_timing_beside_trees -setup -skip_last_gasp -max_utilization 70
+repair_timing_beside_trees -hold -hold_margin 10 -max_utilization 70
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,6 +2,7 @@
 read_db $::env(BUILD)/5_route.odb
 set corners {ss ff}
 source flow/setup.tcl
+source flow/repair.tcl
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/${design}_func.sdc
@@ -89,8 +90,8 @@ foreach name [split [string trim [read $list]] "\n"] {
 close $list
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -skip_last_gasp -max_utilization 75
-repair_timing -hold -hold_margin 5 -max_utilization 75
+repair_timing_beside_trees -setup -skip_last_gasp -max_utilization 75
+repair_timing_beside_trees -hold -hold_margin 5 -max_utilization 75
 
 # Legalization of new and resized cells
 # Every other cell is locked, so that only new and resized cells move, and they

@@ -2,6 +2,7 @@
 read_db $::env(BUILD)/4_cts.odb
 set corners {ss ff}
 source flow/setup.tcl
+source flow/repair.tcl
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/${design}_func.sdc
@@ -30,8 +31,8 @@ report_worst_slack -max
 report_worst_slack -min
 global_route -start_incremental
 repair_design
-repair_timing -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
-repair_timing -hold -hold_margin 10 -max_utilization 72
+repair_timing_beside_trees -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
+repair_timing_beside_trees -hold -hold_margin 10 -max_utilization 72
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
 estimate_parasitics -global_routing

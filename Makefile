@@ -17,7 +17,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-empty-take-bad
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -188,6 +188,22 @@ check-scan: $(BUILD)/3_place.odb
 # Survivors of the mutant check, proved equal on their units, with a control mutant each
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --build $(BUILD)/checks/mutants
+
+# The bench with one take forced onto an empty queue. The queue take checker must give the
+# first error of the run, and the run must end in BENCH FAIL.
+BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+EMPTY_TAKE := $(BUILD)/checks/empty_take
+check-empty-take-bad:
+	@mkdir -p $(EMPTY_TAKE)
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --top-module empty_take_tb -o empty_take --Mdir $(EMPTY_TAKE)/obj -j 2 \
+	  $(wildcard tb/models/*.sv tests/unit/ctl/cells/*.sv) $(RTL_FILES) $(BENCH_FILES) tests/whitebox/empty_take_tb.sv \
+	  > $(EMPTY_TAKE)/build.log 2>&1 || { tail -20 $(EMPTY_TAKE)/build.log; exit 1; }
+	{ $(EMPTY_TAKE)/obj/empty_take +test=grants +period_ns=0.9412; echo "exit $$?"; } > $(EMPTY_TAKE)/run.txt 2>&1
+	@cat $(EMPTY_TAKE)/run.txt
+	grep -q '^EMPTY_TAKE rd_start forced high' $(EMPTY_TAKE)/run.txt
+	grep -m1 '^ERROR' $(EMPTY_TAKE)/run.txt | grep -q 'the framer takes from queue [0-7], whose frame count is 0'
+	grep -q '^BENCH FAIL$$' $(EMPTY_TAKE)/run.txt
 
 # Own checks on the routed design, with the parasitics that sign-off extracted
 SIGNOFF_OUT := build/signoff/$(DESIGN)

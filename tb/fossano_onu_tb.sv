@@ -998,6 +998,21 @@ module fossano_onu_tb;
     end
   end
 
+  // Takes from an empty queue
+  // The checker bound into the queue manager samples rd_start on the falling edge before, and
+  // the take acts at this edge. A netlist has no queue manager to bind into, so there the
+  // checker is absent and queue_take_cycles stays 0.
+  function automatic void check_queue_takes();
+    while (empty_take_queues.size() != 0) begin
+      fail($sformatf("the framer takes from queue %0d, whose frame count is 0",
+                     empty_take_queues.pop_front()));
+    end
+  endfunction
+
+  always @(posedge clk_core) begin
+    check_queue_takes();
+  end
+
   // ------------------------------------------------------------------------------------------
   // Register port and events
   // ------------------------------------------------------------------------------------------
@@ -1655,11 +1670,14 @@ module fossano_onu_tb;
       fail("sd_tx_burst_en is high at the end of the run");
     end
     check_grant_delay();
+    check_queue_takes();
 
     note($sformatf("Downstream: %0d frames checked, %0d latencies with FEC, %0d in bypass",
                    ds_frames_seen, ds_latency_fec_count, ds_latency_bypass_count));
     note($sformatf("Upstream: %0d words accepted, %0d bursts, %0d frames checked", us_accepted,
              bursts_checked, us_frames_seen));
+    note($sformatf("Queue manager: %0d cycles of rd_start checked against the frame counts",
+                   queue_take_cycles));
     if (ds_latency_fec_count > 0) begin
       note($sformatf("FIGURE ds_latency_fec_cycles %0d", ds_latency_fec));
     end

@@ -367,4 +367,9 @@ package onu_tb_pkg;
     return value;
   endfunction
 
+  // Takes of the framer, as the checker bound into the queue manager sees them. The bench
+  // turns every queue left here into an error.
+  longint queue_take_cycles;
+  int empty_take_queues[$];
+
 endpackage

@@ -17,7 +17,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-empty-take-bad
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-queue-takes check-empty-take-bad
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -189,17 +189,40 @@ check-scan: $(BUILD)/3_place.odb
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --build $(BUILD)/checks/mutants
 
-# The bench with one take forced onto an empty queue. The queue take checker must give the
-# first error of the run, and the run must end in BENCH FAIL.
+# Bench runs with the queue take checker
+# The checker is bound into the queue manager, and sign-off's bench may not look inside the
+# design, so only these targets build it in. check-queue-takes repeats every run of
+# design.json with it, and check-empty-take-bad forces one take of an empty queue in the
+# grants case, where the checker must give the first error of the run.
 BENCH_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_RUNS := $(shell $(PYTHON) -c 'import json; print(" ".join(run.replace(" ", ",") for run in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_PERIOD_NS := $(shell $(PYTHON) -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+TAKE_SOURCES := $(wildcard tb/models/*.sv tests/unit/ctl/cells/*.sv) $(RTL_FILES) $(BENCH_FILES) tb/queue_take_check.sv
+VERILATOR_BENCH := verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP \
+  -Wno-TIMESCALEMOD -Wno-ZERODLY -j 2
+QUEUE_TAKES := $(BUILD)/checks/queue_takes
 EMPTY_TAKE := $(BUILD)/checks/empty_take
+
+check-queue-takes:
+	@mkdir -p $(QUEUE_TAKES)
+	$(VERILATOR_BENCH) --top-module fossano_onu_tb -o bench --Mdir $(QUEUE_TAKES)/obj $(TAKE_SOURCES) \
+	  > $(QUEUE_TAKES)/build.log 2>&1 || { tail -20 $(QUEUE_TAKES)/build.log; exit 1; }
+	@status=0; for run in $(BENCH_RUNS); do \
+	  log=$(QUEUE_TAKES)/$$run.log; \
+	  /usr/bin/time -f "%e s" -o $$log.time timeout 120 $(QUEUE_TAKES)/obj/bench $$(echo $$run | tr , ' ') \
+	    +period_ns=$(BENCH_PERIOD_NS) > $$log 2>&1; \
+	  verdict=$$(grep -v '^- ' $$log | tail -1); \
+	  cycles=$$(sed -n 's/^Queue manager: \([0-9]*\) cycles of rd_start checked, \([0-9]*\) of them.*/\1 cycles of rd_start checked, \2 on a last frame/p' $$log); \
+	  echo "$$run: $$verdict, $${cycles:-no checker line}, $$(cat $$log.time)"; \
+	  if [ "$$verdict" != "BENCH PASS" ] || [ -z "$$cycles" ] || grep -q -e '^ERROR' -e '%Error' $$log; then \
+	    echo "check-queue-takes: FAIL $$run, see $$log"; status=1; fi; \
+	done; exit $$status
+
 check-empty-take-bad:
 	@mkdir -p $(EMPTY_TAKE)
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
-	  --top-module empty_take_tb -o empty_take --Mdir $(EMPTY_TAKE)/obj -j 2 \
-	  $(wildcard tb/models/*.sv tests/unit/ctl/cells/*.sv) $(RTL_FILES) $(BENCH_FILES) tests/whitebox/empty_take_tb.sv \
-	  > $(EMPTY_TAKE)/build.log 2>&1 || { tail -20 $(EMPTY_TAKE)/build.log; exit 1; }
-	{ $(EMPTY_TAKE)/obj/empty_take +test=grants +period_ns=0.9412; echo "exit $$?"; } > $(EMPTY_TAKE)/run.txt 2>&1
+	$(VERILATOR_BENCH) --top-module empty_take_tb -o empty_take --Mdir $(EMPTY_TAKE)/obj $(TAKE_SOURCES) \
+	  tests/whitebox/empty_take_tb.sv > $(EMPTY_TAKE)/build.log 2>&1 || { tail -20 $(EMPTY_TAKE)/build.log; exit 1; }
+	{ $(EMPTY_TAKE)/obj/empty_take +test=grants +period_ns=$(BENCH_PERIOD_NS); echo "exit $$?"; } > $(EMPTY_TAKE)/run.txt 2>&1
 	@cat $(EMPTY_TAKE)/run.txt
 	grep -q '^EMPTY_TAKE rd_start forced high' $(EMPTY_TAKE)/run.txt
 	grep -m1 '^ERROR' $(EMPTY_TAKE)/run.txt | grep -q 'the framer takes from queue [0-7], whose frame count is 0'
@@ -383,12 +406,13 @@ cases:
 	$(PYTHON) model/gen_cases.py --check --out tests/cases
 
 # Everything CI runs on a landing: function checks by sign-off, the model, the
-# four-state and latency checks, and the flow through global placement
+# four-state, latency and queue take checks, and the flow through global placement
 ci:
 	signoff run $(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES)
 	$(MAKE) model-test
 	$(MAKE) check-xprop
 	$(MAKE) check-latency
+	$(MAKE) check-queue-takes
 	$(MAKE) ci-flow
 
 clean:

@@ -99,7 +99,6 @@
     "top": "fossano_onu_tb",
     "files": [
       "tb/onu_tb_pkg.sv",
-      "tb/queue_take_check.sv",
       "tb/olt_burst_receiver.sv",
       "tb/fossano_onu_tb.sv"
     ],

@@ -1000,8 +1000,8 @@ module fossano_onu_tb;
 
   // Takes from an empty queue
   // The checker bound into the queue manager samples rd_start on the falling edge before, and
-  // the take acts at this edge. A netlist has no queue manager to bind into, so there the
-  // checker is absent and queue_take_cycles stays 0.
+  // the take acts at this edge. The checker looks inside the design, so it is left out of the
+  // sign-off runs and built in only by make check-queue-takes.
   function automatic void check_queue_takes();
     while (empty_take_queues.size() != 0) begin
       fail($sformatf("the framer takes from queue %0d, whose frame count is 0",
@@ -1676,8 +1676,10 @@ module fossano_onu_tb;
                    ds_frames_seen, ds_latency_fec_count, ds_latency_bypass_count));
     note($sformatf("Upstream: %0d words accepted, %0d bursts, %0d frames checked", us_accepted,
              bursts_checked, us_frames_seen));
-    note($sformatf("Queue manager: %0d cycles of rd_start checked against the frame counts",
-                   queue_take_cycles));
+    if (take_checker_bound) begin
+      note($sformatf("Queue manager: %0d cycles of rd_start checked, %0d of them on a queue's last frame",
+                     queue_take_cycles, last_frame_takes));
+    end
     if (ds_latency_fec_count > 0) begin
       note($sformatf("FIGURE ds_latency_fec_cycles %0d", ds_latency_fec));
     end

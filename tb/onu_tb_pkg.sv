@@ -369,7 +369,9 @@ package onu_tb_pkg;
 
   // Takes of the framer, as the checker bound into the queue manager sees them. The bench
   // turns every queue left here into an error.
+  bit take_checker_bound;
   longint queue_take_cycles;
+  longint last_frame_takes;
   int empty_take_queues[$];
 
 endpackage

@@ -14,6 +14,7 @@ module queue_take_check
 
   initial begin
     reset_seen = 1'b0;
+    take_checker_bound = 1'b1;
   end
 
   // A take is judged in every clk_core cycle, whether the queue manager's clock runs or not,
@@ -27,6 +28,9 @@ module queue_take_check
       queue_take_cycles++;
       if (count_q[rd_queue] == 10'd0) begin
         empty_take_queues.push_back(int'(rd_queue));
+      end
+      if (count_q[rd_queue] == 10'd1) begin
+        last_frame_takes++;
       end
     end
   end

@@ -222,10 +222,13 @@ check-empty-take-bad:
 	@mkdir -p $(EMPTY_TAKE)
 	$(VERILATOR_BENCH) --top-module empty_take_tb -o empty_take --Mdir $(EMPTY_TAKE)/obj $(TAKE_SOURCES) \
 	  tests/whitebox/empty_take_tb.sv > $(EMPTY_TAKE)/build.log 2>&1 || { tail -20 $(EMPTY_TAKE)/build.log; exit 1; }
-	{ $(EMPTY_TAKE)/obj/empty_take +test=grants +period_ns=$(BENCH_PERIOD_NS); echo "exit $$?"; } > $(EMPTY_TAKE)/run.txt 2>&1
-	@cat $(EMPTY_TAKE)/run.txt
+	@# The broken queue later trips an assertion of the queue manager, which would stop the run
+	@# there. The error limit lets it go on to the bench's verdict.
+	{ $(EMPTY_TAKE)/obj/empty_take +test=grants +period_ns=$(BENCH_PERIOD_NS) +verilator+error+limit+1000; \
+	  echo "exit $$?"; } > $(EMPTY_TAKE)/run.txt 2>&1
+	@grep -v 'Assertion failed' $(EMPTY_TAKE)/run.txt; echo "($$(grep -c 'Assertion failed' $(EMPTY_TAKE)/run.txt) assertion failures)"
 	grep -q '^EMPTY_TAKE rd_start forced high' $(EMPTY_TAKE)/run.txt
-	grep -m1 '^ERROR' $(EMPTY_TAKE)/run.txt | grep -q 'the framer takes from queue [0-7], whose frame count is 0'
+	grep -m1 -e '^ERROR' -e '%Error' $(EMPTY_TAKE)/run.txt | grep -q 'the framer takes from queue [0-7], whose frame count is 0'
 	grep -q '^BENCH FAIL$$' $(EMPTY_TAKE)/run.txt
 
 # Own checks on the routed design, with the parasitics that sign-off extracted

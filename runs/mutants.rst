@@ -88,7 +88,7 @@ Survivor 110. The reading above was not quite right. After a reset in the middle
 
 Survivor 96. The queue manager with its REPORT unit is the smallest unit that holds every reader of head_next_q. Its 18 macros are cut out. Their outputs become inputs that both copies share and their pins are compared like outputs, so equal pins keep equal contents. The flops on the gated clock get an enable from a free input, so the proof covers every pattern of the gate beside clk_core. Two additions were needed.
 
-* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's assertion checks takes from a queue of two frames or more in every bench run, but nothing checks the empty case, and the assumption itself is not proved.
+* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's own assertion checks takes from a queue of two frames or more in every bench run. The empty case is checked by a separate build of the bench (see The framer assumption in simulation, below), and the assumption itself is not proved.
 * When a take empties queue 1, the mutant's stale head_next_q goes to the REPORT unit as take_next and ends in the pointer of a closed tracker (all_q set), which nothing reads. The views in tests/mutants/queue_views.sv show each such register only where it is read: head_next_q[1] while two frames or more are queued, a pointer while its tracker is open, take_next_q and next_q unless the take emptied the queue, and look_page_q while the tracker looked at is open. With these views and the assumption, an induction over two cycles closes.
 
 Checks on this commit
@@ -102,3 +102,117 @@ The bench is unchanged, and the mutant check gives the same figures and the same
     PASS  bench        17 of 17 items passed, 86 s
 
 The eleven bench runs take 15.1 s of simulation together on an idle machine and 21.8 s beside the proofs (limit 40 s). Survivor 96 stays proved only under the framer assumption above.
+
+The framer assumption in simulation
+-----------------------------------
+
+The assumption of survivor 96 is now checked in simulation. tb/queue_take_check.sv is bound into onu_us_bqm and reads rd_start, rd_queue and the frame counts count_q on every falling edge of clk_core. A cycle with rd_start high on a queue whose count is 0 is an error, which goes through the bench's own fail(), so the run prints an ERROR line and ends in BENCH FAIL. This is the condition that take_guard assumes, !(rd_start && queue_empty[rd_queue]), and like the assumption it holds in every cycle, also while the queue manager's clock is stopped or the core is in reset. Only the cycles before the first core reset are left out, because the flops may start anywhere.
+
+We first listed the checker among the bench files of design.json, so that sign-off's bench would run it. Sign-off's design check then failed on it::
+
+    fail bench/inside: 1 places where the bench reaches inside the design: tb/queue_take_check.sv:36 bind onu_us_bqm
+
+Sign-off runs the same bench on netlists in its gate-level and mutant checks, where there is no queue manager to look into, and the rule holds for every run. The checker therefore stays out of design.json. ``make check-queue-takes`` builds the bench with it and repeats every run of design.json, and ``make ci`` runs it after the latency check. Each run prints how many cycles of rd_start it checked and how many of them took the last frame of a queue, the case next to the empty one. On this commit every run passes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+     - Cycles of rd_start
+     - On a last frame
+     - Seconds
+   * - workload
+     - BENCH PASS
+     - 54
+     - 27
+     - 11.5
+   * - fec
+     - BENCH PASS
+     - 0
+     - 0
+     - 3.9
+   * - bypass
+     - BENCH PASS
+     - 0
+     - 0
+     - 1.0
+   * - fec_switch
+     - BENCH PASS
+     - 0
+     - 0
+     - 3.1
+   * - registration
+     - BENCH PASS
+     - 5
+     - 3
+     - 4.1
+   * - grants
+     - BENCH PASS
+     - 28
+     - 11
+     - 2.3
+   * - us1g
+     - BENCH PASS
+     - 17
+     - 6
+     - 1.2
+   * - resets
+     - BENCH PASS
+     - 5
+     - 5
+     - 7.2
+   * - lock
+     - BENCH PASS
+     - 0
+     - 0
+     - 1.2
+   * - regs
+     - BENCH PASS
+     - 0
+     - 0
+     - 0.5
+   * - oam_tx
+     - BENCH PASS
+     - 14
+     - 9
+     - 1.3
+
+The eleven runs took 37.3 s together, on a machine with a load of about ten, and the build about a minute at two threads. The checker adds one process on the falling edge of clk_core. Repeats of the same case with and without it differ less than repeats of one build do:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Without the checker (s)
+     - With the checker (s)
+   * - workload
+     - 10.2, 12.4
+     - 10.7, 12.1
+   * - resets
+     - 6.2, 7.3
+     - 7.3, 7.2
+   * - fec
+     - 3.3, 3.6
+     - 3.6, 3.9
+
+Sign-off's design and bench checks pass on this commit, with the checker out of the bench (bench 58 s, rtl_simulation_s 17.4).
+
+To see the checker fail, ``make check-empty-take-bad`` runs the grants case under tests/whitebox/empty_take_tb.sv. From core cycle 400 on, it waits for a cycle in which the queue manager's clock runs and rd_start is low, and then forces rd_start high for one cycle on the highest queue that holds no frame. The target requires the checker's error to be the first error of the run and the run to end in BENCH FAIL::
+
+    EMPTY_TAKE rd_start forced high for queue 7, core cycle 5205
+    ERROR at 4899346000 fs, rx cycle 1578: the framer takes from queue 7, whose frame count is 0
+    EMPTY_TAKE frame count of queue 7 after the take: 1023
+    [9215689200] %Error: onu_us_bqm.sv:627: Assertion failed in empty_take_tb.u_bench.dut.u_us_bqm: 'assert' failed.
+    ...
+    ERROR at 97501919843 fs, rx cycle 31421: grant 1 (start 573) got no burst
+    ...
+    Queue manager: 48 cycles of rd_start checked, 0 of them on a queue's last frame
+    15 errors
+    BENCH FAIL
+
+The take wraps the count of queue 7 to 1023, and the upstream side never recovers. The checker reports it at the edge of the take. The queue manager's own assertion on page moves (next_ok_q) fires about 4,600 cycles later, and the bench's grant checks find the lost bursts only at the end of the run. That assertion would stop the run, so the target passes +verilator+error+limit+1000 to let the run reach its verdict.
+
+Our first version of the demonstration forced the take at core cycle 401, while the queue manager's clock was stopped. The count stayed at 0 and nothing else in the run failed, but the checker still gave its error, because it judges every clk_core cycle as the proof's assumption does.
+
+What this shows is that no take from an empty queue occurs in the eleven bench cases, 123 cycles of rd_start in all and 61 of them on a queue's last frame. It is not a proof. Survivor 96 is still proved equal only under the assumption, and the check covers only the stimulus that the cases give. Sign-off's bench, gate-level and mutant runs do not carry the checker, and a netlist has no onu_us_bqm to bind into anyway. A proof of the assumption would need the framer and the queue manager together, which we have not tried.

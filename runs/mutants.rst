@@ -196,7 +196,7 @@ The eleven runs took 37.3 s together, on a machine with a load of about ten, and
      - 3.3, 3.6
      - 3.6, 3.9
 
-Sign-off's design and bench checks pass on this commit, with the checker out of the bench (bench 58 s, rtl_simulation_s 17.4).
+Sign-off's design and bench checks pass on this commit with the checker out of the bench, 14 of 14 and 17 of 17 items, with 19.8 s of simulation (rtl_simulation_s) for the eleven runs. A second run of check-queue-takes gave the same counts and 38.4 s.
 
 To see the checker fail, ``make check-empty-take-bad`` runs the grants case under tests/whitebox/empty_take_tb.sv. From core cycle 400 on, it waits for a cycle in which the queue manager's clock runs and rd_start is low, and then forces rd_start high for one cycle on the highest queue that holds no frame. The target requires the checker's error to be the first error of the run and the run to end in BENCH FAIL::
 

@@ -148,9 +148,12 @@ foreach net [$block getNets] {
     }
     odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
   }
+  set kept_guides {}
   foreach guide [$net getGuides] {
+    lappend kept_guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isCongested]]
     odb::dbGuide_destroy $guide
   }
+  set saved_guides([$net getName]) $kept_guides
   $wire detach
   $net setSpecial
   lappend held [list $net $wire [shape_sum $shapes]]
@@ -160,7 +163,7 @@ puts "eco_route: [llength $held] routed nets held as special wiring"
 # The access points come from the ECO stage, found on the block without its
 # wires as in a full route. A search here would see the held wires as fixed
 # obstacles.
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1 \
+detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
   -no_pin_access
 
 # Held wiring released
@@ -194,6 +197,39 @@ foreach net [$block getNets] {
 }
 if {$open > 0} {
   error "eco_route: $open nets left without wires"
+}
+
+# Second round with every wire free
+# A held wire over a new pin leaves a short that no iteration of the first
+# round can mend (r17 stayed at four). The held nets get their wires and
+# guides back and the router starts again from the markers. A trial on r17's
+# ECO worked only the tiles around 28 markers in this round, at 14 GB.
+proc marker_count {report} {
+  set count 0
+  set file [open $report]
+  while {[gets $file line] >= 0} {
+    if {[string match "violation type:*" [string trim $line]]} {
+      incr count
+    }
+  }
+  close $file
+  return $count
+}
+set markers [marker_count $build/reports/eco_drc.rpt]
+puts "eco_route: $markers markers after the held round"
+if {$markers > 0} {
+  foreach entry $held {
+    set net [lindex $entry 0]
+    foreach guide $saved_guides([$net getName]) {
+      lassign $guide layer via_layer box congested
+      odb::dbGuide_create $net $layer $via_layer $box $congested
+    }
+  }
+  file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_held.rpt
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
+    -no_pin_access
+  set markers [marker_count $build/reports/eco_drc.rpt]
+  puts "eco_route: $markers markers after the free round"
 }
 
 # Fill

@@ -112,3 +112,28 @@ Unchecked
 * A violation against a held wire cannot be repaired by moving that wire.
   Only the ECO nets move.
 * The held nets lose their guides in 6_eco.odb. No later stage reads them.
+
+Markers against held wires
+--------------------------
+
+The last item above did happen. r17's ECO (210 nets) came down to four shorts
+on M2 by the fifth iteration and stayed there until the run was stopped at the
+eleventh, because each short lay against a held wire that only a free route
+could move. Two ways to free the neighbours up front were tried on r17's
+6_eco_grt.odb and dropped. Leaving every net free whose guides came within
+2 um of a changed net's guides freed 23,810 nets, and the router's first pass
+grew past 39 GB in 19 minutes without a result. Freeing only the nets with an
+M1 to M3 shape within 0.1 um of a changed pin still freed 1,811 nets, many of
+them long clock and scan nets, and the first pass stood at 29 GB after 17
+minutes.
+
+flow/eco_route.tcl now keeps the guides of each held net, caps the held round
+at 24 iterations and counts the markers of its report. When markers are left,
+the held nets get their wires and guides back and detailed_route runs a second
+time on the block as it is. In a trial on r17 with the held round cut to one
+iteration (28 markers left), the second round worked only the tiles around the
+markers: track assignment saw 1,124 vertical and 774 horizontal wires, and the
+router stayed at 14 GB. The trial was stopped during that round's first
+iteration to free the machine for r18's route, so its end count on r17 is not
+known. The stage reports both counts in its log (``markers after the held
+round``, ``markers after the free round``).

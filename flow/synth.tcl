@@ -50,40 +50,61 @@ yosys setattr -unset init
 yosys hierarchy -check -top $top
 
 # Generic synthesis, by module
-# synth's coarse stage is written out to drop one pass from its memory step.
+# synth's coarse stage is written out to drop one pass from its memory step,
+# and its fine stage so that every register keeps its own flop.
+# proc -norom keeps a case statement as logic. A ROM would take the register
+# that addresses it into its read port, as with fcs_q[4:0].
 yosys synth -top $top -noabc -run begin:coarse
-yosys proc
+yosys proc -norom
 yosys check
 yosys opt_expr
 yosys opt_clean
+
+# Register protection
+# Flops are marked keep so that opt_merge leaves equal registers apart.
+# opt_dff ignores the mark and ties off a register whose next state is
+# constant, so opt runs with -noff and opt_dff on its own with -keepdc, which
+# counts the unknown power-up value as a state of its own. Neither fsm nor
+# memory_dff is run, because both rebuild registers under private names.
+set flops {t:$*dff* t:$*dlatch* %u}
+yosys setattr -set keep 1 {*}$flops
 yosys check
-yosys opt -nodffe -nosdff
-yosys fsm
-yosys opt
-yosys wreduce
+yosys opt -noff
+yosys opt_dff -keepdc
+yosys wreduce {*}$flops %n
 yosys peepopt
 yosys opt_clean
 yosys alumacc
 yosys share
-yosys opt
+yosys opt -noff
+yosys opt_dff -keepdc
 
 # Memories
 # opt_mem_widen is left out. It rebuilds an array whose ports memory_share has
 # joined into fewer, wider words, so the flops of ds_count[4] came out as
 # ds_count[1][0..31] and equivalence paired them with the wrong RTL registers.
 # The joined ports stay, and the cell count hardly changes.
-yosys opt_mem
+# opt_mem is left out too. It drops the bits that every write sets to the
+# same constant and numbers the others again, so desc_mem[0][29..40] came out
+# as desc_mem[0][20..31].
 yosys opt_mem_priority
 yosys opt_mem_feedback
 yosys memory_bmux2rom
-yosys memory_dff
-yosys opt_clean
 yosys memory_share
 yosys opt_clean
 yosys memory_collect
 yosys opt_clean
 
-yosys synth -top $top -noabc -run fine:
+# Fine synthesis
+yosys opt -fast -full -noff
+yosys opt_dff -keepdc
+yosys memory_map
+yosys setattr -set keep 1 {*}$flops
+yosys opt -full -noff
+yosys opt_dff -keepdc
+yosys techmap
+yosys opt -fast -noff
+yosys opt_dff -keepdc
 
 # Flop names
 # Registers are named after the nets they drive inside their own module, so
@@ -101,6 +122,10 @@ puts $constraint "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $constraint "set_load 3.9"
 close $constraint
 yosys abc -D $period_ps -constr $constraint_file {*}$liberty_args {*}$dont_use
+
+# Unread flops
+# Flops that nothing reads once the logic is mapped go only here.
+yosys setattr -unset keep t:DFF*
 yosys opt_clean -purge
 
 # Flat netlist

@@ -193,3 +193,119 @@ eval_step_q, u_us_bqm.u_report.event_q) and 36 flops that keep only a cell name.
 The second are flops that synthesis removes as constant or merges with a twin,
 for example the page field of ``u_us_bqm.u_ingress.desc_mem`` (bits 32 to 40).
 All of them were already there on r15.
+
+Registers that synthesis removed, merged or renamed
+---------------------------------------------------
+
+With the arrays fixed, the rtl check ran on the routed r16b netlist and still
+failed on 192 of 18,603 registers and 23 of 1,432 macro inputs. The netlist came
+from flow/synth.tcl at main, and equivalence and gate simulation of it passed,
+so every failure came from registers that synthesis removed, merged or renamed.
+The check pairs registers by name, and a register whose next state reads an RTL
+register that has no partner in the netlist cannot be compared.
+
+Causes
+~~~~~~
+
+We read the synthesis log of main's script and compared its flop names with
+those of the RTL, read with read_slang, proc -norom, flatten and memory_map as
+the check reads it. Each group of the report has its own cause:
+
+``u_us_bqm.u_ingress.desc_mem[*][20..31]`` and the descriptor macros' ``wd_in[20..31]``
+   Both halves of a descriptor write nine zero bits (20 to 28), so opt_mem
+   removed those lanes from the memory ("removing const-0 lane 20" and so on).
+   memory_map then numbered the remaining 32 bits from 0, and netlist
+   ``desc_mem[0][20..31]`` held RTL bits 29 to 40. The check paired the wrong
+   bits, and the macros' write data, read from the same words, differed with
+   them.
+
+``u_us_framer.u_fifo.storage_q[*][9,11,13,16,27,29,31,34]``, 20 bits of ``u_us_framer.fcs_q``, ``gate5098`` to ``gate5104``
+   proc turned the case statement of ``disparity_flip`` into ROMs. Their
+   address is ``fcs_q[4:0]`` of each FCS byte, so memory_dff took those 20
+   flops into the read ports ("merged address FF to cell"), and memory_map built
+   registers on the ROM outputs instead, whose output wires are private and so
+   got gate names. The FIFO bits that load the 1G tail codes then read
+   registers that the RTL lacks.
+
+``u_fec_dec.u_search`` (``corrected``, ``r2_root``, ``root_count``, ``uncorrectable``)
+   With the default of two symbols, every word of ``r1_position`` is loaded
+   with 1 and never reset. opt_mem removed the memory as a constant ("removing
+   const-1 lane 0"), while the RTL keeps two registers of unknown start value,
+   so nothing that reads ``r1_root`` could be compared.
+
+``region_clock_on[0]`` and other constant registers
+   opt_dff tied 87 flop bits to constants, mostly registers that are reset to
+   0 and never load anything else, and ``opt -full`` adds -sat, with which
+   opt_dff also merges flops that it proves equal. opt_merge merges registers
+   with the same inputs. fsm recoded seven state registers (``event_q``,
+   ``phase_q``, ``select_q`` and others) with new bits.
+
+``need_report_q[9][*]``, ``high_above_q[19]``, ``high_equal_q[19]``, ``low_enough_q[19]``
+   The fit test never selects index 19 (slot 9 always compares its own
+   entry), so after mapping nothing reads these flops and opt_clean removes
+   them. The RTL reading keeps them because it does not simplify the index.
+
+Fix
+~~~
+
+flow/synth.tcl now writes out synth's fine stage as well and protects the
+registers through both stages:
+
+* proc runs with -norom, so case statements stay logic and no register is taken
+  into a ROM.
+* Every flop is marked keep after the first opt_clean, and again after
+  memory_map. opt_merge leaves marked cells alone.
+* opt runs with -noff, and opt_dff on its own with -keepdc. opt_dff does not
+  look at the keep mark, but with -keepdc it counts the unknown power-up value
+  as a state, so it ties no register to a constant and merges none.
+* wreduce leaves the flops alone, so that no flop bit is cut away.
+* opt_mem, memory_dff and fsm are left out.
+* The marks are removed after abc, and opt_clean -purge then drops the flops
+  that nothing reads, as the RTL reading's own opt_clean does.
+
+Results
+~~~~~~~
+
+Flop names against the RTL as the check reads it (18,614 flops, kit cells
+included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop names
+     - main
+     - New
+   * - Netlist flops
+     - 18,408
+     - 18,599
+   * - Names found on both sides
+     - 18,347
+     - 18,593
+   * - RTL flops missing from the netlist
+     - 267
+     - 21
+   * - Netlist flops with a gate name
+     - 36
+     - 0
+
+Synthesis got slightly smaller, because the ROMs, the recoded state machines and
+the merged read registers cost more logic than the flops they saved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - main
+     - New
+   * - Cells
+     - 126,647
+     - 125,384
+   * - Area (um2, macros included)
+     - 28,265.9
+     - 28,255.5
+   * - Sequential area (um2)
+     - 5,368.0
+     - 5,423.7
+   * - Run time
+     - 143 s
+     - 114 s

@@ -223,9 +223,11 @@ the check reads it. Each group of the report has its own cause:
    proc turned the case statement of ``disparity_flip`` into ROMs. Their
    address is ``fcs_q[4:0]`` of each FCS byte, so memory_dff took those 20
    flops into the read ports ("merged address FF to cell"), and memory_map built
-   registers on the ROM outputs instead, whose output wires are private and so
-   got gate names. The FIFO bits that load the 1G tail codes then read
-   registers that the RTL lacks.
+   registers on the ROM outputs instead. Their output wires are private, so
+   they kept gate names, as did the registers that memory_dff took into other
+   read ports (36 flops in all). The FIFO bits that load the 1G tail codes read
+   ``fcs_q`` in the RTL and these registers in the netlist, so they could not
+   be paired.
 
 ``u_fec_dec.u_search`` (``corrected``, ``r2_root``, ``root_count``, ``uncorrectable``)
    With the default of two symbols, every word of ``r1_position`` is loaded
@@ -233,12 +235,13 @@ the check reads it. Each group of the report has its own cause:
    const-1 lane 0"), while the RTL keeps two registers of unknown start value,
    so nothing that reads ``r1_root`` could be compared.
 
-``region_clock_on[0]`` and other constant registers
-   opt_dff tied 87 flop bits to constants, mostly registers that are reset to
-   0 and never load anything else, and ``opt -full`` adds -sat, with which
-   opt_dff also merges flops that it proves equal. opt_merge merges registers
-   with the same inputs. fsm recoded seven state registers (``event_q``,
-   ``phase_q``, ``select_q`` and others) with new bits.
+``region_clock_on[0]`` and other constant or equal registers
+   opt_dff tied 87 flop bits to constants ("Setting constant" in the log).
+   With -sat, which ``opt -full`` adds, it also merges flops that it proves
+   equal, and opt_merge merges registers with the same inputs. Neither merge
+   is logged. ``region_clock_on[0]`` was lost in one of these ways. fsm also
+   recoded seven state registers (``event_q``, ``phase_q``, ``select_q`` and
+   others) with bits of their own.
 
 ``need_report_q[9][*]``, ``high_above_q[19]``, ``high_equal_q[19]``, ``low_enough_q[19]``
    The fit test never selects index 19 (slot 9 always compares its own
@@ -309,3 +312,75 @@ the merged read registers cost more logic than the flops they saved:
    * - Run time
      - 143 s
      - 114 s
+
+The rtl check
+~~~~~~~~~~~~~
+
+We built the floorplan from the new netlist (``make floorplan``, which also
+swaps in the 18,579 scan flops) and ran ``signoff run --only rtl -j 4`` on a
+scratch copy of signoff/fossano_onu.toml whose database was that floorplan. The
+check passed in 695 s on four cores, with a peak of 5.4 GB::
+
+   PASS  rtl          7 of 7 items passed, 695 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 2 of 57304 compare points rest on 20000 random cycles (u_us_bqm.u_report.at_pointer[3]_reg, u_us_bqm.u_report.fits[3]_reg)
+
+The r16b run on main's synthesis serves as the failing reference. Its netlist
+has the same cells, area and flop names as main's synthesis today, and only some
+gate names in the fan-in of u_fec_dec.u_solver differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rtl check
+     - r16b, main's synthesis
+     - New synthesis
+   * - Registers whose next states differ
+     - 48
+     - 0
+   * - Registers unmatched
+     - 144
+     - 0
+   * - Registers undecided
+     - 35
+     - 2
+   * - Macro inputs that differ
+     - 23 of 1,432
+     - 0 of 1,432
+   * - RTL registers without a partner
+     - 42
+     - 19
+   * - Netlist registers without a partner
+     - 4
+     - 0
+   * - Run time
+     - 2,811 s, 8 cores
+     - 695 s, 4 cores
+
+The 35 undecided points of r16b (bits of ``u_us_framer.u_crc.state_q``,
+``u_us_framer.u_rs.remainder_q`` and ``u_fec_dec.u_search.r1_omega`` among them)
+are all proved now.
+
+Open points
+~~~~~~~~~~~
+
+The two undecided registers are words that memory_share adds when it joins the
+three write ports of ``at_pointer`` and ``fits`` into one port of four words.
+The RTL arrays have three words, and ``at_pointer[set_q]`` and ``fits[set_q]``
+read the fourth one when ``set_q`` is 3, which the RTL leaves unknown. The
+check could not prove these two next states and judged them over 64 random
+runs of 20,000 cycles, in which nothing differed. Only ``memory_share
+-nowiden`` removes them, and it cost 3,009 cells and 367 um2 (1.3%) in our trial,
+so we kept the joined ports.
+
+The 19 RTL registers without a partner are the ``need_report_q[9]`` and index
+19 bits described above. Nothing reads them once the logic is mapped, so
+synthesis drops them and the check notes them without failing. Keeping every
+flop until the end kept them too, but it also kept 339 flops that the RTL
+reading drops, most of them words that memory_share adds to ``need_alone_q``,
+``need_report_q`` and ``delta``, at 162 um2.
+
+Not checked: equiv and gatesim were not run on the new netlist, and the design
+was not placed or routed with it. The rtl check judged the floorplan database,
+so the routed netlist still has to be checked once the flow is rerun.

@@ -327,8 +327,8 @@ check passed in 695 s on four cores, with a peak of 5.4 GB::
            note: not a full proof: 2 of 57304 compare points rest on 20000 random cycles (u_us_bqm.u_report.at_pointer[3]_reg, u_us_bqm.u_report.fits[3]_reg)
 
 The r16b run on main's synthesis serves as the failing reference. Its netlist
-has the same cells, area and flop names as main's synthesis today, and only some
-gate names in the fan-in of u_fec_dec.u_solver differ.
+has the same cell count, area and flop names as main's synthesis today. Only
+the numbering of some gates differs, so we did not run the check on it again.
 
 .. list-table::
    :header-rows: 1
@@ -370,17 +370,20 @@ three write ports of ``at_pointer`` and ``fits`` into one port of four words.
 The RTL arrays have three words, and ``at_pointer[set_q]`` and ``fits[set_q]``
 read the fourth one when ``set_q`` is 3, which the RTL leaves unknown. The
 check could not prove these two next states and judged them over 64 random
-runs of 20,000 cycles, in which nothing differed. Only ``memory_share
--nowiden`` removes them, and it cost 3,009 cells and 367 um2 (1.3%) in our trial,
-so we kept the joined ports.
+runs of 20,000 cycles, in which nothing differed. ``memory_share
+-nowiden`` removes them, but in a trial on an earlier state of the script it
+cost 2,153 cells and 233 um2 (0.8%), so we kept the joined ports.
 
 The 19 RTL registers without a partner are the ``need_report_q[9]`` and index
 19 bits described above. Nothing reads them once the logic is mapped, so
-synthesis drops them and the check notes them without failing. Keeping every
+synthesis drops them and the check notes them without failing. Our own name
+comparison also misses ``part_rounded_q[0]`` and ``scale_rounded_q[0]`` of
+u_us_framer.u_gen, whose bit never reaches the quotient, but the check does not
+list them. Keeping every
 flop until the end kept them too, but it also kept 339 flops that the RTL
 reading drops, most of them words that memory_share adds to ``need_alone_q``,
-``need_report_q`` and ``delta``, at 162 um2.
+``need_report_q`` and ``delta``, for 854 cells and 144 um2.
 
-Not checked: equiv and gatesim were not run on the new netlist, and the design
-was not placed or routed with it. The rtl check judged the floorplan database,
-so the routed netlist still has to be checked once the flow is rerun.
+We did not run equiv or gatesim on the new netlist, and the design was not
+placed or routed with it. The rtl check judged the floorplan database, so the
+routed netlist has to be checked again once the flow is rerun.

@@ -193,3 +193,197 @@ eval_step_q, u_us_bqm.u_report.event_q) and 36 flops that keep only a cell name.
 The second are flops that synthesis removes as constant or merges with a twin,
 for example the page field of ``u_us_bqm.u_ingress.desc_mem`` (bits 32 to 40).
 All of them were already there on r15.
+
+Registers that synthesis removed, merged or renamed
+---------------------------------------------------
+
+With the arrays fixed, the rtl check ran on the routed r16b netlist and still
+failed on 192 of 18,603 registers and 23 of 1,432 macro inputs. The netlist came
+from flow/synth.tcl at main, and equivalence and gate simulation of it passed,
+so every failure came from registers that synthesis removed, merged or renamed.
+The check pairs registers by name, and a register whose next state reads an RTL
+register that has no partner in the netlist cannot be compared.
+
+Causes
+~~~~~~
+
+We read the synthesis log of main's script and compared its flop names with
+those of the RTL, read with read_slang, proc -norom, flatten and memory_map as
+the check reads it. Each group of the report has its own cause:
+
+``u_us_bqm.u_ingress.desc_mem[*][20..31]`` and the descriptor macros' ``wd_in[20..31]``
+   Both halves of a descriptor write nine zero bits (20 to 28), so opt_mem
+   removed those lanes from the memory ("removing const-0 lane 20" and so on).
+   memory_map then numbered the remaining 32 bits from 0, and netlist
+   ``desc_mem[0][20..31]`` held RTL bits 29 to 40. The check paired the wrong
+   bits, and the macros' write data, read from the same words, differed with
+   them.
+
+``u_us_framer.u_fifo.storage_q[*][9,11,13,16,27,29,31,34]``, 20 bits of ``u_us_framer.fcs_q``, ``gate5098`` to ``gate5104``
+   proc turned the case statement of ``disparity_flip`` into ROMs. Their
+   address is ``fcs_q[4:0]`` of each FCS byte, so memory_dff took those 20
+   flops into the read ports ("merged address FF to cell"), and memory_map built
+   registers on the ROM outputs instead. Their output wires are private, so
+   they kept gate names, as did the registers that memory_dff took into other
+   read ports (36 flops in all). The FIFO bits that load the 1G tail codes read
+   ``fcs_q`` in the RTL and these registers in the netlist, so they could not
+   be paired.
+
+``u_fec_dec.u_search`` (``corrected``, ``r2_root``, ``root_count``, ``uncorrectable``)
+   With the default of two symbols, every word of ``r1_position`` is loaded
+   with 1 and never reset. opt_mem removed the memory as a constant ("removing
+   const-1 lane 0"), while the RTL keeps two registers of unknown start value,
+   so nothing that reads ``r1_root`` could be compared.
+
+``region_clock_on[0]`` and other constant or equal registers
+   opt_dff tied 87 flop bits to constants ("Setting constant" in the log).
+   With -sat, which ``opt -full`` adds, it also merges flops that it proves
+   equal, and opt_merge merges registers with the same inputs. Neither merge
+   is logged. ``region_clock_on[0]`` was lost in one of these ways. fsm also
+   recoded seven state registers (``event_q``, ``phase_q``, ``select_q`` and
+   others) with bits of their own.
+
+``need_report_q[9][*]``, ``high_above_q[19]``, ``high_equal_q[19]``, ``low_enough_q[19]``
+   The fit test never selects index 19 (slot 9 always compares its own
+   entry), so after mapping nothing reads these flops and opt_clean removes
+   them. The RTL reading keeps them because it does not simplify the index.
+
+Fix
+~~~
+
+flow/synth.tcl now writes out synth's fine stage as well and protects the
+registers through both stages:
+
+* proc runs with -norom, so case statements stay logic and no register is taken
+  into a ROM.
+* Every flop is marked keep after the first opt_clean, and again after
+  memory_map. opt_merge leaves marked cells alone.
+* opt runs with -noff, and opt_dff on its own with -keepdc. opt_dff does not
+  look at the keep mark, but with -keepdc it counts the unknown power-up value
+  as a state, so it ties no register to a constant and merges none.
+* wreduce leaves the flops alone, so that no flop bit is cut away.
+* opt_mem, memory_dff and fsm are left out.
+* The marks are removed after abc, and opt_clean -purge then drops the flops
+  that nothing reads, as the RTL reading's own opt_clean does.
+
+Results
+~~~~~~~
+
+Flop names against the RTL as the check reads it (18,614 flops, kit cells
+included):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Flop names
+     - main
+     - New
+   * - Netlist flops
+     - 18,408
+     - 18,599
+   * - Names found on both sides
+     - 18,347
+     - 18,593
+   * - RTL flops missing from the netlist
+     - 267
+     - 21
+   * - Netlist flops with a gate name
+     - 36
+     - 0
+
+Synthesis got slightly smaller, because the ROMs, the recoded state machines and
+the merged read registers cost more logic than the flops they saved:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Synthesis
+     - main
+     - New
+   * - Cells
+     - 126,647
+     - 125,384
+   * - Area (um2, macros included)
+     - 28,265.9
+     - 28,255.5
+   * - Sequential area (um2)
+     - 5,368.0
+     - 5,423.7
+   * - Run time
+     - 143 s
+     - 114 s
+
+The rtl check
+~~~~~~~~~~~~~
+
+We built the floorplan from the new netlist (``make floorplan``, which also
+swaps in the 18,579 scan flops) and ran ``signoff run --only rtl -j 4`` on a
+scratch copy of signoff/fossano_onu.toml whose database was that floorplan. The
+check passed in 695 s on four cores, with a peak of 5.4 GB::
+
+   PASS  rtl          7 of 7 items passed, 695 s
+           note: compared only with scan_en = 0, test_mode = 0
+           note: outputs not compared: scan_out[0], scan_out[1], scan_out[2], scan_out[3], scan_out[4] and 11 more
+           note: not a full proof: 2 of 57304 compare points rest on 20000 random cycles (u_us_bqm.u_report.at_pointer[3]_reg, u_us_bqm.u_report.fits[3]_reg)
+
+The r16b run on main's synthesis serves as the failing reference. Its netlist
+has the same cell count, area and flop names as main's synthesis today. Only
+the numbering of some gates differs, so we did not run the check on it again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rtl check
+     - r16b, main's synthesis
+     - New synthesis
+   * - Registers whose next states differ
+     - 48
+     - 0
+   * - Registers unmatched
+     - 144
+     - 0
+   * - Registers undecided
+     - 35
+     - 2
+   * - Macro inputs that differ
+     - 23 of 1,432
+     - 0 of 1,432
+   * - RTL registers without a partner
+     - 42
+     - 19
+   * - Netlist registers without a partner
+     - 4
+     - 0
+   * - Run time
+     - 2,811 s, 8 cores
+     - 695 s, 4 cores
+
+The 35 undecided points of r16b (bits of ``u_us_framer.u_crc.state_q``,
+``u_us_framer.u_rs.remainder_q`` and ``u_fec_dec.u_search.r1_omega`` among them)
+are all proved now.
+
+Open points
+~~~~~~~~~~~
+
+The two undecided registers are words that memory_share adds when it joins the
+three write ports of ``at_pointer`` and ``fits`` into one port of four words.
+The RTL arrays have three words, and ``at_pointer[set_q]`` and ``fits[set_q]``
+read the fourth one when ``set_q`` is 3, which the RTL leaves unknown. The
+check could not prove these two next states and judged them over 64 random
+runs of 20,000 cycles, in which nothing differed. ``memory_share
+-nowiden`` removes them, but in a trial on an earlier state of the script it
+cost 2,153 cells and 233 um2 (0.8%), so we kept the joined ports.
+
+The 19 RTL registers without a partner are the ``need_report_q[9]`` and index
+19 bits described above. Nothing reads them once the logic is mapped, so
+synthesis drops them and the check notes them without failing. Our own name
+comparison also misses ``part_rounded_q[0]`` and ``scale_rounded_q[0]`` of
+u_us_framer.u_gen, whose bit never reaches the quotient, but the check does not
+list them. Keeping every
+flop until the end kept them too, but it also kept 339 flops that the RTL
+reading drops, most of them words that memory_share adds to ``need_alone_q``,
+``need_report_q`` and ``delta``, for 854 cells and 144 um2.
+
+We did not run equiv or gatesim on the new netlist, and the design was not
+placed or routed with it. The rtl check judged the floorplan database, so the
+routed netlist has to be checked again once the flow is rerun.

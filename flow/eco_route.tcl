@@ -234,7 +234,7 @@ if {$markers > 0} {
 
 # Fill
 set fillers {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }

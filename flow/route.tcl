@@ -15,11 +15,14 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # for nothing, so the router stops after 24 and reports every fifth.
 detailed_route -output_drc $build/reports/route_drc.rpt -drc_report_iter_step 5 \
   -droute_end_iter 24 -or_seed 1 -verbose 1
+write_db $build/5_droute.odb
 
 # Fill
-# Each Vt takes fillers of its own implant.
+# Each Vt takes fillers of its own implant, SLVT too since the clock cells use
+# it. r18's first route was lost when fill stopped on DPL-0050 without them,
+# so the routed block is saved above before fill.
 set fillers {}
-foreach vt {L R} {
+foreach vt {L R SL} {
   foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
     lappend fillers ${cell}_ASAP7_75t_$vt
   }

@@ -264,3 +264,41 @@ runs/r17/clocks_route_SS.txt (and at TT and FF). The SLVT clock cells, which
 took about 62 ps off at SS when swapped into r15, have not yet been built into
 a run. These figures are not from sign-off's parasitics, which r17 has not
 reached.
+
+Measured on the routed r18
+--------------------------
+
+Run r18 is the first with the SLVT clock cells (runs/r18.rst). On its final
+database after the ECO, with the parasitics that sign-off extracted for each
+corner, scripts/report_clocks.py reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by region (ps)
+     - Skew (ps)
+     - Gate arrivals spread (ps)
+     - Worst enable setup slack (ps)
+   * - SS
+     - 318.5 (fec) to 339.5 (bqm)
+     - 56.2
+     - 1.9
+     - 368.8 (usfr)
+   * - TT
+     - 254.7 to 267.8
+     - 40.6
+     - 2.0
+     - 517.0
+   * - FF
+     - 221.8 to 239.6
+     - 47.5
+     - 2.1
+     - 597.7
+
+Every clock meets the insertion and skew targets at every corner, with 10.5 ps
+of insertion and 23.8 ps of skew to spare at SS. The gates' clock pins arrive
+34.3 to 36.2 ps after the port at SS. The arrival at each tap is listed in
+runs/r18/clocks_route_SS.txt (and at TT and FF), and sign-off's own clocks
+check passed on the same views. clk_rx, clk_tx and clk_reg reach 107.0,
+133.5 and 83.1 ps at SS.

@@ -28,3 +28,6 @@ r16,global route and repair (synthesis names, split grid stacks, trunk at own wi
 r16b,detailed route (per-layer global-route adjustments, 24-iteration cap),-13.4,-327.5,4.8,0,0,128947,18378,56502,route_layers.rst
 r17,global route and repair (reworked grid, scan-enable trees, split trunk taps, enable inverters moved),-32.6,-967.9,-1.6,0,,129607,18381,56502,r17.rst
 r17,detailed route (own OpenRCX parasitics, before any ECO),-9.7,-12.3,-6.8,,0,,,56502,r17.rst
+r18,global route and repair (SLVT clock cells),-6.4,-92.8,-2.2,0,,128556,18295,56502,r18.rst
+r18,final views after the ECO (own OpenRCX parasitics),7.5,0,5.0,,0,,,56502,r18.rst
+r18,sign-off subset on the final views (slack at SS/TT/FF both modes),7.5,0,5.0,,,128632,18301,56502,r18.rst

@@ -182,3 +182,8 @@ set its target at 334.9 ps on global-route parasitics (r17: 395.4 ps).
 
 The lower insertion also took setup at global route from r17's -32.6 ps
 (167 endpoints) to -6.4 ps (36), since 5% OCV now acts on a shorter tree.
+
+doc/timing_summary.rst is generated from this subset (scripts/timing_summary.py
+with RUN=r18 and COMMIT=e3bf507). Its verdict line repeats the subset's FAIL,
+which comes only from the stale pending rows above. doc/latency.rst still
+comes from r15, because the subset ran no bench or gate-level runs.

@@ -40,9 +40,14 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The core holds cells and macros at 54%, in a 1.6:1 rectangle. The margins keep
-# the same ratio, so the die is 1.6:1 as well, and leave room for the pins.
-set utilization 0.54
+# The outline is frozen with the RTL (runs/freeze.rst): a core of 688 rows of
+# 5,504 sites, which held the frozen netlist's cells and macros at 54% in a
+# 1.6:1 rectangle. It is no longer derived from the netlist's area, because a
+# synthesis with a few um2 more cells moved it up one site and one row, past the
+# die area that the specification allows. The margins keep the same ratio, so
+# the die is 1.6:1 as well, and leave room for the pins.
+set core_rows 688
+set core_sites 5504
 set aspect 1.6
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {
@@ -54,9 +59,8 @@ set row_height [expr {[$site_master getHeight] / double($dbu)}]
 proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_height [snap [expr {sqrt($core_target / $aspect)}] $row_height]
-set core_width [snap [expr {$core_height * $aspect}] $site_width]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {$core_sites * $site_width}]
 set margin_y [expr {4 * $row_height}]
 set margin_x [snap [expr {$margin_y * $aspect}] $site_width]
 set die_width [expr {$core_width + 2 * $margin_x}]

@@ -187,3 +187,11 @@ doc/timing_summary.rst is generated from this subset (scripts/timing_summary.py
 with RUN=r18 and COMMIT=e3bf507). Its verdict line repeats the subset's FAIL,
 which comes only from the stale pending rows above. doc/latency.rst still
 comes from r15, because the subset ran no bench or gate-level runs.
+
+Clock pin slew at TT
+--------------------
+
+flow/clock_slew.tcl's measure, run on the final database with sign-off's TT
+parasitics in place of the router's, reads at most 56.1 ps on flop clock pins
+and up to 106.8 ps on macro clock pins. The flops meet the 60 ps target. The
+macro pins do not, and stay listed (macro_clock_slew in signoff/pending).

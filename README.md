@@ -26,7 +26,7 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
 | Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r18 sign-off: +7.5 ps at SS, +191.1 ps at TT, +269.3 ps at FF; shift +5.12 ns | sign-off slack, runs/r18.rst |
 | Hold WNS, every corner | met | r18 sign-off: +18.7 / +9.5 / +5.0 ps at SS / TT / FF, both modes | sign-off slack, runs/r18.rst |
-| Clock pin slew at TT | at most 60 ps | r18: every flop clock pin within the limit (sign-off clocks pass); macro clock pins in signoff/pending (macro_clock_slew) | sign-off clocks, runs/r18.rst |
+| Clock pin slew at TT | at most 60 ps | r18: flop clock pins at most 56.1 ps (sign-off clocks pass); macro clock pins up to 106.8 ps, missed (signoff/pending, macro_clock_slew) | sign-off clocks, flow/clock_slew.tcl on sign-off's TT parasitics, runs/r18.rst |
 | Slew, capacitance, fanout | Liberty and SDC limits | r18: none over, at SS and FF (sign-off electrical; neither Liberty nor the SDC limits fanout) | sign-off electrical, runs/r18.rst |
 | DRC (kit deck, rules that stock blocks keep) | none | not run on r18. r15 after the ECO: 205 (M6.W.2, the old grid's stacked vias); the grid's stacks are split and the grid reworked since, and the deck finds nothing on a window of the new grid alone | sign-off drc (r15), runs/pdn_vias.rst, runs/pdn_ir.rst |
 | Routing rules, opens, shorts; LVS | none; pass | r18: 0 router markers, 0 after the ECO route, LVS pass; sign-off's routing check not run on r18 (r15 after its ECO: pass) | sign-off lvs, runs/r18.rst |

@@ -387,3 +387,17 @@ reading drops, most of them words that memory_share adds to ``need_alone_q``,
 We did not run equiv or gatesim on the new netlist, and the design was not
 placed or routed with it. The rtl check judged the floorplan database, so the
 routed netlist has to be checked again once the flow is rerun.
+
+Trial through global route
+--------------------------
+
+The new synthesis went through the stages up to global route in a trial build
+beside r18 (six threads, commit a259fc2). Its cells (17,639.2 um2 against
+17,635.7) moved the outline that the floorplan derived from the netlist by one
+site and one row, to 301.104 x 188.190 um (56,664.8 um2), past the die area
+that the specification allows. flow/floorplan.tcl now sets the frozen outline
+itself (688 rows of 5,504 sites), and the trial's floorplan then came out at
+300.672 x 187.920 um again. On the larger outline the grt stage ended at
+-17.7 ps (184 endpoints) against r18's -6.4 ps; that figure is from the wrong
+outline and is not a measure of the new synthesis. Equivalence and gate-level
+simulation of the new netlist have not been run.

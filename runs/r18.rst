@@ -195,3 +195,6 @@ flow/clock_slew.tcl's measure, run on the final database with sign-off's TT
 parasitics in place of the router's, reads at most 56.1 ps on flop clock pins
 and up to 106.8 ps on macro clock pins. The flops meet the 60 ps target. The
 macro pins do not, and stay listed (macro_clock_slew in signoff/pending).
+
+scripts/check_scan.py on the final database passes: 16 chains, 18,388 flops,
+1,392 shift cycles (169 s). scripts/report_vt.py passes at 2.16% SLVT.

@@ -43,7 +43,7 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Insertion delay, every clock and corner | at most 350 ps | r18 on sign-off's parasitics: clk_core 318.5 to 339.5 ps at SS, 254.7 to 267.8 at TT, 221.8 to 239.6 at FF; other clocks at most 133.5 ps | scripts/report_clocks.py, doc/clock_trunk.rst |
 | Skew, every clock and corner | at most 80 ps | r18 on sign-off's parasitics: clk_core 56.2 / 40.6 / 47.5 ps at SS / TT / FF, other clocks at most 19.2 ps | scripts/report_clocks.py, runs/r18.rst |
 | SLVT share | at most 32% | 2.16% (r18, the clock network) | scripts/report_vt.py |
-| Scan shift through every chain | pass | pass: 16 chains, 18,388 flops, 1,392 shift cycles | scripts/check_scan.py, routed r15 after its ECO |
+| Scan shift through every chain | pass | pass: 16 chains, 18,388 flops, 1,392 shift cycles (r18 final views) | scripts/check_scan.py |
 | Run time and memory of `make signoff` | at most 5 h and 40 GB | r18: 2 h 47 min of stages to GDS; the whole sign-off run not measured; router 46.1 GB at 8 threads | scripts/stage_times.py, runs/r18.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | LEF pins and obstructions pass; netlist is the one LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +38.8 ps, model optimistic), r15 after its ECO | `make views`, runs/views.rst |
 

@@ -113,7 +113,7 @@ iteration and peaks in the second, as in r15 to r17.
 Sign-off checks on the final views
 ----------------------------------
 
-The whole sign-off run would have ended after the session's time, so the make
+The whole sign-off run would have taken longer than the time left, so the make
 was stopped when it started and a subset of the checks ran on the same final
 database, GDS and netlist (``signoff run signoff/fossano_onu.toml --only
 parasitics,corners,slack,clocks,electrical,sdc,constrained,exceptions,ir,lvs,placement,grid,size,structure,equiv

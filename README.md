@@ -8,13 +8,13 @@ The picture is the final layout of run r18 after its ECO (runs/r18.rst): the 16 
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). Run r18 (runs/r18.rst) is `make signoff` from a clean build folder with the flow of commit e3bf507 on branch r18, now part of main: SLVT clock cells, the scan-enable and test-mode trees, the split trunk taps, the reworked power grid and the ECO route that holds the untouched wiring. It stopped three times on causes that only a whole run could show (no `--record`, ODB-0373 in the clock stage's repair, no SLVT fillers) and went on each time from the changed stage. Its stages to GDS add up to 2 h 47 min, the route ended with 0 markers and the ECO route with 0 in 11 minutes. The whole sign-off run did not fit in the session, so a subset of 15 checks ran on r18's final views: slack (both modes, SS, TT and FF), clocks, electrical, IR drop, LVS, grid, placement, equivalence and the constraint checks all met their limits. scripts/report_clocks.py on sign-off's parasitics passes at every corner (clk_core 318.5 to 339.5 ps at SS, skew 56.2 ps). Not run on r18: rtl, gatesim, crossings, macros, routing, antenna, power, drc and goals, and the rtl check would still fail there, because r18's synthesis came before the fix that keeps every RTL register as its own named flop (runs/synth_names.rst; sign-off rtl passes 7 of 7 on that synthesis alone). The router needs 46 GB at 8 threads, over the 40 GB target. The last whole sign-off run is still r15's (runs/signoff_r15.rst, SIGNOFF FAIL, figures in runs/signoff.csv). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). Run r18 (runs/r18.rst) is `make signoff` from a clean build folder with the flow of commit e3bf507 on branch r18, now part of main: SLVT clock cells, the scan-enable and test-mode trees, the split trunk taps, the reworked power grid and the ECO route that holds the untouched wiring. It stopped three times on causes that only a whole run could show (no `--record`, ODB-0373 in the clock stage's repair, no SLVT fillers) and went on each time from the changed stage. Its stages to GDS add up to 2 h 47 min, the route ended with 0 markers and the ECO route with 0 in 11 minutes. The whole sign-off run was stopped at its start for lack of time, and a subset of 15 checks ran on r18's final views: slack (both modes, SS, TT and FF), clocks, electrical, IR drop, LVS, grid, placement, equivalence and the constraint checks all met their limits. scripts/report_clocks.py on sign-off's parasitics passes at every corner (clk_core 318.5 to 339.5 ps at SS, skew 56.2 ps). Not run on r18: rtl, gatesim, crossings, macros, routing, antenna, power, drc and goals, and the rtl check would still fail there, because r18's synthesis came before the fix that keeps every RTL register as its own named flop (runs/synth_names.rst; sign-off rtl passes 7 of 7 on that synthesis alone). The router needs 46 GB at 8 threads, over the 40 GB target. The last whole sign-off run is still r15's (runs/signoff_r15.rst, SIGNOFF FAIL, figures in runs/signoff.csv). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r18 (commit e3bf507, its sign-off subset in runs/r18/signoff_partial.txt), and r15 and its ECO as recorded where r18 has not been measured.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | not run on r18 (session time); r18's subset of 15 checks: every limit met. Last whole run FAIL (r15: 18 pass, 10 fail) | runs/r18.rst, runs/signoff_r15.rst |
+| Whole sign-off run | SIGNOFF PASS | not run on r18 (stopped at its start for time); r18's subset of 15 checks: every limit met. Last whole run FAIL (r15: 18 pass, 10 fail) | runs/r18.rst, runs/signoff_r15.rst |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
 | Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r15 after its ECO); 0 of 22 before the bench fix | sign-off gatesim, runs/signoff_r15_eco.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |

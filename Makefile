@@ -168,13 +168,15 @@ check-clocks: $(BUILD)/3_place.odb
 	openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/3_place.odb
 
 # Each case under tests/clocks is the functional SDC with faults on the gate
-# enables. The script must fail on it and report every miss that the case's
-# "# expect:" lines name.
+# enables or extra load on the macro clock nets. The script must fail on it and
+# report every miss that the case's "# expect:" lines name, at the corner that
+# its "# corner:" line names (SS without one).
 check-clocks-bad: $(BUILD)/4_cts.odb
 	@mkdir -p $(BUILD)/checks/clocks_bad; status=0; \
 	for sdc in tests/clocks/*.sdc; do \
 	  out=$(BUILD)/checks/clocks_bad/$$(basename $$sdc .sdc).txt; \
-	  if openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/4_cts.odb --sdc $$sdc > $$out 2>&1; then \
+	  corner=$$(sed -n 's/^# corner: //p' $$sdc); \
+	  if openroad -python -no_splash -exit scripts/report_clocks.py $(BUILD)/4_cts.odb --sdc $$sdc --corner $${corner:-SS} > $$out 2>&1; then \
 	    echo "check-clocks-bad: FAIL $$sdc passed"; status=1; fi; \
 	  grep -q "^# expect: " $$sdc || { echo "check-clocks-bad: FAIL $$sdc expects nothing"; status=1; }; \
 	  grep "^# expect: " $$sdc | sed 's/^# expect: //' | { while read -r pattern; do \

@@ -2,7 +2,8 @@
 # Sign-off holds every flop clock pin to 60 ps at TT. The ECO runs at SS and FF,
 # so this session loads TT alone, finds the flop clock pins over a 55 ps target
 # on the routed wires, and lists their drivers for the ECO to upsize. Macro
-# clock pins are only reported.
+# clock pins over the same target are listed by name, and the ECO gives each a
+# buffer of its own.
 read_db $::env(BUILD)/5_route.odb
 set corners tt
 source flow/setup.tcl
@@ -15,10 +16,15 @@ set drivers {}
 set worst 0.0
 set report [open $build/reports/clock_slew.txt w]
 set macro_worst 0.0
+set macro_pins {}
 foreach pin [all_registers -clock_pins] {
   set slew [get_property $pin slew_max]
   if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
     set macro_worst [expr {max($macro_worst, $slew)}]
+    if {$slew > $target} {
+      puts $report [format "%-60s %6.1f ps  macro clock pin" [get_full_name $pin] $slew]
+      lappend macro_pins [get_full_name $pin]
+    }
     continue
   }
   set worst [expr {max($worst, $slew)}]
@@ -35,5 +41,10 @@ foreach name [dict keys $drivers] {
   puts $list $name
 }
 close $list
-puts [format "clock_slew: worst flop clock pin slew %.1f ps at TT, %d drivers over %.0f ps; macro clock pins up to %.1f ps" \
-  $worst [dict size $drivers] $target $macro_worst]
+set list [open $build/reports/clock_slew_macros.txt w]
+foreach name $macro_pins {
+  puts $list $name
+}
+close $list
+puts [format "clock_slew: worst flop clock pin slew %.1f ps at TT, %d drivers over %.0f ps; macro clock pins up to %.1f ps, %d over" \
+  $worst [dict size $drivers] $target $macro_worst [llength $macro_pins]]

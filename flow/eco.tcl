@@ -89,6 +89,55 @@ foreach name [split [string trim [read $list]] "\n"] {
 }
 close $list
 
+# Macro clock pins
+# Each macro clock pin loads 25 fF. Where the tree left several on one leaf
+# buffer, r18 read up to 106.8 ps at TT against the 60 ps target. Every macro
+# clock pin that flow/clock_slew.tcl lists gets a buffer of its own, placed
+# beside the pin on the macro's pin edge, so that the leaf buffer drives only
+# small inputs and the long wire is on the new buffer's input.
+set list [open $build/reports/clock_slew_macros.txt]
+set count 0
+set buffered {}
+foreach name [split [string trim [read $list]] "\n"] {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} {
+    error "eco: no single macro clock pin $name"
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  set box [$iterm getBBox]
+  set x [expr {[ord::dbu_to_microns [$box xMin]] - 1.0}]
+  set y [ord::dbu_to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins $pin -location [list $x $y] \
+    -buffer_name clkbuf_macro_$count -net_name clk_macro_${count}_net
+  puts "eco: $name on its own buffer clkbuf_macro_$count"
+  lappend buffered $pin
+  incr count
+}
+close $list
+puts "eco: $count macro clock pins on buffers of their own"
+
+# Hold guard at the buffered macros
+# The new buffers and the leaf nets they split have no routed parasitics in
+# this session, so the timer sees their clock arrival early. On r18 the hold
+# repair left a bank address input 6 ps short of what the routed wires gave
+# (-1.0 ps at FF on the final parasitics). For the repair alone, each buffered
+# macro clock pin takes the SDC's hold uncertainty plus 10 ps; the sign-off
+# constraints are untouched. An uncertainty on a pin replaces the clock's for
+# both checks, so the pins take the SDC's setup uncertainty again as well.
+if {$count > 0} {
+  set sdc_file [open constraints/${design}_func.sdc]
+  set sdc_text [read $sdc_file]
+  close $sdc_file
+  foreach check {setup hold} {
+    if {![regexp "set_clock_uncertainty -$check (\[0-9.\]+) \\\[get_clocks clk_core\\\]" $sdc_text -> core_$check]} {
+      error "eco: no $check uncertainty of clk_core in the SDC"
+    }
+  }
+  set_clock_uncertainty -setup $core_setup $buffered
+  set_clock_uncertainty -hold [expr {$core_hold + 10.0}] $buffered
+  puts "eco: setup uncertainty $core_setup ps, hold [expr {$core_hold + 10.0}] ps at the buffered macro clock pins during the repair"
+}
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing_beside_trees -setup -skip_last_gasp -max_utilization 75
 repair_timing_beside_trees -hold -hold_margin 5 -max_utilization 75

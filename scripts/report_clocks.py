@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Clock structure of a fossano_onu database: gated flop share and the timing of
 the regional gate enables, and after clock tree synthesis the regional gate and
-tap arrivals, insertion delay and skew.
+tap arrivals, insertion delay, skew and the slew at flop and macro clock pins.
 
 Run it under openroad's Python from the repository root, because the SDC sources
 its companion file by a relative path.
@@ -30,6 +30,7 @@ GATED_SHARE = 70.0
 GATE_SPREAD = 25.0
 INSERTION = 350.0
 SKEW = 80.0
+SLEW = 60.0
 
 
 def fail(message):
@@ -371,6 +372,25 @@ def main():
                 continue
             mean = sum(values[1:]) / len(sinks)
             print(f"{net.getName():32} {region:8} {values[0]:6.1f}ps {len(sinks):6d} {mean:7.1f}ps")
+
+        # Clock pin slew
+        # The target holds at TT on every flop clock pin and every macro clock
+        # pin of the four clocks; the other corners print their figures only.
+        print(f"{'clock pin slew':18} {'pins':>7} {'worst':>9}  worst pin")
+        for kind, position in (("flop", 0), ("macro", 1)):
+            pins = [pin for clock in CLOCKS for group in traced[clock][position].values() for pin in group]
+            worst, where = None, "-"
+            for pin in pins:
+                value = timing.getPinSlew(pin, Timing.Max) * 1e12
+                if worst is None or value > worst:
+                    worst, where = value, f"{pin.getInst().getName()}/{pin.getMTerm().getName()}"
+            if worst is None:
+                problems.append(f"no {kind} clock pin to measure slew on")
+                continue
+            print(f"{kind + ' clock pins':18} {len(pins):7d} {worst:7.1f}ps  {where}")
+            if args.corner == "TT" and worst > SLEW:
+                over = sum(1 for pin in pins if timing.getPinSlew(pin, Timing.Max) * 1e12 > SLEW)
+                problems.append(f"{over} {kind} clock pins over {SLEW:g} ps of slew at TT, worst {worst:.1f} ps at {where}")
 
     # Gate enables
     print(f"gate enables at {args.corner}, {'propagated' if measure else 'ideal'} clocks, {parasitics}, {args.sdc}")

@@ -29,12 +29,18 @@ global_route -congestion_iterations 100 -congestion_report_file $build/reports/c
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
-global_route -start_incremental
+# Each repair move reroutes its nets at once, and the router then works on any
+# overflow on the whole grid for as many rounds as the last call set (50 by
+# default). In r20's first try the hold repair ran for over 50 minutes, and
+# every stack sample found the router in those rounds, once per hold buffer.
+# The moves here take five rounds; the closing call below has the full count
+# and the stage still stops on any overflow left.
+global_route -start_incremental -congestion_iterations 5
 repair_design
 repair_timing_beside_trees -setup -skip_last_gasp -skip_buffer_removal -max_utilization 72
 repair_timing_beside_trees -hold -hold_margin 10 -max_utilization 72
 detailed_placement
-global_route -end_incremental -congestion_report_file $build/reports/congestion_incremental.rpt
+global_route -end_incremental -congestion_iterations 100 -congestion_report_file $build/reports/congestion_incremental.rpt
 estimate_parasitics -global_routing
 check_constraints
 

@@ -138,6 +138,21 @@ image-route: $(BUILD)/final.odb flow/image.tcl
 congestion: $(BUILD)/3_place.odb flow/congestion.tcl
 	$(call TIMED,6_congestion) $(OPENROAD) -log $(BUILD)/logs/6_congestion.log flow/congestion.tcl
 
+# Router memory probe, outside the stage sequence: the flow's detailed route
+# on the global-routed database, stopped at PROBE_STOP percent of its first
+# iteration, with PROBE_ENV (NAME=VALUE words) in the router's environment.
+# PROBE_DB may name a copy made by scripts/strip_grid.tcl.
+PROBE_DB ?= $(BUILD)/5_1_grt.odb
+PROBE_OUT ?= $(BUILD)/probes/default
+PROBE_THREADS ?= 4
+PROBE_STOP ?= 10
+PROBE_ENV ?=
+.PHONY: route-probe
+route-probe: $(PROBE_DB)
+	$(PYTHON) scripts/route_probe.py $(PROBE_DB) --out $(PROBE_OUT) --threads $(PROBE_THREADS) \
+	  --stop $(PROBE_STOP) $(foreach setting,$(PROBE_ENV),--env $(setting)) $(if $(PROBE_TRIM),--trim) \
+	  $(if $(PROBE_TRIM_EVERY),--trim-every $(PROBE_TRIM_EVERY)) $(if $(PROBE_MAX_GB),--max-gb $(PROBE_MAX_GB))
+
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD)/3_global.odb
 	openroad -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/1_floorplan.odb $(BUILD)/3_global.odb

@@ -36,8 +36,11 @@ gds: $(BUILD)/final.gds
 # A stamp holds a digest of its stage's scripts and settings and is rewritten
 # only when that digest changes. A stage is then redone when the content of its
 # inputs changes, not their dates, so a fresh checkout reuses a kept build.
+# flow/config.mk is no input of its own: the settings that stages read from it
+# (FEC_SYMBOLS, SCAN_CHAINS, the router's threads, FINAL_FROM) are in SETTINGS,
+# so that a thread count does not redo synthesis.
 STAMPS := $(BUILD)/stamps
-INPUTS_synth     := design.json $(RTL_FILES) flow/synth.tcl flow/config.mk
+INPUTS_synth     := design.json $(RTL_FILES) flow/synth.tcl
 INPUTS_floorplan := flow/setup.tcl flow/scan.tcl flow/floorplan.tcl $(SDC)
 INPUTS_pdn       := flow/setup.tcl flow/pdn.tcl flow/grid.tcl
 INPUTS_global    := flow/setup.tcl flow/scan.tcl flow/global_place.tcl $(SDC)

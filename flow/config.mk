@@ -5,10 +5,14 @@ DESIGN    := fossano_onu
 PLATFORM  := asap7
 # Threads per stage. A full run has the machine (15 cores, 47 GB) to itself.
 # The placement, tree and global-route stages gain little past eight threads.
-# Detailed routing needs about 40 GB at eight threads, which sets its count.
-# Results repeat exactly only at the same thread counts.
+# The detailed router's memory is set by the group of clips that it holds at
+# once, not by its thread count (runs/router_memory.rst), so routing takes 14
+# threads and leaves one core to the system: on r21's global-routed database the
+# first iteration took 44.8 min on 14 threads against 59.0 on 8, with the same
+# 28,816 markers and 44.0 GB against 42.4 (runs/r22.rst). Results repeat
+# exactly only at the same thread counts.
 NUM_CORES ?= 8
-ROUTE_CORES ?= 8
+ROUTE_CORES ?= 14
 FLOW_HOME ?= /opt/orfs/flow
 
 # Synthesis

@@ -138,8 +138,14 @@ if {$count > 0} {
   puts "eco: setup uncertainty $core_setup ps, hold [expr {$core_hold + 10.0}] ps at the buffered macro clock pins during the repair"
 }
 
+# Setup margin
+# The setup repair stops at zero slack on this session's parasitics. On r22
+# that left u_us_framer.scrambler_q[38]_reg/D at -0.0 ps in the final stage and
+# at -0.048 ps in sign-off's own extraction, the only miss of its slack check
+# (runs/r22.rst). The repair therefore aims 5 ps above zero, the hold repair's
+# margin as well.
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing_beside_trees -setup -skip_last_gasp -max_utilization 75
+repair_timing_beside_trees -setup -setup_margin 5 -skip_last_gasp -max_utilization 75
 repair_timing_beside_trees -hold -hold_margin 5 -max_utilization 75
 
 # Legalization of new and resized cells

@@ -8,15 +8,15 @@ The picture is the final layout of run r18 after its ECO (runs/r18.rst): the 16 
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run that reached GDS is r18 (runs/r18.rst), `make signoff` from a clean build folder with the flow of commit e3bf507: its stages to GDS took 2 h 47 min, the route ended with 0 markers and the ECO route with 0. Its whole sign-off run was stopped at its start for lack of time, and a subset of 15 checks ran on its final views: slack (both modes, SS, TT and FF), clocks, electrical, IR drop, LVS, grid, placement, equivalence and the constraint checks all met their limits. scripts/report_clocks.py on sign-off's parasitics passes at every corner (clk_core 318.5 to 339.5 ps at SS, skew 56.2 ps). Not run on r18: rtl, gatesim, crossings, macros, routing, antenna, power, drc and goals. Since r18 the flow keeps every RTL register as its own named flop (runs/synth_names.rst), gives each macro clock pin a buffer of its own in the ECO (runs/macro_clock_slew.rst), and limits the overflow rounds of global route's incremental updates. Run r21 (runs/r21.rst), the first whole run of that flow, ran on a replacement machine that takes 1.4 to 2.1 times as long per stage; it was stopped after 160 minutes of detailed routing, in the router's third iteration, and reached no verdict. The router needs about 45 GB at 8 threads, over the 40 GB target: runs/router_memory.rst shows that this is live memory built up over each group of clips, which no allocator setting or thread count lowers. The last whole sign-off run is still r15's (runs/signoff_r15.rst, SIGNOFF FAIL, figures in runs/signoff.csv). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r22 (runs/r22.rst): `make signoff RUN=r22 ROUTE_CORES=14` with the flow of commit 7c3b80d (the checkout moved to 855e332 during routing, which changes no stage script), whose stages through global route were kept from r21 by their stamps. Its route ended with 0 markers after 7 iterations and its ECO route with 0; its whole sign-off run gave SIGNOFF FAIL with 25 checks passing (rtl, gatesim, equiv, lvs, routing, ir, power, electrical, crossings and goals among them) and three failing: slack (func setup at SS, -0.048 ps at one endpoint), clocks (27 queue-manager flop clock pins over 60 ps of slew at TT, at most 79.1 ps) and drc (3 V7.M7.EN.1 markers at the grid's M6-M8 stacks). scripts/report_clocks.py on sign-off's parasitics adds one more miss of the same cause as the slew: clk_core insertion 352.7 ps at SS in region bqm (at most 350). The macro clock pins, on buffers of their own since the ECO change, reach at most 43.0 ps at TT and meet their target. runs/r22.rst gives the cause of each miss. The ECO's setup repair now keeps a 5 ps margin (commit 66e2842); the tree's long leaf nets and the grid's stacks are not fixed yet. The stages to GDS took 4 h 14 min on this machine, with 2 h 24 min in detailed routing on 14 threads (46.4 GiB), and the sign-off run 66 min, over the 5 h and 40 GB targets (runs/router_memory.rst gives the router's memory). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r18 (commit e3bf507, its sign-off subset in runs/r18/signoff_partial.txt), and r15 and its ECO as recorded where r18 has not been measured.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r22 (commit 7c3b80d/855e332, its whole sign-off run in runs/r22/signoff.txt and runs/signoff_r22.csv), and r18 (commit e3bf507) or r15 where r22 has not measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | not run on r18 (stopped at its start for time); r18's subset of 15 checks: every limit met. Last whole run FAIL (r15: 18 pass, 10 fail) | runs/r18.rst, runs/signoff_r15.rst |
+| Whole sign-off run | SIGNOFF PASS | r22: SIGNOFF FAIL, 25 pass, 3 fail (slack by 0.048 ps at one endpoint, clocks: 27 flop clock pins over 60 ps at TT, drc: 3 V7.M7.EN.1) | runs/r22.rst, runs/signoff_r22.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
-| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r15 after its ECO); 0 of 22 before the bench fix | sign-off gatesim, runs/signoff_r15_eco.csv |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r22) | sign-off gatesim, runs/signoff_r22.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under an assumption on the framer that every bench case meets | `signoff run --only mutants` (CI), `make prove-mutants`, `make check-queue-takes` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
@@ -24,27 +24,27 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r18 sign-off: +7.5 ps at SS, +191.1 ps at TT, +269.3 ps at FF; shift +5.12 ns | sign-off slack, runs/r18.rst |
-| Hold WNS, every corner | met | r18 sign-off: +18.7 / +9.5 / +5.0 ps at SS / TT / FF, both modes | sign-off slack, runs/r18.rst |
-| Clock pin slew at TT | at most 60 ps | r18: flop clock pins at most 56.1 ps (sign-off clocks pass); macro clock pins up to 106.8 ps, missed; the ECO now buffers each macro clock pin (a trial on r18: at most 43.3 ps on the flow's parasitics), not yet measured in a whole run (signoff/pending, macro_clock_slew) | sign-off clocks, flow/clock_slew.tcl on sign-off's TT parasitics, runs/r18.rst |
-| Slew, capacitance, fanout | Liberty and SDC limits | r18: none over, at SS and FF (sign-off electrical; neither Liberty nor the SDC limits fanout) | sign-off electrical, runs/r18.rst |
-| DRC (kit deck, rules that stock blocks keep) | none | not run on r18. r15 after the ECO: 205 (M6.W.2, the old grid's stacked vias); the grid's stacks are split and the grid reworked since, and the deck finds nothing on a window of the new grid alone | sign-off drc (r15), runs/pdn_vias.rst, runs/pdn_ir.rst |
-| Routing rules, opens, shorts; LVS | none; pass | r18: 0 router markers, 0 after the ECO route, LVS pass; sign-off's routing check not run on r18 (r15 after its ECO: pass) | sign-off lvs, runs/r18.rst |
-| Antenna | none | 0 on r18 (flow/final.tcl; the kit states no rules) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r18: 0.94% (6.56 mV) on the worse rail | sign-off ir, runs/r18.rst |
-| Power at TT, workload | (no bar) | 155.2 mW, of which 110.7 mW in the macros (r15 after its ECO; not run on r18) | sign-off power |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r22 sign-off: -0.048 ps at SS (1 of 38,462 endpoints, missed), +186.8 ps at TT, +262.1 ps at FF; shift +5.22 ns. The ECO now repairs setup to a 5 ps margin | sign-off slack, runs/r22.rst |
+| Hold WNS, every corner | met | r22 sign-off: +13.0 / +7.8 / +4.1 ps at SS / TT / FF, both modes | sign-off slack, runs/r22.rst |
+| Clock pin slew at TT | at most 60 ps | r22: 27 of 18,595 flop clock pins over, at most 79.1 ps (u_us_bqm.rd_data_q[31]_reg/CLK), on three leaf nets of tap bqm_4 that reach 40 to 76 um from their buffers; missed (signoff/pending, fossano_onu:clocks). Macro clock pins at most 43.0 ps (r22, each on its own buffer from the ECO; met) | sign-off clocks, scripts/report_clocks.py on sign-off's TT parasitics (runs/r22/clocks_TT.txt), runs/r22.rst |
+| Slew, capacitance, fanout | Liberty and SDC limits | r22: none over, at SS and FF (sign-off electrical; neither Liberty nor the SDC limits fanout) | sign-off electrical, runs/r22.rst |
+| DRC (kit deck, rules that stock blocks keep) | none | r22: 3 markers of V7.M7.EN.1 in the deck's sample of 118 of 589 windows, at 13-cut V7 arrays of the grid's M6-M8 stacks that have no M7 strap under them; missed (signoff/pending, fossano_onu:drc) | sign-off drc, runs/r22.rst |
+| Routing rules, opens, shorts; LVS | none; pass | r22: 0 router markers, 0 after the ECO route; sign-off routing and lvs pass | sign-off routing and lvs, runs/r22.rst |
+| Antenna | none | 0 on r22 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
+| Static IR drop per rail | at most 2% | r22: 1.00% (7.01 mV) on the worse rail | sign-off ir, runs/r22.rst |
+| Power at TT, workload | (no bar) | r22: 159.9 mW, of which 110.7 mW in the macros | sign-off power |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
-| Utilization, final | (no bar) | 55.7% (r18) | sign-off placement, runs/r18.rst |
+| Utilization, final | (no bar) | 55.8% (r22) | sign-off placement, runs/r22.rst |
 | Global-route overflow | none | none | runs r14 to r18 |
-| Cells | about 50,000 (estimate), at most 150,000 by the size check | 126,628 synthesized, 128,632 placed (r18) | sign-off size and placement, runs/r18.rst |
-| Gated share of clk_core flops | at least 70% | 88.1% (r18) | scripts/report_clocks.py |
-| Regional gate enables | setup met, no exception | r18 on sign-off's parasitics: worst setup slack 368.8 ps at SS (usfr), 517.0 ps at TT, 597.7 ps at FF, no exception | scripts/report_clocks.py, runs/r18.rst |
-| Gate clock-pin arrivals | within 25 ps | 1.9 / 2.0 / 2.1 ps apart at SS / TT / FF (r18, sign-off parasitics) | scripts/report_clocks.py |
-| Insertion delay, every clock and corner | at most 350 ps | r18 on sign-off's parasitics: clk_core 318.5 to 339.5 ps at SS, 254.7 to 267.8 at TT, 221.8 to 239.6 at FF; other clocks at most 133.5 ps | scripts/report_clocks.py, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r18 on sign-off's parasitics: clk_core 56.2 / 40.6 / 47.5 ps at SS / TT / FF, other clocks at most 19.2 ps | scripts/report_clocks.py, runs/r18.rst |
-| SLVT share | at most 32% | 2.16% (r18, the clock network) | scripts/report_vt.py |
-| Scan shift through every chain | pass | pass: 16 chains, 18,388 flops, 1,392 shift cycles (r18 final views) | scripts/check_scan.py |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r18: 2 h 47 min of stages to GDS; the whole sign-off run not measured; router 46.1 GB at 8 threads. r21, on a slower machine: stopped after 160 min of routing in its third iteration; router 45.4 GB | scripts/stage_times.py, runs/r18.rst, runs/r21.rst, runs/router_memory.rst |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,164 placed (r22) | sign-off size and placement, runs/r22.rst |
+| Gated share of clk_core flops | at least 70% | 88.0% (r22) | scripts/report_clocks.py, runs/r22/clocks_TT.txt |
+| Regional gate enables | setup met, no exception | r22 on sign-off's parasitics: worst setup slack 246.7 ps at SS (dsmac), 439.8 ps at TT, 547.1 ps at FF, no exception | scripts/report_clocks.py, runs/r22/clocks_SS.txt |
+| Gate clock-pin arrivals | within 25 ps | 0.6 ps apart at SS, TT and FF (r22, sign-off parasitics) | scripts/report_clocks.py, runs/r22 |
+| Insertion delay, every clock and corner | at most 350 ps | r22 on sign-off's parasitics: clk_core 331.4 to 352.7 ps at SS (bqm over by 2.7 ps, on the long leaf nets of tap bqm_4; missed), 261.8 to 278.6 at TT, 224.3 to 240.9 at FF; other clocks at most 189.4 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r22/clocks_SS.txt, doc/clock_trunk.rst |
+| Skew, every clock and corner | at most 80 ps | r22 on sign-off's parasitics: clk_core 64.6 / 49.3 / 44.7 ps at SS / TT / FF, other clocks at most 35.7 ps | scripts/report_clocks.py, runs/r22 |
+| SLVT share | at most 32% | 2.22% (r22, the clock network) | scripts/report_vt.py, runs/r22/vt.txt |
+| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r22 final database) | scripts/check_scan.py, runs/r22.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r22 on this machine: 4 h 14 min of stages to GDS (stages through global route from r21) and 66 min of sign-off, 5 h 20 min in all; router 46.4 GiB on 14 threads; missed | runs/r22/stage_times.txt, runs/r22.rst, runs/router_memory.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | LEF pins and obstructions pass; netlist is the one LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +38.8 ps, model optimistic), r15 after its ECO | `make views`, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
@@ -69,7 +69,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, the bench runs with the queue take checker, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r18 the stages to GDS took 2 h 47 min at 8 threads, of which 93 minutes in detailed routing (46 GB), 5.5 minutes in the ECO and 11 minutes in its route; sign-off's checks took about 100 minutes on earlier runs, its rtl check the longest. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r22 (this machine) the stages to GDS took 4 h 14 min, of which 2 h 24 min in detailed routing on 14 threads (46.4 GiB), 7.6 minutes in the ECO and 18 in its route, and the whole sign-off run 66 minutes; on the earlier machine r18's stages took 2 h 47 min with the router on 8 threads. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
 
 Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-clocks-bad` (the clock report on faulty SDCs, which it must reject), `make check-scan`, `make check-latency`, `make prove-mutants` (proofs of the mutant check's survivors, runs/mutants.rst), `make check-queue-takes` and `make check-empty-take-bad` (the bench with a checker of the framer's takes, and a forced take of an empty queue that it must reject), `make image` and `make image-route` (layout pictures), `make route-probe` (the router's memory on a global-routed database up to a share of its first iteration, runs/router_memory.rst), and `make timing-summary` and `make latency-page`, which write doc/timing_summary.rst and doc/latency.rst from a finished sign-off run (`RUN` names the run and `COMMIT` its commit; `make timing-summary-bad` and `make latency-page-bad` show both scripts rejecting a damaged run).
 

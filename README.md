@@ -4,7 +4,7 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Routed layout](runs/fossano_onu_route.png)
 
-The picture is the final layout of run r18 after its ECO (runs/r18.rst): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
+The picture is the final layout of run r22 after its ECO (runs/r22.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
 
 ## Status
 

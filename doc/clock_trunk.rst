@@ -302,3 +302,43 @@ of insertion and 23.8 ps of skew to spare at SS. The gates' clock pins arrive
 runs/r18/clocks_route_SS.txt (and at TT and FF), and sign-off's own clocks
 check passed on the same views. clk_rx, clk_tx and clk_reg reach 107.0,
 133.5 and 83.1 ps at SS.
+
+Measured on the routed r22
+--------------------------
+
+Run r22 (runs/r22.rst) is the first whole run with the register-name
+synthesis and a buffer of its own at each macro clock pin. On its final
+database after the ECO, with the parasitics that sign-off extracted for each
+corner, scripts/report_clocks.py reads (runs/r22/clocks_SS.txt, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by region (ps)
+     - Skew (ps)
+     - Gate clock pin arrivals (ps)
+     - Worst enable setup slack (ps)
+   * - SS
+     - 328.4 (fec) to 352.7 (bqm)
+     - 64.6
+     - 35.1 to 35.7
+     - 246.7 (dsmac)
+   * - TT
+     - 261.8 to 278.6
+     - 49.3
+     - 26.5 to 27.1
+     - 439.8 (dsmac)
+   * - FF
+     - 224.3 to 240.9
+     - 44.7
+     - 22.3 to 23.0
+     - 547.1 (dsmac)
+
+Region bqm misses the 350 ps insertion target at SS by 2.7 ps, and 27 of its
+flops miss the 60 ps clock pin slew at TT (at most 79.1 ps), both on three
+leaf nets of tap bqm_4 whose buffers stand 40 to 76 um from their far sinks.
+Every other region has 15.7 ps or more of insertion to spare at SS, and skew
+stays within its target at every corner. The macro clock pins, each on its own
+buffer, reach at most 43.0 ps at TT. The gated share is 88.0%. clk_rx, clk_tx
+and clk_reg reach 107.7, 189.4 and 80.6 ps at SS.

@@ -234,3 +234,61 @@ long leaf nets of tap bqm_4 (the tap's mean flop arrives at 330.6 ps at SS,
 its far pins later). Not run by hand: the floorplan check, the four-state
 reset and latency checks (CI runs the last two on every landing, on the same
 RTL) and the views.
+
+Trial r22b: the ECO's setup margin
+----------------------------------
+
+r22b is the ECO, ECO route, final and GDS of commit 66e2842 (flow/eco.tcl:
+setup repair to a 5 ps margin) on a copy of r22's routed database, made with
+``make -o build/fossano_onu/5_route.spef -o
+build/fossano_onu/reports/clock_slew_drivers.txt gds``, so that make took the
+kept extraction as it was. It ran beside r22's sign-off run and CI's rehearsal.
+Only the slack check of sign-off was run on its final views
+(``signoff run signoff/fossano_onu.toml --only slack -j 8 --out
+build/signoff_slack``, runs/r22/r22b_slack.txt; SIGNOFF PARTIAL).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - r22
+     - r22b
+   * - ECO setup repair
+     - nothing to repair at 0 ps
+     - 3 cells resized (1 up, 2 to a faster Vt), WNS +6.6 ps on the ECO's parasitics
+   * - ECO hold repair
+     - 49 buffers
+     - 49 buffers
+   * - ECO route
+     - 17.7 min, 0 markers
+     - 20.0 min, 0 markers (266, 27, 19, 18, 18, 0)
+   * - final, own parasitics: clk_core setup / hold
+     - -0.0 / +4.1 ps
+     - +10.1 / +4.1 ps
+   * - sign-off slack, func setup at SS / TT / FF
+     - -0.048 / +186.8 / +262.1 ps
+     - +10.1 / +186.8 / +262.1 ps
+   * - sign-off slack, hold at SS / TT / FF
+     - +13.0 / +7.8 / +4.1 ps
+     - +13.0 / +7.8 / +4.1 ps
+   * - sign-off slack check
+     - fail (1 of 42 items)
+     - pass (42 of 42)
+
+The margin fixes the slack miss with three cell changes and no loss of hold.
+The other checks were not run on r22b; its clock trees and grid are r22's, so
+its clocks and drc checks would fail as r22's did.
+
+Next
+----
+
+1. Clock leaf nets of tap bqm_4: bound the reach of a leaf net in the tree
+   stage, or have the ECO split a leaf net whose far sinks see more than
+   60 ps with a buffer among them, as it does for the macro clock pins; the
+   same change should take region bqm's insertion at SS under 350 ps.
+2. Grid: give each M6-M8 stack that stands on no M7 strap an M7 pad that
+   encloses its V7 cuts, and check the deck on every window of the grid
+   alone before a whole run.
+3. A whole ``make signoff`` of the flow with both fixes, from an empty build
+   folder, started early in a session: on this machine about 5 h 15 min, over
+   the 5 h target, so the route time and the router's memory stay open.

@@ -8,7 +8,7 @@ The picture is the final layout of run r22 after its ECO (runs/r22.rst, drawn by
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r22 (runs/r22.rst): `make signoff RUN=r22 ROUTE_CORES=14` with the flow of commit 7c3b80d (the checkout moved to 855e332 during routing, which changes no stage script), whose stages through global route were kept from r21 by their stamps. Its route ended with 0 markers after 7 iterations and its ECO route with 0; its whole sign-off run gave SIGNOFF FAIL with 25 checks passing (rtl, gatesim, equiv, lvs, routing, ir, power, electrical, crossings and goals among them) and three failing: slack (func setup at SS, -0.048 ps at one endpoint), clocks (27 queue-manager flop clock pins over 60 ps of slew at TT, at most 79.1 ps) and drc (3 V7.M7.EN.1 markers at the grid's M6-M8 stacks). scripts/report_clocks.py on sign-off's parasitics adds one more miss of the same cause as the slew: clk_core insertion 352.7 ps at SS in region bqm (at most 350). The macro clock pins, on buffers of their own since the ECO change, reach at most 43.0 ps at TT and meet their target. runs/r22.rst gives the cause of each miss. The ECO's setup repair now keeps a 5 ps margin (commit 66e2842); the tree's long leaf nets and the grid's stacks are not fixed yet. The stages to GDS took 4 h 14 min on this machine, with 2 h 24 min in detailed routing on 14 threads (46.4 GiB), and the sign-off run 66 min, over the 5 h and 40 GB targets (runs/router_memory.rst gives the router's memory). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r22 (runs/r22.rst): `make signoff RUN=r22 ROUTE_CORES=14` with the flow of commit 7c3b80d (the checkout moved to 855e332 during routing, which changes no stage script), whose stages through global route were kept from r21 by their stamps. Its route ended with 0 markers after 7 iterations and its ECO route with 0; its whole sign-off run gave SIGNOFF FAIL with 25 checks passing (rtl, gatesim, equiv, lvs, routing, ir, power, electrical, crossings and goals among them) and three failing: slack (func setup at SS, -0.048 ps at one endpoint), clocks (27 queue-manager flop clock pins over 60 ps of slew at TT, at most 79.1 ps) and drc (3 V7.M7.EN.1 markers at the grid's M6-M8 stacks). scripts/report_clocks.py on sign-off's parasitics adds one more miss of the same cause as the slew: clk_core insertion 352.7 ps at SS in region bqm (at most 350). The macro clock pins, on buffers of their own since the ECO change, reach at most 43.0 ps at TT and meet their target. runs/r22.rst gives the cause of each miss. The ECO's setup repair now keeps a 5 ps margin (commit 66e2842): on a copy of r22's routed database (trial r22b) sign-off's slack check alone passes at +10.1 ps setup and +4.1 ps hold. The tree's long leaf nets and the grid's stacks are not fixed yet. The stages to GDS took 4 h 14 min on this machine, with 2 h 24 min in detailed routing on 14 threads (46.4 GiB), and the sign-off run 66 min, over the 5 h and 40 GB targets (runs/router_memory.rst gives the router's memory). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r22 (commit 7c3b80d/855e332, its whole sign-off run in runs/r22/signoff.txt and runs/signoff_r22.csv), and r18 (commit e3bf507) or r15 where r22 has not measured a figure.
 
@@ -24,8 +24,8 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r22 sign-off: -0.048 ps at SS (1 of 38,462 endpoints, missed), +186.8 ps at TT, +262.1 ps at FF; shift +5.22 ns. The ECO now repairs setup to a 5 ps margin | sign-off slack, runs/r22.rst |
-| Hold WNS, every corner | met | r22 sign-off: +13.0 / +7.8 / +4.1 ps at SS / TT / FF, both modes | sign-off slack, runs/r22.rst |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r22 sign-off: -0.048 ps at SS (1 of 38,462 endpoints, missed), +186.8 ps at TT, +262.1 ps at FF; shift +5.22 ns. With the ECO's 5 ps setup margin (trial r22b on r22's routed database, slack check alone): +10.1 ps at SS | sign-off slack, runs/r22.rst, runs/r22/r22b_slack.txt |
+| Hold WNS, every corner | met | r22 sign-off: +13.0 / +7.8 / +4.1 ps at SS / TT / FF, both modes | sign-off slack, runs/r22.rst, runs/r22/r22b_slack.txt |
 | Clock pin slew at TT | at most 60 ps | r22: 27 of 18,595 flop clock pins over, at most 79.1 ps (u_us_bqm.rd_data_q[31]_reg/CLK), on three leaf nets of tap bqm_4 that reach 40 to 76 um from their buffers; missed (signoff/pending, fossano_onu:clocks). Macro clock pins at most 43.0 ps (r22, each on its own buffer from the ECO; met) | sign-off clocks, scripts/report_clocks.py on sign-off's TT parasitics (runs/r22/clocks_TT.txt), runs/r22.rst |
 | Slew, capacitance, fanout | Liberty and SDC limits | r22: none over, at SS and FF (sign-off electrical; neither Liberty nor the SDC limits fanout) | sign-off electrical, runs/r22.rst |
 | DRC (kit deck, rules that stock blocks keep) | none | r22: 3 markers of V7.M7.EN.1 in the deck's sample of 118 of 589 windows, at 13-cut V7 arrays of the grid's M6-M8 stacks that have no M7 strap under them; missed (signoff/pending, fossano_onu:drc) | sign-off drc, runs/r22.rst |

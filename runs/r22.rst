@@ -286,6 +286,11 @@ Next
    stage, or have the ECO split a leaf net whose far sinks see more than
    60 ps with a buffer among them, as it does for the macro clock pins; the
    same change should take region bqm's insertion at SS under 350 ps.
+   scripts/leaf_reach.py lists the reach of every leaf net
+   (runs/r22/leaf_reach.txt): 32 of 2,540 reach more than 30 um from their
+   driver; the fifteen listed hold seven of tap bqm_4 (55 to 83 um) and four of
+   clk_tx (48 to 104 um), whose
+   pins still meet the target.
 2. Grid: give each M6-M8 stack that stands on no M7 strap an M7 pad that
    encloses its V7 cuts, and check the deck on every window of the grid
    alone before a whole run.

@@ -167,6 +167,12 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $other_roots] \
   -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
+
+# Leaves that reach past 30 um are cut at their flops (flow/trunk.tcl).
+set report [open $build/reports/clock_leaves.txt w]
+split_far_leaves 30.0 $report
+close $report
+puts [exec cat $build/reports/clock_leaves.txt]
 connect_supplies
 set_placement_padding -global -left 1 -right 1
 detailed_placement

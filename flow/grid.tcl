@@ -60,3 +60,64 @@ add_pdn_connect -grid narrow -layers {M4 M5}
 add_pdn_connect -grid narrow -layers {M5 M8} -cut_pitch {0.34 0.128} -split_cuts {M6 0.128}
 
 pdngen
+
+# M7 ends of the stacks
+# The kit's generated M7 to M8 via asks no M7 enclosure, so each stack's column
+# of V7 cuts stands on an M7 strip exactly as long as the column: the first and
+# the last cut have no M7 beyond them on any side, against the deck's 11 nm on
+# two opposite sides (V7.M7.EN.1, r22). Each column gets an M7 patch of the cut
+# width that runs 11 nm past its end cuts along M7, inside the M8 strap's own
+# footprint, before any signal is routed.
+proc pad_v7_columns {} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set m7 [$tech findLayer M7]
+  set v7 [$tech findLayer V7]
+  set overhang [expr {round(0.011 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      set patches {}
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia]} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![string match via7_8_* [$via getName]]} {
+          continue
+        }
+        lassign [$sbox getViaXY] ox oy
+        set cuts {}
+        foreach box [$via getBoxes] {
+          if {[$box getTechLayer] eq $v7} {
+            lappend cuts [list [expr {$ox + [$box xMin]}] [expr {$oy + [$box yMin]}] \
+              [expr {$ox + [$box xMax]}] [expr {$oy + [$box yMax]}]]
+          }
+        }
+        if {[llength $cuts] == 0} {
+          error "grid: via [$via getName] without V7 cuts"
+        }
+        foreach column [lsort -unique [lmap cut $cuts {list [lindex $cut 0] [lindex $cut 2]}]] {
+          lassign $column x1 x2
+          set ys {}
+          foreach cut $cuts {
+            if {[lindex $cut 0] == $x1 && [lindex $cut 2] == $x2} {
+              lappend ys [lindex $cut 1] [lindex $cut 3]
+            }
+          }
+          lappend patches [list $x1 [expr {[tcl::mathfunc::min {*}$ys] - $overhang}] \
+            $x2 [expr {[tcl::mathfunc::max {*}$ys] + $overhang}]]
+        }
+      }
+      foreach patch $patches {
+        odb::dbSBox_create $swire $m7 {*}$patch STRIPE
+        incr count
+      }
+    }
+  }
+  puts "grid: $count V7 columns padded on M7"
+  if {$count == 0} {
+    error "grid: no M7 to M8 via found to pad"
+  }
+}
+pad_v7_columns

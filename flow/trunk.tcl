@@ -380,3 +380,112 @@ proc balance_taps {taps buffer step tolerance rounds report} {
   }
   return $taps
 }
+
+# Sinks of a list of load pins in groups whose bounding box measures at most
+# the given half perimeter, by merging the two groups whose merged box is the
+# smallest until no merge fits. Returns the groups, largest first.
+proc compact_groups {loads limit} {
+  set groups {}
+  foreach iterm $loads {
+    lassign [iterm_xy $iterm] x y
+    lappend groups [list [list $iterm] $x $y $x $y]
+  }
+  while {[llength $groups] > 1} {
+    set best ""
+    set best_size 1e18
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] - ax1 ay1 ax2 ay2
+      for {set j [expr {$i + 1}]} {$j < [llength $groups]} {incr j} {
+        lassign [lindex $groups $j] - bx1 by1 bx2 by2
+        set size [expr {max($ax2, $bx2) - min($ax1, $bx1) + max($ay2, $by2) - min($ay1, $by1)}]
+        if {$size < $best_size} {
+          set best_size $size
+          set best [list $i $j]
+        }
+      }
+    }
+    if {$best_size > $limit} {
+      break
+    }
+    lassign $best i j
+    lassign [lindex $groups $i] a ax1 ay1 ax2 ay2
+    lassign [lindex $groups $j] b bx1 by1 bx2 by2
+    set merged [list [concat $a $b] [expr {min($ax1, $bx1)}] [expr {min($ay1, $by1)}] \
+      [expr {max($ax2, $bx2)}] [expr {max($ay2, $by2)}]]
+    set groups [lreplace [lreplace $groups $j $j] $i $i $merged]
+  }
+  set sorted [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 0]] - [llength [lindex $b 0]]}}}} $groups]
+  return [lmap group $sorted {lindex $group 0}]
+}
+
+# Leaf nets of the clock trees that reach far
+# The tree builder places each buffer at a point of its own topology and
+# legalization can push it further, so a leaf buffer may stand tens of um from
+# the flops it drives, when these sit in the channels between macros (r22: three
+# leaves of tap bqm_4, 69 to 83 um, 79 ps of clock slew at TT). A leaf whose
+# farthest flop lies more than `reach` um (Manhattan) away has its flops cut
+# into groups of at most `reach` um half perimeter. The buffer moves to the
+# middle of the largest group, and each other group gets a copy of the buffer
+# fed from the same net, so that every flop keeps its number of levels. Leaves
+# that drive a buffer or a macro are left as they are.
+proc split_far_leaves {reach report} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set loads {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+        continue
+      }
+      set load_master [[$iterm getInst] getMaster]
+      if {[$load_master isBlock] || [regexp {^(BUF|INV|HB|ICG)} [$load_master getName]]} {
+        set leaf 0
+        break
+      }
+      lappend loads $iterm
+    }
+    if {!$leaf || $driver eq "" || [llength $loads] == 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    set buffer [$driver getInst]
+    if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getPlacementStatus] eq "FIRM"} {
+      continue
+    }
+    lassign [inst_xy $buffer] dx dy
+    set far 0.0
+    foreach iterm $loads {
+      lassign [iterm_xy $iterm] x y
+      set far [expr {max($far, abs($x - $dx) + abs($y - $dy))}]
+    }
+    if {$far <= $reach} {
+      continue
+    }
+    set input_net [[pin_of $buffer A] getNet]
+    set groups [compact_groups $loads $reach]
+    lassign [group_centre [lindex $groups 0]] x y
+    place_near $buffer $x $y
+    puts $report [format "%-52s %3d sinks, %5.1f um: %s to (%.1f, %.1f) with %d" \
+      [$net getName] [llength $loads] $far [$buffer getName] $x $y [llength [lindex $groups 0]]]
+    set part 1
+    foreach group [lrange $groups 1 end] {
+      lassign [group_centre $group] x y
+      set name [$buffer getName]_near$part
+      set copy [new_buffer $name [[$buffer getMaster] getName] $x $y]
+      [pin_of $copy A] connect $input_net
+      set copy_net [new_net [$net getName]_near$part]
+      [pin_of $copy Y] connect $copy_net
+      move_loads $group $copy_net
+      puts $report [format "%-52s %3s        %s at (%.1f, %.1f) with %d" "" "" $name $x $y [llength $group]]
+      incr part
+    }
+    incr count
+  }
+  puts $report "$count leaf nets split or moved"
+  return $count
+}

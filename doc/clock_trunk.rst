@@ -342,3 +342,51 @@ Every other region has 15.7 ps or more of insertion to spare at SS, and skew
 stays within its target at every corner. The macro clock pins, each on its own
 buffer, reach at most 43.0 ps at TT. The gated share is 88.0%. clk_rx, clk_tx
 and clk_reg reach 107.7, 189.4 and 80.6 ps at SS.
+
+Measured on the routed r23
+--------------------------
+
+Run r23 (runs/r23.rst) adds one step to the tree stage: a leaf whose flops
+lie more than 30 um from its buffer has the buffer moved to the middle of its
+flops, and each further group of flops gets a copy of the buffer on the same
+input net (flow/trunk.tcl, split_far_leaves; 15 leaves in r23, listed in
+runs/r23/clock_leaves.txt). The taps were balanced to 340.9 ps on
+global-route parasitics (r22: 334.2 ps). On r23's final database after the
+ECO, with the parasitics that sign-off extracted for each corner,
+scripts/report_clocks.py reads (runs/r23/clocks_SS.txt, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by region (ps)
+     - Skew (ps)
+     - Gate arrival spread (ps)
+     - Worst enable setup slack (ps)
+     - Worst flop / macro clock pin slew (ps)
+   * - SS
+     - 329.0 (fec) to 341.2 (bqm)
+     - 47.4
+     - 1.4
+     - 256.5 (dsmac)
+     - 30.0 / 61.3
+   * - TT
+     - 263.6 (usfr) to 270.8 (bqm)
+     - 38.5
+     - 1.4
+     - 444.2 (dsmac)
+     - 26.9 / 44.0
+   * - FF
+     - 227.7 (dsmac) to 242.1 (bqm)
+     - 43.7
+     - 1.5
+     - 547.7 (dsmac)
+     - 26.5 / 37.9
+
+Every region meets the 350 ps insertion target at SS with 8.8 ps or more to
+spare, and skew fell from 64.6 to 47.4 ps at SS, since the latest flops of
+r22 (those on the long leaves of tap bqm_4) now stand beside their buffers.
+The clock pin slew target (60 ps at TT) holds on every flop and macro clock
+pin; the slew figures at SS and FF are shown for reading only. The gated
+share is 88.0%. clk_rx, clk_tx and clk_reg reach 106.9, 162.9 and 99.0 ps at
+SS.

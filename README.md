@@ -4,19 +4,19 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Routed layout](runs/fossano_onu_route.png)
 
-The picture is the final layout of run r22 after its ECO (runs/r22.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
+The picture is the final layout of run r23 after its ECO (runs/r23.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r22 (runs/r22.rst): `make signoff RUN=r22 ROUTE_CORES=14` with the flow of commit 7c3b80d (the checkout moved to 855e332 during routing, which changes no stage script), whose stages through global route were kept from r21 by their stamps. Its route ended with 0 markers after 7 iterations and its ECO route with 0; its whole sign-off run gave SIGNOFF FAIL with 25 checks passing (rtl, gatesim, equiv, lvs, routing, ir, power, electrical, crossings and goals among them) and three failing: slack (func setup at SS, -0.048 ps at one endpoint), clocks (27 queue-manager flop clock pins over 60 ps of slew at TT, at most 79.1 ps) and drc (3 V7.M7.EN.1 markers at the grid's M6-M8 stacks). scripts/report_clocks.py on sign-off's parasitics adds one more miss of the same cause as the slew: clk_core insertion 352.7 ps at SS in region bqm (at most 350). The macro clock pins, on buffers of their own since the ECO change, reach at most 43.0 ps at TT and meet their target. runs/r22.rst gives the cause of each miss. The ECO's setup repair now keeps a 5 ps margin (commit 66e2842): on a copy of r22's routed database (trial r22b) sign-off's slack check alone passes at +10.1 ps setup and +4.1 ps hold. The tree's long leaf nets and the grid's stacks are not fixed yet. The stages to GDS took 4 h 14 min on this machine, with 2 h 24 min in detailed routing on 14 threads (46.4 GiB), and the sign-off run 66 min, over the 5 h and 40 GB targets (runs/router_memory.rst gives the router's memory). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r23 (runs/r23.rst): `make signoff RUN=r23` from an empty build folder in a checkout of commit 37e59b1, on this machine. Its route ended with 0 markers after 7 iterations and its ECO route with 0. Its whole sign-off run gave SIGNOFF FAIL with 27 checks passing (drc, clocks, slack, rtl, gatesim, equiv, lvs, routing, ir, power, crossings, mutants and goals among them) and one failing: electrical, where one scan port buffer (scan_out_10_buffer, a BUFx3 that drives 265 um of wire to the scan_out[10] pin) reaches 326.7 ps of slew at SS against 320 ps, in func and shift. The project's own checks pass on the same database with sign-off's parasitics: clock insertion 329.0 to 341.2 ps and skew 47.4 ps at SS, gate arrivals 1.4 ps apart, flop clock pin slew at most 26.9 ps and macro clock pins at most 44.0 ps at TT, gated share 88.0%, SLVT 2.21%. The run took 3 h 43 min to GDS and 54.0 min of sign-off, 4 h 37 min in all, under the 5 h target; the router's 45.4 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r22 (commit 7c3b80d/855e332, its whole sign-off run in runs/r22/signoff.txt and runs/signoff_r22.csv), and r18 (commit e3bf507) or r15 where r22 has not measured a figure.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r23 (commit 37e59b1, its whole sign-off run in runs/r23/signoff.txt and runs/signoff_r23.csv), and r15 where r23 has not measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r22: SIGNOFF FAIL, 25 pass, 3 fail (slack by 0.048 ps at one endpoint, clocks: 27 flop clock pins over 60 ps at TT, drc: 3 V7.M7.EN.1) | runs/r22.rst, runs/signoff_r22.csv |
+| Whole sign-off run | SIGNOFF PASS | r23: SIGNOFF FAIL, 27 pass, 1 fail (electrical: one scan port buffer at 326.7 ps of slew at SS, limit 320 ps) | runs/r23.rst, runs/signoff_r23.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
-| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r22) | sign-off gatesim, runs/signoff_r22.csv |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r23) | sign-off gatesim, runs/signoff_r23.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under an assumption on the framer that every bench case meets | `signoff run --only mutants` (CI), `make prove-mutants`, `make check-queue-takes` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
@@ -24,27 +24,27 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r22 sign-off: -0.048 ps at SS (1 of 38,462 endpoints, missed), +186.8 ps at TT, +262.1 ps at FF; shift +5.22 ns. With the ECO's 5 ps setup margin (trial r22b on r22's routed database, slack check alone): +10.1 ps at SS | sign-off slack, runs/r22.rst, runs/r22/r22b_slack.txt |
-| Hold WNS, every corner | met | r22 sign-off: +13.0 / +7.8 / +4.1 ps at SS / TT / FF, both modes | sign-off slack, runs/r22.rst, runs/r22/r22b_slack.txt |
-| Clock pin slew at TT | at most 60 ps | r22: 27 of 18,595 flop clock pins over, at most 79.1 ps (u_us_bqm.rd_data_q[31]_reg/CLK), on three leaf nets of tap bqm_4 that reach 40 to 76 um from their buffers; missed (signoff/pending, fossano_onu:clocks). Macro clock pins at most 43.0 ps (r22, each on its own buffer from the ECO; met) | sign-off clocks, scripts/report_clocks.py on sign-off's TT parasitics (runs/r22/clocks_TT.txt), runs/r22.rst |
-| Slew, capacitance, fanout | Liberty and SDC limits | r22: none over, at SS and FF (sign-off electrical; neither Liberty nor the SDC limits fanout) | sign-off electrical, runs/r22.rst |
-| DRC (kit deck, rules that stock blocks keep) | none | r22: 3 markers of V7.M7.EN.1 in the deck's sample of 118 of 589 windows, at 13-cut V7 arrays of the grid's M6-M8 stacks that have no M7 strap under them; missed (signoff/pending, fossano_onu:drc) | sign-off drc, runs/r22.rst |
-| Routing rules, opens, shorts; LVS | none; pass | r22: 0 router markers, 0 after the ECO route; sign-off routing and lvs pass | sign-off routing and lvs, runs/r22.rst |
-| Antenna | none | 0 on r22 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r22: 1.00% (7.01 mV) on the worse rail | sign-off ir, runs/r22.rst |
-| Power at TT, workload | (no bar) | r22: 159.9 mW, of which 110.7 mW in the macros | sign-off power |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r23 sign-off: +7.5 ps at SS, +169.9 ps at TT, +250.3 ps at FF; shift +5.19 ns at SS | sign-off slack, runs/r23.rst |
+| Hold WNS, every corner | met | r23 sign-off: +20.9 / +12.1 / +4.6 ps at SS / TT / FF, both modes | sign-off slack, runs/r23.rst |
+| Clock pin slew at TT | at most 60 ps | r23 on sign-off's TT parasitics: flop clock pins at most 26.9 ps, macro clock pins at most 44.0 ps (each on its own buffer from the ECO); sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r23/clocks_TT.txt), runs/r23.rst |
+| Slew, capacitance, fanout | Liberty and SDC limits | r23: one pin over, scan_out_10_buffer/Y at 326.7 ps at SS against 320 ps (func and shift); capacitance met; missed (signoff/pending, fossano_onu:electrical) | sign-off electrical, runs/r23.rst |
+| DRC (kit deck, rules that stock blocks keep) | none | r23: none in the deck's sample of 118 of 589 windows; every V7 column of the grid now has M7 past its end cuts (no V7 cut of r23's GDS lacks 11 nm of M7 in both directions, against 334 in r22's) | sign-off drc, runs/r23.rst |
+| Routing rules, opens, shorts; LVS | none; pass | r23: 0 router markers, 0 after the ECO route; sign-off routing and lvs pass | sign-off routing and lvs, runs/r23.rst |
+| Antenna | none | 0 on r23 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
+| Static IR drop per rail | at most 2% | r23: 0.92% (6.44 mV) on the worse rail | sign-off ir, runs/r23.rst |
+| Power at TT, workload | (no bar) | r23: 160.1 mW, of which 110.7 mW in the macros | sign-off power |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
-| Utilization, final | (no bar) | 55.8% (r22) | sign-off placement, runs/r22.rst |
-| Global-route overflow | none | none | runs r14 to r18 |
-| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,164 placed (r22) | sign-off size and placement, runs/r22.rst |
-| Gated share of clk_core flops | at least 70% | 88.0% (r22) | scripts/report_clocks.py, runs/r22/clocks_TT.txt |
-| Regional gate enables | setup met, no exception | r22 on sign-off's parasitics: worst setup slack 246.7 ps at SS (dsmac), 439.8 ps at TT, 547.1 ps at FF, no exception | scripts/report_clocks.py, runs/r22/clocks_SS.txt |
-| Gate clock-pin arrivals | within 25 ps | 0.6 ps apart at SS, TT and FF (r22, sign-off parasitics) | scripts/report_clocks.py, runs/r22 |
-| Insertion delay, every clock and corner | at most 350 ps | r22 on sign-off's parasitics: clk_core 331.4 to 352.7 ps at SS (bqm over by 2.7 ps, on the long leaf nets of tap bqm_4; missed), 261.8 to 278.6 at TT, 224.3 to 240.9 at FF; other clocks at most 189.4 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r22/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r22 on sign-off's parasitics: clk_core 64.6 / 49.3 / 44.7 ps at SS / TT / FF, other clocks at most 35.7 ps | scripts/report_clocks.py, runs/r22 |
-| SLVT share | at most 32% | 2.22% (r22, the clock network) | scripts/report_vt.py, runs/r22/vt.txt |
-| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r22 final database) | scripts/check_scan.py, runs/r22.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r22 on this machine: 4 h 14 min of stages to GDS (stages through global route from r21) and 66 min of sign-off, 5 h 20 min in all; router 46.4 GiB on 14 threads; missed | runs/r22/stage_times.txt, runs/r22.rst, runs/router_memory.rst |
+| Utilization, final | (no bar) | 55.9% (r23) | sign-off placement, runs/signoff_r23.csv |
+| Global-route overflow | none | none (r23) | runs/r23.rst |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,714 placed (r23) | sign-off size and placement, runs/signoff_r23.csv |
+| Gated share of clk_core flops | at least 70% | 88.0% (r23) | scripts/report_clocks.py, runs/r23/clocks_TT.txt |
+| Regional gate enables | setup met, no exception | r23 on sign-off's parasitics: worst setup slack 256.5 ps at SS (dsmac), 444.2 ps at TT, 547.7 ps at FF, no exception | scripts/report_clocks.py, runs/r23/clocks_SS.txt |
+| Gate clock-pin arrivals | within 25 ps | 1.4 ps apart at SS and TT, 1.5 ps at FF (r23, sign-off parasitics) | scripts/report_clocks.py, runs/r23 |
+| Insertion delay, every clock and corner | at most 350 ps | r23 on sign-off's parasitics: clk_core 329.0 to 341.2 ps at SS, 263.6 to 270.8 at TT, 227.7 to 242.1 at FF; other clocks at most 162.9 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r23/clocks_SS.txt, doc/clock_trunk.rst |
+| Skew, every clock and corner | at most 80 ps | r23 on sign-off's parasitics: clk_core 47.4 / 38.5 / 43.7 ps at SS / TT / FF, other clocks at most 18.5 ps | scripts/report_clocks.py, runs/r23 |
+| SLVT share | at most 32% | 2.21% (r23, the clock network) | scripts/report_vt.py, runs/r23/vt.txt |
+| Scan shift through every chain | pass | SCAN_RESULT | scripts/check_scan.py, runs/r23.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r23 on this machine from an empty build folder: 3 h 43 min of stages to GDS and 54.0 min of sign-off, 4 h 37 min in all (met); router 45.4 GiB on 14 threads (missed) | runs/r23/stage_times.txt, runs/r23.rst, runs/router_memory.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | LEF pins and obstructions pass; netlist is the one LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +38.8 ps, model optimistic), r15 after its ECO | `make views`, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).

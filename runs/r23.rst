@@ -227,3 +227,27 @@ the parasitics that sign-off extracted:
      - pass: SLVT 2.21% of 128,714 logic cells
    * - scripts/check_floorplan.py
      - pass: 24 items
+   * - scripts/check_scan.py
+     - pass: 16 chains, 18,579 flops, 1,407 shift cycles (229 s)
+   * - scripts/check_xprop.py
+     - pass: 2,821 core cycles with known outputs, 15 accesses after resets
+   * - scripts/check_latency.py
+     - pass: bypass 8 cycles, FEC 280 cycles, grant to transmit crossing 6
+       cycles on every burst
+
+The floorplan, four-state and latency checks ran in the same make; the views
+for the top follow them (``make views``, see the README for their state).
+
+Next
+----
+
+1. The electrical miss: find why the ECO's repair_design left
+   scan_out_10_port over its target while it repaired its neighbours, and
+   keep the port's long wire off the port buffer's output (a chain that ends
+   near its port, or the buffer placed at the port), or size port drivers
+   over the margin in the ECO as it sizes clock drivers.
+2. The router's memory (45.4 GiB against 40 GB): the grid's M1 rails and M2
+   followpins are the largest share that a probe could still remove
+   (runs/router_memory.rst).
+3. With 1 fixed, a whole ``make signoff`` again from an empty build folder,
+   which on this machine now takes about 4 h 40 min.

@@ -43,7 +43,7 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Insertion delay, every clock and corner | at most 350 ps | r23 on sign-off's parasitics: clk_core 329.0 to 341.2 ps at SS, 263.6 to 270.8 at TT, 227.7 to 242.1 at FF; other clocks at most 162.9 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r23/clocks_SS.txt, doc/clock_trunk.rst |
 | Skew, every clock and corner | at most 80 ps | r23 on sign-off's parasitics: clk_core 47.4 / 38.5 / 43.7 ps at SS / TT / FF, other clocks at most 18.5 ps | scripts/report_clocks.py, runs/r23 |
 | SLVT share | at most 32% | 2.21% (r23, the clock network) | scripts/report_vt.py, runs/r23/vt.txt |
-| Scan shift through every chain | pass | SCAN_RESULT | scripts/check_scan.py, runs/r23.rst |
+| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r23 final database) | scripts/check_scan.py, runs/r23.rst |
 | Run time and memory of `make signoff` | at most 5 h and 40 GB | r23 on this machine from an empty build folder: 3 h 43 min of stages to GDS and 54.0 min of sign-off, 4 h 37 min in all (met); router 45.4 GiB on 14 threads (missed) | runs/r23/stage_times.txt, runs/r23.rst, runs/router_memory.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | LEF pins and obstructions pass; netlist is the one LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +38.8 ps, model optimistic), r15 after its ECO | `make views`, runs/views.rst |
 

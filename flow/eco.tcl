@@ -145,6 +145,42 @@ if {$count > 0} {
 # (runs/r22.rst). The repair therefore aims 5 ps above zero, the hold repair's
 # margin as well.
 repair_design -slew_margin 10 -cap_margin 10
+
+# Port drivers
+# repair_design passed over one port net of r23 while it repaired those beside
+# it: scan_out_10_buffer, a BUFx3 with about 265 um of output wire to its pin,
+# stayed at 326.6 ps of slew at SS on these parasitics against the Liberty's
+# default_max_transition of 320 ps, and failed sign-off's electrical check at
+# 326.7 ps. Every buffer that drives an output port and stands over 90% of
+# that limit takes the next larger size of its kind until it is under or has
+# no larger size.
+set port_slew_target [expr {0.9 * 320.0}]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+    while {1} {
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew <= $port_slew_target} {
+        break
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt] || ![dict exists $larger $size]} {
+        puts [format "eco: port driver %s (%s) at %.1f ps has no larger size here" [$inst getName] $master $slew]
+        break
+      }
+      $inst swapMaster [master_of [dict get $larger $size]_ASAP7_75t_$vt]
+      puts [format "eco: port driver %s from %s at %.1f ps to %s" [$inst getName] $master $slew [[$inst getMaster] getName]]
+    }
+  }
+}
 repair_timing_beside_trees -setup -setup_margin 5 -skip_last_gasp -max_utilization 75
 repair_timing_beside_trees -hold -hold_margin 5 -max_utilization 75
 

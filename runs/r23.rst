@@ -241,11 +241,18 @@ for the top follow them (``make views``, see the README for their state).
 Next
 ----
 
-1. The electrical miss: find why the ECO's repair_design left
-   scan_out_10_port over its target while it repaired its neighbours, and
-   keep the port's long wire off the port buffer's output (a chain that ends
-   near its port, or the buffer placed at the port), or size port drivers
-   over the margin in the ECO as it sizes clock drivers.
+1. The electrical miss. repair_design, run alone on r23's routed database
+   with the ECO's settings, again found 16 slew violations, repaired 11 nets
+   and left scan_out_10_buffer/Y at 326.6 ps; why it passes over that net is
+   not known. flow/eco.tcl now sizes every buffer that drives an output port
+   and stands over 90% of the Liberty's 320 ps limit up through the larger
+   sizes of its kind. Tried the same way on r23's routed database (repair_design
+   and this step only, in a probe session): scan_out_10_buffer went from BUFx3
+   at 326.6 ps to BUFx4, scan_out_15_buffer from BUFx2 at 298.7 ps to BUFx4,
+   and no pin was left over its limit on those parasitics. Not yet run as the
+   ECO stage of a whole run, nor judged by sign-off. Keeping the long wire off
+   the port buffer's output (a chain that ends near its port, or the buffer
+   placed at the port) stays the better fix at the scan stage.
 2. The router's memory (45.4 GiB against 40 GB): the grid's M1 rails and M2
    followpins are the largest share that a probe could still remove
    (runs/router_memory.rst).

@@ -235,8 +235,15 @@ the parasitics that sign-off extracted:
      - pass: bypass 8 cycles, FEC 280 cycles, grant to transmit crossing 6
        cycles on every burst
 
-The floorplan, four-state and latency checks ran in the same make; the views
-for the top follow them (``make views``, see the README for their state).
+Then ``make views`` wrote the views for the top from the final database and
+sign-off's parasitics, each Liberty view in a session of its own corner
+(2.1 to 2.7 min each), and checked them: the LEF's pins, supply pins and
+obstructions pass (check_views_lef), the netlist view is the one that sign-off's
+LVS compared (check_views_netlist), and the Liberty models at SS and FF lie
+within 45 ps of flat port slacks on the final database (compare_views_timing;
+worst +35.8 ps at uni_us_valid's setup at SS, the model optimistic). The
+make's own exit status is 1, from the sign-off verdict and from
+scripts/stage_times.py, which fails the run on the router's 45.4 GiB.
 
 Next
 ----

@@ -45,7 +45,7 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | SLVT share | at most 32% | 2.21% (r23, the clock network) | scripts/report_vt.py, runs/r23/vt.txt |
 | Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r23 final database) | scripts/check_scan.py, runs/r23.rst |
 | Run time and memory of `make signoff` | at most 5 h and 40 GB | r23 on this machine from an empty build folder: 3 h 43 min of stages to GDS and 54.0 min of sign-off, 4 h 37 min in all (met); router 45.4 GiB on 14 threads (missed) | runs/r23/stage_times.txt, runs/r23.rst, runs/router_memory.rst |
-| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | LEF pins and obstructions pass; netlist is the one LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +38.8 ps, model optimistic), r15 after its ECO | `make views`, runs/views.rst |
+| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r23, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +35.8 ps, uni_us_valid setup at SS, model optimistic) | `make views`, runs/r23.rst, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 

@@ -8,7 +8,7 @@ The picture is the final layout of run r23 after its ECO (runs/r23.rst, drawn by
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r23 (runs/r23.rst): `make signoff RUN=r23` from an empty build folder in a checkout of commit 37e59b1, on this machine. Its route ended with 0 markers after 7 iterations and its ECO route with 0. Its whole sign-off run gave SIGNOFF FAIL with 27 checks passing (drc, clocks, slack, rtl, gatesim, equiv, lvs, routing, ir, power, crossings, mutants and goals among them) and one failing: electrical, where one scan port buffer (scan_out_10_buffer, a BUFx3 that drives 265 um of wire to the scan_out[10] pin) reaches 326.7 ps of slew at SS against 320 ps, in func and shift. The project's own checks pass on the same database with sign-off's parasitics: clock insertion 329.0 to 341.2 ps and skew 47.4 ps at SS, gate arrivals 1.4 ps apart, flop clock pin slew at most 26.9 ps and macro clock pins at most 44.0 ps at TT, gated share 88.0%, SLVT 2.21%. The run took 3 h 43 min to GDS and 54.0 min of sign-off, 4 h 37 min in all, under the 5 h target; the router's 45.4 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r23 (runs/r23.rst): `make signoff RUN=r23` from an empty build folder in a checkout of commit 37e59b1, on this machine. Its route ended with 0 markers after 7 iterations and its ECO route with 0. Its whole sign-off run gave SIGNOFF FAIL with 27 checks passing (drc, clocks, slack, rtl, gatesim, equiv, lvs, routing, ir, power, crossings, mutants and goals among them) and one failing: electrical, where one scan port buffer (scan_out_10_buffer, a BUFx3 that drives 265 um of wire to the scan_out[10] pin) reaches 326.7 ps of slew at SS against 320 ps, in func and shift. The project's own checks pass on the same database with sign-off's parasitics: clock insertion 329.0 to 341.2 ps and skew 47.4 ps at SS, gate arrivals 1.4 ps apart, flop clock pin slew at most 26.9 ps and macro clock pins at most 44.0 ps at TT, gated share 88.0%, SLVT 2.21%. Since r23, the ECO sizes up every output port driver over 90% of the slew limit (commit d3bdded; tried only in a probe on r23's routed database, where it took scan_out_10_buffer from BUFx3 to BUFx4 and left no pin over), so the electrical miss is fixed in the flow but not yet in a whole run. The run took 3 h 43 min to GDS and 54.0 min of sign-off, 4 h 37 min in all, under the 5 h target; the router's 45.4 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r23 (commit 37e59b1, its whole sign-off run in runs/r23/signoff.txt and runs/signoff_r23.csv), and r15 where r23 has not measured a figure.
 

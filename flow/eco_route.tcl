@@ -1,6 +1,7 @@
 # Detailed routing of the nets that the timing ECO changed, then fill
 read_db $::env(BUILD)/6_eco_grt.odb
 source flow/setup.tcl
+source flow/wire_check.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -188,58 +189,18 @@ foreach entry $held {
 if {$changed > 0} {
   error "eco_route: $changed held nets came back with other wires"
 }
-set open 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    puts "eco_route: [$net getName] has no wires"
-    incr open
+# Guides back for the free round
+# The free round runs in a session of its own (flow/eco_free.tcl). A second
+# detailed_route in this session kept the router's copy of the design from the
+# first call, with the held nets still special, and wrote back no wires for
+# them: run r24 lost the wires of all 128,916 held nets that way.
+foreach entry $held {
+  set net [lindex $entry 0]
+  foreach guide $saved_guides([$net getName]) {
+    lassign $guide layer via_layer box congested
+    odb::dbGuide_create $net $layer $via_layer $box $congested
   }
 }
-if {$open > 0} {
-  error "eco_route: $open nets left without wires"
-}
-
-# Second round with every wire free
-# A held wire over a new pin leaves a short that no iteration of the first
-# round can mend (r17 stayed at four). The held nets get their wires and
-# guides back and the router starts again from the markers. A trial on r17's
-# ECO worked only the tiles around 28 markers in this round, at 14 GB.
-proc marker_count {report} {
-  set count 0
-  set file [open $report]
-  while {[gets $file line] >= 0} {
-    if {[string match "violation type:*" [string trim $line]]} {
-      incr count
-    }
-  }
-  close $file
-  return $count
-}
-set markers [marker_count $build/reports/eco_drc.rpt]
-puts "eco_route: $markers markers after the held round"
-if {$markers > 0} {
-  foreach entry $held {
-    set net [lindex $entry 0]
-    foreach guide $saved_guides([$net getName]) {
-      lassign $guide layer via_layer box congested
-      odb::dbGuide_create $net $layer $via_layer $box $congested
-    }
-  }
-  file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_held.rpt
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
-    -no_pin_access
-  set markers [marker_count $build/reports/eco_drc.rpt]
-  puts "eco_route: $markers markers after the free round"
-}
-
-# Fill
-set fillers {}
-foreach vt {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fillers ${cell}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement -verbose
-connect_supplies
-write_db $build/6_eco.odb
+puts "eco_route: [marker_count $build/reports/eco_drc.rpt] markers after the held round"
+require_wires $block eco_route
+write_db $build/6_eco_held.odb

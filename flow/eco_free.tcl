@@ -1,0 +1,33 @@
+# Free round of the ECO route, then fill
+read_db $::env(BUILD)/6_eco_held.odb
+source flow/setup.tcl
+source flow/wire_check.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set block [ord::get_db_block]
+
+# Free round
+# A held wire over a new pin leaves a short that no iteration of the held round
+# can mend (r17 stayed at four). Here every net has its wires and guides back,
+# and the router starts again from the markers. A trial on r17's ECO worked
+# only the tiles around 28 markers in this round, at 14 GB.
+set markers [marker_count $build/reports/eco_drc.rpt]
+puts "eco_free: $markers markers after the held round"
+if {$markers > 0} {
+  file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_held.rpt
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
+    -no_pin_access
+  puts "eco_free: [marker_count $build/reports/eco_drc.rpt] markers after the free round"
+}
+require_wires $block eco_free
+
+# Fill
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement -verbose
+connect_supplies
+write_db $build/6_eco.odb

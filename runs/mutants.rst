@@ -215,4 +215,33 @@ The take wraps the count of queue 7 to 1023, and the upstream side never recover
 
 Our first version of the demonstration forced the take at core cycle 401, while the queue manager's clock was stopped. The count stayed at 0 and nothing else in the run failed, but the checker still gave its error, because it judges every clk_core cycle as the proof's assumption does.
 
-What this shows is that no take from an empty queue occurs in the eleven bench cases, 123 cycles of rd_start in all and 61 of them on a queue's last frame. It is not a proof. Survivor 96 is still proved equal only under the assumption, and the check covers only the stimulus that the cases give. Sign-off's bench, gate-level and mutant runs do not carry the checker, and a netlist has no onu_us_bqm to bind into anyway. A proof of the assumption would need the framer and the queue manager together, which we have not tried.
+What this shows is that no take from an empty queue occurs in the eleven bench cases, 123 cycles of rd_start in all and 61 of them on a queue's last frame. It is not a proof. Survivor 96 is still proved equal only under the assumption, and the check covers only the stimulus that the cases give. Sign-off's bench, gate-level and mutant runs do not carry the checker, and a netlist has no onu_us_bqm to bind into anyway. A proof of the assumption needs the framer and the queue manager together. The attempt below did not close.
+
+An attempt to prove the framer assumption
+-----------------------------------------
+
+We connected onu_us_bqm and onu_us_framer as the top connects them, cut out the 18 macros with their read data free, gave the flops of each unit's gated clock an enable flop of their own, and asserted the guard !(rd_start && queue_empty[rd_queue]) from the first clk_core edge on which the reset is high and both gates are open. Every flop without an initial value started free. The model was not committed, since it proved nothing.
+
+Reading the logic showed three cases in which the guard is false for this pair alone, so the proof had to assume what the rest of the chip provides:
+
+* The two gates are free. If the framer's gate closes while rd_start is held and the queue manager's stays open, the manager takes in every cycle and empties a queue of one frame. In the chip, grant_soon and the framer's busy state keep its gate open through a take. We assumed that rd_start implies an open framer gate.
+* A reset of one edge can clear the queue manager without the framer. In the chip reset_sync holds the core reset for two edges or more, and tx_force opens both gates for the second. We modelled tx_force as onu_clk_rst does and assumed the two-edge reset.
+* With the descriptor RAMs cut out, the free list can hand out pages without end, and a queue's frame count can wrap from 1023 to 0 while its head is still valid. In the chip 512 pages bound it. We assumed that no count reaches 1023.
+
+With those assumptions the searches stayed undecided, on one thread each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine and model
+     - Result
+   * - bmc3, whole pair (3,767 latches, 50k AND gates)
+     - no failure in 25 cycles, stopped at 600 s
+   * - pdr, whole pair
+     - frame 13, stopped at 324 s
+   * - pdr, pair with the fit sizes, generator, CRC, RS encoder, ingress, free list and REPORT unit cut to free inputs (2,799 latches)
+     - frame 20, undecided at 1,260 s
+
+The control (the framer sees each head_valid one cycle late, so its two-cycle wait after a take is a cycle short) found no failure in 24 and 38 cycles on the two models. By reading, its shortest failure takes about 45 cycles: a reset, a commit, a grant, a first take and two evaluation takes of eight steps each. The control was therefore never seen to fail, and the setup is not validated either.
+
+Even a closed proof would only have moved the open item from the guard to the first and third assumptions. A smaller model of the scheduler alone (its select, scan and evaluation state, the take request, the seen and fresh flags, and the queue manager's head and count registers), with strengthening invariants such as a valid head implying a nonzero count, is the next step. The guard stays unproved, and survivor 96 stays proved only under it.

@@ -4,19 +4,19 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Routed layout](runs/fossano_onu_route.png)
 
-The picture is the final layout of run r23 after its ECO (runs/r23.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
+The picture is the final layout of run r25 after its ECO (runs/r25.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run is r23 (runs/r23.rst): `make signoff RUN=r23` from an empty build folder in a checkout of commit 37e59b1, on this machine. Its route ended with 0 markers after 7 iterations and its ECO route with 0. Its whole sign-off run gave SIGNOFF FAIL with 27 checks passing (drc, clocks, slack, rtl, gatesim, equiv, lvs, routing, ir, power, crossings, mutants and goals among them) and one failing: electrical, where one scan port buffer (scan_out_10_buffer, a BUFx3 that drives 265 um of wire to the scan_out[10] pin) reaches 326.7 ps of slew at SS against 320 ps, in func and shift. The project's own checks pass on the same database with sign-off's parasitics: clock insertion 329.0 to 341.2 ps and skew 47.4 ps at SS, gate arrivals 1.4 ps apart, flop clock pin slew at most 26.9 ps and macro clock pins at most 44.0 ps at TT, gated share 88.0%, SLVT 2.21%. Since r23, the ECO sizes up every output port driver over 90% of the slew limit (commit d3bdded; tried only in a probe on r23's routed database, where it took scan_out_10_buffer from BUFx3 to BUFx4 and left no pin over), so the electrical miss is fixed in the flow but not yet in a whole run. The run took 3 h 43 min to GDS and 54.0 min of sign-off, 4 h 37 min in all, under the 5 h target; the router's 45.4 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run from an empty build folder is r24 (runs/r24.rst, commit 0e8807d, 130 min on the replacement machine); its ECO route lost the wires of every net it had held, which commit 3a2c230 fixed. Run r25 (runs/r25.rst) redid the ECO and every later stage on r24's routed database in a checkout of 3a2c230: its whole sign-off run gave SIGNOFF FAIL with 26 checks passing (routing, lvs, electrical, drc, clocks, ir, power, gatesim, rtl, mutants and goals among them) and one failing, slack, on a single hold endpoint at SS (scan_in[12] to u_ds_mac.ds_count[3][28]_reg/SI, -0.49 ps; TT +0.42 ps, FF +0.09 ps). The project's own checks pass on its database but for one: clk_core insertion in region bqm reads 356.0 ps at SS against 350 ps. A run from an empty build folder with this flow takes about 185 min on this machine, under the 5 h target; the router's 45.6 GiB and the ECO's free round's 45.8 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r23 (commit 37e59b1, its whole sign-off run in runs/r23/signoff.txt and runs/signoff_r23.csv), and r15 where r23 has not measured a figure.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r25 (commit 3a2c230 on r24's routed database, its whole sign-off run in runs/r25/signoff.txt and runs/signoff_r25.csv), r24 for run time, and r15 where neither has measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r23: SIGNOFF FAIL, 27 pass, 1 fail (electrical: one scan port buffer at 326.7 ps of slew at SS, limit 320 ps) | runs/r23.rst, runs/signoff_r23.csv |
+| Whole sign-off run | SIGNOFF PASS | r25: SIGNOFF FAIL, 26 pass, 1 fail (slack: one hold endpoint at SS, -0.49 ps) | runs/r25.rst, runs/signoff_r25.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
-| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r23) | sign-off gatesim, runs/signoff_r23.csv |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r25) | sign-off gatesim, runs/signoff_r25.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under an assumption on the framer that every bench case meets | `signoff run --only mutants` (CI), `make prove-mutants`, `make check-queue-takes` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
@@ -24,28 +24,28 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r23 sign-off: +7.5 ps at SS, +169.9 ps at TT, +250.3 ps at FF; shift +5.19 ns at SS | sign-off slack, runs/r23.rst |
-| Hold WNS, every corner | met | r23 sign-off: +20.9 / +12.1 / +4.6 ps at SS / TT / FF, both modes | sign-off slack, runs/r23.rst |
-| Clock pin slew at TT | at most 60 ps | r23 on sign-off's TT parasitics: flop clock pins at most 26.9 ps, macro clock pins at most 44.0 ps (each on its own buffer from the ECO); sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r23/clocks_TT.txt), runs/r23.rst |
-| Slew, capacitance, fanout | Liberty and SDC limits | r23: one pin over, scan_out_10_buffer/Y at 326.7 ps at SS against 320 ps (func and shift); capacitance met; missed (signoff/pending, fossano_onu:electrical) | sign-off electrical, runs/r23.rst |
-| DRC (kit deck, rules that stock blocks keep) | none | r23: none in the deck's sample of 118 of 589 windows; every V7 column of the grid now has M7 past its end cuts (no V7 cut of r23's GDS lacks 11 nm of M7 in both directions, against 334 in r22's) | sign-off drc, runs/r23.rst |
-| Routing rules, opens, shorts; LVS | none; pass | r23: 0 router markers, 0 after the ECO route; sign-off routing and lvs pass | sign-off routing and lvs, runs/r23.rst |
-| Antenna | none | 0 on r23 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r23: 0.92% (6.44 mV) on the worse rail | sign-off ir, runs/r23.rst |
-| Power at TT, workload | (no bar) | r23: 160.1 mW, of which 110.7 mW in the macros | sign-off power |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r25 sign-off: +5.7 ps at SS, +190.7 ps at TT, +265.6 ps at FF; shift +5.22 ns at SS | sign-off slack, runs/r25.rst |
+| Hold WNS, every corner | met | r25 sign-off: -0.49 / +0.42 / +0.09 ps at SS / TT / FF, both modes; missed at SS on one scan_in port path (signoff/pending, fossano_onu:slack) | sign-off slack, runs/r25.rst |
+| Clock pin slew at TT | at most 60 ps | r25 on sign-off's TT parasitics: flop clock pins at most 43.1 ps, macro clock pins at most 43.4 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r25/clocks_TT.txt) |
+| Slew, capacitance, fanout | Liberty and SDC limits | r25: met (sign-off electrical 13 of 13; the ECO sized scan_out_15_buffer and scan_out_3_buffer up) | sign-off electrical, runs/r25.rst |
+| DRC (kit deck, rules that stock blocks keep) | none | r25: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r25.rst |
+| Routing rules, opens, shorts; LVS | none; pass | r25: 0 router markers after the free ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r25.rst |
+| Antenna | none | 0 on r25 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
+| Static IR drop per rail | at most 2% | r25: 0.98% (6.86 mV) on the worse rail | sign-off ir, runs/r25.rst |
+| Power at TT, workload | (no bar) | r25: 160.5 mW, of which 110.7 mW in the macros | sign-off power |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
-| Utilization, final | (no bar) | 55.9% (r23) | sign-off placement, runs/signoff_r23.csv |
-| Global-route overflow | none | none (r23) | runs/r23.rst |
-| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,714 placed (r23) | sign-off size and placement, runs/signoff_r23.csv |
-| Gated share of clk_core flops | at least 70% | 88.0% (r23) | scripts/report_clocks.py, runs/r23/clocks_TT.txt |
-| Regional gate enables | setup met, no exception | r23 on sign-off's parasitics: worst setup slack 256.5 ps at SS (dsmac), 444.2 ps at TT, 547.7 ps at FF, no exception | scripts/report_clocks.py, runs/r23/clocks_SS.txt |
-| Gate clock-pin arrivals | within 25 ps | 1.4 ps apart at SS and TT, 1.5 ps at FF (r23, sign-off parasitics) | scripts/report_clocks.py, runs/r23 |
-| Insertion delay, every clock and corner | at most 350 ps | r23 on sign-off's parasitics: clk_core 329.0 to 341.2 ps at SS, 263.6 to 270.8 at TT, 227.7 to 242.1 at FF; other clocks at most 162.9 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r23/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r23 on sign-off's parasitics: clk_core 47.4 / 38.5 / 43.7 ps at SS / TT / FF, other clocks at most 18.5 ps | scripts/report_clocks.py, runs/r23 |
-| SLVT share | at most 32% | 2.21% (r23, the clock network) | scripts/report_vt.py, runs/r23/vt.txt |
-| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r23 final database) | scripts/check_scan.py, runs/r23.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r23 on this machine from an empty build folder: 3 h 43 min of stages to GDS and 54.0 min of sign-off, 4 h 37 min in all (met); router 45.4 GiB on 14 threads (missed) | runs/r23/stage_times.txt, runs/r23.rst, runs/router_memory.rst |
-| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r23, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF (worst +35.8 ps, uni_us_valid setup at SS, model optimistic) | `make views`, runs/r23.rst, runs/views.rst |
+| Utilization, final | (no bar) | 55.4% (r24 global route; r25 sign-off placement passes) | runs/signoff_r25.csv |
+| Global-route overflow | none | none (r24) | runs/r24.rst |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 127,885 placed (r25) | sign-off size and placement, runs/signoff_r25.csv |
+| Gated share of clk_core flops | at least 70% | 88.0% (r25) | scripts/report_clocks.py, runs/r25/clocks_TT.txt |
+| Regional gate enables | setup met, no exception | r25 on sign-off's parasitics: worst setup slack 327.4 ps at SS (bqm), at least 581.1 ps at FF, no exception | scripts/report_clocks.py, runs/r25/clocks_SS.txt |
+| Gate clock-pin arrivals | within 25 ps | 1.1 ps apart at SS (r25, sign-off parasitics) | scripts/report_clocks.py, runs/r25 |
+| Insertion delay, every clock and corner | at most 350 ps | r25 on sign-off's parasitics: clk_core 333.1 to 356.0 ps at SS (region bqm 356.0, missed; signoff/pending, clock_insertion), 266.9 to 281.2 at TT, 230.3 to 245.1 at FF; other clocks at most 184.2 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r25/clocks_SS.txt, doc/clock_trunk.rst |
+| Skew, every clock and corner | at most 80 ps | r25 on sign-off's parasitics: clk_core 58.9 / 42.6 / 39.7 ps at SS / TT / FF, other clocks at most 33.5 ps | scripts/report_clocks.py, runs/r25 |
+| SLVT share | at most 32% | 2.25% (r25, the clock network) | scripts/report_vt.py, runs/r25/vt.txt |
+| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r25 final database) | scripts/check_scan.py, runs/r25.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r24 from an empty build folder on the replacement machine: 130.1 min with sign-off; with r25's ECO route and sign-off about 185 min (met); router 45.6 GiB, free ECO round 45.8 GiB (missed) | runs/r24/stage_times.txt, runs/r25/stage_times.txt, runs/router_memory.rst |
+| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r25, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r25.rst, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 

@@ -116,6 +116,56 @@ foreach name [split [string trim [read $list]] "\n"] {
 close $list
 puts "eco: $count macro clock pins on buffers of their own"
 
+# Late leaves
+# The tree stage balances its taps on estimated wires. On r25 region bqm came
+# out at 356.0 ps of insertion at SS on sign-off's parasitics against the
+# 350 ps target, 12.7 ps over the balance target of the taps, while its tap
+# means stayed at most 337.7 ps: the latest flops sit on a few leaf buffers
+# that are slow for their routed load (runs/r25.rst). Here the wires are
+# routed, so each leaf buffer that drives a flop clock pin later than 340 ps
+# at SS, 10 ps under the target for the difference between this session's
+# extraction and sign-off's, takes the next larger size of its kind, in up to
+# two rounds. A buffer keeps its pins, so the routed parasitics still apply.
+set late_target 340.0
+for {set round 1} {$round <= 2} {incr round} {
+  set late {}
+  set latest 0.0
+  foreach pin [all_registers -clock_pins] {
+    if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    set latest [expr {max($latest, $arrival)}]
+    if {$arrival > $late_target} {
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      set name [get_full_name [get_cells -of_objects $driver]]
+      if {![dict exists $late $name] || [dict get $late $name] < $arrival} {
+        dict set late $name $arrival
+      }
+    }
+  }
+  puts [format "eco: late leaves, round %d: latest flop clock pin %.1f ps at SS, %d leaf drivers over %.0f ps" \
+    $round $latest [dict size $late] $late_target]
+  if {[dict size $late] == 0} {
+    break
+  }
+  set resized 0
+  dict for {name arrival} $late {
+    set inst [$block findInst $name]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt] || ![dict exists $larger $size]} {
+      puts [format "eco: late leaf driver %s (%s) at %.1f ps has no larger size here" $name $master $arrival]
+      continue
+    }
+    $inst swapMaster [master_of [dict get $larger $size]_ASAP7_75t_$vt]
+    puts [format "eco: late leaf driver %s from %s to %s, latest sink %.1f ps" $name $master [[$inst getMaster] getName] $arrival]
+    incr resized
+  }
+  if {$resized == 0} {
+    break
+  }
+}
+
 # Hold guard at the buffered macros
 # The new buffers and the leaf nets they split have no routed parasitics in
 # this session, so the timer sees their clock arrival early. On r18 the hold
@@ -142,8 +192,14 @@ if {$count > 0} {
 # The setup repair stops at zero slack on this session's parasitics. On r22
 # that left u_us_framer.scrambler_q[38]_reg/D at -0.0 ps in the final stage and
 # at -0.048 ps in sign-off's own extraction, the only miss of its slack check
-# (runs/r22.rst). The repair therefore aims 5 ps above zero, the hold repair's
-# margin as well.
+# (runs/r22.rst). The repair therefore aims 5 ps above zero.
+#
+# Hold margin
+# On r25 this repair brought hold to 5 ps above zero here, and sign-off's
+# parasitics read up to 5.4 ps less on short port paths: scan_in[12] to
+# u_ds_mac.ds_count[3][28]_reg/SI ended at -0.49 ps at SS, and the worst hold
+# at TT and FF at +0.42 and +0.09 ps (runs/r25.rst). The hold repair therefore
+# aims 10 ps above zero, and keeps the setup repair's 5 ps where it adds delay.
 repair_design -slew_margin 10 -cap_margin 10
 
 # Port drivers
@@ -182,7 +238,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 repair_timing_beside_trees -setup -setup_margin 5 -skip_last_gasp -max_utilization 75
-repair_timing_beside_trees -hold -hold_margin 5 -max_utilization 75
+repair_timing_beside_trees -hold -hold_margin 10 -setup_margin 5 -max_utilization 75
 
 # Legalization of new and resized cells
 # Every other cell is locked, so that only new and resized cells move, and they

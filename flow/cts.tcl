@@ -168,6 +168,35 @@ clock_tree_synthesis -clk_nets [concat $tap_nets $other_roots] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -sink_clustering_enable -balance_levels -repair_clock_nets -dont_use_dummy_load
 
+# Register trees under taps with macros
+# Where a tap net reaches a macro clock pin as well as flops, the tree builder
+# gives the flops a tree of their own behind a buffer (clkbuf_regs_N_) that has
+# that tree's root buffer as its only load. On r26's first tree that level
+# added about 17 ps to each of the five such taps, and one of them, bqm_1_tap3,
+# came out 13.9 ps later than any other tap and set the balance target for all
+# of clk_core (349.1 ps on estimated wires, against 335.2 ps for the next tap).
+# The tap drives the register tree's root directly instead.
+set dropped 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_regs_* [$inst getName]]} {
+    continue
+  }
+  set in_net [[pin_of $inst A] getNet]
+  set out_net [[pin_of $inst Y] getNet]
+  set loads [loads_of $out_net]
+  if {[llength [$out_net getITerms]] != [llength $loads] + 1 || [llength [$out_net getBTerms]] > 0} {
+    error "cts: [$inst getName] drives more than buffer and register loads"
+  }
+  move_loads $loads $in_net
+  [pin_of $inst A] disconnect
+  [pin_of $inst Y] disconnect
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $out_net
+  puts "cts: register tree of [$in_net getName] on the tap itself, [llength $loads] loads"
+  incr dropped
+}
+puts "cts: $dropped register buffers under taps with macros removed"
+
 # Leaves that reach past 30 um are cut at their flops (flow/trunk.tcl).
 set report [open $build/reports/clock_leaves.txt w]
 split_far_leaves 30.0 $report

@@ -173,6 +173,23 @@ later than the flops around them, which the balance does not see, and setup
 before the repair went from -73 to -116 ps. So the banks keep the tree
 builder's clusters for now, and their slew stays open.
 
+Register trees under taps with macros. Where a tap reaches a macro clock pin
+as well as flops, the tree builder gives the flops a tree of their own behind
+a buffer whose only load is that tree's root buffer. Five taps of r26 had
+one. The extra level cost about 17 ps, and one of these taps, bqm_1_tap3,
+came out 13.9 ps later than any other tap on global-route parasitics, so it
+set the balance target for every tap of clk_core (349.1 ps, against 335.2 ps
+for the next tap). The tree stage now removes that buffer and lets the tap
+drive the register tree's root itself. On r26's trees this took bqm_1_tap3
+14.4 ps earlier on placement estimates, and the balance target fell to
+334.6 ps (flow/cts.tcl).
+
+Late leaves. After routing, the ECO reads each flop clock pin's arrival at SS
+on the routed parasitics. A leaf buffer whose latest flop arrives after
+340 ps, 10 ps under the target, takes the next larger size, in up to two
+rounds (flow/eco.tcl). On r26 no flop arrived that late (latest 333.6 ps), so
+the step changed nothing.
+
 Stage count. Three levels per trunk (two stages and the taps) keep every
 stage's leg at 140 um or less. Two levels would leave 270 um on one BUFx24 and
 a slew of well over 60 ps at the far end. Every trunk keeps the same depth,

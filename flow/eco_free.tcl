@@ -10,12 +10,16 @@ set block [ord::get_db_block]
 # can mend (r17 stayed at four). Here every net has its wires and guides back,
 # and the router starts again from the markers. A trial on r17's ECO worked
 # only the tiles around 28 markers in this round, at 14 GB.
+# The router finds its own access points here. With those of the ECO stage
+# (-no_pin_access) r26's free round stopped after 20 minutes on DRT-1231 at
+# the SE pins of u_us_bqm.head_length_q[0][0]_reg and
+# u_us_framer.buffer_mem[1][34]_reg, although the database held a preferred
+# access point for both.
 set markers [marker_count $build/reports/eco_drc.rpt]
 puts "eco_free: $markers markers after the held round"
 if {$markers > 0} {
   file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_held.rpt
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
-    -no_pin_access
+  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
   puts "eco_free: [marker_count $build/reports/eco_drc.rpt] markers after the free round"
 }
 require_wires $block eco_free

@@ -50,7 +50,7 @@ INPUTS_grt       := flow/setup.tcl flow/repair.tcl flow/grt.tcl flow/reports.tcl
 INPUTS_route     := flow/setup.tcl flow/route.tcl $(SDC)
 INPUTS_extract   := flow/setup.tcl flow/extract.tcl
 INPUTS_clock_slew := flow/setup.tcl flow/clock_slew.tcl $(SDC)
-INPUTS_eco       := flow/setup.tcl flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_free.tcl flow/wire_check.tcl flow/eco_clear.tcl flow/reports.tcl $(SDC)
+INPUTS_eco       := flow/setup.tcl flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_free.tcl flow/eco_release.tcl flow/wire_check.tcl flow/eco_clear.tcl flow/reports.tcl $(SDC)
 INPUTS_final     := flow/setup.tcl flow/final.tcl flow/reports.tcl $(SDC)
 INPUTS_gds       := Makefile
 SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco,$(1)),$(ROUTE_CORES)) $(if $(filter final,$(1)),$(FINAL_FROM))
@@ -106,6 +106,13 @@ $(BUILD)/6_eco.odb: $(BUILD)/5_route.spef $(BUILD)/reports/clock_slew_drivers.tx
 	  count=$$(grep -c -F "$$cell try" $(BUILD)/reports/eco_access.txt 2>/dev/null); \
 	  ECO_CELL="$$cell" ECO_TRY=$$((count + 1)) $(OPENROAD) -log $(BUILD)/logs/10_eco_clear.log flow/eco_clear.tcl || exit 1; \
 	  [ $$try -lt 6 ] || { echo "eco: the router still finds a pin without access after six tries"; exit 1; }; \
+	done
+	@rm -f $(BUILD)/reports/eco_released.txt; \
+	for pass in 1 2; do \
+	  [ "$$(grep -c '^violation type' $(BUILD)/reports/eco_drc.rpt)" -gt 0 ] || break; \
+	  $(OPENROAD) -log $(BUILD)/logs/10_eco_release_$$pass.log flow/eco_release.tcl || exit 1; \
+	  NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco_route_$$pass) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	    -log $(BUILD)/logs/10_eco_route_$$pass.log flow/eco_route.tcl || exit 1; \
 	done
 	NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco_free) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
 	  -log $(BUILD)/logs/10_eco_free.log flow/eco_free.tcl

@@ -407,3 +407,48 @@ The clock pin slew target (60 ps at TT) holds on every flop and macro clock
 pin; the slew figures at SS and FF are shown for reading only. The gated
 share is 88.0%. clk_rx, clk_tx and clk_reg reach 106.9, 162.9 and 99.0 ps at
 SS.
+
+Measured on the routed r26
+--------------------------
+
+Run r26 (runs/r26.rst) is the first with the register trees under taps with
+macros driven by the tap itself. Its taps were balanced to 334.6 ps on
+global-route parasitics (runs/r26/clock_balance.txt; 349.1 ps on the same
+run's first tree, which still had the extra level). On r26's final database
+after the ECO, with the parasitics that sign-off extracted for each corner,
+scripts/report_clocks.py reads (runs/r26/clocks_SS.txt, TT and FF):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by region (ps)
+     - Skew (ps)
+     - Gate clock pin arrivals (ps)
+     - Worst enable setup slack (ps)
+     - Worst flop / macro clock pin slew (ps)
+   * - SS
+     - 329.1 (dsmac) to 333.7 (bqm)
+     - 44.4
+     - 35.1 to 36.6
+     - 327.7 (dsmac)
+     - 28.1 / 60.4
+   * - TT
+     - 257.4 (dsmac) to 264.1 (fec)
+     - 39.8
+     - 26.4 to 28.0
+     - 495.0 (dsmac)
+     - 24.9 / 43.3
+   * - FF
+     - 224.6 (dsmac) to 232.7 (usfr)
+     - 42.4
+     - 22.1 to 23.5
+     - 587.9 (dsmac)
+     - 24.4 / 34.5
+
+Every region meets the 350 ps insertion target at SS with 16.3 ps or more to
+spare (r25: region bqm at 356.0 ps), and skew meets the 80 ps target at every
+corner. The clock pin slew target (60 ps at TT) holds on every flop and macro
+clock pin; the SS and FF slews are shown for reading only. The gated share is
+88.0%. clk_rx, clk_tx and clk_reg reach 107.6, 164.9 and 89.6 ps at SS.
+Sign-off's own clocks check passed in the same run.

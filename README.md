@@ -4,19 +4,19 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Routed layout](runs/fossano_onu_route.png)
 
-The picture is the final layout of run r25 after its ECO (runs/r25.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
+The picture is the final layout of run r26 after its ECO (runs/r26.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 57a8180 (see below). The last whole run from an empty build folder is r24 (runs/r24.rst, commit 0e8807d, 130 min on the replacement machine); its ECO route lost the wires of every net it had held, which commit 3a2c230 fixed. Run r25 (runs/r25.rst) redid the ECO and every later stage on r24's routed database in a checkout of 3a2c230: its whole sign-off run gave SIGNOFF FAIL with 26 checks passing (routing, lvs, electrical, drc, clocks, ir, power, gatesim, rtl, mutants and goals among them) and one failing, slack, on a single hold endpoint at SS (scan_in[12] to u_ds_mac.ds_count[3][28]_reg/SI, -0.49 ps; TT +0.42 ps, FF +0.09 ps). The project's own checks pass on its database but for one: clk_core insertion in region bqm reads 356.0 ps at SS against 350 ps. A run from an empty build folder with this flow takes about 185 min on this machine, under the 5 h target; the router's 45.6 GiB and the ECO's free round's 45.8 GiB stay over the 40 GB target (runs/router_memory.rst). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+Run r26 (runs/r26.rst) is signed off: its whole `signoff run` gave SIGNOFF PASS with 28 checks passing in both modes (func and shift), and the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views pass on its database. The RTL is frozen at commit 57a8180 (see below). r26 ran from an empty build folder on this machine; its stages up to placement ran at commit 17cab72 and the later ones at the commits that fixed the tree stage and the ECO route, the last being 63f2c5d, with unchanged stage stamps for everything that make kept, so its databases are those that 63f2c5d builds. Its stages took 162.7 min, sign-off included, within the 5 h target. One target stays missed: the router peaks at 45.6 GiB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py after every check and view has run. No release run (`signoff run --release` on a clean checkout of one commit) has been made yet. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r25 (commit 3a2c230 on r24's routed database, its whole sign-off run in runs/r25/signoff.txt and runs/signoff_r25.csv), r24 for run time, and r15 where neither has measured a figure.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r26 (its whole sign-off run in runs/r26/signoff.txt and runs/signoff_r26.csv, the record in runs/signoff.csv), and r15 where r26 has not measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r25: SIGNOFF FAIL, 26 pass, 1 fail (slack: one hold endpoint at SS, -0.49 ps) | runs/r25.rst, runs/signoff_r25.csv |
+| Whole sign-off run | SIGNOFF PASS | r26: SIGNOFF PASS, 28 pass | runs/r26.rst, runs/signoff_r26.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
-| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r25) | sign-off gatesim, runs/signoff_r25.csv |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r26) | sign-off gatesim, runs/signoff_r26.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under an assumption on the framer that every bench case meets | `signoff run --only mutants` (CI), `make prove-mutants`, `make check-queue-takes` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
@@ -24,28 +24,28 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r25 sign-off: +5.7 ps at SS, +190.7 ps at TT, +265.6 ps at FF; shift +5.22 ns at SS | sign-off slack, runs/r25.rst |
-| Hold WNS, every corner | met | r25 sign-off: -0.49 / +0.42 / +0.09 ps at SS / TT / FF, both modes; missed at SS on one scan_in port path (signoff/pending, fossano_onu:slack) | sign-off slack, runs/r25.rst |
-| Clock pin slew at TT | at most 60 ps | r25 on sign-off's TT parasitics: flop clock pins at most 43.1 ps, macro clock pins at most 43.4 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r25/clocks_TT.txt) |
-| Slew, capacitance, fanout | Liberty and SDC limits | r25: met (sign-off electrical 13 of 13; the ECO sized scan_out_15_buffer and scan_out_3_buffer up) | sign-off electrical, runs/r25.rst |
-| DRC (kit deck, rules that stock blocks keep) | none | r25: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r25.rst |
-| Routing rules, opens, shorts; LVS | none; pass | r25: 0 router markers after the free ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r25.rst |
-| Antenna | none | 0 on r25 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r25: 0.98% (6.86 mV) on the worse rail | sign-off ir, runs/r25.rst |
-| Power at TT, workload | (no bar) | r25: 160.5 mW, of which 110.7 mW in the macros | sign-off power |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r26 sign-off: +7.3 ps at SS, +170.3 ps at TT, +251.6 ps at FF; shift +5.17 ns at SS | sign-off slack, runs/r26.rst, doc/timing_summary.rst |
+| Hold WNS, every corner | met | r26 sign-off: +27.8 / +17.4 / +9.75 ps at SS / TT / FF, both modes | sign-off slack, runs/r26.rst |
+| Clock pin slew at TT | at most 60 ps | r26 on sign-off's TT parasitics: flop clock pins at most 24.9 ps, macro clock pins at most 43.3 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r26/clocks_TT.txt) |
+| Slew, capacitance, fanout | Liberty and SDC limits | r26: met (sign-off electrical 13 of 13) | sign-off electrical, runs/r26.rst |
+| DRC (kit deck, rules that stock blocks keep) | none | r26: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r26/signoff.txt |
+| Routing rules, opens, shorts; LVS | none; pass | r26: 0 router markers after the second held ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r26.rst |
+| Antenna | none | 0 on r26 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
+| Static IR drop per rail | at most 2% | r26: 0.94% (6.56 mV) on the worse rail | sign-off ir, runs/r26.rst |
+| Power at TT, workload | (no bar) | r26: 160.3 mW, of which 110.7 mW in the macros | sign-off power, runs/signoff_r26.csv |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
-| Utilization, final | (no bar) | 55.4% (r24 global route; r25 sign-off placement passes) | runs/signoff_r25.csv |
-| Global-route overflow | none | none (r24) | runs/r24.rst |
-| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 127,885 placed (r25) | sign-off size and placement, runs/signoff_r25.csv |
-| Gated share of clk_core flops | at least 70% | 88.0% (r25) | scripts/report_clocks.py, runs/r25/clocks_TT.txt |
-| Regional gate enables | setup met, no exception | r25 on sign-off's parasitics: worst setup slack 327.4 ps at SS (bqm), at least 581.1 ps at FF, no exception | scripts/report_clocks.py, runs/r25/clocks_SS.txt |
-| Gate clock-pin arrivals | within 25 ps | 1.1 ps apart at SS (r25, sign-off parasitics) | scripts/report_clocks.py, runs/r25 |
-| Insertion delay, every clock and corner | at most 350 ps | r25 on sign-off's parasitics: clk_core 333.1 to 356.0 ps at SS (region bqm 356.0, missed; signoff/pending, clock_insertion), 266.9 to 281.2 at TT, 230.3 to 245.1 at FF; other clocks at most 184.2 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r25/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r25 on sign-off's parasitics: clk_core 58.9 / 42.6 / 39.7 ps at SS / TT / FF, other clocks at most 33.5 ps | scripts/report_clocks.py, runs/r25 |
-| SLVT share | at most 32% | 2.25% (r25, the clock network) | scripts/report_vt.py, runs/r25/vt.txt |
-| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r25 final database) | scripts/check_scan.py, runs/r25.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r24 from an empty build folder on the replacement machine: 130.1 min with sign-off; with r25's ECO route and sign-off about 185 min (met); router 45.6 GiB, free ECO round 45.8 GiB (missed) | runs/r24/stage_times.txt, runs/r25/stage_times.txt, runs/router_memory.rst |
-| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r25, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r25.rst, runs/views.rst |
+| Utilization, final | (no bar) | 55.8% (r26 sign-off) | runs/signoff_r26.csv |
+| Global-route overflow | none | none (r26) | logs of r26's grt stage |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,121 placed (r26) | sign-off size and placement, runs/signoff_r26.csv |
+| Gated share of clk_core flops | at least 70% | 88.0% (r26) | scripts/report_clocks.py, runs/r26/clocks_TT.txt |
+| Regional gate enables | setup met, no exception | r26 on sign-off's parasitics: worst setup slack 327.7 ps at SS (dsmac), at least 587.9 ps at FF, no exception | scripts/report_clocks.py, runs/r26/clocks_SS.txt |
+| Gate clock-pin arrivals | within 25 ps | 1.5 ps apart at SS (r26, sign-off parasitics) | scripts/report_clocks.py, runs/r26 |
+| Insertion delay, every clock and corner | at most 350 ps | r26 on sign-off's parasitics: clk_core 329.1 to 333.7 ps at SS, 257.4 to 264.1 at TT, 224.6 to 232.7 at FF; other clocks at most 164.9 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r26/clocks_SS.txt, doc/clock_trunk.rst |
+| Skew, every clock and corner | at most 80 ps | r26 on sign-off's parasitics: clk_core 44.4 / 39.8 / 42.4 ps at SS / TT / FF, other clocks at most 18.5 ps | scripts/report_clocks.py, runs/r26 |
+| SLVT share | at most 32% | 2.19% (r26, the clock network) | scripts/report_vt.py, runs/r26/vt.txt |
+| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r26 final database) | scripts/check_scan.py, runs/r26.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r26 from an empty build folder: 162.7 min with sign-off (met); router 45.6 GiB (missed, signoff/pending run_time); ECO route 28.9 GiB | runs/r26/stage_times.txt, runs/router_memory.rst |
+| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r26, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r26.rst, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 
@@ -69,7 +69,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, the bench runs with the queue take checker, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r22 (this machine) the stages to GDS took 4 h 14 min, of which 2 h 24 min in detailed routing on 14 threads (46.4 GiB), 7.6 minutes in the ECO and 18 in its route, and the whole sign-off run 66 minutes; on the earlier machine r18's stages took 2 h 47 min with the router on 8 threads. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r26 (this machine) the stages to GDS took 124.4 minutes, of which 52.4 in detailed routing on 14 threads (45.6 GiB), 5.2 in the ECO and 25.5 in its route (two held rounds), and the whole sign-off run 33.9 minutes. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
 
 Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-clocks-bad` (the clock report on faulty SDCs, which it must reject), `make check-scan`, `make check-latency`, `make prove-mutants` (proofs of the mutant check's survivors, runs/mutants.rst), `make check-queue-takes` and `make check-empty-take-bad` (the bench with a checker of the framer's takes, and a forced take of an empty queue that it must reject), `make image` and `make image-route` (layout pictures), `make route-probe` (the router's memory on a global-routed database up to a share of its first iteration, runs/router_memory.rst), and `make timing-summary` and `make latency-page`, which write doc/timing_summary.rst and doc/latency.rst from a finished sign-off run (`RUN` names the run and `COMMIT` its commit; `make timing-summary-bad` and `make latency-page-bad` show both scripts rejecting a damaged run).
 

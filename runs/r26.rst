@@ -151,11 +151,25 @@ after every check and view has run. The miss stays in signoff/pending
 (run_time). The ECO route no longer needs the free round here, whose 45.8 GiB
 was r25's second peak.
 
+Release bars
+------------
+
+``signoff run signoff/fossano_onu.toml --release -j 12`` ran in a clean clone
+of commit 5bdc88c (this record's parent) whose build folder was r26's; the
+stage stamps of 5bdc88c equal r26's, so the databases are those that it
+builds. It gave SIGNOFF PASS with 29 checks in 31.9 minutes, and its record
+check compared 21 figures with runs/signoff.csv and passed
+(runs/r26/release.txt)::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS fossano_onu: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 Open
 ----
 
 1. The router's memory (run_time in signoff/pending).
 2. The free round stops on DRT-1231 at two untouched SE pins for a cause not
    yet known (eco_access). It is now the last resort after two held rounds.
-3. This run's record names five commits; a release run repeats it from a
-   clean checkout of one commit.
+3. This run's record names five commits. Release 1.0 needs one ``make
+   signoff`` from an empty build folder at a single commit, which repeats
+   these figures; it has not been run.

@@ -37,3 +37,4 @@ r23,whole sign-off run from an empty build folder (SIGNOFF FAIL: electrical; one
 r24,whole sign-off run from an empty build folder (SIGNOFF FAIL: the ECO route's free round left 128916 nets without wires),64.3,0,-74.1,0,0,127885,18360,56502,r24.rst
 r25,ECO onward on r24's routed database (SIGNOFF FAIL: hold at SS -0.49 ps on one scan_in port path),5.7,0,-0.49,0,0,127885,18360,56502,r25.rst
 r26,whole sign-off run from an empty build folder (SIGNOFF PASS; make signoff exits 1 on the router's 45.6 GiB against 40 GB),7.3,0,9.75,0,0,128121,18384,56502,r26.rst
+r26-release,signoff --release on r26's databases at commit 5bdc88c (SIGNOFF PASS; record 21 of 21),7.3,0,9.75,0,0,128121,18384,56502,r26.rst

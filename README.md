@@ -8,13 +8,13 @@ The picture is the final layout of run r26 after its ECO (runs/r26.rst, drawn by
 
 ## Status
 
-Run r26 (runs/r26.rst) is signed off: its whole `signoff run` gave SIGNOFF PASS with 28 checks passing in both modes (func and shift), and the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views pass on its database. The RTL is frozen at commit 57a8180 (see below). r26 ran from an empty build folder on this machine; its stages up to placement ran at commit 17cab72 and the later ones at the commits that fixed the tree stage and the ECO route, the last being 63f2c5d, with unchanged stage stamps for everything that make kept, so its databases are those that 63f2c5d builds. Its stages took 162.7 min, sign-off included, within the 5 h target. One target stays missed: the router peaks at 45.6 GiB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py after every check and view has run. No release run (`signoff run --release` on a clean checkout of one commit) has been made yet. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+Run r26 (runs/r26.rst) is signed off: its whole `signoff run` gave SIGNOFF PASS with 28 checks passing in both modes (func and shift), and the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views pass on its database. The RTL is frozen at commit 57a8180 (see below). r26 ran from an empty build folder on this machine; its stages up to placement ran at commit 17cab72 and the later ones at the commits that fixed the tree stage and the ECO route, the last being 63f2c5d, with unchanged stage stamps for everything that make kept, so its databases are those that 63f2c5d builds. Its stages took 162.7 min, sign-off included, within the 5 h target. One target stays missed: the router peaks at 45.6 GiB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py after every check and view has run. A release run, `signoff run signoff/fossano_onu.toml --release` in a clean clone of commit 5bdc88c reading r26's build folder (whose stage stamps equal 5bdc88c's), gave SIGNOFF PASS with 29 checks, its figures matching runs/signoff.csv (runs/r26/release.txt). 5bdc88c is the release candidate; it becomes release 1.0 once one `make signoff` from an empty build folder at that commit repeats these figures, which has not been run. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r26 (its whole sign-off run in runs/r26/signoff.txt and runs/signoff_r26.csv, the record in runs/signoff.csv), and r15 where r26 has not measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r26: SIGNOFF PASS, 28 pass | runs/r26.rst, runs/signoff_r26.csv |
+| Whole sign-off run | SIGNOFF PASS | r26: SIGNOFF PASS, 28 pass; `--release` on r26's databases at commit 5bdc88c: SIGNOFF PASS, 29 pass | runs/r26.rst, runs/signoff_r26.csv, runs/r26/release.txt |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
 | Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r26) | sign-off gatesim, runs/signoff_r26.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |

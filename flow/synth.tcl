@@ -131,10 +131,13 @@ yosys opt_clean -purge
 # Flat netlist
 # Mapped gates have no names of their own, so each one is named after the
 # instance path that flatten records, and the floorplan can add up unit areas.
+# The list is sorted before numbering, because select lists a module's
+# objects in an order that changed between runs of the same inputs, and the
+# numbers decide the netlist's order and with it the placement.
 yosys flatten -scopename -noscopeinfo
 yosys cd $top
 set gate 0
-foreach path [split [string trim [yosys tee -q -s result.string select -list a:scopename]] "\n"] {
+foreach path [lsort [split [string trim [yosys tee -q -s result.string select -list a:scopename]] "\n"]] {
   regsub "^$top/" $path "" cell
   set scope [string map {" " .} [rtlil::get_attr -string $top $cell scopename]]
   yosys rename $cell $scope.gate$gate

@@ -373,7 +373,7 @@ proc balance_taps {taps buffer step tolerance rounds report} {
     if {$added > 0} {
       detailed_placement
     }
-    global_route -end_incremental
+    global_route -end_incremental -allow_congestion
     if {$added == 0} {
       break
     }

@@ -87,6 +87,11 @@ dict set heads ungated [pin_of $head Y]
 # The last stage is split into taps: each group is cut again into parts of
 # about 350 sinks, and each part gets a tap buffer at its own middle, so that
 # the tree below a tap needs two or three levels.
+# k-means does not balance the groups. A group of more than half as many
+# sinks again is cut once more, because its last stage then drives four or
+# more taps over a wide area: one group of 1,211 sinks put its taps 20 ps
+# behind the other trunks and set the balance target of all clk_core at
+# 350.4 ps on global-route wires.
 set stage_length 140.0
 set group_size 700
 set tap_size 350
@@ -95,8 +100,16 @@ set longest 0.0
 dict for {region head} $heads {
   set loads [loads_of [$head getNet]]
   set head_xy [iterm_xy $head]
-  set index 0
+  set groups {}
   foreach members [cluster_loads $loads $group_size] {
+    if {[llength $members] > 1.5 * $group_size} {
+      lappend groups {*}[cluster_loads $members $group_size]
+    } else {
+      lappend groups $members
+    }
+  }
+  set index 0
+  foreach members $groups {
     lassign [group_centre $members] end_x end_y
     set points [list $head_xy [list $end_x [lindex $head_xy 1]] [list $end_x $end_y]]
     set length [expr {abs($end_x - [lindex $head_xy 0]) + abs($end_y - [lindex $head_xy 1])}]

@@ -18,7 +18,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-queue-takes check-empty-take-bad
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route trunk-image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-queue-takes check-empty-take-bad
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -146,6 +146,10 @@ image: $(BUILD)/3_place.odb flow/image.tcl
 image-route: $(BUILD)/final.odb flow/image.tcl
 	IMAGE_STAGE=final IMAGE_FILE=runs/$(DESIGN)_route.png QT_QPA_PLATFORM=offscreen \
 	  openroad -no_init -no_splash -gui -exit flow/image.tcl
+
+trunk-image: $(BUILD)/final.odb flow/trunk_image.tcl
+	IMAGE_FILE=runs/$(DESIGN)_trunk.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -gui -exit flow/trunk_image.tcl
 
 # Global routing for congestion, outside the stage sequence
 congestion: $(BUILD)/3_place.odb flow/congestion.tcl

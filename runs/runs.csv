@@ -38,3 +38,5 @@ r24,whole sign-off run from an empty build folder (SIGNOFF FAIL: the ECO route's
 r25,ECO onward on r24's routed database (SIGNOFF FAIL: hold at SS -0.49 ps on one scan_in port path),5.7,0,-0.49,0,0,127885,18360,56502,r25.rst
 r26,whole sign-off run from an empty build folder (SIGNOFF PASS; make signoff exits 1 on the router's 45.6 GiB against 40 GB),7.3,0,9.75,0,0,128121,18384,56502,r26.rst
 r26-release,signoff --release on r26's databases at commit 5bdc88c (SIGNOFF PASS; record 21 of 21),7.3,0,9.75,0,0,128121,18384,56502,r26.rst
+r27,tree stage from an empty build folder at commit 0ab564d (stopped: GRT-0116 in the tap balancing's incremental route; synthesis numbered 529 names apart from r26),-5.2,-13.1,33.8,,,120442,17459.5,56502,r27.rst
+r28,grt stage from an empty build folder at commit 7114544 (stopped in detailed routing: one trunk group of 1211 sinks set the balance target at 350.4 ps),-26.3,-114.2,-5.4,0,,128588,18408.3,56502,r28.rst

@@ -18,7 +18,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants check-queue-takes check-empty-take-bad
+.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants prove-take-guard check-queue-takes check-empty-take-bad
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -219,6 +219,11 @@ check-scan: $(BUILD)/3_place.odb
 # Survivors of the mutant check, proved equal on their units, with a control mutant each
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --build $(BUILD)/checks/mutants
+
+# The framer never takes from an empty queue, the assumption of survivor 96's proof. The
+# target fails unless the guard is proved, every control fails and every reach check is hit.
+prove-take-guard:
+	$(PYTHON) scripts/prove_take_guard.py --build $(BUILD)/checks/take_guard
 
 # Bench runs with the queue take checker
 # The checker is bound into the queue manager, and sign-off's bench may not look inside the

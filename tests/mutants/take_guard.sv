@@ -1,0 +1,156 @@
+// Framer and queue manager as the top connects them, for the proof that the framer never
+// starts a read on an empty queue
+module take_guard_model
+  import onu_pkg::*;
+#(
+  parameter string CHECK = "guard",
+  parameter string CHANGE = "none",
+  parameter string WITHOUT = "none"
+)
+(
+  input logic clk_core,
+  input logic framer_clock,
+  input logic queue_clock,
+  input logic core_rst,
+  input logic cross_force,
+  input logic grant_start,
+  input logic grant_soon,
+  input logic framer_wake,
+  input logic queue_wake
+);
+
+  // Nets between the two units
+  logic [QUEUES-1:0]    head_valid;
+  logic [QUEUES-1:0]    head_pending;
+  logic [QUEUES*11-1:0] head_length;
+  logic                 burst;
+  logic                 freeze;
+  logic                 rd_start;
+  logic [2:0]           rd_queue;
+  logic                 rd_next;
+  logic                 rd_abort;
+  logic                 rd_valid;
+  logic [63:0]          rd_data;
+  logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values;
+  logic                 report_settled;
+  logic [31:0]          drop_count;
+  logic                 tx_force;
+  logic                 framer_busy;
+
+  // Gate enables as in onu_clk_rst
+  // cross_force stands for the crossing reset and the forced-open window, framer_wake for
+  // mpcp_tx_pending and the register wake, and queue_wake for every term of the queue
+  // manager's gate. The gate passes an edge when its enable flop was set at the edge
+  // before.
+  logic framer_enable_q;
+  logic queue_enable_q;
+
+  assign tx_force = core_rst || cross_force;
+
+  always_ff @(posedge clk_core) begin
+    framer_enable_q <= grant_soon || framer_busy || framer_wake || tx_force;
+    queue_enable_q <= queue_wake || tx_force;
+  end
+
+  onu_us_bqm u_queue (
+    .clk           (queue_clock),
+    .clk_core      (clk_core),
+    .rst           (core_rst),
+    .burst         (burst),
+    .freeze        (freeze),
+    .head_valid    (head_valid),
+    .head_pending  (head_pending),
+    .head_length   (head_length),
+    .rd_start      (rd_start),
+    .rd_queue      (rd_queue),
+    .rd_next       (rd_next),
+    .rd_abort      (rd_abort),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .report_values (report_values),
+    .report_settled(report_settled),
+    .drop_count    (drop_count)
+  );
+
+  // Control change late: the framer sees head_valid one cycle late, so its wait after a
+  // take is a cycle short. The extra stage steps with the framer's gate, and a reset clears
+  // it even while the gate is closed, so that the control fails on the wait alone.
+  logic [QUEUES-1:0] head_valid_late_q;
+  logic [QUEUES-1:0] framer_head_valid;
+
+  always_ff @(posedge clk_core)
+    if (tx_force)
+      head_valid_late_q <= '0;
+    else if (framer_enable_q)
+      head_valid_late_q <= head_valid;
+
+  assign framer_head_valid = (CHANGE == "late") ? head_valid_late_q : head_valid;
+
+  onu_us_framer u_framer (
+    .clk           (framer_clock),
+    .rst           (core_rst),
+    .flush         (tx_force),
+    .grant_start   (grant_start),
+    .head_valid    (framer_head_valid),
+    .head_pending  (head_pending),
+    .head_length   (head_length),
+    .burst         (burst),
+    .freeze        (freeze),
+    .rd_start      (rd_start),
+    .rd_queue      (rd_queue),
+    .rd_next       (rd_next),
+    .rd_abort      (rd_abort),
+    .rd_valid      (rd_valid),
+    .rd_data       (rd_data),
+    .report_values (report_values),
+    .report_settled(report_settled),
+    .drop_count    (drop_count),
+    .busy          (framer_busy)
+  );
+
+  // Start of the checks
+  // The checks begin after the first edge on which the reset reaches both units. Flops
+  // that no reset clears start anywhere.
+  logic started_q = 1'b0;
+  logic grant_d1_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_rst && framer_enable_q && queue_enable_q)
+      started_q <= 1'b1;
+    grant_d1_q <= grant_start;
+  end
+
+  // Rest of the chip
+  // onu_mpcp_grants sets grant_start and grant_soon on the same edge, and on the next edge
+  // grant_soon stays high through burst_left, which holds the granted length. A grant of
+  // length zero would break the second cycle.
+  always_comb assume (!(grant_start && !grant_soon));
+  if (WITHOUT != "soon") begin : g_soon
+    always_comb assume (!(started_q && grant_d1_q && !grant_soon));
+  end
+
+  // No queue reaches 1023 frames. Every queued frame holds one of the 512 pages, and the
+  // count wraps to 0 at 1024.
+  for (genvar q = 0; q < QUEUES; q++) begin : g_count
+    always_comb assume (!(started_q && (u_queue.count_q[q] == 10'd1023)));
+  end
+
+  // Guard
+  logic [QUEUES-1:0] queue_empty;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_empty
+    assign queue_empty[q] = (u_queue.count_q[q] == 10'd0);
+  end
+
+  if (CHECK == "last") begin : g_last
+    // Reach: a take of the last frame of a queue
+    always_comb assert (!(started_q && rd_start && (u_queue.count_q[rd_queue] == 10'd1)));
+  end else if (CHECK == "later") begin : g_later
+    // Reach: a take of a last frame decided during a burst, after the first
+    always_comb assert (!(started_q && rd_start && (u_framer.select_q == 4'd4)
+                          && (u_queue.count_q[rd_queue] == 10'd1)));
+  end else begin : g_guard
+    always_comb assert (!(started_q && rd_start && queue_empty[rd_queue]));
+  end
+
+endmodule

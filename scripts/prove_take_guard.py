@@ -17,27 +17,35 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Memory of each tool process
 MEMORY = 4 * 1024 ** 3
 
-# Depth of the induction over the invariants, and of the searches for a failure
-INDUCTION = 1
+# Depth of each induction, and of the searches for a failure. The invariants are
+# inductive on their own, and the grant proof needs two steps.
+INDUCTION = {"invariants": 1, "grants": 2}
 DEPTH = 20
 
-# Control change settle: the framer goes from SEL_TAKEN straight to SEL_DATA, so its wait
-# after a take is a cycle short.
+# Design changes of the controls, as edits of a copy of the source: settle takes the
+# framer from SEL_TAKEN straight to SEL_DATA, so its wait after a take is a cycle short,
+# and kept drops the last fresh answer from grant_soon while the difference is not fresh.
 EDITS = {
     "settle": ("rtl/onu_us_framer.sv",
                "        SEL_TAKEN: begin\n          select_q <= SEL_SETTLE;\n",
                "        SEL_TAKEN: begin\n          select_q <= SEL_DATA;\n"),
+    "kept": ("rtl/onu_mpcp_grants.sv",
+             "grant_soon <= (fresh ? head_near : head_near_kept)",
+             "grant_soon <= (fresh ? head_near : 1'b0)"),
 }
 
-# Models: assertion, design change, assumption left out, invariants
+# Models: script, assertion, design change, assumption left out, invariants
 MODELS = {
-    "guard": ("guard", "none", "none", False),
-    "invariants": ("guard", "none", "none", True),
-    "late": ("guard", "late", "none", False),
-    "settle": ("guard", "settle", "none", False),
-    "soon": ("guard", "none", "soon", False),
-    "last": ("last", "none", "none", False),
-    "later": ("later", "none", "none", False),
+    "guard": ("take_guard", "guard", "none", "none", False),
+    "invariants": ("take_guard", "guard", "none", "none", True),
+    "late": ("take_guard", "guard", "late", "none", False),
+    "settle": ("take_guard", "guard", "settle", "none", False),
+    "soon": ("take_guard", "guard", "none", "soon", False),
+    "last": ("take_guard", "last", "none", "none", False),
+    "later": ("take_guard", "later", "none", "none", False),
+    "grants": ("grant_soon", "soon", "none", "none", False),
+    "kept": ("grant_soon", "soon", "kept", "none", False),
+    "zero": ("grant_soon", "start", "none", "none", False),
 }
 
 # Runs: model, engine, expected result, what it shows
@@ -52,6 +60,10 @@ RUNS = [
     ("soon", "bmc", "failed", "without grant_soon after grant_start"),
     ("last", "bmc", "failed", "reach: take of a last frame"),
     ("later", "bmc", "failed", "reach: later take of a last frame"),
+    ("grants", "pdr", "proved", "grant_soon around grant_start"),
+    ("grants", "induction", "proved", "grant_soon around grant_start"),
+    ("kept", "bmc", "failed", "control: head_near_kept left out of grant_soon"),
+    ("zero", "bmc", "failed", "reach: grant start of length zero"),
 ]
 
 
@@ -78,7 +90,7 @@ def run(command, log, limit, env=None):
 
 
 def build(name, build_folder):
-    check, change, without, invariants = MODELS[name]
+    script, check, change, without, invariants = MODELS[name]
     files = json.loads((ROOT / "design.json").read_text())["files"]
 
     if change in EDITS:
@@ -94,7 +106,7 @@ def build(name, build_folder):
     env = dict(os.environ, BUILD=str(build_folder), NAME=name, CHECK=check, CHANGE=change,
                WITHOUT=without, INVARIANTS="1" if invariants else "0", RTL_FILES=" ".join(files))
     log = build_folder / f"{name}.yosys.log"
-    run(["yosys", "-q", "-l", str(log), "-c", "tests/mutants/take_guard.tcl"], build_folder / f"{name}.yosys.out",
+    run(["yosys", "-q", "-l", str(log), "-c", f"tests/mutants/{script}.tcl"], build_folder / f"{name}.yosys.out",
         1200, env)
     if not (build_folder / f"{name}.aig").exists() or not (build_folder / f"{name}.smt2").exists():
         fail(f"model {name} not written, see {log}")
@@ -134,10 +146,11 @@ def prove(name, engine, build_folder, limit):
         return ("failed" if result == "failed" else "undecided"), detail, seconds
 
     # Base case over the first steps, then the induction step
-    text, base_seconds = run(["yosys-smtbmc", "-s", "yices", "-t", str(INDUCTION + 1), f"{model}.smt2"],
+    depth = INDUCTION[name]
+    text, base_seconds = run(["yosys-smtbmc", "-s", "yices", "-t", str(depth + 1), f"{model}.smt2"],
                              build_folder / f"{name}.base.log", limit)
     base = smtbmc_verdict(text)
-    text, step_seconds = run(["yosys-smtbmc", "-s", "yices", "-i", "-t", str(INDUCTION), f"{model}.smt2"],
+    text, step_seconds = run(["yosys-smtbmc", "-s", "yices", "-i", "-t", str(depth), f"{model}.smt2"],
                              log, limit)
     step = smtbmc_verdict(text)
     if base == "failed":
@@ -146,7 +159,7 @@ def prove(name, engine, build_folder, limit):
         result = "proved"
     else:
         result = "undecided"
-    return result, f"k = {INDUCTION}", base_seconds + step_seconds
+    return result, f"k = {depth}", base_seconds + step_seconds
 
 
 def main():
@@ -175,7 +188,7 @@ def main():
 
     if wrong:
         fail(f"{', '.join(wrong)} did not give the expected result, see {build_folder}")
-    print("prove_take_guard: PASS the guard and its invariants are proved, and every control fails")
+    print("prove_take_guard: PASS the guard, its invariants and grant_soon are proved, and every control fails")
 
 
 if __name__ == "__main__":

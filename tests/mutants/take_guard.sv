@@ -113,20 +113,22 @@ module take_guard_model
   // that no reset clears start anywhere.
   logic started_q = 1'b0;
   logic grant_d1_q;
+  logic reset_d1_q;
 
   always_ff @(posedge clk_core) begin
     if (core_rst && framer_enable_q && queue_enable_q)
       started_q <= 1'b1;
     grant_d1_q <= grant_start;
+    reset_d1_q <= core_rst;
   end
 
   // Rest of the chip
   // onu_mpcp_grants sets grant_start and grant_soon on the same edge, and on the next edge
-  // grant_soon stays high through burst_left, which holds the granted length. A grant of
-  // length zero would break the second cycle.
-  always_comb assume (!(grant_start && !grant_soon));
+  // grant_soon stays high through head_near_kept or burst_left, unless a reset clears it.
+  // tests/mutants/grant_soon.sv proves both on that unit.
+  always_comb assume (!(started_q && grant_start && !grant_soon));
   if (WITHOUT != "soon") begin : g_soon
-    always_comb assume (!(started_q && grant_d1_q && !grant_soon));
+    always_comb assume (!(started_q && grant_d1_q && !reset_d1_q && !grant_soon));
   end
 
   // No queue reaches 1023 frames. Every queued frame holds one of the 512 pages, and the

@@ -6,6 +6,7 @@ module take_invariants
   input logic       started,
   input logic       framer_enable,
   input logic       grant_before,
+  input logic       reset_before,
   input logic       framer_busy,
   input logic [9:0] count [QUEUES],
   input logic       head_ok [QUEUES],
@@ -42,6 +43,7 @@ module take_invariants
   // reset that reaches the queue manager alone finds no view of the heads in use.
   always_comb assert (!(started && rd_start && !framer_enable));
   always_comb assert (!(started && grant && !grant_before));
+  always_comb assert (!(started && grant && reset_before));
   always_comb assert (!(started && grant_before && !framer_enable));
   always_comb assert (!(started && active && (select != SEL_START) && !framer_busy));
   always_comb assert (!(started && active && (select != SEL_START) && (select != SEL_SPLIT)
@@ -79,6 +81,7 @@ bind take_guard_model take_invariants u_invariants (
   .started      (started_q),
   .framer_enable(framer_enable_q),
   .grant_before (grant_d1_q),
+  .reset_before (reset_d1_q),
   .framer_busy  (u_framer.busy_q),
   .count        (u_queue.count_q),
   .head_ok      (u_queue.head_ok_q),

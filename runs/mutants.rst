@@ -88,7 +88,7 @@ Survivor 110. The reading above was not quite right. After a reset in the middle
 
 Survivor 96. The queue manager with its REPORT unit is the smallest unit that holds every reader of head_next_q. Its 18 macros are cut out. Their outputs become inputs that both copies share and their pins are compared like outputs, so equal pins keep equal contents. The flops on the gated clock get an enable from a free input, so the proof covers every pattern of the gate beside clk_core. Two additions were needed.
 
-* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's own assertion checks takes from a queue of two frames or more in every bench run. The empty case is checked by a separate build of the bench (see The framer assumption in simulation, below), and the assumption itself is not proved.
+* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's own assertion checks takes from a queue of two frames or more in every bench run. The empty case is checked by a separate build of the bench (see The framer assumption in simulation, below), and the assumption is now proved on the framer and the queue manager together, under one assumption on the frame counts (see Proof of the take guard, below).
 * When a take empties queue 1, the mutant's stale head_next_q goes to the REPORT unit as take_next and ends in the pointer of a closed tracker (all_q set), which nothing reads. The views in tests/mutants/queue_views.sv show each such register only where it is read: head_next_q[1] while two frames or more are queued, a pointer while its tracker is open, take_next_q and next_q unless the take emptied the queue, and look_page_q while the tracker looked at is open. With these views and the assumption, an induction over two cycles closes.
 
 Checks on this commit
@@ -101,7 +101,7 @@ The bench is unchanged, and the mutant check gives the same figures and the same
     control pass 90 % (at least 70), 18 of 20 caught (1 others proved equivalent)
     PASS  bench        17 of 17 items passed, 86 s
 
-The eleven bench runs take 15.1 s of simulation together on an idle machine and 21.8 s beside the proofs (limit 40 s). Survivor 96 stays proved only under the framer assumption above.
+The eleven bench runs take 15.1 s of simulation together on an idle machine and 21.8 s beside the proofs (limit 40 s). Survivor 96 was then proved only under the framer assumption above, which Proof of the take guard, below, discharges.
 
 The framer assumption in simulation
 -----------------------------------
@@ -215,7 +215,7 @@ The take wraps the count of queue 7 to 1023, and the upstream side never recover
 
 Our first version of the demonstration forced the take at core cycle 401, while the queue manager's clock was stopped. The count stayed at 0 and nothing else in the run failed, but the checker still gave its error, because it judges every clk_core cycle as the proof's assumption does.
 
-What this shows is that no take from an empty queue occurs in the eleven bench cases, 123 cycles of rd_start in all and 61 of them on a queue's last frame. It is not a proof. Survivor 96 is still proved equal only under the assumption, and the check covers only the stimulus that the cases give. Sign-off's bench, gate-level and mutant runs do not carry the checker, and a netlist has no onu_us_bqm to bind into anyway. A proof of the assumption needs the framer and the queue manager together. The attempt below did not close.
+What this shows is that no take from an empty queue occurs in the eleven bench cases, 123 cycles of rd_start in all and 61 of them on a queue's last frame. It is not a proof, and it covers only the stimulus that the cases give. Sign-off's bench, gate-level and mutant runs do not carry the checker, and a netlist has no onu_us_bqm to bind into anyway. A proof of the assumption needs the framer and the queue manager together. The first attempt below did not close, and the second one did.
 
 An attempt to prove the framer assumption
 -----------------------------------------
@@ -244,4 +244,165 @@ With those assumptions the searches stayed undecided, on one thread each:
 
 The control (the framer sees each head_valid one cycle late, so its two-cycle wait after a take is a cycle short) found no failure in 24 and 38 cycles on the two models. By reading, its shortest failure takes about 45 cycles: a reset, a commit, a grant, a first take and two evaluation takes of eight steps each. The control was therefore never seen to fail, and the setup is not validated either.
 
-Even a closed proof would only have moved the open item from the guard to the first and third assumptions. A smaller model of the scheduler alone (its select, scan and evaluation state, the take request, the seen and fresh flags, and the queue manager's head and count registers), with strengthening invariants such as a valid head implying a nonzero count, is the next step. The guard stays unproved, and survivor 96 stays proved only under it.
+Even a closed proof would only have moved the open item from the guard to the first and third assumptions. A smaller model of the scheduler alone (its select, scan and evaluation state, the take request, the seen and fresh flags, and the queue manager's head and count registers), with strengthening invariants such as a valid head implying a nonzero count, is the next step. This attempt left the guard unproved. The next section closes it with such a model.
+
+Proof of the take guard
+-----------------------
+
+The guard !(rd_start && queue_empty[rd_queue]) is now proved on the framer and the queue manager together, in every cycle after the first edge on which a reset reaches both units. The one assumption left is that no queue holds 1023 frames. ``make prove-take-guard`` runs the proof, its controls and its reach checks through scripts/prove_take_guard.py, and it fails on any result other than the expected one, an undecided run included. The whole target takes about 50 s at two processes and under 200 MB.
+
+Model
+~~~~~
+
+tests/mutants/take_guard.sv connects onu_us_bqm and onu_us_framer as the top does, with the framer's flush on tx_force and rd_abort back to the queue manager. tests/mutants/take_guard.tcl reads it with read_slang and gives every flop of each unit, memories included, the enable of its gate before moving it to clk_core. The enable flops follow onu_clk_rst. The framer's gate takes grant_soon, the framer's own busy output, tx_force and a free term for mpcp_tx_pending and the register wake. The queue manager's gate takes tx_force and a free term for the rest. tx_force is core_rst or a free term for the crossing reset and the forced-open window. Every other input of the two units is free in every cycle.
+
+We then cut the datapaths to free inputs. Cutting a net only adds behaviour, so a guard proved on the cut model holds on the units.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Nets cut to free inputs
+     - What stays
+   * - onu_us_bqm
+     - commit_valid and commit_queue of the ingress, the descriptor responses and request pages, the other requesters of the descriptor arbiter, abort_q, the eight eligibility terms of head_valid
+     - frame counts, head_ok_q, refresh_q and the refresh handshake, the arbiter, so a refresh read is granted only while it is asked for
+   * - onu_us_framer
+     - the fit test (eval_fits, scan_fits_room), eval_step_q, the grant compares, stamp_valid, quiet, oam_done, the emitter's write, consume and tail terms, the job count
+     - select, scan and take state, grant_q, active_q, busy_q, emit_q, so a burst still ends only in SEL_DONE
+   * - onu_us_fit
+     - the slot and valid of the pipeline's last stage
+     - fresh_q, which is still cleared when its head goes away
+
+With eval_step_q free, an evaluation may end after any number of steps, which keeps the failures of the controls short. The model has 184 latches and 6,425 AND gates in ABC, against 3,767 latches and 50k gates for the whole pair of the earlier attempt.
+
+Assumptions
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Assumption
+     - Reason in the RTL
+     - How it is checked
+   * - grant_soon is high in the cycle of grant_start
+     - onu_mpcp_grants sets both from match on the same edge
+     - proved on onu_mpcp_grants
+   * - grant_soon is high in the cycle after grant_start, unless the reset was high in between
+     - head_near_kept keeps the answer of the head that matched, and burst_left holds the granted length
+     - proved on onu_mpcp_grants
+   * - no queue reaches 1023 frames
+     - every queued frame holds at least one of the 512 pages, and the count would wrap to 0 at 1024
+     - not checked
+
+tests/mutants/grant_soon.sv proves the first two on onu_mpcp_grants with every input free, from its first reset on. onu_mpcp feeds the unit from clk_core and core_rst and passes grant_start and grant_soon straight to the top, so the facts hold for the nets of the model. Grants of length zero do start (a reach check finds one at step 5), and the proof covers them, because burst_left is not needed while head_near_kept is high.
+
+Two assumptions of the earlier attempt are gone. The framer's gate is now derived rather than assumed open during a take. A first take is decided from grant_q, one cycle after grant_start, so grant_soon holds the gate open for it. A later take comes from SEL_EVAL, where busy_q has been high since SEL_SPLIT. The two-edge reset is not needed either, because only an idle framer can miss an edge, so a reset that reaches the queue manager alone finds no view of the heads in use. The checks still begin only at the first edge on which a reset reaches both units, which reset_sync's two edges give on the first reset after power-up.
+
+Invariants
+~~~~~~~~~~
+
+pdr proves the guard alone in about 11 s. For a check that does not rest on a single engine, tests/mutants/take_invariants.sv states 55 invariants, and the guard with them is inductive in one step. We found them from the counterexamples to induction that yosys-smtbmc gave. One was a state with head_ok_q and refresh_q both set, which a take on the edge of a refresh response could turn into a valid head on an empty queue, and which no run reaches.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Invariants
+     - Count
+   * - Framer's gate
+     - the gate is open in every cycle of rd_start and in the cycle after grant_start, grant_q follows a grant_start without a reset, busy_q is set after SEL_START and the gate is open after SEL_SPLIT
+     - 6
+   * - Queue manager
+     - head_ok_q and refresh_q each imply a nonzero count and exclude each other, refresh_wait_q implies refresh_busy_q, and refresh_busy_q implies refresh_q of its queue
+     - 26
+   * - Scheduler
+     - select_q holds a valid code, active_q is set outside SEL_IDLE, take_q only in SEL_START, EM_FILL only in SEL_DONE, rd_start only in SEL_START and SEL_TAKEN
+     - 5
+   * - Heads acted on
+     - the queue of rd_start, the queue evaluated in SEL_EVAL, every head_seen_q bit in SEL_DATA and every fresh flag in SEL_IDLE with grant_q have head_ok_q set
+     - 18
+
+Results
+~~~~~~~
+
+The last run of the target printed::
+
+    guard        pdr        proved     proved                    10.7  guard alone
+    invariants   induction  proved     proved     k = 1           0.3  guard and invariants
+    settle       bmc        failed     failed     step 10         4.0  control: SEL_SETTLE skipped
+    prove_take_guard: PASS the guard, its invariants and grant_soon are proved, and every control fails
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Engine
+     - Result
+     - Seconds
+   * - guard alone
+     - ABC pdr
+     - proved
+     - 10.7
+   * - guard and invariants
+     - ABC pdr
+     - proved
+     - 0.7
+   * - guard and invariants
+     - yosys-smtbmc with yices, induction over 1 step and a base case of 2
+     - proved
+     - 0.3
+   * - grant_soon on onu_mpcp_grants
+     - ABC pdr
+     - proved
+     - 0.1
+   * - grant_soon on onu_mpcp_grants
+     - yosys-smtbmc, induction over 2 steps
+     - proved
+     - 0.3
+
+Controls and reach checks
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each control is a wrong design change, and each reach check asks for a case the guard is about. All are expected to fail, the controls with pdr, the engine of the proof, and with a bounded search of 20 steps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Change or goal
+     - pdr
+     - Bounded search
+   * - late
+     - the framer sees head_valid one cycle late, through an extra stage that steps with its gate
+     - fails in frame 12, 13.2 s
+     - fails at step 11, 9.5 s
+   * - settle
+     - SEL_TAKEN goes straight to SEL_DATA, in an edited copy of onu_us_framer.sv
+     - fails in frame 14, 2.7 s
+     - fails at step 10, 4.0 s
+   * - kept
+     - head_near_kept left out of grant_soon, in an edited copy of onu_mpcp_grants.sv
+     - not run
+     - fails at step 6, 0.3 s
+   * - soon
+     - the guard without grant_soon in the cycle after grant_start
+     - not run
+     - fails at step 5, 0.3 s
+   * - last, later
+     - a take of a queue's last frame, as the first take and as a later one
+     - not run
+     - reached at steps 4 and 7
+   * - zero
+     - a grant start of length zero
+     - not run
+     - reached at step 5
+
+The traces of late and settle show the hazard the two-cycle wait exists for. The framer takes the last frame of queue 7 from SEL_EVAL, its next SEL_DATA still sees head_seen_q[7] from before the take, and the next evaluation takes from the empty queue. The soon trace is the gate hazard of the earlier attempt. The framer's gate closes with rd_start high, and the queue manager takes in every cycle until the queue is empty.
+
+Our first version of late failed at step 3, because its extra stage had no reset and still held a head from before it. With the framer's reset it failed at step 6 through a reset edge that reached the queue manager but not the closed framer gate, while the stage kept an old head_valid. The stage now clears on every reset, so the control fails on the wait alone. A first control for the grant proof left match out of grant_soon and did not fail in 20 steps. By reading, head_near is already high in the cycle of a match. The kept control fails on a grant of length zero, where burst_left is 0 in the cycle after the match.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. The link between the grant proof and the guard proof rests on reading onu_mpcp and the top, not on one model. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs.

@@ -19,8 +19,8 @@ DEPTH = 16
 
 # Register correspondence before the proof proper, by induction over the given frames. The
 # REPORT unit needs six, from the pick of an event to its write. The queue manager's proof
-# keeps the framer assumption in its induction (-c). That assumption is only checked in
-# simulation, by make check-queue-takes.
+# keeps the framer assumption in its induction (-c). make prove-take-guard proves that
+# assumption on the framer and the queue manager together.
 REDUCTION = {3: "scorr -F 6", 96: "scorr -c -F 2", 110: "strash; &get; &scorr -F 6; &put"}
 
 

@@ -254,7 +254,7 @@ The guard !(rd_start && queue_empty[rd_queue]) is now proved on the framer and t
 Model
 ~~~~~
 
-tests/mutants/take_guard.sv connects onu_us_bqm and onu_us_framer as the top does, with the framer's flush on tx_force and rd_abort back to the queue manager. tests/mutants/take_guard.tcl reads it with read_slang and gives every flop of each unit, memories included, the enable of its gate before moving it to clk_core. The enable flops follow onu_clk_rst. The framer's gate takes grant_soon, the framer's own busy output, tx_force and a free term for mpcp_tx_pending and the register wake. The queue manager's gate takes tx_force and a free term for the rest. tx_force is core_rst or a free term for the crossing reset and the forced-open window. Every other input of the two units is free in every cycle.
+tests/mutants/take_guard.sv connects onu_us_bqm and onu_us_framer as the top does, with the framer's flush on tx_force and rd_abort back to the queue manager. tests/mutants/take_guard.tcl reads it with read_slang and gives every flop of each unit, memories included, the enable of its gate before moving it to clk_core. The enable flops follow onu_clk_rst. The framer's gate takes grant_soon, the framer's own busy output, tx_force and a free term for mpcp_tx_pending and the register wake. The queue manager's gate takes tx_force and a free term for the rest. tx_force is core_rst or a free term for the crossing reset and the forced-open window. Every other input of the two units is free in every cycle, and so is every value that the RTL leaves undefined. Flops without a reset start anywhere.
 
 We then cut the datapaths to free inputs. Cutting a net only adds behaviour, so a guard proved on the cut model holds on the units.
 
@@ -405,4 +405,4 @@ Our first version of late failed at step 3, because its extra stage had no reset
 What stays open
 ~~~~~~~~~~~~~~~
 
-The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. The link between the grant proof and the guard proof rests on reading onu_mpcp and the top, not on one model. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs.
+The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the model without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. The link between the grant proof and the guard proof rests on reading onu_mpcp and the top, not on one model. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this commit still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.

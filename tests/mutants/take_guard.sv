@@ -148,7 +148,7 @@ module take_guard_model
     // Reach: a take of the last frame of a queue
     always_comb assert (!(started_q && rd_start && (u_queue.count_q[rd_queue] == 10'd1)));
   end else if (CHECK == "later") begin : g_later
-    // Reach: a take of a last frame decided during a burst, after the first
+    // Reach: a take of a last frame from SEL_TAKEN, decided during a burst
     always_comb assert (!(started_q && rd_start && (u_framer.select_q == 4'd4)
                           && (u_queue.count_q[rd_queue] == 10'd1)));
   end else begin : g_guard

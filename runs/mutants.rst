@@ -88,7 +88,7 @@ Survivor 110. The reading above was not quite right. After a reset in the middle
 
 Survivor 96. The queue manager with its REPORT unit is the smallest unit that holds every reader of head_next_q. Its 18 macros are cut out. Their outputs become inputs that both copies share and their pins are compared like outputs, so equal pins keep equal contents. The flops on the gated clock get an enable from a free input, so the proof covers every pattern of the gate beside clk_core. Two additions were needed.
 
-* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's own assertion checks takes from a queue of two frames or more in every bench run. The empty case is checked by a separate build of the bench (see The framer assumption in simulation, below), and the assumption is now proved on the framer and the queue manager together, under one assumption on the frame counts (see Proof of the take guard, below).
+* The proof assumes that the framer asserts rd_start only for a queue that holds a frame. By reading, the unit can differ without it, because a take from an empty queue copies head_next_q into head_first_q. A bounded search without the assumption reached only 9 cycles in 1000 s, too few to show such a case. The framer reads head_valid only through its own registers (head_seen_q and the fresh flags of onu_us_fit) and waits two cycles after a take before it looks at the queues again (SEL_TAKEN and SEL_SETTLE). The queue manager's own assertion checks takes from a queue of two frames or more in every bench run. The empty case is checked by a separate build of the bench (see The framer assumption in simulation, below), and the assumption is now proved on the framer, the queue manager and the grant list together, under one assumption on the frame counts (see Proof of the take guard, below).
 * When a take empties queue 1, the mutant's stale head_next_q goes to the REPORT unit as take_next and ends in the pointer of a closed tracker (all_q set), which nothing reads. The views in tests/mutants/queue_views.sv show each such register only where it is read: head_next_q[1] while two frames or more are queued, a pointer while its tracker is open, take_next_q and next_q unless the take emptied the queue, and look_page_q while the tracker looked at is open. With these views and the assumption, an induction over two cycles closes.
 
 Checks on this commit
@@ -249,12 +249,12 @@ Even a closed proof would only have moved the open item from the guard to the fi
 Proof of the take guard
 -----------------------
 
-The guard !(rd_start && queue_empty[rd_queue]) is now proved on the framer and the queue manager together, in every cycle after the first edge on which a reset reaches both units. The one assumption left is that no queue holds 1023 frames. ``make prove-take-guard`` runs the proof, its controls and its reach checks through scripts/prove_take_guard.py, and it fails on any result other than the expected one, an undecided run included. The whole target takes about 50 s at two processes and under 200 MB.
+The guard !(rd_start && queue_empty[rd_queue]) is now proved on the framer, the queue manager and the grant list together, in every cycle after the first edge on which a reset reaches both units. The one assumption left is that no queue holds 1023 frames. ``make prove-take-guard`` runs the proof, its controls and its reach checks through scripts/prove_take_guard.py, and it fails on any result other than the expected one, an undecided run included. The whole target takes about three minutes at two processes and under 200 MB.
 
 Model
 ~~~~~
 
-tests/mutants/take_guard.sv connects onu_us_bqm and onu_us_framer as the top does, with the framer's flush on tx_force and rd_abort back to the queue manager. tests/mutants/take_guard.tcl reads it with read_slang and gives every flop of each unit, memories included, the enable of its gate before moving it to clk_core. The enable flops follow onu_clk_rst. The framer's gate takes grant_soon, the framer's own busy output, tx_force and a free term for mpcp_tx_pending and the register wake. The queue manager's gate takes tx_force and a free term for the rest. tx_force is core_rst or a free term for the crossing reset and the forced-open window. Every other input of the two units is free in every cycle, and so is every value that the RTL leaves undefined. Flops without a reset start anywhere.
+tests/mutants/take_guard.sv connects onu_us_bqm, onu_us_framer and onu_mpcp_grants as the top and onu_mpcp do, with the framer's flush on tx_force and rd_abort back to the queue manager. tests/mutants/take_guard.tcl reads it with read_slang and gives every flop of the framer and of the queue manager, memories included, the enable of its gate before moving it to clk_core. The grant list runs on clk_core, as in the chip. The enable flops follow onu_clk_rst. The framer's gate takes grant_soon, the framer's own busy output, tx_force and a free term for mpcp_tx_pending and the register wake. The queue manager's gate takes tx_force and a free term for the rest. tx_force is core_rst or a free term for the crossing reset and the forced-open window. Every other input of the three units is free in every cycle, and so is every value that the RTL leaves undefined. Flops without a reset start anywhere.
 
 We then cut the datapaths to free inputs. Cutting a net only adds behaviour, so a guard proved on the cut model holds on the units.
 
@@ -273,8 +273,11 @@ We then cut the datapaths to free inputs. Cutting a net only adds behaviour, so 
    * - onu_us_fit
      - the slot and valid of the pipeline's last stage
      - fresh_q, which is still cleared when its head goes away
+   * - onu_mpcp_grants
+     - nothing
+     - the whole unit
 
-With eval_step_q free, an evaluation may end after any number of steps, which keeps the failures of the controls short. The model has 184 latches and 6,425 AND gates in ABC, against 3,767 latches and 50k gates for the whole pair of the earlier attempt.
+With eval_step_q free, an evaluation may end after any number of steps, which keeps the failures of the controls short. The model has 491 latches and 19,108 AND gates in ABC, 307 latches of them in the grant list, against 3,767 latches and 50k gates for the pair of the earlier attempt.
 
 Assumptions
 ~~~~~~~~~~~
@@ -285,24 +288,16 @@ Assumptions
    * - Assumption
      - Reason in the RTL
      - How it is checked
-   * - grant_soon is high in the cycle of grant_start
-     - onu_mpcp_grants sets both from match on the same edge
-     - proved on onu_mpcp_grants
-   * - grant_soon is high in the cycle after grant_start, unless the reset was high in between
-     - head_near_kept keeps the answer of the head that matched, and burst_left holds the granted length
-     - proved on onu_mpcp_grants
    * - no queue reaches 1023 frames
      - every queued frame holds at least one of the 512 pages, and the count would wrap to 0 at 1024
      - not checked
 
-tests/mutants/grant_soon.sv proves the first two on onu_mpcp_grants with every input free, from its first reset on. onu_mpcp feeds the unit from clk_core and core_rst and passes grant_start and grant_soon straight to the top, so the facts hold for the nets of the model. Grants of length zero do start (a reach check finds one at step 5), and the proof covers them, because burst_left is not needed while head_near_kept is high.
-
-Two assumptions of the earlier attempt are gone. The framer's gate is now derived rather than assumed open during a take. A first take is decided from grant_q, one cycle after grant_start, so grant_soon holds the gate open for it. A later take comes from SEL_EVAL, where busy_q has been high since SEL_SPLIT. The two-edge reset is not needed either, because only an idle framer can miss an edge, so a reset that reaches the queue manager alone finds no view of the heads in use. The checks still begin only at the first edge on which a reset reaches both units, which reset_sync's two edges give on the first reset after power-up.
+All three assumptions of the earlier attempt are gone or derived. The framer's gate is open during a take by the RTL. A first take is decided from grant_q, one cycle after grant_start, and onu_mpcp_grants keeps grant_soon high in the cycle of a match and in the next, through head_near_kept even for a grant of length zero. A later take comes from SEL_EVAL, where busy_q has been high since SEL_SPLIT. The two-edge reset is not needed, because only an idle framer can miss an edge, so a reset that reaches the queue manager alone finds no view of the heads in use. The checks still begin only at the first edge on which a reset reaches both units, which reset_sync's two edges give on the first reset after power-up.
 
 Invariants
 ~~~~~~~~~~
 
-pdr proves the guard alone in about 11 s. For a check that does not rest on a single engine, tests/mutants/take_invariants.sv states 55 invariants, and the guard with them is inductive in one step. We found them from the counterexamples to induction that yosys-smtbmc gave. One was a state with head_ok_q and refresh_q both set, which a take on the edge of a refresh response could turn into a valid head on an empty queue, and which no run reaches.
+pdr proves the guard alone in about 30 s. For a check that does not rest on a single engine, tests/mutants/take_invariants.sv states 55 invariants, and the guard with them is proved by induction over three steps. The grant list needs the three steps, since the invariants say nothing of its inside, and the framer and queue manager alone were inductive in one. We found the invariants from the counterexamples to induction that yosys-smtbmc gave. One was a state with head_ok_q and refresh_q both set, which no run reaches, and in which a take on the edge of a refresh response leaves a valid head on an empty queue.
 
 .. list-table::
    :header-rows: 1
@@ -328,10 +323,10 @@ Results
 
 The last run of the target printed::
 
-    guard        pdr        proved     proved                    10.7  guard alone
-    invariants   induction  proved     proved     k = 1           0.3  guard and invariants
-    settle       bmc        failed     failed     step 10         4.0  control: SEL_SETTLE skipped
-    prove_take_guard: PASS the guard, its invariants and grant_soon are proved, and every control fails
+    guard        pdr        proved     proved                    30.1  guard alone
+    invariants   induction  proved     proved     k = 3           0.6  guard and invariants
+    kept         bmc        failed     failed     step 8          1.3  control: head_near_kept left out of grant_soon
+    prove_take_guard: PASS the guard and its invariants are proved, and every control fails
 
 .. list-table::
    :header-rows: 1
@@ -343,23 +338,15 @@ The last run of the target printed::
    * - guard alone
      - ABC pdr
      - proved
-     - 10.7
+     - 30.1
    * - guard and invariants
      - ABC pdr
      - proved
-     - 0.7
+     - 0.8
    * - guard and invariants
-     - yosys-smtbmc with yices, induction over 1 step and a base case of 2
+     - yosys-smtbmc with yices, induction over 3 steps and a base case of 4
      - proved
-     - 0.3
-   * - grant_soon on onu_mpcp_grants
-     - ABC pdr
-     - proved
-     - 0.1
-   * - grant_soon on onu_mpcp_grants
-     - yosys-smtbmc, induction over 2 steps
-     - proved
-     - 0.3
+     - 0.6
 
 Controls and reach checks
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -375,34 +362,30 @@ Each control is a wrong design change, and each reach check asks for a case the 
      - Bounded search
    * - late
      - the framer sees head_valid one cycle late, through an extra stage that steps with its gate
-     - fails in frame 12, 13.2 s
-     - fails at step 11, 9.5 s
+     - fails in frame 25, 125.5 s
+     - fails at step 15, 51.1 s
    * - settle
      - SEL_TAKEN goes straight to SEL_DATA, in an edited copy of onu_us_framer.sv
-     - fails in frame 14, 2.7 s
-     - fails at step 10, 4.0 s
+     - fails in frame 42, 9.0 s
+     - fails at step 14, 26.8 s
    * - kept
      - head_near_kept left out of grant_soon, in an edited copy of onu_mpcp_grants.sv
-     - not run
-     - fails at step 6, 0.3 s
-   * - soon
-     - the guard without grant_soon in the cycle after grant_start
-     - not run
-     - fails at step 5, 0.3 s
+     - fails in frame 15, 2.6 s
+     - fails at step 8, 1.3 s
    * - last, later
      - a take of a queue's last frame, as the first take and as a later one
      - not run
-     - reached at steps 4 and 7
+     - reached at steps 7 and 11
    * - zero
      - a grant start of length zero
      - not run
      - reached at step 5
 
-The traces of late and settle show the hazard the two-cycle wait exists for. The framer takes the last frame of queue 7 from SEL_EVAL, its next SEL_DATA still sees head_seen_q[7] from before the take, and the next evaluation takes from the empty queue. The soon trace is the gate hazard of the earlier attempt. The framer's gate closes with rd_start high, and the queue manager takes in every cycle until the queue is empty.
+The traces of late and settle show the hazard the two-cycle wait exists for. The framer takes the last frame of queue 7 from SEL_EVAL, its next SEL_DATA still sees head_seen_q[7] from before the take, and the next evaluation takes from the empty queue. The kept trace is the gate hazard of the earlier attempt. A grant of length zero leaves burst_left at 0, so grant_soon falls in the cycle after the match, the framer's gate closes with rd_start high, and the queue manager takes in every cycle until the queue is empty.
 
-Our first version of late failed at step 3, because its extra stage had no reset and still held a head from before it. With the framer's reset it failed at step 6 through a reset edge that reached the queue manager but not the closed framer gate, while the stage kept an old head_valid. The stage now clears on every reset, so the control fails on the wait alone. A first control for the grant proof left match out of grant_soon and did not fail in 20 steps. By reading, head_near is already high in the cycle of a match. The kept control fails on a grant of length zero, where burst_left is 0 in the cycle after the match.
+We first proved the guard on the framer and queue manager alone, with grant_start and grant_soon free under two assumptions, and proved those on onu_mpcp_grants by itself. The combined model does without the assumptions, and the separate proof was dropped. Our first version of late failed at step 3, because its extra stage had no reset and still held a head from before it. With the framer's reset it failed at step 6 through a reset edge that reached the queue manager but not the closed framer gate, while the stage kept an old head_valid. The stage now clears on every reset, so the control fails on the wait alone. A first control for the grant list left match out of grant_soon and did not fail in 20 steps. By reading, head_near is already high in the cycle of a match.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the model without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. The link between the grant proof and the guard proof rests on reading onu_mpcp and the top, not on one model. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this commit still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.
+The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the smaller model without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this branch still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.

@@ -20,7 +20,7 @@ DEPTH = 16
 # Register correspondence before the proof proper, by induction over the given frames. The
 # REPORT unit needs six, from the pick of an event to its write. The queue manager's proof
 # keeps the framer assumption in its induction (-c). make prove-take-guard proves that
-# assumption on the framer and the queue manager together.
+# assumption on the framer, the queue manager and the grant list together.
 REDUCTION = {3: "scorr -F 6", 96: "scorr -c -F 2", 110: "strash; &get; &scorr -F 6; &put"}
 
 

@@ -17,9 +17,8 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 # Memory of each tool process
 MEMORY = 4 * 1024 ** 3
 
-# Depth of each induction, and of the searches for a failure. The invariants are
-# inductive on their own, and the grant proof needs two steps.
-INDUCTION = {"invariants": 1, "grants": 2}
+# Depth of the induction over the invariants, and of the searches for a failure
+INDUCTION = 3
 DEPTH = 20
 
 # Design changes of the controls, as edits of a copy of the source: settle takes the
@@ -34,18 +33,16 @@ EDITS = {
              "grant_soon <= (fresh ? head_near : 1'b0)"),
 }
 
-# Models: script, assertion, design change, assumption left out, invariants
+# Models: assertion, design change, invariants
 MODELS = {
-    "guard": ("take_guard", "guard", "none", "none", False),
-    "invariants": ("take_guard", "guard", "none", "none", True),
-    "late": ("take_guard", "guard", "late", "none", False),
-    "settle": ("take_guard", "guard", "settle", "none", False),
-    "soon": ("take_guard", "guard", "none", "soon", False),
-    "last": ("take_guard", "last", "none", "none", False),
-    "later": ("take_guard", "later", "none", "none", False),
-    "grants": ("grant_soon", "soon", "none", "none", False),
-    "kept": ("grant_soon", "soon", "kept", "none", False),
-    "zero": ("grant_soon", "start", "none", "none", False),
+    "guard": ("guard", "none", False),
+    "invariants": ("guard", "none", True),
+    "late": ("guard", "late", False),
+    "settle": ("guard", "settle", False),
+    "kept": ("guard", "kept", False),
+    "last": ("last", "none", False),
+    "later": ("later", "none", False),
+    "zero": ("zero", "none", False),
 }
 
 # Runs: model, engine, expected result, what it shows
@@ -57,12 +54,10 @@ RUNS = [
     ("late", "bmc", "failed", "control: head_valid seen a cycle late"),
     ("settle", "pdr", "failed", "control: SEL_SETTLE skipped"),
     ("settle", "bmc", "failed", "control: SEL_SETTLE skipped"),
-    ("soon", "bmc", "failed", "without grant_soon after grant_start"),
+    ("kept", "pdr", "failed", "control: head_near_kept left out of grant_soon"),
+    ("kept", "bmc", "failed", "control: head_near_kept left out of grant_soon"),
     ("last", "bmc", "failed", "reach: take of a last frame"),
     ("later", "bmc", "failed", "reach: later take of a last frame"),
-    ("grants", "pdr", "proved", "grant_soon around grant_start"),
-    ("grants", "induction", "proved", "grant_soon around grant_start"),
-    ("kept", "bmc", "failed", "control: head_near_kept left out of grant_soon"),
     ("zero", "bmc", "failed", "reach: grant start of length zero"),
 ]
 
@@ -90,7 +85,7 @@ def run(command, log, limit, env=None):
 
 
 def build(name, build_folder):
-    script, check, change, without, invariants = MODELS[name]
+    check, change, invariants = MODELS[name]
     files = json.loads((ROOT / "design.json").read_text())["files"]
 
     if change in EDITS:
@@ -104,9 +99,9 @@ def build(name, build_folder):
         change = "none"
 
     env = dict(os.environ, BUILD=str(build_folder), NAME=name, CHECK=check, CHANGE=change,
-               WITHOUT=without, INVARIANTS="1" if invariants else "0", RTL_FILES=" ".join(files))
+               INVARIANTS="1" if invariants else "0", RTL_FILES=" ".join(files))
     log = build_folder / f"{name}.yosys.log"
-    run(["yosys", "-q", "-l", str(log), "-c", f"tests/mutants/{script}.tcl"], build_folder / f"{name}.yosys.out",
+    run(["yosys", "-q", "-l", str(log), "-c", "tests/mutants/take_guard.tcl"], build_folder / f"{name}.yosys.out",
         1200, env)
     if not (build_folder / f"{name}.aig").exists() or not (build_folder / f"{name}.smt2").exists():
         fail(f"model {name} not written, see {log}")
@@ -146,7 +141,7 @@ def prove(name, engine, build_folder, limit):
         return ("failed" if result == "failed" else "undecided"), detail, seconds
 
     # Base case over the first steps, then the induction step
-    depth = INDUCTION[name]
+    depth = INDUCTION
     text, base_seconds = run(["yosys-smtbmc", "-s", "yices", "-t", str(depth + 1), f"{model}.smt2"],
                              build_folder / f"{name}.base.log", limit)
     base = smtbmc_verdict(text)
@@ -188,7 +183,7 @@ def main():
 
     if wrong:
         fail(f"{', '.join(wrong)} did not give the expected result, see {build_folder}")
-    print("prove_take_guard: PASS the guard, its invariants and grant_soon are proved, and every control fails")
+    print("prove_take_guard: PASS the guard and its invariants are proved, and every control fails")
 
 
 if __name__ == "__main__":

@@ -1,8 +1,9 @@
 // Assumption and views for the proof of the head_next_q mutant of the queue manager
 
 // The framer starts a read only on a queue that holds a frame. make prove-take-guard
-// proves it on the framer and the queue manager together, and the bench checks the same
-// condition with tb/queue_take_check.sv in every case of make check-queue-takes.
+// proves it on the framer, the queue manager and the grant list together, and the bench
+// checks the same condition with tb/queue_take_check.sv in every case of make
+// check-queue-takes.
 module take_guard (
   input logic       rd_start,
   input logic [2:0] rd_queue,

@@ -1,11 +1,10 @@
-// Framer and queue manager as the top connects them, for the proof that the framer never
-// starts a read on an empty queue
+// Framer, queue manager and grant list as the top connects them, for the proof that the
+// framer never starts a read on an empty queue
 module take_guard_model
   import onu_pkg::*;
 #(
   parameter string CHECK = "guard",
-  parameter string CHANGE = "none",
-  parameter string WITHOUT = "none"
+  parameter string CHANGE = "none"
 )
 (
   input logic clk_core,
@@ -13,8 +12,6 @@ module take_guard_model
   input logic queue_clock,
   input logic core_rst,
   input logic cross_force,
-  input logic grant_start,
-  input logic grant_soon,
   input logic framer_wake,
   input logic queue_wake
 );
@@ -36,6 +33,24 @@ module take_guard_model
   logic [31:0]          drop_count;
   logic                 tx_force;
   logic                 framer_busy;
+  logic                 grant_start;
+  logic                 grant_soon;
+  logic [15:0]          grant_length;
+  logic                 grant_force_report;
+  logic                 grant_discovery;
+
+  // Grant list
+  // grant_start and grant_soon come from onu_mpcp_grants on clk_core, as onu_mpcp connects
+  // them. Its other inputs are free.
+  onu_mpcp_grants u_grants (
+    .clk               (clk_core),
+    .rst               (core_rst),
+    .grant_start       (grant_start),
+    .grant_length      (grant_length),
+    .grant_force_report(grant_force_report),
+    .grant_discovery   (grant_discovery),
+    .grant_soon        (grant_soon)
+  );
 
   // Gate enables as in onu_clk_rst
   // cross_force stands for the crossing reset and the forced-open window, framer_wake for
@@ -91,6 +106,9 @@ module take_guard_model
     .rst           (core_rst),
     .flush         (tx_force),
     .grant_start   (grant_start),
+    .grant_length  (grant_length),
+    .grant_force_report(grant_force_report),
+    .grant_discovery(grant_discovery),
     .head_valid    (framer_head_valid),
     .head_pending  (head_pending),
     .head_length   (head_length),
@@ -112,25 +130,21 @@ module take_guard_model
   // The checks begin after the first edge on which the reset reaches both units. Flops
   // that no reset clears start anywhere.
   logic started_q = 1'b0;
+
+  always_ff @(posedge clk_core)
+    if (core_rst && framer_enable_q && queue_enable_q)
+      started_q <= 1'b1;
+
+  // Last cycle's grant start and reset, for the invariants
   logic grant_d1_q;
   logic reset_d1_q;
 
   always_ff @(posedge clk_core) begin
-    if (core_rst && framer_enable_q && queue_enable_q)
-      started_q <= 1'b1;
     grant_d1_q <= grant_start;
     reset_d1_q <= core_rst;
   end
 
   // Rest of the chip
-  // onu_mpcp_grants sets grant_start and grant_soon on the same edge, and on the next edge
-  // grant_soon stays high through head_near_kept or burst_left, unless a reset clears it.
-  // tests/mutants/grant_soon.sv proves both on that unit.
-  always_comb assume (!(started_q && grant_start && !grant_soon));
-  if (WITHOUT != "soon") begin : g_soon
-    always_comb assume (!(started_q && grant_d1_q && !reset_d1_q && !grant_soon));
-  end
-
   // No queue reaches 1023 frames. Every queued frame holds one of the 512 pages, and the
   // count wraps to 0 at 1024.
   for (genvar q = 0; q < QUEUES; q++) begin : g_count
@@ -147,6 +161,9 @@ module take_guard_model
   if (CHECK == "last") begin : g_last
     // Reach: a take of the last frame of a queue
     always_comb assert (!(started_q && rd_start && (u_queue.count_q[rd_queue] == 10'd1)));
+  end else if (CHECK == "zero") begin : g_zero
+    // Reach: a grant start of length zero
+    always_comb assert (!(started_q && grant_start && (grant_length == 16'd0)));
   end else if (CHECK == "later") begin : g_later
     // Reach: a take of a last frame from SEL_TAKEN, decided during a burst
     always_comb assert (!(started_q && rd_start && (u_framer.select_q == 4'd4)

@@ -9,7 +9,7 @@ if {$::env(INVARIANTS)} {
   lappend sources tests/mutants/take_invariants.sv
 }
 set parameters {}
-foreach parameter {CHECK CHANGE WITHOUT} {
+foreach parameter {CHECK CHANGE} {
   lappend parameters -G "$parameter=\"$::env($parameter)\""
 }
 

@@ -292,12 +292,12 @@ Assumptions
      - every queued frame holds at least one of the 512 pages, and the count would wrap to 0 at 1024
      - not checked
 
-All three assumptions of the earlier attempt are gone or derived. The framer's gate is open during a take by the RTL. A first take is decided from grant_q, one cycle after grant_start, and onu_mpcp_grants keeps grant_soon high in the cycle of a match and in the next, through head_near_kept even for a grant of length zero. A later take comes from SEL_EVAL, where busy_q has been high since SEL_SPLIT. The two-edge reset is not needed, because only an idle framer can miss an edge, so a reset that reaches the queue manager alone finds no view of the heads in use. The checks still begin only at the first edge on which a reset reaches both units, which reset_sync's two edges give on the first reset after power-up.
+Two of the three assumptions of the earlier attempt are gone, and the frame count is the third. The RTL itself keeps the framer's gate open during a take. A first take is decided from grant_q, one cycle after grant_start, and onu_mpcp_grants keeps grant_soon high in the cycle of a match and in the next, through head_near_kept even for a grant of length zero. A later take comes from SEL_EVAL, where busy_q has been high since SEL_SPLIT. The two-edge reset is not needed, because only an idle framer can miss an edge, so a reset that reaches the queue manager alone finds no view of the heads in use. The checks still begin only at the first edge on which a reset reaches both units, which reset_sync's two edges give on the first reset after power-up.
 
 Invariants
 ~~~~~~~~~~
 
-pdr proves the guard alone in about 30 s. For a check that does not rest on a single engine, tests/mutants/take_invariants.sv states 55 invariants, and the guard with them is proved by induction over three steps. The grant list needs the three steps, since the invariants say nothing of its inside, and the framer and queue manager alone were inductive in one. We found the invariants from the counterexamples to induction that yosys-smtbmc gave. One was a state with head_ok_q and refresh_q both set, which no run reaches, and in which a take on the edge of a refresh response leaves a valid head on an empty queue.
+pdr proves the guard alone in about 30 s. For a check that does not rest on a single engine, tests/mutants/take_invariants.sv states 55 invariants, and the guard with them is proved by induction over three steps. The grant list needs the three steps, since the invariants say nothing of its inside. The framer and queue manager alone, with the two grant_soon facts assumed, were inductive in one. We found the invariants from the counterexamples to induction that yosys-smtbmc gave. One was a state with head_ok_q and refresh_q both set, which no run reaches, and in which a take on the edge of a refresh response leaves a valid head on an empty queue.
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +323,9 @@ Results
 
 The last run of the target printed::
 
-    guard        pdr        proved     proved                    30.1  guard alone
+    guard        pdr        proved     proved                    29.8  guard alone
     invariants   induction  proved     proved     k = 3           0.6  guard and invariants
-    kept         bmc        failed     failed     step 8          1.3  control: head_near_kept left out of grant_soon
+    kept         bmc        failed     failed     step 8          0.9  control: head_near_kept left out of grant_soon
     prove_take_guard: PASS the guard and its invariants are proved, and every control fails
 
 .. list-table::
@@ -338,11 +338,11 @@ The last run of the target printed::
    * - guard alone
      - ABC pdr
      - proved
-     - 30.1
+     - 29.8
    * - guard and invariants
      - ABC pdr
      - proved
-     - 0.8
+     - 1.4
    * - guard and invariants
      - yosys-smtbmc with yices, induction over 3 steps and a base case of 4
      - proved
@@ -362,16 +362,16 @@ Each control is a wrong design change, and each reach check asks for a case the 
      - Bounded search
    * - late
      - the framer sees head_valid one cycle late, through an extra stage that steps with its gate
-     - fails in frame 25, 125.5 s
-     - fails at step 15, 51.1 s
+     - fails in frame 25, 118.4 s
+     - fails at step 15, 53.7 s
    * - settle
      - SEL_TAKEN goes straight to SEL_DATA, in an edited copy of onu_us_framer.sv
-     - fails in frame 42, 9.0 s
-     - fails at step 14, 26.8 s
+     - fails in frame 42, 8.5 s
+     - fails at step 14, 26.7 s
    * - kept
      - head_near_kept left out of grant_soon, in an edited copy of onu_mpcp_grants.sv
-     - fails in frame 15, 2.6 s
-     - fails at step 8, 1.3 s
+     - fails in frame 15, 2.1 s
+     - fails at step 8, 0.9 s
    * - last, later
      - a take of a queue's last frame, as the first take and as a later one
      - not run
@@ -381,11 +381,11 @@ Each control is a wrong design change, and each reach check asks for a case the 
      - not run
      - reached at step 5
 
-The traces of late and settle show the hazard the two-cycle wait exists for. The framer takes the last frame of queue 7 from SEL_EVAL, its next SEL_DATA still sees head_seen_q[7] from before the take, and the next evaluation takes from the empty queue. The kept trace is the gate hazard of the earlier attempt. A grant of length zero leaves burst_left at 0, so grant_soon falls in the cycle after the match, the framer's gate closes with rd_start high, and the queue manager takes in every cycle until the queue is empty.
+The traces of late and settle show the hazard the two-cycle wait exists for. The framer takes the last frame of queue 7 from SEL_EVAL, its next SEL_DATA still sees head_seen_q[7] from before the take, and the next evaluation takes from the empty queue. The kept trace is the gate hazard of the earlier attempt. With head_near_kept gone, nothing holds grant_soon in the cycle after the match of a grant of length zero, since burst_left is 0. The framer's gate closes with rd_start high, and the queue manager takes in every cycle until the queue is empty.
 
 We first proved the guard on the framer and queue manager alone, with grant_start and grant_soon free under two assumptions, and proved those on onu_mpcp_grants by itself. The combined model does without the assumptions, and the separate proof was dropped. Our first version of late failed at step 3, because its extra stage had no reset and still held a head from before it. With the framer's reset it failed at step 6 through a reset edge that reached the queue manager but not the closed framer gate, while the stage kept an old head_valid. The stage now clears on every reset, so the control fails on the wait alone. A first control for the grant list left match out of grant_soon and did not fail in 20 steps. By reading, head_near is already high in the cycle of a match.
 
 What stays open
 ~~~~~~~~~~~~~~~
 
-The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the smaller model without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this branch still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.
+The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the model without the grant list and without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this branch still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.

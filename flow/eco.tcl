@@ -126,9 +126,14 @@ puts "eco: $count macro clock pins on buffers of their own"
 # at SS, 10 ps under the target for the difference between this session's
 # extraction and sign-off's, takes the next larger size of its kind, in up to
 # two rounds. A buffer keeps its pins, so the routed parasitics still apply.
+# A larger buffer also loads its own driver more. On r29 two leaf buffers on
+# the register tree of a tap with macros made their latest flop later, from
+# 346.9 to 351.4 ps, so every new size is timed again, and a size that made its
+# own flops later is taken back and left alone.
 set late_target 340.0
-for {set round 1} {$round <= 2} {incr round} {
-  set late {}
+set tried {}
+for {set round 1} {$round <= 3} {incr round} {
+  set latest_of {}
   set latest 0.0
   foreach pin [all_registers -clock_pins] {
     if {[string match fake* [get_property [get_cells -of_objects $pin] ref_name]]} {
@@ -136,21 +141,40 @@ for {set round 1} {$round <= 2} {incr round} {
     }
     set arrival [get_property $pin arrival_max_rise]
     set latest [expr {max($latest, $arrival)}]
-    if {$arrival > $late_target} {
-      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-      set name [get_full_name [get_cells -of_objects $driver]]
-      if {![dict exists $late $name] || [dict get $late $name] < $arrival} {
-        dict set late $name $arrival
-      }
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    if {![dict exists $latest_of $name] || [dict get $latest_of $name] < $arrival} {
+      dict set latest_of $name $arrival
     }
   }
-  puts [format "eco: late leaves, round %d: latest flop clock pin %.1f ps at SS, %d leaf drivers over %.0f ps" \
-    $round $latest [dict size $late] $late_target]
-  if {[dict size $late] == 0} {
+  puts [format "eco: late leaves, round %d: latest flop clock pin %.1f ps at SS" $round $latest]
+
+  set taken_back 0
+  dict for {name attempt} $tried {
+    lassign $attempt master before done
+    if {$done} {
+      continue
+    }
+    set after [dict get $latest_of $name]
+    if {$after > $before} {
+      set inst [$block findInst $name]
+      set larger_master [[$inst getMaster] getName]
+      $inst swapMaster [master_of $master]
+      puts [format "eco: late leaf driver %s back from %s to %s, latest sink %.1f ps against %.1f ps" \
+        $name $larger_master $master $after $before]
+      dict set tried $name [list $master $before 1]
+      incr taken_back
+    }
+  }
+  if {$round == 3} {
     break
   }
+
   set resized 0
-  dict for {name arrival} $late {
+  dict for {name arrival} $latest_of {
+    if {$arrival <= $late_target || ([dict exists $tried $name] && [lindex [dict get $tried $name] 2])} {
+      continue
+    }
     set inst [$block findInst $name]
     set master [[$inst getMaster] getName]
     if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(L|R|SL)$} $master -> size vt] || ![dict exists $larger $size]} {
@@ -158,10 +182,11 @@ for {set round 1} {$round <= 2} {incr round} {
       continue
     }
     $inst swapMaster [master_of [dict get $larger $size]_ASAP7_75t_$vt]
+    dict set tried $name [list $master $arrival 0]
     puts [format "eco: late leaf driver %s from %s to %s, latest sink %.1f ps" $name $master [[$inst getMaster] getName] $arrival]
     incr resized
   }
-  if {$resized == 0} {
+  if {$resized == 0 && $taken_back == 0} {
     break
   }
 }

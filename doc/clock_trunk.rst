@@ -22,13 +22,17 @@ The network has five parts, from the port down:
    branch starts at a BUFx12f. Each gate's enable flop stands beside the gate
    but is clocked from the ungated tree.
 3. The trunks. Each branch is cut into groups of about 700 sinks by k-means on
-   the sink positions. Every group gets a trunk that runs from the branch head
-   across the north band and then down to the middle of the group. All trunks
-   have the same depth: a BUFx24 beside the head, a BUFx24 halfway along, and
-   the taps. The trunk nets are routed on M4 to M7 with double spacing on M5
-   to M7.
+   the sink positions. k-means does not balance the sizes, so a group of more
+   than 1,050 sinks is cut in two again (runs/r28.rst). Every group gets a
+   trunk that runs from the branch head across the north band and then down
+   to the middle of the group. All trunks have the same depth, which the
+   longest one sets at one BUFx24 stage for every 140 um or part of it: a
+   BUFx24 beside the head, the others evenly spaced along the trunk, and then
+   the taps. On r29 the longest trunk is 287.1 um, so every trunk has three
+   BUFx24 stages. The trunk nets are routed on M4 to M7 with double spacing
+   on M5 to M7.
 4. The taps. Each group is cut again into parts of about 350 sinks, and each
-   part gets a BUFx16f tap at its own middle, driven by the group's second
+   part gets a BUFx16f tap at its own middle, driven by the group's last
    stage. A tap net is the root of one leaf tree.
 5. The leaf trees. clock_tree_synthesis builds a tree on every tap net and
    nothing above them. After the trees, the stage routes the design
@@ -190,9 +194,9 @@ on the routed parasitics. A leaf buffer whose latest flop arrives after
 rounds (flow/eco.tcl). On r26 no flop arrived that late (latest 333.6 ps), so
 the step changed nothing.
 
-Stage count. Three levels per trunk (two stages and the taps) keep every
-stage's leg at 140 um or less. Two levels would leave 270 um on one BUFx24 and
-a slew of well over 60 ps at the far end. Every trunk keeps the same depth,
+Stage count. One BUFx24 stage for every 140 um of the longest trunk keeps
+every leg at 140 um or less. A single BUFx24 on 270 um of trunk would give a
+slew of well over 60 ps at the far end. Every trunk keeps the same depth,
 also the short ones, so that the corners scale the near and far taps alike.
 
 Wire width. The kit's deck refuses even multiples of the minimum width on M5

@@ -151,18 +151,18 @@ for {set round 1} {$round <= 3} {incr round} {
 
   set taken_back 0
   dict for {name attempt} $tried {
-    lassign $attempt master before done
-    if {$done} {
+    lassign $attempt first_master first_latest settled
+    if {$settled} {
       continue
     }
-    set after [dict get $latest_of $name]
-    if {$after > $before} {
+    set new_latest [dict get $latest_of $name]
+    if {$new_latest > $first_latest} {
       set inst [$block findInst $name]
       set larger_master [[$inst getMaster] getName]
-      $inst swapMaster [master_of $master]
+      $inst swapMaster [master_of $first_master]
       puts [format "eco: late leaf driver %s back from %s to %s, latest sink %.1f ps against %.1f ps" \
-        $name $larger_master $master $after $before]
-      dict set tried $name [list $master $before 1]
+        $name $larger_master $first_master $new_latest $first_latest]
+      dict set tried $name [list $first_master $first_latest 1]
       incr taken_back
     }
   }

@@ -19,13 +19,6 @@ proc master_of {name} {
 }
 
 # Routed parasitics at both corners
-# Nets that the ECO changes lose their routed parasitics. Without estimates
-# behind the SPEF the timer falls back to wire-load models (EST-0027), which
-# gave the flop output that starts r29's worst hold path 28.0 fF instead of
-# the 3.4 fF it had once routed, and that path 47 ps more hold slack than
-# sign-off found. Placement estimates come first, so changed nets get them
-# and every other net keeps the values of the SPEF.
-estimate_parasitics -placement
 read_spef -corner ss $build/5_route.spef
 read_spef -corner ff $build/5_route.spef
 source flow/reports.tcl

@@ -456,3 +456,92 @@ corner. The clock pin slew target (60 ps at TT) holds on every flop and macro
 clock pin; the SS and FF slews are shown for reading only. The gated share is
 88.0%. clk_rx, clk_tx and clk_reg reach 107.6, 164.9 and 89.6 ps at SS.
 Sign-off's own clocks check passed in the same run.
+
+Measured on the routed r29
+--------------------------
+
+Run r29 (runs/r29.rst) is the first with the oversized trunk groups cut in
+two (runs/r28.rst). Its taps were balanced to 335.0 ps on global-route
+parasitics (runs/r29/clock_balance.txt). The picture shows its routed trunk
+over the floorplan, drawn by ``make trunk-image`` (flow/trunk_image.tcl) from
+r29's final database: the root net in light green, then one colour a branch,
+fec in yellow, bqm in cyan, dsmac in magenta, usfr in red and the ungated
+branch in dark green. Each branch leaves the root in the middle of the north
+edge, runs along the north band and turns down to its groups, and the short
+ends are the tap nets.
+
+.. image:: ../runs/fossano_onu_trunk.png
+   :width: 800
+
+On r29's final database after the ECO, with the parasitics that sign-off
+extracted for each corner, scripts/report_clocks.py reads
+(runs/r29/clocks_SS.txt, TT and FF, which list every gate and every tap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by region (ps)
+     - Skew (ps)
+     - Gate clock pin arrivals (ps)
+     - Worst enable setup slack (ps)
+     - Worst flop / macro clock pin slew (ps)
+   * - SS
+     - 321.3 (fec) to 338.7 (bqm)
+     - 54.8
+     - 35.2 to 36.1
+     - 321.4 (usfr)
+     - 27.1 / 59.9
+   * - TT
+     - 255.0 (fec) to 268.8 (bqm)
+     - 44.5
+     - 26.6 to 27.5
+     - 487.7 (usfr)
+     - 22.4 / 46.2
+   * - FF
+     - 220.6 (fec) to 233.2 (bqm)
+     - 42.3
+     - 22.3 to 23.4
+     - 580.1 (usfr)
+     - 20.8 / 44.1
+
+The taps by region at SS, with the arrival at each tap net's driver (the tap
+or its last delay buffer) and the mean arrival of the tap's flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Taps
+     - Arrival at the tap driver (ps)
+     - Mean flop arrival (ps)
+   * - ungated
+     - 8
+     - 231.9 to 248.9
+     - 312.7 to 326.0
+   * - fec
+     - 9
+     - 228.5 to 250.1
+     - 292.9 to 313.6
+   * - bqm
+     - 15
+     - 219.8 to 280.1
+     - 299.0 to 325.7
+   * - dsmac
+     - 13
+     - 236.1 to 270.4
+     - 314.4 to 327.6
+   * - usfr
+     - 19
+     - 214.8 to 271.6
+     - 298.8 to 326.5
+
+Every region meets the 350 ps insertion target at SS with 11.3 ps or more to
+spare, and skew meets the 80 ps target at every corner. The latest flops of
+bqm sit under the register tree of tap bqm_7_tap0, which also drives macro
+clock pins; the ECO's late-leaf step tried the next size for their two leaf
+buffers, found the flops later (346.9 to 351.4 ps on its own parasitics) and
+took both back. The clock pin slew target (60 ps at TT) holds on every flop
+and macro clock pin. The gated share is 88.0%. clk_rx, clk_tx and clk_reg
+reach 106.3, 200.8 and 96.3 ps at SS. Sign-off's own clocks check passed in
+the same run, which failed on hold (runs/r29.rst).

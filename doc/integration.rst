@@ -67,7 +67,7 @@ After the resets, software writes the MAC base address (MAC_LOW, MAC_HIGH), any 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, brought out as straps on M9. The grid inside the block is designed for a static drop of at most 2% per rail at the typical corner, with the memories at 3 mW for each upstream bank, 2 mW for each descriptor RAM and 3 mW for the codeword RAM. On run r18, sign-off's static check read 0.94% (6.56 mV) on the worse rail with the supplies taken as ideal at the block's M9 pins (runs/r18.rst), so the block takes about 1% of the chip's drop budget. The parent grid must keep its own drop within what is left, because the drops of the two levels add.
+The block has one supply pair, VDD and VSS, brought out as straps on M9. The grid inside the block is designed for a static drop of at most 2% per rail at the typical corner, with the memories at 3 mW for each upstream bank, 2 mW for each descriptor RAM and 3 mW for the codeword RAM. On run r29, sign-off's static check read 0.98% (6.83 mV) on the worse rail with the supplies taken as ideal at the block's M9 pins (runs/signoff_r29.csv), so the block takes about 1% of the chip's drop budget. The parent grid must keep its own drop within what is left, because the drops of the two levels add.
 
 Test
 ----

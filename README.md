@@ -4,19 +4,19 @@ Fossano-ONU is the 10G/1G EPON ONU MAC of a fiber access SoC, in the ASAP7 kit a
 
 ![Routed layout](runs/fossano_onu_route.png)
 
-The picture is the final layout of run r26 after its ECO (runs/r26.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The detailed placement of an earlier run is in runs/fossano_onu_place.png.
+The picture is the final layout of run r29 after its ECO (runs/r29.rst, drawn by flow/image.tcl from its final database): the 16 banks in mirrored pairs in the middle, the descriptor RAMs at the west end of the array and the codeword RAM at its east end; the supply mesh above M7 is hidden. The routed clk_core trunk of the same run is in runs/fossano_onu_trunk.png (doc/clock_trunk.rst), and the detailed placement of an earlier run in runs/fossano_onu_place.png.
 
 ## Status
 
-Run r26 (runs/r26.rst) is signed off: its whole `signoff run` gave SIGNOFF PASS with 28 checks passing in both modes (func and shift), and the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views pass on its database. The RTL is frozen at commit 57a8180 (see below). r26 ran from an empty build folder on this machine; its stages up to placement ran at commit 17cab72 and the later ones at the commits that fixed the tree stage and the ECO route, the last being 63f2c5d, with unchanged stage stamps for everything that make kept, so its databases are those that 63f2c5d builds. Its stages took 162.7 min, sign-off included, within the 5 h target. One target stays missed: the router peaks at 45.6 GiB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py after every check and view has run. A release run, `signoff run signoff/fossano_onu.toml --release` in a clean clone of commit 5bdc88c reading r26's build folder (whose stage stamps equal 5bdc88c's), gave SIGNOFF PASS with 29 checks, its figures matching runs/signoff.csv (runs/r26/release.txt). 5bdc88c is the release candidate; it becomes release 1.0 once one `make signoff` from an empty build folder at that commit repeats these figures, which has not been run. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The block is not signed off at this commit. Run r29 (runs/r29.rst) is `make signoff` of this commit's flow from an empty build folder on this machine. Its stages up to placement ran as run r28 at commit 7114544, the tree stage to detailed routing at 7eecc39 and the ECO onward at 05344ed, and every stage stamp equals this commit's, so its databases are those that this commit builds. Its `signoff run` gave SIGNOFF FAIL: 27 checks pass in both modes (func and shift), and slack fails on hold at FF, -8.98 ps on three of 38,432 endpoints after the ECO route (signoff/pending, slack). Setup, the clocks, the electrical, DRC, LVS, routing and IR checks pass, and so do the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views. Run r26 (commit 5bdc88c) gave SIGNOFF PASS, and `signoff run --release` on its databases passed (runs/r26/release.txt), but a rerun of that commit from an empty build folder (r27) did not repeat its synthesis, whose gate numbers changed between runs, and stopped in the tree stage; synthesis numbers its gates in sorted order since commit 7114544 (runs/r27.rst). Release 1.0 is therefore not made: it needs one commit whose `make signoff` from an empty build folder passes and whose `signoff run --release` passes on that build. The RTL is frozen at commit 57a8180 (see below). r29's stages took 162.1 min, sign-off included, within the 5 h target, and its router peaked at 46.0 GB against 40 GB (signoff/pending, run_time), so `make signoff` also ends with exit 1 on scripts/stage_times.py. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r26 (its whole sign-off run in runs/r26/signoff.txt and runs/signoff_r26.csv, the record in runs/signoff.csv), and r15 where r26 has not measured a figure.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r29 (its whole sign-off run in runs/r29/signoff.txt and runs/signoff_r29.csv, the record in runs/signoff.csv), and r15 where r29 has not measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r26: SIGNOFF PASS, 28 pass; `--release` on r26's databases at commit 5bdc88c: SIGNOFF PASS, 29 pass | runs/r26.rst, runs/signoff_r26.csv, runs/r26/release.txt |
+| Whole sign-off run | SIGNOFF PASS | r29: SIGNOFF FAIL, 27 pass, slack fails (hold at FF); r26 (commit 5bdc88c, not repeatable): SIGNOFF PASS, and `--release` on its databases passed | runs/r29.rst, runs/signoff_r29.csv, runs/r26/release.txt |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
-| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r26) | sign-off gatesim, runs/signoff_r26.csv |
+| Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r29) | sign-off gatesim, runs/signoff_r29.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
 | Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under the framer's take guard, which is proved in turn under the assumption that no queue reaches 1023 frames (not checked) | `signoff run --only mutants` (CI), `make prove-mutants`, `make prove-take-guard`, `make check-queue-takes` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
@@ -24,28 +24,28 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r26 sign-off: +7.3 ps at SS, +170.3 ps at TT, +251.6 ps at FF; shift +5.17 ns at SS | sign-off slack, runs/r26.rst, doc/timing_summary.rst |
-| Hold WNS, every corner | met | r26 sign-off: +27.8 / +17.4 / +9.75 ps at SS / TT / FF, both modes | sign-off slack, runs/r26.rst |
-| Clock pin slew at TT | at most 60 ps | r26 on sign-off's TT parasitics: flop clock pins at most 24.9 ps, macro clock pins at most 43.3 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r26/clocks_TT.txt) |
-| Slew, capacitance, fanout | Liberty and SDC limits | r26: met (sign-off electrical 13 of 13) | sign-off electrical, runs/r26.rst |
-| DRC (kit deck, rules that stock blocks keep) | none | r26: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r26/signoff.txt |
-| Routing rules, opens, shorts; LVS | none; pass | r26: 0 router markers after the second held ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r26.rst |
-| Antenna | none | 0 on r26 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r26: 0.94% (6.56 mV) on the worse rail | sign-off ir, runs/r26.rst |
-| Power at TT, workload | (no bar) | r26: 160.3 mW, of which 110.7 mW in the macros | sign-off power, runs/signoff_r26.csv |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r29 sign-off: +4.99 ps at SS, +177.2 ps at TT, +257.6 ps at FF; shift +5.20 ns at SS | sign-off slack, runs/r29.rst, doc/timing_summary.rst |
+| Hold WNS, every corner | met | **missed**: r29 sign-off +14.1 / +1.7 / -8.98 ps at SS / TT / FF, both modes; three endpoints miss at FF (signoff/pending, slack) | sign-off slack, runs/r29.rst |
+| Clock pin slew at TT | at most 60 ps | r29 on sign-off's TT parasitics: flop clock pins at most 22.4 ps, macro clock pins at most 46.2 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r29/clocks_TT.txt) |
+| Slew, capacitance, fanout | Liberty and SDC limits | r29: met (sign-off electrical 13 of 13) | sign-off electrical, runs/r29.rst |
+| DRC (kit deck, rules that stock blocks keep) | none | r29: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r29/signoff.txt |
+| Routing rules, opens, shorts; LVS | none; pass | r29: 0 router markers after the second held ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r29.rst |
+| Antenna | none | 0 on r29 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
+| Static IR drop per rail | at most 2% | r29: 0.98% (6.83 mV) on the worse rail | sign-off ir, runs/signoff_r29.csv |
+| Power at TT, workload | (no bar) | r29: 160.3 mW, of which 110.7 mW in the macros | sign-off power, runs/signoff_r29.csv |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
-| Utilization, final | (no bar) | 55.8% (r26 sign-off) | runs/signoff_r26.csv |
-| Global-route overflow | none | none (r26) | logs of r26's grt stage |
-| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,121 placed (r26) | sign-off size and placement, runs/signoff_r26.csv |
-| Gated share of clk_core flops | at least 70% | 88.0% (r26) | scripts/report_clocks.py, runs/r26/clocks_TT.txt |
-| Regional gate enables | setup met, no exception | r26 on sign-off's parasitics: worst setup slack 327.7 ps at SS (dsmac), at least 587.9 ps at FF, no exception | scripts/report_clocks.py, runs/r26/clocks_SS.txt |
-| Gate clock-pin arrivals | within 25 ps | 1.5 ps apart at SS (r26, sign-off parasitics) | scripts/report_clocks.py, runs/r26 |
-| Insertion delay, every clock and corner | at most 350 ps | r26 on sign-off's parasitics: clk_core 329.1 to 333.7 ps at SS, 257.4 to 264.1 at TT, 224.6 to 232.7 at FF; other clocks at most 164.9 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r26/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r26 on sign-off's parasitics: clk_core 44.4 / 39.8 / 42.4 ps at SS / TT / FF, other clocks at most 18.5 ps | scripts/report_clocks.py, runs/r26 |
-| SLVT share | at most 32% | 2.19% (r26, the clock network) | scripts/report_vt.py, runs/r26/vt.txt |
-| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r26 final database) | scripts/check_scan.py, runs/r26.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r26 from an empty build folder: 162.7 min with sign-off (met); router 45.6 GiB (missed, signoff/pending run_time); ECO route 28.9 GiB | runs/r26/stage_times.txt, runs/router_memory.rst |
-| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r26, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r26.rst, runs/views.rst |
+| Utilization, final | (no bar) | 55.9% (r29 sign-off) | runs/signoff_r29.csv |
+| Global-route overflow | none | none (r29, 24.4% of the resources in use) | logs of r29's grt stage |
+| Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 128,629 placed (r29) | sign-off size and placement, runs/signoff_r29.csv |
+| Gated share of clk_core flops | at least 70% | 88.0% (r29) | scripts/report_clocks.py, runs/r29/clocks_TT.txt |
+| Regional gate enables | setup met, no exception | r29 on sign-off's parasitics: worst setup slack 321.4 ps at SS (usfr), at least 580.1 ps at FF, no exception | scripts/report_clocks.py, runs/r29/clocks_SS.txt |
+| Gate clock-pin arrivals | within 25 ps | 0.9 ps apart at SS (r29, sign-off parasitics) | scripts/report_clocks.py, runs/r29 |
+| Insertion delay, every clock and corner | at most 350 ps | r29 on sign-off's parasitics: clk_core 321.3 to 338.7 ps at SS, 255.0 to 268.8 at TT, 220.6 to 233.2 at FF; other clocks at most 200.8 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r29/clocks_SS.txt, doc/clock_trunk.rst |
+| Skew, every clock and corner | at most 80 ps | r29 on sign-off's parasitics: clk_core 54.8 / 44.5 / 42.3 ps at SS / TT / FF, other clocks at most 41.4 ps | scripts/report_clocks.py, runs/r29 |
+| SLVT share | at most 32% | 2.20% (r29, the clock network) | scripts/report_vt.py, runs/r29/vt.txt |
+| Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r29 final database) | scripts/check_scan.py, runs/r29.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r29: 162.1 min with sign-off (met); router 46.0 GB (missed, signoff/pending run_time); ECO route 32.4 GB | runs/r29/stage_times.txt, runs/router_memory.rst |
+| Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r29, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r29.rst, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).
 
@@ -69,9 +69,9 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, the bench runs with the queue take checker, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r26 (this machine) the stages to GDS took 124.4 minutes, of which 52.4 in detailed routing on 14 threads (45.6 GiB), 5.2 in the ECO and 25.5 in its route (two held rounds), and the whole sign-off run 33.9 minutes. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r29 (this machine) the stages to GDS took 125.2 minutes, of which 51.8 in detailed routing on 14 threads (46.0 GB), 4.7 in the ECO and 26.4 in its route (two held rounds), and the whole sign-off run 32.0 minutes. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
 
-Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-clocks-bad` (the clock report on faulty SDCs, which it must reject), `make check-scan`, `make check-latency`, `make prove-mutants` (proofs of the mutant check's survivors, runs/mutants.rst), `make prove-take-guard` (the proof of the framer's take guard that one of them assumes, with its controls), `make check-queue-takes` and `make check-empty-take-bad` (the bench with a checker of the framer's takes, and a forced take of an empty queue that it must reject), `make image` and `make image-route` (layout pictures), `make route-probe` (the router's memory on a global-routed database up to a share of its first iteration, runs/router_memory.rst), and `make timing-summary` and `make latency-page`, which write doc/timing_summary.rst and doc/latency.rst from a finished sign-off run (`RUN` names the run and `COMMIT` its commit; `make timing-summary-bad` and `make latency-page-bad` show both scripts rejecting a damaged run).
+Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-clocks-bad` (the clock report on faulty SDCs, which it must reject), `make check-scan`, `make check-latency`, `make prove-mutants` (proofs of the mutant check's survivors, runs/mutants.rst), `make prove-take-guard` (the proof of the framer's take guard that one of them assumes, with its controls), `make check-queue-takes` and `make check-empty-take-bad` (the bench with a checker of the framer's takes, and a forced take of an empty queue that it must reject), `make image`, `make image-route` and `make trunk-image` (layout pictures, the last of the routed clk_core trunk), `make route-probe` (the router's memory on a global-routed database up to a share of its first iteration, runs/router_memory.rst), and `make timing-summary` and `make latency-page`, which write doc/timing_summary.rst and doc/latency.rst from a finished sign-off run (`RUN` names the run and `COMMIT` its commit; `make timing-summary-bad` and `make latency-page-bad` show both scripts rejecting a damaged run).
 
 ## Layout of the repository
 

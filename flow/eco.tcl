@@ -66,18 +66,6 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# Parasitics of changed nets
-# The timer keeps the SPEF's routed parasitics on a net that the ECO changes.
-# On r29 a flop output kept 25.6 fF of wire after its far loads had moved
-# behind new buffers, its hold path read 47 ps better than sign-off did, and
-# hold missed at FF by 8.98 ps. With placement estimates under the SPEF, a
-# changed net is estimated again and every other net keeps its routed values.
-# The estimates must come after the incremental router starts, or the first
-# buffer stops the ECO on EST-0104 (r30).
-estimate_parasitics -placement
-read_spef -corner ss $build/5_route.spef
-read_spef -corner ff $build/5_route.spef
-
 # Clock drivers
 # Each clock buffer that flow/clock_slew.tcl lists drives a flop clock pin over
 # the TT target, and takes the next larger size of its kind.

@@ -121,7 +121,21 @@ estimates. The ECO stopped at its first buffer::
 
     [ERROR EST-0104] inconsistent parasitics state
 
-That change was taken back. The miss stays in signoff/pending (slack).
+That change was taken back. A probe then found the order that the estimator
+accepts: on r29's routed database, with the incremental router started first,
+placement estimates and then the SPEF, a buffer on one load of the same net
+made the timer estimate that net again (19.0 fF of wire against the SPEF's
+25.6 fF), and no EST-0104 came. Run r31 ran the ECO in that order, from r29's
+routed database. Its design repair then timed every net it visited on
+estimates and put in 5,214 buffers in 1,083 nets, against 27 buffers in 20
+nets on r29::
+
+    [INFO RSZ-0039] Resized 365 instances.
+    [INFO RSZ-0038] Inserted 5214 buffers in 1083 nets.
+
+r31 was stopped in the ECO and the change taken back. The miss stays in
+signoff/pending (slack), with a hold round on the ECO-routed database and its
+own extraction as the next step.
 
 .. list-table::
    :header-rows: 1

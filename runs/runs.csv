@@ -42,3 +42,4 @@ r27,tree stage from an empty build folder at commit 0ab564d (stopped: GRT-0116 i
 r28,grt stage from an empty build folder at commit 7114544 (stopped in detailed routing: one trunk group of 1211 sinks set the balance target at 350.4 ps),-26.3,-114.2,-5.4,0,,128588,18408.3,56502,r28.rst
 r29,whole sign-off run (stages to placement from r28; SIGNOFF FAIL: hold at FF -8.98 ps on three endpoints after the ECO route),4.99,0,-8.98,0,0,128629,18413,56502,r29.rst
 r30,ECO on r29's routed database with placement estimates under the SPEF (stopped: EST-0104 at the ECO's first buffer),,,,,,,,56502,r29.rst
+r31,ECO on r29's routed database with placement estimates under the SPEF after the incremental router starts (stopped: design repair put in 5214 buffers on estimates),,,,,,,,56502,r29.rst

@@ -1,5 +1,5 @@
-r29: the release run
-====================
+r29: a whole run of the current flow
+===================================
 
 Run r29 is ``make signoff RUN=r29`` in a build folder that started empty on
 this machine. It is made of three parts, and make kept every database whose
@@ -13,9 +13,10 @@ stage stamp was unchanged:
 3. The ECO onward ran at commit 05344ed. Two earlier ECOs of this run were
    stopped, as described below.
 
-The stamps of 05344ed and of the release commit equal r29's for every stage,
-so its databases are those that a ``make signoff`` from an empty build folder
-builds there. No second whole run was made to show that the tools repeat
+The stamps of 05344ed and of the commit that records this run equal r29's
+for every stage, so its databases are those that a ``make signoff`` from an
+empty build folder builds there. The run was meant for release 1.0, which
+its hold miss (below) prevents. No second whole run was made to show that the tools repeat
 themselves. The one difference of that kind that we saw, the gate numbers of
 synthesis, is removed since 7114544 (runs/r27.rst).
 

@@ -18,7 +18,7 @@ TIMED     = /usr/bin/time -f "%e s, %M kB peak" -o $(BUILD)/logs/$(1).time
 SDC      := $(wildcard constraints/*.sdc)
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn global place cts grt route eco final gds image image-route trunk-image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants prove-take-guard check-queue-takes check-empty-take-bad
+.PHONY: synth floorplan pdn global place cts grt route eco hold final gds image image-route trunk-image congestion ci-flow check-floorplan check-floorplan-bad early ci clean check-xprop check-latency check-vt check-clocks check-scan model-test cases check-clocks-bad check-clocks-routed check-vt-routed check-scan-routed own-checks signoff prove-mutants prove-take-guard check-queue-takes check-empty-take-bad
 
 synth: $(BUILD)/synth/$(DESIGN).v
 floorplan: $(BUILD)/1_floorplan.odb
@@ -29,6 +29,7 @@ cts: $(BUILD)/4_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_route.odb
 eco: $(BUILD)/6_eco.odb
+hold: $(BUILD)/6_hold.odb
 final: $(BUILD)/final.odb
 gds: $(BUILD)/final.gds
 
@@ -50,10 +51,11 @@ INPUTS_grt       := flow/setup.tcl flow/repair.tcl flow/grt.tcl flow/reports.tcl
 INPUTS_route     := flow/setup.tcl flow/route.tcl $(SDC)
 INPUTS_extract   := flow/setup.tcl flow/extract.tcl
 INPUTS_clock_slew := flow/setup.tcl flow/clock_slew.tcl $(SDC)
-INPUTS_eco       := flow/setup.tcl flow/repair.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_free.tcl flow/eco_release.tcl flow/wire_check.tcl flow/eco_clear.tcl flow/reports.tcl $(SDC)
+INPUTS_eco       := flow/setup.tcl flow/repair.tcl flow/eco_place.tcl flow/eco.tcl flow/eco_route.tcl flow/eco_free.tcl flow/eco_release.tcl flow/wire_check.tcl flow/eco_clear.tcl flow/reports.tcl $(SDC)
+INPUTS_hold      := flow/setup.tcl flow/repair.tcl flow/eco_place.tcl flow/eco_hold.tcl flow/eco_route.tcl flow/eco_free.tcl flow/eco_release.tcl flow/wire_check.tcl flow/eco_clear.tcl flow/reports.tcl $(SDC)
 INPUTS_final     := flow/setup.tcl flow/final.tcl flow/reports.tcl $(SDC)
 INPUTS_gds       := Makefile
-SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco,$(1)),$(ROUTE_CORES)) $(if $(filter final,$(1)),$(FINAL_FROM))
+SETTINGS = $(FEC_SYMBOLS) $(SCAN_CHAINS) $(if $(filter route eco hold,$(1)),$(ROUTE_CORES)) $(if $(filter final,$(1)),$(FINAL_FROM))
 
 $(STAMPS)/%: FORCE
 	@mkdir -p $(STAMPS)
@@ -95,27 +97,44 @@ $(BUILD)/5_route.spef: $(BUILD)/5_route.odb $(STAMPS)/extract
 $(BUILD)/reports/clock_slew_drivers.txt: $(BUILD)/5_route.spef $(STAMPS)/clock_slew
 	$(call TIMED,9_clock_slew) $(OPENROAD) -log $(BUILD)/logs/9_clock_slew.log flow/clock_slew.tcl
 
+# ECO route
+# The incremental route of an ECO round ($(1): eco or hold), held rounds with
+# the retry on DRT-1231 and the release of nets that markers name, then the
+# free round and fill. $(2) is a guard that ends each step early when the round
+# changed nothing.
+define eco_route
+	@rm -f $(BUILD)/reports/$(1)_access.txt; $(2) \
+	for try in 1 2 3 4 5 6; do \
+	  ECO_STAGE=$(1) NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_$(1)_route) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	    -log $(BUILD)/logs/10_$(1)_route.log flow/eco_route.tcl && break; \
+	  cell=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $(BUILD)/logs/10_$(1)_route.log | head -1); \
+	  [ -n "$$cell" ] || exit 1; \
+	  count=$$(grep -c -F "$$cell try" $(BUILD)/reports/$(1)_access.txt 2>/dev/null); \
+	  ECO_STAGE=$(1) ECO_CELL="$$cell" ECO_TRY=$$((count + 1)) $(OPENROAD) -log $(BUILD)/logs/10_$(1)_clear.log flow/eco_clear.tcl || exit 1; \
+	  [ $$try -lt 6 ] || { echo "$(1): the router still finds a pin without access after six tries"; exit 1; }; \
+	done
+	@rm -f $(BUILD)/reports/$(1)_released.txt; $(2) \
+	for pass in 1 2; do \
+	  [ "$$(grep -c '^violation type' $(BUILD)/reports/$(1)_drc.rpt)" -gt 0 ] || break; \
+	  ECO_STAGE=$(1) $(OPENROAD) -log $(BUILD)/logs/10_$(1)_release_$$pass.log flow/eco_release.tcl || exit 1; \
+	  ECO_STAGE=$(1) NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_$(1)_route_$$pass) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	    -log $(BUILD)/logs/10_$(1)_route_$$pass.log flow/eco_route.tcl || exit 1; \
+	done
+	@$(2) ECO_STAGE=$(1) NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_$(1)_free) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
+	  -log $(BUILD)/logs/10_$(1)_free.log flow/eco_free.tcl
+endef
+
 $(BUILD)/6_eco.odb: $(BUILD)/5_route.spef $(BUILD)/reports/clock_slew_drivers.txt $(STAMPS)/eco
 	$(call TIMED,10_eco) $(OPENROAD) -log $(BUILD)/logs/10_eco.log flow/eco.tcl
-	@rm -f $(BUILD)/reports/eco_access.txt; \
-	for try in 1 2 3 4 5 6; do \
-	  NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco_route) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
-	    -log $(BUILD)/logs/10_eco_route.log flow/eco_route.tcl && break; \
-	  cell=$$(sed -n 's/.*DRT-1231\] Pin \(.*\)\/[^/ ]* does not have access point.*/\1/p' $(BUILD)/logs/10_eco_route.log | head -1); \
-	  [ -n "$$cell" ] || exit 1; \
-	  count=$$(grep -c -F "$$cell try" $(BUILD)/reports/eco_access.txt 2>/dev/null); \
-	  ECO_CELL="$$cell" ECO_TRY=$$((count + 1)) $(OPENROAD) -log $(BUILD)/logs/10_eco_clear.log flow/eco_clear.tcl || exit 1; \
-	  [ $$try -lt 6 ] || { echo "eco: the router still finds a pin without access after six tries"; exit 1; }; \
-	done
-	@rm -f $(BUILD)/reports/eco_released.txt; \
-	for pass in 1 2; do \
-	  [ "$$(grep -c '^violation type' $(BUILD)/reports/eco_drc.rpt)" -gt 0 ] || break; \
-	  $(OPENROAD) -log $(BUILD)/logs/10_eco_release_$$pass.log flow/eco_release.tcl || exit 1; \
-	  NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco_route_$$pass) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
-	    -log $(BUILD)/logs/10_eco_route_$$pass.log flow/eco_route.tcl || exit 1; \
-	done
-	NUM_CORES=$(ROUTE_CORES) $(call TIMED,10_eco_free) openroad -no_init -no_splash -exit -threads $(ROUTE_CORES) \
-	  -log $(BUILD)/logs/10_eco_free.log flow/eco_free.tcl
+	$(call eco_route,eco,)
+
+# Hold round on the ECO-routed database and its own extraction
+$(BUILD)/6_eco.spef: $(BUILD)/6_eco.odb $(STAMPS)/extract
+	EXTRACT_FROM=6_eco $(call TIMED,10_hold_extract) $(OPENROAD) -log $(BUILD)/logs/10_hold_extract.log flow/extract.tcl
+
+$(BUILD)/6_hold.odb: $(BUILD)/6_eco.spef $(STAMPS)/hold
+	$(call TIMED,10_hold) $(OPENROAD) -log $(BUILD)/logs/10_hold.log flow/eco_hold.tcl
+	$(call eco_route,hold,grep -qx 'repaired 0' $(BUILD)/reports/hold_round.txt && exit 0;)
 
 $(BUILD)/final.odb: $(BUILD)/$(FINAL_FROM).odb $(STAMPS)/final
 	$(call TIMED,11_final) $(OPENROAD) -log $(BUILD)/logs/11_final.log flow/final.tcl

@@ -25,6 +25,7 @@ FEC_SYMBOLS ?=
 SCAN_CHAINS := clk_core:13 clk_rx:1 clk_tx:1 clk_reg:1
 
 # Final views
-# The database that the final views come from: the one after the timing ECO, or
-# the routed one (5_route) to judge the router's result alone.
-FINAL_FROM ?= 6_eco
+# The database that the final views come from: the one after the hold round on
+# the ECO-routed database (6_hold), the first ECO round's (6_eco), or the routed
+# one (5_route) to judge the router's result alone.
+FINAL_FROM ?= 6_hold

@@ -3,6 +3,7 @@ read_db $::env(BUILD)/5_route.odb
 set corners {ss ff}
 source flow/setup.tcl
 source flow/repair.tcl
+source flow/eco_place.tcl
 set_parasitics
 set ::clock_tree_built 1
 read_constraints constraints/${design}_func.sdc
@@ -56,10 +57,7 @@ puts "eco: [llength $retraced] trunk nets take the corrected rule"
 # Cells as routed
 # Every cell's master and place are kept, so that the nets of each cell that
 # the repair resizes or moves lose their wires and are routed again.
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-}
+set before [eco_cells_as_routed $block]
 
 # Repair
 # Fillers leave for the new and larger cells and return after the repair.
@@ -265,51 +263,10 @@ foreach bterm [$block getBTerms] {
 repair_timing_beside_trees -setup -setup_margin 5 -skip_last_gasp -max_utilization 75
 repair_timing_beside_trees -hold -hold_margin 10 -setup_margin 5 -max_utilization 75
 
-# Legalization of new and resized cells
-# Every other cell is locked, so that only new and resized cells move, and they
-# keep a free site on each side.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-set_placement_padding -global -left 1 -right 1
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set_placement_padding -global -left 0 -right 0
-
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before $name] || [dict get $before $name] ne $now} {
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-}
-foreach name $retraced {
-  dict set touched $name [$block findNet $name]
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-set list [open $build/reports/eco_nets.txt w]
-puts $list [join [lsort [dict keys $touched]] "\n"]
-close $list
-puts "eco: [dict size $touched] nets routed again"
+# Legalization of new and resized cells, and their nets' wires removed
+eco_legalize $block $before
+set released_count [eco_release_wires $block $before $retraced $build/reports/eco_nets.txt]
+puts "eco: $released_count nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_eco.rpt
 
 # Access points

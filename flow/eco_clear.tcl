@@ -3,7 +3,9 @@
 # finds no way into among the kept wires (DRT-1231). The wires of every net on
 # that cell and on its neighbours are then removed, so that the next router run
 # takes them from their guides; a cell that fails again widens the cleared area.
-read_db $::env(BUILD)/6_eco_grt.odb
+source flow/wire_check.tcl
+set stage [eco_stage]
+read_db $::env(BUILD)/6_${stage}_grt.odb
 set build $::env(BUILD)
 set block [ord::get_db_block]
 set cell_name $::env(ECO_CELL)
@@ -33,8 +35,8 @@ foreach other [$block getInsts] {
     }
   }
 }
-set file [open $build/reports/eco_access.txt a]
+set file [open $build/reports/${stage}_access.txt a]
 puts $file [format "%s try %d: wires of %d nets removed within %.1f um" $cell_name $tries [llength $cleared] [expr {$tries * $tries}]]
 close $file
 puts "eco_clear: $cell_name try $tries, wires of [llength $cleared] nets removed"
-write_db $build/6_eco_grt.odb
+write_db $build/6_${stage}_grt.odb

@@ -1,7 +1,8 @@
 # Free round of the ECO route, then fill
-read_db $::env(BUILD)/6_eco_held.odb
-source flow/setup.tcl
 source flow/wire_check.tcl
+set stage [eco_stage]
+read_db $::env(BUILD)/6_${stage}_held.odb
+source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -15,12 +16,12 @@ set block [ord::get_db_block]
 # the SE pins of u_us_bqm.head_length_q[0][0]_reg and
 # u_us_framer.buffer_mem[1][34]_reg, although the database held a preferred
 # access point for both.
-set markers [marker_count $build/reports/eco_drc.rpt]
+set markers [marker_count $build/reports/${stage}_drc.rpt]
 puts "eco_free: $markers markers after the held round"
 if {$markers > 0} {
-  file rename -force $build/reports/eco_drc.rpt $build/reports/eco_drc_held.rpt
-  detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
-  puts "eco_free: [marker_count $build/reports/eco_drc.rpt] markers after the free round"
+  file rename -force $build/reports/${stage}_drc.rpt $build/reports/${stage}_drc_held.rpt
+  detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1
+  puts "eco_free: [marker_count $build/reports/${stage}_drc.rpt] markers after the free round"
 }
 require_wires $block eco_free
 
@@ -34,4 +35,4 @@ foreach vt {L R SL} {
 filler_placement $fillers
 check_placement -verbose
 connect_supplies
-write_db $build/6_eco.odb
+write_db $build/6_${stage}.odb

@@ -7,11 +7,12 @@
 # named in a marker of the held round loses its wires on the ECO's database,
 # so that the next held round routes it again from its guides beside the new
 # cells.
-read_db $::env(BUILD)/6_eco_grt.odb
-set build $::env(BUILD)
 source flow/wire_check.tcl
+set stage [eco_stage]
+read_db $::env(BUILD)/6_${stage}_grt.odb
+set build $::env(BUILD)
 set block [ord::get_db_block]
-set report $build/reports/eco_drc.rpt
+set report $build/reports/${stage}_drc.rpt
 
 set named {}
 set file [open $report]
@@ -48,11 +49,11 @@ foreach name [dict keys $named] {
     lappend released $name
   }
 }
-set file [open $build/reports/eco_released.txt a]
+set file [open $build/reports/${stage}_released.txt a]
 puts $file "[marker_count $report] markers, [dict size $named] nets named, wires of [llength $released] held nets removed: [join $released { }]"
 close $file
 puts "eco_release: [marker_count $report] markers name [dict size $named] nets; wires of [llength $released] held nets removed"
 if {[llength $released] == 0} {
   error "eco_release: the markers name no held net, so another held round would not change"
 }
-write_db $build/6_eco_grt.odb
+write_db $build/6_${stage}_grt.odb

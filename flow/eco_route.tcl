@@ -1,7 +1,8 @@
 # Detailed routing of the nets that the timing ECO changed, then fill
-read_db $::env(BUILD)/6_eco_grt.odb
-source flow/setup.tcl
 source flow/wire_check.tcl
+set stage [eco_stage]
+read_db $::env(BUILD)/6_${stage}_grt.odb
+source flow/setup.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
@@ -164,7 +165,7 @@ puts "eco_route: [llength $held] routed nets held as special wiring"
 # The access points come from the ECO stage, found on the block without its
 # wires as in a full route. A search here would see the held wires as fixed
 # obstacles.
-detailed_route -output_drc $build/reports/eco_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
+detailed_route -output_drc $build/reports/${stage}_drc.rpt -droute_end_iter 24 -or_seed 1 -verbose 1 \
   -no_pin_access
 
 # Held wiring released
@@ -201,6 +202,6 @@ foreach entry $held {
     odb::dbGuide_create $net $layer $via_layer $box $congested
   }
 }
-puts "eco_route: [marker_count $build/reports/eco_drc.rpt] markers after the held round"
+puts "eco_route: [marker_count $build/reports/${stage}_drc.rpt] markers after the held round"
 require_wires $block eco_route
-write_db $build/6_eco_held.odb
+write_db $build/6_${stage}_held.odb

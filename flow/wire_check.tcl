@@ -36,3 +36,15 @@ proc marker_count {report} {
   close $file
   return $count
 }
+
+# ECO round
+# The ECO route's scripts serve both ECO rounds. ECO_STAGE names the round
+# (eco, the default, or hold), and with it the databases 6_<round>_grt.odb,
+# 6_<round>_held.odb and 6_<round>.odb and the reports <round>_drc.rpt,
+# <round>_released.txt and <round>_access.txt.
+proc eco_stage {} {
+  if {[info exists ::env(ECO_STAGE)] && $::env(ECO_STAGE) ne ""} {
+    return $::env(ECO_STAGE)
+  }
+  return eco
+}

@@ -69,7 +69,7 @@ The test command, which CI runs from a clean checkout, is:
 
 It runs `signoff run signoff/fossano_onu.toml --only lock,design,bench,coverage,mutants`, the model's self-test, the four-state reset check, the white-box latency check, the bench runs with the queue take checker, and the flow through global placement with the floorplan and scan check and `signoff run --early` on the placed database.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r29 (this machine) the stages to GDS took 125.2 minutes, of which 51.8 in detailed routing on 14 threads (46.0 GB), 4.7 in the ECO and 26.4 in its route (two held rounds), and the whole sign-off run 32.0 minutes. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The final views come from the ECO's database (6_eco); `FINAL_FROM=5_route` takes them from the router's instead.
+`make signoff` rebuilds every stage from a clean checkout to GDS (synth, floorplan, pdn, global, place, cts, grt, route, extract, clock slew, eco, hold, final, gds), runs the whole `signoff run`, writes the table of checks and figures, runs the project's own checks on the routed design (`make own-checks`), and writes and checks the views for the top (`make views`, described in the integration notes under Views for the top). On r29 (this machine) the stages to GDS took 125.2 minutes, of which 51.8 in detailed routing on 14 threads (46.0 GB), 4.7 in the ECO and 26.4 in its route (two held rounds), and the whole sign-off run 32.0 minutes. scripts/stage_times.py sums the build's stage times and fails over 5 hours or 40 GB; the sign-off run's own time and the machine's memory in use during it go to logs/14_signoff.time. Each stage is also a target of its own and saves a database under build/; a stage is redone when the content of its scripts or inputs changes (stamps under build/), not their dates. The ECO has two rounds: eco times the routed database on its SPEF and repairs design, setup and hold; hold extracts the ECO-routed database again and repairs the endpoints left under 10 ps of hold slack, with the nets that it changes estimated anew (flow/eco_hold.tcl, runs/eco_hold.rst). The final views come from the hold round's database (6_hold); `FINAL_FROM=6_eco` takes them from the first round's and `FINAL_FROM=5_route` from the router's instead.
 
 Other targets: `make cases` (regenerates tests/cases from the Python model), `make check-xprop`, `make check-vt`, `make check-clocks`, `make check-clocks-bad` (the clock report on faulty SDCs, which it must reject), `make check-scan`, `make check-latency`, `make prove-mutants` (proofs of the mutant check's survivors, runs/mutants.rst), `make prove-take-guard` (the proof of the framer's take guard that one of them assumes, with its controls), `make check-queue-takes` and `make check-empty-take-bad` (the bench with a checker of the framer's takes, and a forced take of an empty queue that it must reject), `make image`, `make image-route` and `make trunk-image` (layout pictures, the last of the routed clk_core trunk), `make route-probe` (the router's memory on a global-routed database up to a share of its first iteration, runs/router_memory.rst), and `make timing-summary` and `make latency-page`, which write doc/timing_summary.rst and doc/latency.rst from a finished sign-off run (`RUN` names the run and `COMMIT` its commit; `make timing-summary-bad` and `make latency-page-bad` show both scripts rejecting a damaged run).
 

@@ -6,7 +6,8 @@
 # two paths from it that the round read at +41.8 ps of hold slack and more
 # ended at -5.71 and -8.98 ps at FF (runs/r29.rst). This round reads the
 # extraction of the ECO-routed database, on which the flow's timing equalled
-# sign-off's on r29 (-8.98, -5.71 and -0.95 ps), and repairs hold once more.
+# sign-off's on r29 (-8.98, -5.71 and -0.95 ps), and repairs hold once more,
+# and setup where the route after the first round left a miss.
 # Before the repair the estimator takes placement estimates as its source, so
 # that each net the repair changes is estimated again while every other net
 # keeps its extracted values; a probe on r29's final database showed both
@@ -30,24 +31,37 @@ read_spef -corner ff $build/6_eco.spef
 source flow/reports.tcl
 report_stage hold_before
 
-# Endpoints under the margin
-# The margin is the first round's: 10 ps, for the difference between this
-# extraction and sign-off's on short paths (runs/r25.rst).
+# Endpoints under the margins
+# The hold margin is the first round's: 10 ps, for the difference between
+# this extraction and sign-off's on short paths (runs/r25.rst). Setup is
+# repaired here only where it misses outright, to the first round's 5 ps: the
+# first round aims at 5 ps on the routed values of the nets it changes, and
+# the route after it can lengthen them.
 set hold_margin 10.0
-set short {}
-foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-                -slack_max $hold_margin] {
-  lappend short [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+set setup_margin 5.0
+proc short_endpoints {delay limit file} {
+  set short {}
+  foreach path [find_timing_paths -path_delay $delay -group_path_count 100000 -endpoint_path_count 1 \
+                  -slack_max $limit] {
+    lappend short [format "%s %.2f" [get_full_name [get_property $path endpoint]] [get_property $path slack]]
+  }
+  set list [open $file w]
+  puts $list [join $short "\n"]
+  close $list
+  return $short
 }
-set list [open $build/reports/hold_endpoints.txt w]
-puts $list [join $short "\n"]
-close $list
+set short [short_endpoints min $hold_margin $build/reports/hold_endpoints.txt]
 puts "eco_hold: [llength $short] endpoints under $hold_margin ps of hold slack at SS or FF"
 foreach line [lrange $short 0 19] {
   puts "eco_hold:   $line"
 }
+set late [short_endpoints max 0.0 $build/reports/hold_setup_endpoints.txt]
+puts "eco_hold: [llength $late] endpoints under 0 ps of setup slack at SS or FF"
+foreach line [lrange $late 0 19] {
+  puts "eco_hold:   $line"
+}
 
-if {[llength $short] == 0} {
+if {[llength $short] == 0 && [llength $late] == 0} {
   # Nothing to repair: the database goes on as it is, with no route.
   set file [open $build/reports/hold_round.txt w]
   puts $file "repaired 0"
@@ -60,7 +74,10 @@ set before [eco_cells_as_routed $block]
 remove_fillers
 ::est::set_parasitics_src placement
 global_route -start_incremental
-repair_timing_beside_trees -hold -hold_margin $hold_margin -setup_margin 5 -max_utilization 75
+if {[llength $late] > 0} {
+  repair_timing_beside_trees -setup -setup_margin $setup_margin -skip_last_gasp -max_utilization 75
+}
+repair_timing_beside_trees -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 75
 report_worst_slack -min
 report_worst_slack -max
 
@@ -70,6 +87,6 @@ puts "eco_hold: $released_count nets routed again"
 global_route -end_incremental -congestion_report_file $build/reports/congestion_hold.rpt
 pin_access
 set file [open $build/reports/hold_round.txt w]
-puts $file "repaired [llength $short]"
+puts $file "repaired [expr {[llength $short] + [llength $late]}]"
 close $file
 write_db $build/6_hold_grt.odb

@@ -72,11 +72,19 @@ if {[llength $short] == 0 && [llength $late] == 0} {
 
 set before [eco_cells_as_routed $block]
 remove_fillers
-::est::set_parasitics_src placement
 global_route -start_incremental
+# Setup is repaired on the extracted values by sizing and Vt alone. A move
+# that reconnects a pin (pin swap, buffering, cloning, buffer removal) leaves
+# that pin without its place in the extracted network, and the timer then
+# reads no wire to it: on r32 four pin swaps hid a routed wire of 41.5 fF
+# (147.6 ps to one sink), the repair read +9.98 ps, and the route that
+# followed -28.7 ps, with estimates as the source and without. A resized cell
+# keeps its pins, so its nets keep their extracted values.
 if {[llength $late] > 0} {
-  repair_timing_beside_trees -setup -setup_margin $setup_margin -skip_last_gasp -max_utilization 75
+  repair_timing_beside_trees -setup -setup_margin $setup_margin -skip_last_gasp -max_utilization 75 \
+    -skip_pin_swap -skip_gate_cloning -skip_buffering -skip_buffer_removal
 }
+::est::set_parasitics_src placement
 repair_timing_beside_trees -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_utilization 75
 report_worst_slack -min
 report_worst_slack -max

@@ -150,6 +150,22 @@ yosys hilomap -singleton -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t
 yosys insbuf -buf BUFx2_ASAP7_75t_L A Y
 yosys opt_clean -purge
 
+# Assignment buffers
+# insbuf numbers its buffers in an order that changed between runs (r32's
+# netlist had r29's cells, with 30 of these buffers in another order, and
+# placed differently). Each takes a name from the wires it joins, and they are
+# numbered in the sorted order of those names.
+set assign_buffers {t:BUFx2_ASAP7_75t_L a:scopename %d}
+yosys autoname {*}$assign_buffers
+yosys cd $top
+set buffer 0
+foreach path [lsort [split [string trim [yosys tee -q -s result.string select -list {*}$assign_buffers]] "\n"]] {
+  regsub "^$top/" $path "" cell
+  yosys rename $cell assign_buffer$buffer
+  incr buffer
+}
+yosys cd
+
 # Reports
 yosys tee -o $build/reports/synth_check.txt check -mapped
 yosys tee -o $build/reports/synth_stat.txt stat {*}$stat_args

@@ -78,3 +78,31 @@ report on sign-off's SS parasitics reads 358.6 ps in region bqm against
 350 ps (skew 73.0 ps for clk_core, within 80 ps). Sign-off's own clocks
 check passes. The ECO's late-leaf step tried the next size on six bqm leaf
 buffers and took all six back, since each made its own flops later.
+
+Trial h32 and the third sign-off pass
+-------------------------------------
+
+At 1c6e1c4 the hold round repairs setup by sizing and Vt alone. On a copy of
+r32's ECO database (trial h32, 8 threads, router on 14) it resized 6 cells
+(2 larger, 4 to a faster Vt) and read +5.96 ps, then put in 23 hold buffers;
+46 nets were routed again (1 marker after the held round, 0 after the
+second). The flow's extraction of the result read setup +6.0 ps and hold
++10.0 ps. Its databases, reports and logs were copied into r32's build
+folder, and ``make signoff RUN=r32`` went on from the stream-out.
+
+Sign-off (third pass, runs/r32/signoff.txt, runs/signoff_r32.csv):
+**SIGNOFF PASS**, 28 checks pass, none fails. Setup +6.04 ps and hold
++4.19 ps at their worst corners; power 159.8 mW; IR drop 1.04% (7.25 mV);
+128,600 placed cells. The project's own checks pass except the clock report
+at SS: clk_core region bqm reaches 358.6 ps of insertion against the 350 ps
+target (TT 285.5 ps, FF 248.5 ps; skew 73.0 / 60.7 / 55.0 ps at SS / TT /
+FF, within 80 ps; runs/r32/clocks_SS.txt). The views pass their checks. The
+stages took 170.0 min with sign-off, and the router peaked at 45.8 GB
+against 40 GB, so scripts/stage_times.py fails as before
+(runs/r32/stage_times.txt).
+
+``signoff run --release`` was not run on r32: its stages ran at four commits
+and its last hold round in a copy of its build, so it is not one clean run of
+one commit, and release 1.0 is not made. Synthesis now names its assignment
+buffers in a fixed order (commit add2cd4), so a whole run of that commit
+will differ from r32 from placement on.

@@ -43,3 +43,8 @@ r28,grt stage from an empty build folder at commit 7114544 (stopped in detailed 
 r29,whole sign-off run (stages to placement from r28; SIGNOFF FAIL: hold at FF -8.98 ps on three endpoints after the ECO route),4.99,0,-8.98,0,0,128629,18413,56502,r29.rst
 r30,ECO on r29's routed database with placement estimates under the SPEF (stopped: EST-0104 at the ECO's first buffer),,,,,,,,56502,r29.rst
 r31,ECO on r29's routed database with placement estimates under the SPEF after the incremental router starts (stopped: design repair put in 5214 buffers on estimates),,,,,,,,56502,r29.rst
+h29,hold round on a copy of r29's ECO database (flow extraction after its route: setup +5.0 ps and hold +10.0 ps; no sign-off),5.0,0,10.0,,0,,,56502,eco_hold.rst
+r32,whole run from an empty build folder; first hold round (hold only): SIGNOFF FAIL on setup at SS -32.28 ps on four endpoints,-32.28,-107.7,5.23,0,0,,18403,56502,r32.rst
+r32,second hold round (setup repair by pin swaps): SIGNOFF FAIL on setup at SS -28.71 ps on the same four endpoints,-28.71,-83.0,5.23,0,0,,18403,56502,r32.rst
+h32,hold round on a copy of r32's ECO database with setup repaired by sizing and Vt (flow extraction after its route: setup +6.0 ps and hold +10.0 ps),6.0,0,10.0,,0,,,56502,r32.rst
+r32,third hold round (trial h32's result on r32's ECO database): SIGNOFF PASS; project clock report misses insertion at SS (358.6 ps in bqm),6.04,0,4.19,0,0,128600,18403,56502,r32.rst

@@ -8,13 +8,13 @@ The picture is the final layout of run r29 after its ECO (runs/r29.rst, drawn by
 
 ## Status
 
-The block is not signed off at this commit. Run r29 (runs/r29.rst) is `make signoff` of this commit's flow from an empty build folder on this machine. Its stages up to placement ran as run r28 at commit 7114544, the tree stage to detailed routing at 7eecc39 and the ECO onward at 05344ed, and every stage stamp equals this commit's, so its databases are those that this commit builds. Its `signoff run` gave SIGNOFF FAIL: 27 checks pass in both modes (func and shift), and slack fails on hold at FF, -8.98 ps on three of 38,432 endpoints after the ECO route (signoff/pending, slack). Setup, the clocks, the electrical, DRC, LVS, routing and IR checks pass, and so do the project's own checks (clock report at SS, TT and FF, Vt, floorplan, scan shift, four-state reset, latency) and the views. Run r26 (commit 5bdc88c) gave SIGNOFF PASS, and `signoff run --release` on its databases passed (runs/r26/release.txt), but a rerun of that commit from an empty build folder (r27) did not repeat its synthesis, whose gate numbers changed between runs, and stopped in the tree stage; synthesis numbers its gates in sorted order since commit 7114544 (runs/r27.rst). Release 1.0 is therefore not made: it needs one commit whose `make signoff` from an empty build folder passes and whose `signoff run --release` passes on that build. The RTL is frozen at commit 57a8180 (see below). r29's stages took 162.1 min, sign-off included, within the 5 h target, and its router peaked at 46.0 GB against 40 GB (signoff/pending, run_time), so `make signoff` also ends with exit 1 on scripts/stage_times.py. CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The block is not signed off at this commit, and release 1.0 is not made. Run r32 (runs/r32.rst) gave **SIGNOFF PASS**: 28 checks pass in both modes (func and shift), with setup +6.04 ps and hold +4.19 ps at their worst corners. It is `make signoff RUN=r32` in a fresh clone from an empty build folder, but not one clean run of one commit: synthesis to the clock-slew step ran at 279f62f, the first ECO round at 786d7e2, and its last hold round (commit 1c6e1c4) ran in a copy of its build (trial h32) whose results were copied back before the stream-out; the flow of those stages is that of commit 1c6e1c4. Two of the project's own targets are missed on r32: clk_core insertion at SS reaches 358.6 ps in region bqm against 350 ps (scripts/report_clocks.py on sign-off's parasitics), and the router peaked at 45.8 GB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1. Synthesis did not repeat between r29 and r32 (the order of 411 assignment buffers), which changed the placement; this commit's synthesis names those buffers in a fixed order (runs/r32.rst), so a whole run of it will differ from r32 from placement on. Release 1.0 needs one commit whose `make signoff` from an empty build folder passes, then `signoff run --release` on that build. The RTL is frozen at commit 57a8180 (see below). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r29 (its whole sign-off run in runs/r29/signoff.txt and runs/signoff_r29.csv, the record in runs/signoff.csv), and r15 where r29 has not measured a figure.
+Function figures come from the frozen RTL with this commit's bench. Layout figures name their run: r32 for sign-off, timing and clocks (runs/r32/signoff.txt, runs/signoff_r32.csv, the record in runs/signoff.csv), r29 for the pictures, the views comparison and the pages under doc/ that were generated from it, and r15 where neither has measured a figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r29: SIGNOFF FAIL, 27 pass, slack fails (hold at FF); r26 (commit 5bdc88c, not repeatable): SIGNOFF PASS, and `--release` on its databases passed | runs/r29.rst, runs/signoff_r29.csv, runs/r26/release.txt |
+| Whole sign-off run | SIGNOFF PASS | r32: SIGNOFF PASS, 28 of 28 (stages at four commits, last hold round in a copy of its build; `--release` not run); r29: SIGNOFF FAIL on hold at FF | runs/r32.rst, runs/signoff_r32.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
 | Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r29) | sign-off gatesim, runs/signoff_r29.csv |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
@@ -24,14 +24,14 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame | bench and scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r29 sign-off: +4.99 ps at SS, +177.2 ps at TT, +257.6 ps at FF; shift +5.20 ns at SS | sign-off slack, runs/r29.rst, doc/timing_summary.rst |
-| Hold WNS, every corner | met | **missed**: r29 sign-off +14.1 / +1.7 / -8.98 ps at SS / TT / FF, both modes; three endpoints miss at FF (signoff/pending, slack) | sign-off slack, runs/r29.rst |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r32 sign-off: +6.04 ps at the worst corner (SS); r29: +4.99 ps | sign-off slack, runs/r32.rst |
+| Hold WNS, every corner | met | r32 sign-off: +4.19 ps at the worst corner, both modes; r29 missed by 8.98 ps at FF before the hold round existed | sign-off slack, runs/r32.rst, runs/eco_hold.rst |
 | Clock pin slew at TT | at most 60 ps | r29 on sign-off's TT parasitics: flop clock pins at most 22.4 ps, macro clock pins at most 46.2 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r29/clocks_TT.txt) |
 | Slew, capacitance, fanout | Liberty and SDC limits | r29: met (sign-off electrical 13 of 13) | sign-off electrical, runs/r29.rst |
 | DRC (kit deck, rules that stock blocks keep) | none | r29: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r29/signoff.txt |
 | Routing rules, opens, shorts; LVS | none; pass | r29: 0 router markers after the second held ECO round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r29.rst |
 | Antenna | none | 0 on r29 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r29: 0.98% (6.83 mV) on the worse rail | sign-off ir, runs/signoff_r29.csv |
+| Static IR drop per rail | at most 2% | r32: 1.04% (7.25 mV) on the worse rail | sign-off ir, runs/signoff_r32.csv |
 | Power at TT, workload | (no bar) | r29: 160.3 mW, of which 110.7 mW in the macros | sign-off power, runs/signoff_r29.csv |
 | Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.06% | run r15 |
 | Utilization, final | (no bar) | 55.9% (r29 sign-off) | runs/signoff_r29.csv |
@@ -40,11 +40,11 @@ Function figures come from the frozen RTL with this commit's bench. Layout figur
 | Gated share of clk_core flops | at least 70% | 88.0% (r29) | scripts/report_clocks.py, runs/r29/clocks_TT.txt |
 | Regional gate enables | setup met, no exception | r29 on sign-off's parasitics: worst setup slack 321.4 ps at SS (usfr), at least 580.1 ps at FF, no exception | scripts/report_clocks.py, runs/r29/clocks_SS.txt |
 | Gate clock-pin arrivals | within 25 ps | 0.9 ps apart at SS (r29, sign-off parasitics) | scripts/report_clocks.py, runs/r29 |
-| Insertion delay, every clock and corner | at most 350 ps | r29 on sign-off's parasitics: clk_core 321.3 to 338.7 ps at SS, 255.0 to 268.8 at TT, 220.6 to 233.2 at FF; other clocks at most 200.8 ps (clk_tx at SS) | scripts/report_clocks.py, runs/r29/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r29 on sign-off's parasitics: clk_core 54.8 / 44.5 / 42.3 ps at SS / TT / FF, other clocks at most 41.4 ps | scripts/report_clocks.py, runs/r29 |
+| Insertion delay, every clock and corner | at most 350 ps | **missed** on r32: clk_core 358.6 ps at SS in region bqm (285.5 at TT, 248.5 at FF); other clocks at most 188.9 ps; r29 met it (338.7 ps) | scripts/report_clocks.py, runs/r32/clocks_SS.txt |
+| Skew, every clock and corner | at most 80 ps | r32 on sign-off's parasitics: clk_core 73.0 / 60.7 / 55.0 ps at SS / TT / FF | scripts/report_clocks.py, runs/r32 |
 | SLVT share | at most 32% | 2.20% (r29, the clock network) | scripts/report_vt.py, runs/r29/vt.txt |
 | Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r29 final database) | scripts/check_scan.py, runs/r29.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r29: 162.1 min with sign-off (met); router 46.0 GB (missed, signoff/pending run_time); ECO route 32.4 GB | runs/r29/stage_times.txt, runs/router_memory.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r32: 170.0 min with sign-off (met); router 45.8 GB (missed, signoff/pending run_time) | runs/r32/stage_times.txt, runs/router_memory.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r29, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 45 ps of flat port slacks at SS and FF | `make views`, runs/r29.rst, runs/views.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).

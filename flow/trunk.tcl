@@ -291,6 +291,19 @@ proc tree_sinks {net} {
   return $sinks
 }
 
+# Latest rising arrival at the flop clock pins of a list, in ps
+proc latest_arrival {sinks} {
+  set latest 0.0
+  foreach iterm $sinks {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+
 # Mean latest rising arrival at the flop clock pins of a list, in ps
 proc mean_arrival {sinks} {
   set total 0.0
@@ -317,7 +330,10 @@ proc mean_arrival {sinks} {
 # then taken from what the previous round gained at the same tap. Arrivals are
 # read on global-route parasitics, and the router takes the new buffers in
 # incremental mode, so the caller must have routed the design first.
-proc balance_taps {taps buffer step tolerance rounds report} {
+# A tap also takes no more buffers than keep its latest flop at or under the
+# ceiling: the mean sets the count, but the insertion target binds the latest
+# flop, and a tap whose flops spread wide would pass it first.
+proc balance_taps {taps buffer step tolerance rounds ceiling report} {
   set block [ord::get_db_block]
   set target ""
   set steps {}
@@ -326,9 +342,12 @@ proc balance_taps {taps buffer step tolerance rounds report} {
   for {set round 1} {$round <= $rounds + 1} {incr round} {
     estimate_parasitics -global_routing
     set means {}
+    set latests {}
     foreach tap $taps {
       set net [[[$block findInst $tap] getFirstOutput] getNet]
-      dict set means $tap [mean_arrival [tree_sinks $net]]
+      set sinks [tree_sinks $net]
+      dict set means $tap [mean_arrival $sinks]
+      dict set latests $tap [latest_arrival $sinks]
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $means]]
@@ -350,13 +369,20 @@ proc balance_taps {taps buffer step tolerance rounds report} {
       dict set steps $index $tap_step
       dict set before $index $mean
       set deficit [expr {$target - $mean}]
+      set latest [dict get $latests $tap]
       set count 0
+      set capped ""
       if {$deficit > $tolerance && $round <= $rounds} {
         set count [expr {int(($deficit + 0.3 * $tap_step) / $tap_step)}]
+        set room [expr {max(0, int(($ceiling - $latest) / $tap_step))}]
+        if {$count > $room} {
+          set capped [format "  (%d by the mean, latest flop %.1f ps)" $count $latest]
+          set count $room
+        }
       }
       dict set counts $index $count
-      puts $report [format "round %d  %-36s mean %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps" \
-        $round [lindex $taps $index] $mean $deficit $count $tap_step]
+      puts $report [format "round %d  %-36s mean %6.1f ps  latest %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps%s" \
+        $round [lindex $taps $index] $mean $latest $deficit $count $tap_step $capped]
       set driver $tap
       lassign [inst_xy [$block findInst $tap]] x y
       for {set i 1} {$i <= $count} {incr i} {

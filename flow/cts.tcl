@@ -232,13 +232,16 @@ write_db $build/4_1_tree.odb
 global_route -congestion_iterations 100 -allow_congestion
 
 # Balance the taps against each other
-# No tap's latest flop goes past 340 ps here, 10 ps under the insertion
-# target, as in the late-leaf pass of the ECO stage. A lower ceiling would take
-# a whole buffer more from such a tap and set its earliest flops back towards
-# the 80 ps skew limit. On r32 the balance gave bqm_4_tap0, whose register tree spreads over
-# the bank rows, three buffers for a mean 77 ps early; its flops then came out
-# at 329.1 ps of mean and 358.6 ps of latest at SS on sign-off's parasitics,
-# the design's only insertion miss (runs/r32.rst).
+# No tap that drives macro clock pins takes its latest flop past 340 ps here,
+# 10 ps under the insertion target, as in the late-leaf pass of the ECO stage.
+# On r32 the balance gave bqm_4_tap0, whose register tree spreads over the
+# bank rows, three buffers for a mean 77 ps early; its flops then came out at
+# 329.1 ps of mean and 358.6 ps of latest at SS on sign-off's parasitics, the
+# design's only insertion miss (runs/r32.rst), while on this stage's estimate
+# its latest flop stood only 13.6 ps over its mean. The same ceiling on every
+# tap held back one buffer from taps whose flops lie close together and left
+# them 16 to 20 ps under the target, which skew cannot spare (the 80 ps limit
+# against 73.0 ps on r32); the report marks the taps with macros with M.
 set report [open $build/reports/clock_balance.txt w]
 set taps [balance_taps $taps BUFx4_ASAP7_75t_SL 25.0 10.0 3 340.0 $report]
 close $report

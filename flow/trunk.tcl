@@ -330,15 +330,17 @@ proc mean_arrival {sinks} {
 # then taken from what the previous round gained at the same tap. Arrivals are
 # read on global-route parasitics, and the router takes the new buffers in
 # incremental mode, so the caller must have routed the design first.
-# A tap also takes no more buffers than keep its latest flop at or under the
-# ceiling: the mean sets the count, but the insertion target binds the latest
-# flop, and a tap whose flops spread wide would pass it first.
+# A tap that also drives macro clock pins takes no more buffers than keep its
+# latest flop at or under the ceiling: the mean sets the count, but the
+# insertion target binds the latest flop, and the flops of such a tap spread
+# over the bank rows and come out later after routing than the estimate here.
 proc balance_taps {taps buffer step tolerance rounds ceiling report} {
   set block [ord::get_db_block]
   set target ""
   set steps {}
   set before {}
   set counts {}
+  set macro_taps {}
   for {set round 1} {$round <= $rounds + 1} {incr round} {
     estimate_parasitics -global_routing
     set means {}
@@ -348,6 +350,15 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
       set sinks [tree_sinks $net]
       dict set means $tap [mean_arrival $sinks]
       dict set latests $tap [latest_arrival $sinks]
+      if {$round == 1} {
+        set has_macro 0
+        foreach iterm $sinks {
+          if {[[[$iterm getInst] getMaster] isBlock]} {
+            set has_macro 1
+          }
+        }
+        lappend macro_taps $has_macro
+      }
     }
     if {$target eq ""} {
       set target [tcl::mathfunc::max {*}[dict values $means]]
@@ -375,14 +386,15 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
       if {$deficit > $tolerance && $round <= $rounds} {
         set count [expr {int(($deficit + 0.3 * $tap_step) / $tap_step)}]
         set room [expr {max(0, int(($ceiling - $latest) / $tap_step))}]
-        if {$count > $room} {
+        if {[lindex $macro_taps $index] && $count > $room} {
           set capped [format "  (%d by the mean, latest flop %.1f ps)" $count $latest]
           set count $room
         }
       }
       dict set counts $index $count
-      puts $report [format "round %d  %-36s mean %6.1f ps  latest %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps%s" \
-        $round [lindex $taps $index] $mean $latest $deficit $count $tap_step $capped]
+      puts $report [format "round %d  %-36s %s mean %6.1f ps  latest %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps%s" \
+        $round [lindex $taps $index] [expr {[lindex $macro_taps $index] ? "M" : " "}] $mean $latest $deficit $count \
+        $tap_step $capped]
       set driver $tap
       lassign [inst_xy [$block findInst $tap]] x y
       for {set i 1} {$i <= $count} {incr i} {

@@ -391,6 +391,24 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
           set count $room
         }
       }
+      # A delay buffer drives all of its tap's loads, and on a tap with
+      # macros one buffer can give far more than the step (37.1 ps for 25 on
+      # r33's bqm_6_tap0, whose latest flop then stood at 347.1 ps). Where
+      # such a tap's latest flop has passed the ceiling, its last delay
+      # buffer takes the next size, and the next round reads it again.
+      if {$count == 0 && $round <= $rounds && [lindex $macro_taps $index] && $latest > $ceiling
+          && [string match *_delay* $tap]} {
+        set inst [$block findInst $tap]
+        set master [[$inst getMaster] getName]
+        set sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+        set at [lsearch -exact $sizes $master]
+        if {$at >= 0 && $at < [llength $sizes] - 1} {
+          set larger [lindex $sizes [expr {$at + 1}]]
+          $inst swapMaster [[ord::get_db] findMaster $larger]
+          set capped [format "  (latest flop over %.1f ps: %s to %s)" $ceiling $master $larger]
+          incr added
+        }
+      }
       dict set counts $index $count
       puts $report [format "round %d  %-36s %s mean %6.1f ps  latest %6.1f ps  early by %5.1f ps  %d buffers of %.1f ps%s" \
         $round [lindex $taps $index] [expr {[lindex $macro_taps $index] ? "M" : " "}] $mean $latest $deficit $count \

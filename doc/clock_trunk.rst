@@ -28,7 +28,7 @@ The network has five parts, from the port down:
    to the middle of the group. All trunks have the same depth, which the
    longest one sets at one BUFx24 stage for every 140 um or part of it: a
    BUFx24 beside the head, the others evenly spaced along the trunk, and then
-   the taps. On r29 the longest trunk is 287.1 um, so every trunk has three
+   the taps. On r33 the longest trunk is 275.4 um, so every trunk has three
    BUFx24 stages. The trunk nets are routed on M4 to M7 with double spacing
    on M5 to M7.
 4. The taps. Each group is cut again into parts of about 350 sinks, and each
@@ -38,7 +38,15 @@ The network has five parts, from the port down:
    nothing above them. After the trees, the stage routes the design
    globally, and the taps are balanced on global-route parasitics: the
    script puts BUFx4 delay cells after the early taps until their mean flop
-   arrival is within 10 ps of the latest tap.
+   arrival is within 10 ps of the latest tap. A tap that also drives macro
+   clock pins takes no more delay cells than keep its latest flop at or under
+   340 ps on those parasitics, and where one delay cell already took it past
+   that, the cell takes the next size (BUFx8, then BUFx12f) and is measured
+   again. A delay cell drives all of its tap's loads, and the flops of such a
+   tap spread over the bank rows: on r32 three cells in front of bqm_4_tap0
+   put its latest flop at 358.6 ps at SS on sign-off's parasitics, the only
+   insertion miss of that run (runs/r32.rst), and on r33's first tree one
+   BUFx4 in front of bqm_6_tap0 gave 37.1 ps where the others gave about 25.
 
 clk_rx, clk_tx and clk_reg get plain trees from their ports.
 
@@ -462,17 +470,7 @@ Measured on the routed r29
 
 Run r29 (runs/r29.rst) is the first with the oversized trunk groups cut in
 two (runs/r28.rst). Its taps were balanced to 335.0 ps on global-route
-parasitics (runs/r29/clock_balance.txt). The picture shows its routed trunk
-over the floorplan, drawn by ``make trunk-image`` (flow/trunk_image.tcl) from
-r29's final database: the root net in light green, then one colour a branch,
-fec in yellow, bqm in cyan, dsmac in magenta, usfr in red and the ungated
-branch in dark green. Each branch leaves the root in the middle of the north
-edge, runs along the north band and turns down to its groups, and the short
-ends are the tap nets.
-
-.. image:: ../runs/fossano_onu_trunk.png
-   :width: 800
-
+parasitics (runs/r29/clock_balance.txt). 
 On r29's final database after the ECO, with the parasitics that sign-off
 extracted for each corner, scripts/report_clocks.py reads
 (runs/r29/clocks_SS.txt, TT and FF, which list every gate and every tap):
@@ -545,3 +543,103 @@ took both back. The clock pin slew target (60 ps at TT) holds on every flop
 and macro clock pin. The gated share is 88.0%. clk_rx, clk_tx and clk_reg
 reach 106.3, 200.8 and 96.3 ps at SS. Sign-off's own clocks check passed in
 the same run, which failed on hold (runs/r29.rst).
+
+Measured on the routed r33
+--------------------------
+
+Run r33 (runs/r33.rst) is the first with the latest-flop ceiling for taps
+with macros and the release run. Its taps were balanced to 332.5 ps on
+global-route parasitics (runs/r33/clock_balance.txt): the ceiling held
+bqm_7_tap0 to two delay cells where its mean asked three, and the delay cell
+of bqm_6_tap0 became a BUFx8 after a BUFx4 had taken that tap's latest flop to
+347.1 ps. In the ECO, the latest flop clock pin read 339.0 ps at SS on the
+flow's own extraction, under the 340 ps of the late-leaf step, so no leaf
+buffer was resized (runs/r33/eco.txt).
+
+The picture shows the routed trunk over the floorplan, drawn by
+``make trunk-image`` (flow/trunk_image.tcl) from r33's final database: the
+root net in light green, then one colour a branch, fec in yellow, bqm in cyan,
+dsmac in magenta, usfr in red and the ungated branch in dark green. Each
+branch leaves the root in the middle of the north edge, runs along the north
+band and turns down to its groups, and the short ends are the tap nets.
+
+.. image:: ../runs/fossano_onu_trunk.png
+   :width: 800
+
+On r33's final database after the ECO and the hold round, with the parasitics
+that sign-off extracted for each corner, scripts/report_clocks.py reads
+(runs/r33/clocks_SS.txt, TT and FF, which list every gate and every tap):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Insertion by gated region (ps)
+     - Ungated (ps)
+     - Skew (ps)
+     - Gate clock pin arrivals (ps)
+     - Worst enable setup slack (ps)
+     - Worst flop / macro clock pin slew (ps)
+   * - SS
+     - 327.1 (bqm) to 336.8 (dsmac)
+     - 339.0
+     - 57.0
+     - 34.8 to 36.5
+     - 327.7 (bqm)
+     - 25.6 / 60.7
+   * - TT
+     - 255.6 (bqm) to 268.6 (usfr)
+     - 275.9
+     - 50.8
+     - 26.2 to 27.9
+     - 496.0 (bqm)
+     - 20.7 / 45.2
+   * - FF
+     - 224.9 (bqm) to 233.2 (usfr)
+     - 243.9
+     - 52.4
+     - 21.9 to 23.7
+     - 589.7 (bqm)
+     - 18.9 / 43.0
+
+The taps by region at SS, with the arrival at each tap net's driver (the tap
+or its last delay cell) and the mean arrival of the tap's flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Taps
+     - Arrival at the tap driver (ps)
+     - Mean flop arrival (ps)
+   * - ungated
+     - 8
+     - 242.6 to 249.4
+     - 313.2 to 330.1
+   * - fec
+     - 10
+     - 220.4 to 255.3
+     - 287.0 to 327.3
+   * - bqm
+     - 15
+     - 218.5 to 279.7
+     - 295.3 to 324.8
+   * - dsmac
+     - 13
+     - 232.0 to 265.0
+     - 303.4 to 330.6
+   * - usfr
+     - 21
+     - 220.2 to 276.2
+     - 291.3 to 322.5
+
+Every region meets the 350 ps insertion target at every corner, with 11.0 ps
+to spare at SS, where the ungated branch is the latest (339.0 ps); region bqm,
+which missed on r32 at 358.6 ps, is now the earliest gated region (327.1 ps).
+Skew meets the 80 ps target at every corner (57.0 ps at SS), and the four gate
+clock pins lie within 1.7 ps of each other at SS against 25 ps. The clock pin
+slew target (60 ps at TT) holds on every flop and macro clock pin; the 60.7 ps
+on a macro clock pin at SS is shown for reading only. The gated share is
+88.0% (15,359 of 17,453 clk_core flops). clk_rx, clk_tx and clk_reg reach
+106.1, 198.9 and 86.4 ps at SS. Sign-off's own clocks check passed in the same
+run.

@@ -67,7 +67,7 @@ After the resets, software writes the MAC base address (MAC_LOW, MAC_HIGH), any 
 Power
 -----
 
-The block has one supply pair, VDD and VSS, brought out as straps on M9. The grid inside the block is designed for a static drop of at most 2% per rail at the typical corner, with the memories at 3 mW for each upstream bank, 2 mW for each descriptor RAM and 3 mW for the codeword RAM. On run r29, sign-off's static check read 0.98% (6.83 mV) on the worse rail with the supplies taken as ideal at the block's M9 pins (runs/signoff_r29.csv), so the block takes about 1% of the chip's drop budget. The parent grid must keep its own drop within what is left, because the drops of the two levels add.
+The block has one supply pair, VDD and VSS, brought out as straps on M9. The grid inside the block is designed for a static drop of at most 2% per rail at the typical corner, with the memories at 3 mW for each upstream bank, 2 mW for each descriptor RAM and 3 mW for the codeword RAM. On run r33, sign-off's static check read 1.01% (7.10 mV) on the worse rail with the supplies taken as ideal at the block's M9 pins (runs/signoff_r33.csv), so the block takes about 1% of the chip's drop budget. The parent grid must keep its own drop within what is left, because the drops of the two levels add.
 
 Test
 ----
@@ -118,6 +118,8 @@ Checks of the views
 ``make check-views-timing`` times the block flat at SS and FF (final database, sign-off's SPEF of the corner, func SDC), and times a wrapper that holds the corner's Liberty model under the same port constraints. The func SDC counts each budget from the clock's arrival at one register inside the block, so the wrapper's copy adds that arrival to the budget, the late one to ``-max`` and the early one to ``-min``, as the flat timer takes it. The check compares the worst setup and hold slack of each port group (inputs and outputs, by clock) and allows the two to differ by 45 ps.
 
 The margin comes from the derates. write_timing_model moves the SDC's derates aside while it builds a model, so the model's setup and hold values miss 5% of the clock latency inside the block and 5% of the port path behind the port. For the worst clk_core input at SS that is 5% of about 340 ps of clock latency and 410 ps of port path, or 38 ps, and the drivers and slews of the two sessions add a few ps. For inputs the error always has the same sign, and the model is optimistic by that much. Output setup agrees within 10 ps. Output hold is optimistic by up to 25 ps, because a model keeps only the longest path from its clock to each output. The top should therefore keep about 40 ps of margin at SS, and 25 ps at FF, on paths into the block and on hold at its outputs.
+
+On run r33 the models came within the margin at both corners (runs/r33/views_comparison.txt): the largest difference was +31.8 ps, on clk_core input setup at SS (uni_ds_ready, 46.6 ps flat against 78.4 ps through the model), output hold at SS differed by up to +25.7 ps (scan_out[7]), and output setup by at most 9.5 ps, with the model on the pessimistic side.
 
 ``make check-views-netlist`` relies on sign-off's LVS of the same run. It requires that LVS passed in build/signoff/fossano_onu/report.json, that the run read this GDS and this database (by their SHA-256 in the report), and that fossano_onu.v is byte for byte the netlist which that LVS compared.
 

@@ -48,3 +48,6 @@ r32,whole run from an empty build folder; first hold round (hold only): SIGNOFF 
 r32,second hold round (setup repair by pin swaps): SIGNOFF FAIL on setup at SS -28.71 ps on the same four endpoints,-28.71,-83.0,5.23,0,0,,18403,56502,r32.rst
 h32,hold round on a copy of r32's ECO database with setup repaired by sizing and Vt (flow extraction after its route: setup +6.0 ps and hold +10.0 ps),6.0,0,10.0,,0,,,56502,r32.rst
 r32,third hold round (trial h32's result on r32's ECO database): SIGNOFF PASS; project clock report misses insertion at SS (358.6 ps in bqm),6.04,0,4.19,0,0,128600,18403,56502,r32.rst
+r33,grt (flow report after repair),-15.3,-157.1,3.0,0,,129108,18435.8,56502,r33.rst
+r33,ECO input (routed SPEF at SS and FF; flow extraction),0.5,0,-7.7,,,,,56502,r33.rst
+r33,whole run from an empty build folder at 91138a1 (stages to global placement at 4f8ac81 with equal inputs): SIGNOFF PASS; project checks pass but the router's 46.4 GB,7.51,0,8.54,0,0,129629,18476.2,56502,r33.rst

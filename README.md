@@ -8,15 +8,15 @@ The picture is the final layout of run r33 after its ECO and hold round (runs/r3
 
 ## Status
 
-**Release 1.0 is the commit tagged v1.0.** Its figures come from run r33 (runs/r33.rst): `make signoff RUN=r33` in a fresh clone of commit 91138a1 from an empty build folder, which gave **SIGNOFF PASS** (28 checks in both modes, func and shift) with setup +7.51 ps and hold +8.54 ps at their worst corners. The commits after 91138a1 change only README.md, doc/ and runs/, which no stage and no check of the build reads. Synthesis, floorplan, power grid and global placement of r33 ran at 4f8ac81, whose inputs to those stages are the same (the build's content stamps did not change); the run was stopped twice in placement and global routing to correct the tap balance, and every later stage ran once at 91138a1 (runs/r33.rst). `signoff run signoff/fossano_onu.toml --release` on r33's build gave the verdict in runs/release.rst.
+**Release 1.0 is the commit tagged v1.0.** Its figures come from run r33 (runs/r33.rst): `make signoff RUN=r33` in a fresh clone of commit 91138a1 from an empty build folder, which gave **SIGNOFF PASS** (28 checks in both modes, func and shift) with setup +7.51 ps and hold +8.54 ps at their worst corners. The commits after 91138a1 change only README.md, doc/ and runs/, which no stage of the flow reads; sign-off reads some of the repository's files as well, and its release bars were judged on r33's build with the files of 91138a1. Synthesis, floorplan, power grid and global placement of r33 ran at 4f8ac81, whose inputs to those stages are the same (the build's content stamps did not change); the run was stopped twice in placement and global routing to correct the tap balance, and every later stage ran once at 91138a1 (runs/r33.rst). `signoff run signoff/fossano_onu.toml --release` on r33's build gave **SIGNOFF PASS**, 29 checks (runs/release.rst, runs/r33/release.txt).
 
-Every target of the specification is met on r33 except one of the project's own: the router peaked at 46.4 GB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py for that miss alone. The three exit criteria are shown by r33: sign-off passes, the clock report from the routed database is within target at SS, TT and FF (runs/r33/clocks_*.txt, doc/clock_trunk.rst), and both fixed latencies and the grant-to-crossing time hold on RTL and on both netlists (doc/latency.rst). The RTL is frozen at commit 57a8180 (see below). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+Every target of the specification is met on r33 except the memory of `make signoff`: the router peaked at 46.4 GB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py for that miss alone. The three exit criteria are shown by r33: sign-off passes, the clock report from the routed database is within target at SS, TT and FF (runs/r33/clocks_*.txt, doc/clock_trunk.rst), and both fixed latencies and the grant-to-crossing time hold on RTL and on both netlists (doc/latency.rst). The RTL is frozen at commit 57a8180 (see below). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
 
 Function figures come from the frozen RTL with this commit's bench. Layout figures come from r33 (runs/r33/, runs/signoff_r33.csv, the record in runs/signoff.csv), and from r15 where r33 has measured no figure.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r33: SIGNOFF PASS, 28 of 28; `--release`: see runs/release.rst | runs/r33.rst, runs/r33/signoff.txt, runs/signoff_r33.csv |
+| Whole sign-off run | SIGNOFF PASS | r33: SIGNOFF PASS, 28 of 28; with `--release`, SIGNOFF PASS, 29 of 29 | runs/r33.rst, runs/r33/signoff.txt, runs/signoff_r33.csv |
 | Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
 | Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r33; 44 runs of each netlist from four start states) | sign-off gatesim, doc/latency.rst |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |

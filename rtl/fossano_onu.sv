@@ -125,6 +125,7 @@ module fossano_onu
   logic        mpcp_rx_first;
   logic        mpcp_rx_last;
   logic        mpcp_rx_ok;
+  logic        mpcp_rx_odd;
   logic [2:0]  mpcp_rx_link;
 
   // Local time and grants
@@ -300,6 +301,7 @@ module fossano_onu
     .mpcp_rx_first        (mpcp_rx_first),
     .mpcp_rx_last         (mpcp_rx_last),
     .mpcp_rx_ok           (mpcp_rx_ok),
+    .mpcp_rx_odd          (mpcp_rx_odd),
     .mpcp_rx_link         (mpcp_rx_link),
     .oam_rx_rd_addr       (oam_rx_rd_addr),
     .oam_rx_rd_data       (oam_rx_rd_data),
@@ -323,6 +325,7 @@ module fossano_onu
     .mpcp_rx_first        (mpcp_rx_first),
     .mpcp_rx_last         (mpcp_rx_last),
     .mpcp_rx_ok           (mpcp_rx_ok),
+    .mpcp_rx_odd          (mpcp_rx_odd),
     .mpcp_rx_link         (mpcp_rx_link),
     .cfg_mac_base         (cfg_mac_base),
     .cfg_drift_threshold  (cfg_drift_threshold),

@@ -54,6 +54,7 @@ module onu_ds_mac
   output logic        mpcp_rx_first,
   output logic        mpcp_rx_last,
   output logic        mpcp_rx_ok,
+  output logic        mpcp_rx_odd,
   output logic [2:0]  mpcp_rx_link,
 
   // OAM receive mailbox
@@ -555,6 +556,7 @@ module onu_ds_mac
     .mpcp_rx_first    (mpcp_rx_first),
     .mpcp_rx_last     (mpcp_rx_last),
     .mpcp_rx_ok       (mpcp_rx_ok),
+    .mpcp_rx_odd      (mpcp_rx_odd),
     .mpcp_rx_link     (mpcp_rx_link),
     .oam_full         (oam_rx_full),
     .oam_write        (oam_write),

@@ -22,6 +22,7 @@ module onu_ds_sink (
   output logic        mpcp_rx_first,
   output logic        mpcp_rx_last,
   output logic        mpcp_rx_ok,
+  output logic        mpcp_rx_odd,
   output logic [2:0]  mpcp_rx_link,
   input  logic        oam_full,
   output logic        oam_write,
@@ -86,6 +87,7 @@ module onu_ds_sink (
   logic        hold_first;
   logic        hold_last;
   logic        hold_ok;
+  logic        hold_odd;
   logic [2:0]  hold_link;
   logic [5:0]  hold_index;
   logic        stamp_carry;
@@ -108,6 +110,7 @@ module onu_ds_sink (
       hold_first <= 1'b0;
       hold_last <= 1'b0;
       hold_ok <= 1'b0;
+      hold_odd <= 1'b0;
       hold_link <= 3'd0;
       hold_index <= '0;
     end else begin
@@ -117,6 +120,7 @@ module onu_ds_sink (
         hold_first <= word_first;
         hold_last <= word_last;
         hold_ok <= good_end;
+        hold_odd <= word_last && word_odd;
         hold_link <= word_link;
         hold_index <= mpcp_index;
       end
@@ -140,6 +144,7 @@ module onu_ds_sink (
       mpcp_rx_first <= 1'b0;
       mpcp_rx_last <= 1'b0;
       mpcp_rx_ok <= 1'b0;
+      mpcp_rx_odd <= 1'b0;
       mpcp_rx_link <= 3'd0;
     end else begin
       mpcp_rx_valid <= hold_valid;
@@ -148,6 +153,7 @@ module onu_ds_sink (
         mpcp_rx_first <= hold_first;
         mpcp_rx_last <= hold_last;
         mpcp_rx_ok <= hold_ok;
+        mpcp_rx_odd <= hold_odd;
         mpcp_rx_link <= hold_link;
       end
     end

@@ -12,6 +12,7 @@ module onu_mpcp_parser (
   input  logic             mpcp_rx_first,
   input  logic             mpcp_rx_last,
   input  logic             mpcp_rx_ok,
+  input  logic             mpcp_rx_odd,
   input  logic [2:0]       mpcp_rx_link,
   input  logic [47:3]      cfg_mac_base,
   output logic             ts_toggle,
@@ -29,9 +30,8 @@ module onu_mpcp_parser (
 
   localparam int FIELD_FIRST_WORD = 10;
   localparam int FIELD_WORDS = 13;
-  // Frame length in words with the FCS, 64 to 68 octets
-  localparam int MIN_WORDS = 32;
-  localparam int MAX_WORDS = 34;
+  // 64 octets with the FCS
+  localparam int FRAME_WORDS = 32;
 
   // Word position
   logic       in_frame;
@@ -118,7 +118,7 @@ module onu_mpcp_parser (
   logic       register_ok;
   logic       frame_ok;
 
-  assign length_ok = (word_index >= 6'(MIN_WORDS - 1)) & (word_index <= 6'(MAX_WORDS - 1));
+  assign length_ok = (word_index == 6'(FRAME_WORDS - 1)) & !mpcp_rx_odd;
   assign grant_count = field_octets[0][2:0];
   assign discovery = field_octets[0][3];
   assign gate_ok = (grant_count <= 3'd4) & (!discovery | (grant_count == 3'd1));

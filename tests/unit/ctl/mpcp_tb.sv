@@ -75,6 +75,7 @@ module mpcp_tb;
     .mpcp_rx_first       (mpcp_rx_first),
     .mpcp_rx_last        (mpcp_rx_last),
     .mpcp_rx_ok          (mpcp_rx_ok),
+    .mpcp_rx_odd         (1'b0),
     .mpcp_rx_link        (mpcp_rx_link),
     .cfg_mac_base        (MAC_BASE),
     .cfg_drift_threshold (cfg_drift_threshold),

@@ -16,10 +16,13 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
-# The memories have a typical view only, so they take 10% either way.
+# The memories have a typical view only, so they take 10% either way. The check
+# derate widens their own setup and hold windows, which -cell_delay leaves alone.
 foreach memory {fakeram_256x64 fakeram7_256x32 fakeregfile_128x64} {
   set_timing_derate -early -cell_delay 0.90 [get_lib_cells */$memory]
   set_timing_derate -late -cell_delay 1.10 [get_lib_cells */$memory]
+  set_timing_derate -early -cell_check 1.10 [get_lib_cells */$memory]
+  set_timing_derate -late -cell_check 1.10 [get_lib_cells */$memory]
 }
 
 # Port budgets count from the mean clock arrival at the registers.

@@ -232,8 +232,9 @@ write_db $build/4_1_tree.odb
 global_route -congestion_iterations 100 -allow_congestion
 
 # Balance the taps against each other
-# No tap that drives macro clock pins takes its latest flop past 340 ps here,
-# 10 ps under the insertion target, as in the late-leaf pass of the ECO stage.
+# No tap that drives macro clock pins takes its latest sink (flop or macro
+# clock pin) past 340 ps here, 10 ps under the insertion target, as in the
+# late-leaf pass of the ECO stage.
 # On r32 the balance gave bqm_4_tap0, whose register tree spreads over the
 # bank rows, three buffers for a mean 77 ps early; its flops then came out at
 # 329.1 ps of mean and 358.6 ps of latest at SS on sign-off's parasitics, the

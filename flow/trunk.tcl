@@ -291,13 +291,10 @@ proc tree_sinks {net} {
   return $sinks
 }
 
-# Latest rising arrival at the flop clock pins of a list, in ps
+# Latest rising arrival at the flop and macro clock pins of a list, in ps
 proc latest_arrival {sinks} {
   set latest 0.0
   foreach iterm $sinks {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
     set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
     set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
   }
@@ -331,9 +328,10 @@ proc mean_arrival {sinks} {
 # read on global-route parasitics, and the router takes the new buffers in
 # incremental mode, so the caller must have routed the design first.
 # A tap that also drives macro clock pins takes no more buffers than keep its
-# latest flop at or under the ceiling: the mean sets the count, but the
-# insertion target binds the latest flop, and the flops of such a tap spread
-# over the bank rows and come out later after routing than the estimate here.
+# latest sink, flop or macro clock pin, at or under the ceiling: the mean sets
+# the count, but the insertion target binds the latest sink, and the sinks of
+# such a tap spread over the bank rows and come out later after routing than
+# the estimate here.
 proc balance_taps {taps buffer step tolerance rounds ceiling report} {
   set block [ord::get_db_block]
   set target ""
@@ -387,14 +385,14 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
         set count [expr {int(($deficit + 0.3 * $tap_step) / $tap_step)}]
         set room [expr {max(0, int(($ceiling - $latest) / $tap_step))}]
         if {[lindex $macro_taps $index] && $count > $room} {
-          set capped [format "  (%d by the mean, latest flop %.1f ps)" $count $latest]
+          set capped [format "  (%d by the mean, latest sink %.1f ps)" $count $latest]
           set count $room
         }
       }
       # A delay buffer drives all of its tap's loads, and on a tap with
       # macros one buffer can give far more than the step (37.1 ps for 25 on
       # r33's bqm_6_tap0, whose latest flop then stood at 347.1 ps). Where
-      # such a tap's latest flop has passed the ceiling, its last delay
+      # such a tap's latest sink has passed the ceiling, its last delay
       # buffer takes the next size, and the next round reads it again.
       if {$count == 0 && $round <= $rounds && [lindex $macro_taps $index] && $latest > $ceiling
           && [string match *_delay* $tap]} {
@@ -405,7 +403,7 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
         if {$at >= 0 && $at < [llength $sizes] - 1} {
           set larger [lindex $sizes [expr {$at + 1}]]
           $inst swapMaster [[ord::get_db] findMaster $larger]
-          set capped [format "  (latest flop over %.1f ps: %s to %s)" $ceiling $master $larger]
+          set capped [format "  (latest sink over %.1f ps: %s to %s)" $ceiling $master $larger]
           incr added
         }
       }

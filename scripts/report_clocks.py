@@ -337,17 +337,24 @@ def main():
             if spread > GATE_SPREAD:
                 problems.append(f"gate arrival spread {spread:.1f} ps")
 
-        # Insertion is the latest sink arrival, skew the latest minus the earliest
-        print(f"{'sinks':18} {'count':>7} {'insertion':>10} {'earliest':>9} {'skew':>7}")
-        groups = [(f"clk_core {label}", core_sinks[label]) for label in ("ungated",) + REGIONS]
-        groups += [(clock, [pin for pins in traced[clock][0].values() for pin in pins]) for clock in CLOCKS]
-        for name, pins in groups:
+        # Insertion and skew
+        # Every sink counts, flop and macro clock pins alike. Insertion is the
+        # latest arrival, skew the latest minus the earliest; the macro pins'
+        # own latest arrival is printed beside them.
+        print(f"{'sinks':18} {'flops':>7} {'macros':>6} {'insertion':>10} {'earliest':>9} {'skew':>7} {'latest macro':>12}")
+        groups = [(f"clk_core {label}", core_sinks[label], core_macros[label]) for label in ("ungated",) + REGIONS]
+        groups += [(clock, [pin for pins in traced[clock][0].values() for pin in pins],
+                    [pin for pins in traced[clock][1].values() for pin in pins]) for clock in CLOCKS]
+        for name, flops, macro_pins in groups:
+            pins = flops + macro_pins
             values = arrivals(name, pins)
-            if not values:
+            if len(values) < len(pins) or not values:
                 continue
             latest = max(values)
             earliest = min(values)
-            print(f"{name:18} {len(pins):7d} {latest:8.1f}ps {earliest:7.1f}ps {latest - earliest:5.1f}ps")
+            macro_latest = f"{max(values[len(flops):]):10.1f}ps" if macro_pins else f"{'-':>12}"
+            print(f"{name:18} {len(flops):7d} {len(macro_pins):6d} {latest:8.1f}ps {earliest:7.1f}ps "
+                  f"{latest - earliest:5.1f}ps {macro_latest}")
             if latest > INSERTION:
                 problems.append(f"{name} insertion {latest:.1f} ps")
             if latest - earliest > SKEW:

@@ -39,8 +39,8 @@ The network has five parts, from the port down:
    globally, and the taps are balanced on global-route parasitics: the
    script puts BUFx4 delay cells after the early taps until their mean flop
    arrival is within 10 ps of the latest tap. A tap that also drives macro
-   clock pins takes no more delay cells than keep its latest flop at or under
-   340 ps on those parasitics, and where one delay cell already took it past
+   clock pins takes no more delay cells than keep its latest sink (flop or
+   macro clock pin) at or under 340 ps on those parasitics, and where one delay cell already took it past
    that, the cell takes the next size (BUFx8, then BUFx12f) and is measured
    again. A delay cell drives all of its tap's loads, and the flops of such a
    tap spread over the bank rows: on r32 three cells in front of bqm_4_tap0

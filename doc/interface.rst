@@ -102,7 +102,7 @@ Both streams carry one 16-bit word per clk_core cycle. The first octet of a word
 
 Downstream frames run from DA to FCS. ``uni_ds_link`` is the index of the LLID filter entry that matched, valid on every word of the frame. ``uni_ds_error`` is valid with ``last`` and marks a frame whose CRC-32 failed or which was ended early (loss of block lock, overflow of the output elastic buffer, a change of the FEC enable, or a frame that turned out to be MPCP or OAM after it had started on the UNI). The block holds no frame buffer on this side. When uni_ds_ready is low, up to 32 words wait in an elastic buffer; a frame that would overflow it is cut and ended with uni_ds_error, and the words of the rest of that frame are dropped. The fixed latency holds only while uni_ds_ready stays high.
 
-Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises and the queue manager has been clocked, while the queue manager's clock region sleeps or wakes, and while no 64-octet page is free. The region goes to sleep once uni_us_valid has been low for 64 clk_core cycles and no queue holds a frame, so uni_us_ready falls then and rises again two or three cycles after uni_us_valid returns. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend. The pages of a dropped frame become free again a few clk_core cycles after its last word, and uni_us_ready stays low until then, so a frame offered right behind it is kept when those pages hold it.
+Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises, from the 65th cycle of uni_us_valid low until it returns, and while no 64-octet page is free. It rises one clk_core cycle after uni_us_valid returns, or five cycles after it when the queue manager's region has gone to sleep in the meantime. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend. The pages of a dropped frame become free again a few clk_core cycles after its last word, and uni_us_ready stays low until then, so a frame offered right behind it is kept when those pages hold it.
 
 Register port
 -------------
@@ -131,7 +131,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - IRQ_STATUS
      - RW1C
      - 0
-     - bit 0 LOCK_LOST, bit 1 FEC_UNCORRECTABLE, bit 2 OAM_RX, bit 3 DRIFT, bit 4 REGISTERED, bit 5 DEREGISTERED, bit 6 GRANT_DROPPED, bit 7 GRANT_LATE, bit 8 OAM_TX_DONE
+     - bit 0 LOCK_LOST, bit 1 FEC_UNCORRECTABLE, bit 2 OAM_RX, bit 3 DRIFT, bit 4 REGISTERED, bit 5 DEREGISTERED, bit 6 GRANT_DROPPED, bit 7 GRANT_LATE, bit 8 OAM_TX_DONE. LOCK_LOST is set whenever block lock falls, rst_rx_n included. DEREGISTERED is set on every deregistration, CTRL.DEREGISTER and the registration timeout included.
    * - 0x003
      - IRQ_ENABLE
      - RW
@@ -151,12 +151,12 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - MAC_LOW
      - RW
      - 0
-     - Bits 31:0 of the base MAC address
+     - Bits 31:0 of the base MAC address (bits 47:40 are the first octet on the line)
    * - 0x009
      - MAC_HIGH
      - RW
      - 0
-     - bits 15:0: bits 47:32 of the base MAC address
+     - bits 15:0: bits 47:32 of the base MAC address (bits 47:40 are the first octet on the line)
    * - 0x00A
      - DRIFT_THRESHOLD
      - RW
@@ -186,7 +186,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - LLID_ENTRY0 to 7
      - RW
      - 0
-     - bits 15:0 LLID value, bit 16 VALID, bit 17 BROADCAST (the entry accepts frames for any ONU); entry 0 is written by REGISTER
+     - bits 15:0 LLID value, bit 16 VALID, bit 17 BROADCAST (the entry accepts frames for any ONU); entry 0 is written by REGISTER (VALID and the assigned LLID) and cleared by every deregistration
    * - 0x020 to 0x03F
      - THRESHOLD q, s
      - RW
@@ -196,7 +196,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - DS counters
      - RO
      - 0
-     - 0x040 frames delivered to the UNI without uni_ds_error, 0x041 CRC-32 errors, 0x042 preamble or LLID drops, 0x043 MPCP frames taken, 0x044 OAM frames taken, 0x045 frames cut on the UNI because their EtherType confirmed MPCP or OAM, 0x046 elastic buffer overflows, 0x047 OAM frames dropped (mailbox full or frame too long)
+     - 0x040 frames that left the UNI without uni_ds_error, 0x041 frames whose CRC-32 check failed, wherever they went, 0x042 preamble or LLID drops, 0x043 MPCP frames with a right CRC-32 that reach the MPCP engine, 0x044 OAM frames taken, 0x045 frames whose EtherType confirmed MPCP or OAM after their UNI copy had started (also when an elastic buffer overflow had already cut that copy), 0x046 elastic buffer overflows, 0x047 OAM frames dropped (mailbox full or frame too long)
    * - 0x048 to 0x049
      - FEC counters
      - RO
@@ -206,12 +206,12 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - MPCP counters
      - RO
      - 0
-     - 0x04A GATEs accepted, 0x04B grants dropped (list full), 0x04C grants discarded late, 0x04D drift alarms, 0x04E registrations, 0x04F MPCP frames discarded (bad opcode or length)
+     - 0x04A GATEs accepted, 0x04B grants dropped (list full), 0x04C grants discarded late, 0x04D drift alarms, 0x04E registrations, 0x04F MPCP frames with a right CRC-32 that the engine discards (a length other than 64 octets, another opcode, more than four grants, a discovery GATE without exactly one grant, or REGISTER flags outside 1 to 4). A frame with a bad CRC-32 counts only in 0x041, and an OAM frame that the mailbox drops only in 0x047
    * - 0x050 to 0x053
      - US counters
      - RO
      - 0
-     - 0x050 frames sent, 0x051 bursts sent, 0x052 frames dropped at ingress (no page), 0x053 REPORTs sent
+     - 0x050 data frames sent (MPCPDUs and OAM frames are not counted), 0x051 bursts sent, 0x052 frames dropped at ingress (no page), 0x053 REPORTs sent
    * - 0x080
      - OAM_RX_STATUS
      - RO
@@ -246,7 +246,7 @@ Where requests meet
 * A register write and a hardware update of the same field in one cycle: the LLID entry 0 written by REGISTER and by the register port in the same cycle takes the REGISTER value. IRQ_STATUS bits set by an event in the cycle in which a write clears them stay set.
 * A frame that arrives for the OAM receive mailbox while it is full is dropped and counted (0x047). A read of OAM_RX_DATA while a new frame is being written returns the previous frame, because a frame is written only after OAM_RX_RELEASE.
 * A GATE that arrives while the grant list holds four grants is dropped and counted, and GRANT_DROPPED is set. A GATE that is written in the cycle in which the comparator retires the head is placed behind the remaining grants.
-* A write of OAM_TX_CTRL with bit 31 while bit 31 reads 1 is ignored, length included, so the register keeps the length of the frame that waits or is being sent. An OAM frame waits for the next grant after any frames already chosen for the current one.
+* A write of OAM_TX_CTRL with bit 31 while bit 31 reads 1 is ignored, length included, so the register keeps the length of the frame that waits or is being sent. An OAM frame that is sent while a burst is being assembled either joins that burst behind its data frames, when it still fits, or waits for the next grant.
 
 Resets
 ------

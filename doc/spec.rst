@@ -51,17 +51,17 @@ clk_core enters at the middle of the north edge and feeds four regional gates (f
 
 * dsmac: block lock held, or the downstream pipeline not empty, or a register access to the region.
 * fec: block lock held with FEC on, or a codeword in flight, or a register access.
-* bqm: uni_us_valid, a non-empty queue or staging buffer, a grant within 64 quanta, or a register access.
-* usfr: a grant within 64 quanta or a burst in progress, a pending MPCPDU, or a register access.
+* bqm: uni_us_valid in the last 64 cycles, a non-empty queue or staging buffer, a grant within 64 quanta or within its length after its start, or a register access.
+* usfr: a grant within 64 quanta or within its length after its start, a burst in progress, a pending MPCPDU, or a register access.
 
 Every gate is forced on while the core reset or its crossing's flush is asserted and for 8 cycles after, so that a sleeping region is cleared by its synchronous reset before the crossing and its ports are released. The test enable of every gate is scan_en. At the first placement 88% of the clk_core flops sit behind the four gates (the target is at least 70%).
 
 Clock trunk
 ~~~~~~~~~~~
 
-The clk_core trunk is built by script after placement (flow/cts.tcl), not by the tree builder. A BUFx24 root stands 4 um inside the core below the clk_core pin and drives the four gates and the head buffer of the ungated branch, which stand on a 6 um circle around it, so every gate clock pin sees the same short wire. In the layout each gate is an LVT ICGx5 in place of the ICGx2 that the RTL names, because it drives several trunks. The gate enable flops stand next to their gates but are clocked from the ungated tree, so their edge comes one tree insertion after the gate's. The enable still has the rest of the cycle to reach the gate, and the flop stays within the skew of the other clk_core flops.
+The clk_core trunk is built by script after placement (flow/cts.tcl), not by the tree builder. A BUFx24 root stands 4 um inside the core below the clk_core pin and drives the four gates and the head buffer of the ungated branch, which stand on a 6 um circle around it, so every gate clock pin sees the same short wire. In the layout each gate is an SLVT ICGx5 (ICGx5_ASAP7_75t_SL) in place of the ICGx2 that the RTL names, because it drives several trunks. The gate enable flops stand next to their gates but are clocked from the ungated tree, so their edge comes one tree insertion after the gate's. The enable still has the rest of the cycle to reach the gate, and the flop stays within the skew of the other clk_core flops.
 
-Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position, and each group gets a tap at the middle of its extent. Each tap has a trunk of three BUFx24 stages, the first beside the gate and the others evenly spaced on a path across the north band and then south to the tap, routed on M5 to M7 with double spacing, and double width on M6 and M7 (M5 keeps its own width, which is the only one the kit allows there). The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of the latest one.
+Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position. Each group has a trunk from the branch head across the north band and then south to the middle of the group, with one BUFx24 stage for every 140 um of the longest trunk, the first beside the gate and the others evenly spaced, so that every trunk has the same depth. The trunk nets are routed on M4 to M7 with double spacing on M5 to M7 at each layer's own width, because the kit's deck refuses a width that is an even multiple of the minimum on those layers. The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. Each group is cut again into parts of about 350 sinks, and each part gets a BUFx16f tap at its middle. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of the latest one, but a tap that drives macro clock pins stops taking delay cells once its latest sink (flop or macro clock pin) would pass 340 ps.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~
@@ -201,25 +201,25 @@ MPCPDUs are 64-octet frames to or from the MAC Control group address 01-80-C2-00
      - 0x0006
      - flags (1, 1 = success), echoed assigned port (2), echoed sync time (2)
 
-A discovery GATE leads to a REGISTER_REQ only when the GATE's sync time plus 40 quanta for the request fits in the discovery window; otherwise, including when that 16-bit sum overflows, the ONU lets the window pass.
+A discovery GATE leads to a REGISTER_REQ only when the GATE's sync time plus 40 quanta for the request fits in the discovery window; otherwise, including when that 16-bit sum overflows, the ONU lets the window pass. The REGISTER_REQ starts a random whole number of quanta after the window's start, at most the window length minus the sync time minus 40, and its timestamp follows that start. While unregistered, the ONU answers every discovery GATE that fits, whether or not an earlier request was answered.
 
 Grant lengths and starts are in time quanta (16 ns). Local time advances by one every 17 clk_core cycles. The timestamp of an upstream MPCPDU is the local time, in time quanta and rounded down, at which the first bit of the frame's start block leaves on sd_tx_data, taking the burst as starting on the line exactly at the grant's start time. The framer computes it from the grant start, the synchronization length and the frame's position in the burst, parity blocks included (10G: 6.4 ns a block; 1G: 8 ns a code).
 
 Local time
 ~~~~~~~~~~
 
-Every GATE and REGISTER that the MPCP engine accepts sets local time from its timestamp. The reference point is the crossing event of the frame's load block, the third block after the start block, which holds octets 16 to 23 counted from the DA. A block whose last bit is on sd_rx_data in clk_rx cycle n is written into the receive crossing at the clk_rx edge that starts cycle n + 3, and its crossing event is the second clk_core rising edge after that write. At the crossing event of the load block local time is the timestamp plus TIME_OFFSET plus 3 quanta, and a new quantum starts at that edge, so 17 m edges later local time is the timestamp plus TIME_OFFSET plus 3 + m.
+The engine accepts every GATE with a right CRC-32, length, opcode and grant count, registered or not. Each one counts in 0x04A and sets local time, and a normal GATE's grants are listed only while the ONU is registered and when the GATE came through LLID entry 0. Every GATE and REGISTER that the MPCP engine accepts sets local time from its timestamp. The reference point is the crossing event of the frame's load block, the third block after the start block, which holds octets 16 to 23 counted from the DA. A block whose last bit is on sd_rx_data in clk_rx cycle n is written into the receive crossing at the clk_rx edge that starts cycle n + 3, and its crossing event is the second clk_core rising edge after that write. At the crossing event of the load block local time is the timestamp plus TIME_OFFSET plus 3 quanta, and a new quantum starts at that edge, so 17 m edges later local time is the timestamp plus TIME_OFFSET plus 3 + m.
 
 The 3 quanta stand for the line time of the four blocks up to the end of the load block (25.6 ns), the receive PCS and the synchronizer (about 11 ns) and the rounding of the timestamp (half a quantum on average). The rule is the same with FEC on and in bypass, because the decoder path is exactly 272 clk_core cycles (16 quanta) longer than the bypass path and the downstream MAC adds those 16 quanta to the timestamp before the MPCP engine takes it.
 
-The new value is applied in the cycle in which the engine commits the frame after its CRC-32 check, about 50 cycles after the crossing event in bypass and 330 with FEC on, and local time runs on until then. The drift alarm compares the new value with the one that local time would have had in that cycle. A grant therefore matches at the clk_core edge 17 (S - T - TIME_OFFSET - 3) after the crossing event of the load block of the latest accepted timestamp T, for a grant start S.
+The new value is applied in the cycle in which the engine commits the frame after its CRC-32 check, about 50 cycles after the crossing event in bypass and 330 with FEC on, and local time runs on until then. The drift alarm compares the new value with the one that local time would have had in that cycle, and the drift check runs only while the ONU is registered. A grant therefore matches at the clk_core edge 17 (S - T - TIME_OFFSET - 3) after the crossing event of the load block of the latest accepted timestamp T, for a grant start S.
 
 Grant start timing
 ~~~~~~~~~~~~~~~~~~
 
-The grant comparator starts a burst in the first clk_core cycle in which local time equals the grant's start. The framer writes the burst's first entry into the transmit crossing at the fifth clk_core edge after that cycle in 10G (the start block) and at the fourth in 1G (the first preamble entry), so the entry that holds the first frame's DA is written at the sixth edge (K = 6) for every queue and frame kind.
+The grant comparator starts a burst in the first clk_core cycle in which local time equals the grant's start. A start that a timestamp correction within DRIFT_THRESHOLD reaches or passes matches three clk_core cycles after the engine commits that timestamp, and the burst's MPCPDU timestamps count from local time at that match. A start that had passed before the correction is discarded and counted in 0x04C. The framer writes the burst's first entry into the transmit crossing at the fifth clk_core edge after that cycle in 10G (the start block) and at the fourth in 1G (the first preamble entry), so the entry that holds the first frame's DA is written at the sixth edge (K = 6) for every queue and frame kind.
 
-The transmit PCS starts a burst from its first-of-burst entry alone and does not wait for the entries behind it. sd_tx_burst_en rises at the fourth clk_tx edge after the edge at which the synchronized write pointer shows that entry, and that edge is the second clk_tx edge after the write. The delay from the grant match to the first line bit is therefore the same for every burst of a mode, apart from the one clk_tx cycle by which the crossing's sampling can vary.
+The transmit PCS starts a burst from its first-of-burst entry alone and does not wait for the entries behind it. sd_tx_burst_en rises at the fourth clk_tx edge after the edge at which the synchronized write pointer shows that entry, and that edge is the second clk_tx edge after the write. The delay from the grant match to the first line bit is therefore the same for every burst of a mode, apart from the one clk_tx cycle by which the crossing's sampling can vary. sd_tx_burst_en stays low for at least three clk_tx cycles between two bursts, so a burst whose first word would come sooner starts that much later, with its timestamps still counted from its grant start.
 
 FEC alignment and decoding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -233,7 +233,7 @@ Downstream frames and steering
 
 After the decoder (or straight from the crossing with FEC off), the payloads are descrambled over every block that is not a parity block. A frame begins with a start block whose first four preamble octets are 0x55, 0xD5, 0x55 and 0x55 and whose CRC-8 is right. Its LLID is then looked up in the LLID entries. An entry matches when VALID is set and its 16-bit value equals the LLID, and with several matches the lowest entry wins and gives uni_ds_link. BROADCAST does not change the match. A start block with a bad preamble or CRC-8, or with no matching entry, is dropped with its frame and counted as a preamble or LLID drop.
 
-The frame runs over the following data blocks to a terminate block, whose data octets end it, and the last four octets are the FCS. Any other control block, or a block with header 00 or 11, ends the frame with uni_ds_error. Blocks outside a frame are ignored.
+The frame runs over the following data blocks to a terminate block, whose data octets end it, and the last four octets are the FCS. Any other control block, or a block with header 00 or 11, ends the frame with uni_ds_error. Blocks outside a frame are ignored. A frame that ends early, before its 16th octet, may be dropped without appearing on the UNI.
 
 Frames are steered by their destination address:
 
@@ -246,14 +246,14 @@ The own addresses are the MAC base address with its low three bits replaced by a
 Upstream burst content
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The frames of a burst are chosen at the grant start, in this order:
+A burst carries, in this order:
 
 #. a pending REGISTER_ACK,
 #. data frames by strict priority, queue 7 first, each queue in arrival order,
 #. a pending OAM frame,
 #. the REPORT, when the grant has its force-report flag.
 
-A frame is taken when the burst with it, with the frames already taken and with the REPORT of a force-report grant still fits the grant length. When the head of a queue does not fit, the framer goes on with the next lower queue. Only frames whose last word was accepted before the grant start are candidates. A grant in which nothing is taken sends no burst. A discovery grant carries only the REGISTER_REQ.
+The REGISTER_ACK and the data frames are those pending at the grant start. A frame is taken when the burst with it, with the frames already taken and with the REPORT of a force-report grant still fits the grant length. When the head of a queue does not fit, the framer goes on with the next lower queue. A frame whose last word was accepted at least 24 clk_core cycles before the grant start is a candidate, and one accepted later may wait for the next grant. A grant in which nothing is taken sends no burst. A discovery grant carries only the REGISTER_REQ.
 
 A 10G burst of ``B`` blocks fits when ``2 B <= 5 L`` for a grant length of ``L`` time quanta. Each frame takes ``floor(N / 8) + 3`` blocks, where ``N`` is the number of octets from DA to FCS (start block, data blocks, terminate block and the idle block after it), and ``B`` is SYNC_LENGTH plus the two delimiters plus 31 blocks for each codeword, with as many codewords as hold the frames' blocks at 27 a codeword. A 1G burst of ``C`` codes fits when ``C <= 2 L``.
 
@@ -269,4 +269,4 @@ Codes are counted from the first synchronization code (code 0). Each frame start
 REPORT values
 ~~~~~~~~~~~~~
 
-A REPORT has REPORT_CTRL + 1 queue sets, and every set reports all eight queues (bitmap 0xFF). With one or two sets it is padded to 60 octets before the FCS, and with three or four sets it is longer (72 or 89 octets before the FCS). Set ``s`` below the last gives, for each queue, the frames from its head whose running cost stays within THRESHOLD q, s. The last set gives the whole queue. The cost of a frame is its octets from DA to the end of the payload plus 24 (FCS, preamble and inter-frame gap). A set's value is the sum of the costs of its frames divided by 20 octets for 10G or by 2 octets for 1G, rounded up, and at most 0xFFFF. The REPORT counts the frames that were candidates at the grant start and that the burst does not carry.
+A REPORT has REPORT_CTRL + 1 queue sets, and every set reports all eight queues (bitmap 0xFF). With one or two sets it is padded to 60 octets before the FCS, and with three or four sets it is longer (72 or 89 octets before the FCS). Set ``s`` below the last gives, for each queue, the frames from its head whose running cost stays within THRESHOLD q, s. The last set gives the whole queue. The cost of a frame is its octets from DA to the end of the payload plus 24 (FCS, preamble and inter-frame gap). A set's value is the sum of the costs of its frames divided by 20 octets for 10G or by 2 octets for 1G, rounded up, and at most 0xFFFF. The REPORT counts the candidates that the burst does not carry. It may also count a frame accepted in the 24 cycles before the grant start that the burst leaves for the next grant.

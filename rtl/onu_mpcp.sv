@@ -152,6 +152,7 @@ module onu_mpcp
 
   // Local time
   logic tick_pending;
+  logic correction_fits;
 
   onu_mpcp_time u_time (
     .clk                (clk),
@@ -165,6 +166,7 @@ module onu_mpcp
     .local_time         (local_time),
     .tq_tick            (tq_tick),
     .tick_pending       (tick_pending),
+    .correction_fits    (correction_fits),
     .ev_drift           (ev_drift)
   );
 
@@ -197,7 +199,7 @@ module onu_mpcp
     .local_time         (local_time),
     .tick_pending       (tick_pending),
     .overwrite          (commit),
-    .cfg_drift_threshold(cfg_drift_threshold),
+    .correction_fits    (correction_fits),
     .clear              (list_clear),
     .push_valid         (push_valid),
     .push_count         (push_count),

@@ -1,15 +1,16 @@
 // Grant list of four entries in arrival order, and the grant comparator.
 // We register (local time - head start) mod 2^32 every cycle. On a quantum tick the match
 // is predicted from it, so grant_start rises in the first cycle in which local time equals
-// the start. After any other change of local time or of the head we wait for a fresh
-// difference, then start a head up to DRIFT_THRESHOLD in the past and discard one further back.
+// the start. A head whose start a timestamp correction within DRIFT_THRESHOLD carried local
+// time across starts three cycles after the commit. After any other change of local time or
+// of the head we wait for a fresh difference and discard a head whose start has passed.
 module onu_mpcp_grants (
   input  logic          clk,
   input  logic          rst,
   input  logic [31:0]   local_time,
   input  logic          tick_pending,
   input  logic          overwrite,
-  input  logic [15:0]   cfg_drift_threshold,
+  input  logic          correction_fits,
   input  logic          clear,
   input  logic          push_valid,
   input  logic [2:0]    push_count,
@@ -34,14 +35,18 @@ module onu_mpcp_grants (
   logic [2:0]               count;
   logic                     nonempty;
   logic [31:0]              head_start;
+  logic [31:0]              compare_start;
 
   assign nonempty = count != 3'd0;
   assign head_start = entries[0][31:0];
 
+  // A grant pushed into an empty list is compared from the cycle of its push, so that the
+  // commit of its GATE shows its start against local time before the correction.
+  assign compare_start = nonempty ? head_start : push_grants[0][31:0];
+
   // Difference to the head
   // The subtraction takes two edges, one 16-bit half each, so the difference is fresh only
-  // when neither local time nor the head changed at the last two edges. The low half is
-  // also compared with the threshold on the second edge.
+  // when neither local time nor the head changed at the last two edges.
   logic [16:0] difference_low;
   logic [15:0] difference_low_next;
   logic        difference_low_carry;
@@ -49,9 +54,6 @@ module onu_mpcp_grants (
   logic [15:0] start_high;
   logic [15:0] difference_high_next;
   logic        unused_difference_carry;
-  logic [15:0] unused_window_sum;
-  logic        low_fits_next;
-  logic        low_fits;
   logic [31:0] difference;
   logic        changed;
   logic        changed_last;
@@ -64,7 +66,7 @@ module onu_mpcp_grants (
     .WIDTH(16)
   ) u_difference_low (
     .a        (local_time[15:0]),
-    .b        (~head_start[15:0]),
+    .b        (~compare_start[15:0]),
     .carry_in (1'b1),
     .sum      (difference_low_next),
     .carry_out(difference_low_carry)
@@ -80,32 +82,20 @@ module onu_mpcp_grants (
     .carry_out(unused_difference_carry)
   );
 
-  onu_mpcp_add #(
-    .WIDTH(16)
-  ) u_window_compare (
-    .a        (cfg_drift_threshold),
-    .b        (~difference_low[15:0]),
-    .carry_in (1'b1),
-    .sum      (unused_window_sum),
-    .carry_out(low_fits_next)
-  );
-
   always_ff @(posedge clk) begin
     if (rst) begin
       difference_low <= '0;
       time_high <= '0;
       start_high <= '0;
       difference <= '0;
-      low_fits <= 1'b0;
       changed_last <= 1'b1;
       changed_before <= 1'b1;
       eval_pending <= 1'b0;
     end else begin
       difference_low <= {difference_low_carry, difference_low_next};
       time_high <= local_time[31:16];
-      start_high <= head_start[31:16];
+      start_high <= compare_start[31:16];
       difference <= {difference_high_next, difference_low[15:0]};
-      low_fits <= low_fits_next;
       changed_last <= changed;
       changed_before <= changed_last;
       eval_pending <= (eval_pending & !eval_now) | changed;
@@ -114,21 +104,52 @@ module onu_mpcp_grants (
 
   assign fresh = !changed_last & !changed_before;
 
+  // Correction
+  // A commit in cycle n sets local time at the next edge. The difference holds local time of
+  // cycle n, before the correction, in cycle n + 2 and the corrected time in cycle n + 3,
+  // whatever the ticks in between, and the head stays put until then because no comparison
+  // is fresh. So in cycle n + 3 we start a head that the correction carried local time
+  // across, or that a tick in the two cycles before reached, and discard one that had passed
+  // before the correction.
+  logic       passed;
+  logic [2:0] overwrite_age;
+  logic [1:0] tick_age;
+  logic       start_ahead;
+  logic       correction_now;
+  logic       carried;
+  logic       counted;
+
+  assign passed = !difference[31] | (difference == 32'h8000_0000);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      overwrite_age <= '0;
+      tick_age <= '0;
+      start_ahead <= 1'b0;
+    end else begin
+      overwrite_age <= {overwrite_age[1:0], overwrite};
+      tick_age <= {tick_age[0], tick_pending};
+      if (overwrite_age[1]) begin
+        start_ahead <= !passed;
+      end
+    end
+  end
+
+  assign correction_now = overwrite_age[2] & !overwrite & !clear;
+  assign carried = passed & start_ahead & correction_fits;
+  assign counted = (tick_age != 2'd0) & (difference == 32'hFFFF_FFFF);
+
   // Comparator
-  logic in_window;
-  logic passed;
   logic tick_match;
   logic eval_match;
   logic eval_late;
   logic match;
   logic pop;
 
-  assign in_window = (difference[31:16] == 16'd0) & low_fits;
-  assign passed = !difference[31] | (difference == 32'h8000_0000);
   assign tick_match = tick_pending & !overwrite & !clear & fresh & nonempty & (difference == 32'hFFFF_FFFF);
   assign eval_now = eval_pending & fresh & !overwrite & !clear;
-  assign eval_match = eval_now & nonempty & in_window;
-  assign eval_late = eval_now & nonempty & passed & !in_window;
+  assign eval_match = correction_now & nonempty & (carried | counted);
+  assign eval_late = (eval_now | correction_now) & nonempty & passed & !(correction_now & carried);
   assign match = tick_match | eval_match;
   assign pop = match | eval_late;
 
@@ -201,7 +222,9 @@ module onu_mpcp_grants (
   assign head_near = nonempty & ((&difference[31:SOON_QUANTA_BITS]) | !difference[31]);
 
   // While the difference is not fresh the last fresh answer stands, so a new head does not
-  // wake the regions for two cycles from the previous head's difference.
+  // wake the regions for two cycles from the previous head's difference. A correction may
+  // start the head three cycles after its commit, so the regions wake in the two cycles
+  // before: the gate's enable flop adds a cycle, and grant_start must find the framer clocked.
   logic head_near_kept;
 
   always_ff @(posedge clk) begin
@@ -212,7 +235,8 @@ module onu_mpcp_grants (
       if (fresh) begin
         head_near_kept <= head_near;
       end
-      grant_soon <= (fresh ? head_near : head_near_kept) | (burst_left != 16'd0) | match;
+      grant_soon <= (fresh ? head_near : head_near_kept) | (burst_left != 16'd0) | match
+                    | ((overwrite_age[1:0] != 2'd0) & nonempty);
     end
   end
 

@@ -4,8 +4,9 @@
 // quantum starts there. The parser's timestamp event follows that edge by a fixed number
 // of cycles (the downstream MAC adds the decoder's 16 quanta in FEC mode), so a shadow
 // counter loaded from the timestamp counts on from there, and at the commit local time and
-// its phase are taken from it. We check drift only while registered, because the first
-// timestamps of a discovery always move local time a long way.
+// its phase are taken from it. Every correction is measured against DRIFT_THRESHOLD for
+// the grant comparator, but we raise the drift alarm only while registered, because the
+// first timestamps of a discovery always move local time a long way.
 module onu_mpcp_time
   import onu_pkg::*;
 (
@@ -20,6 +21,7 @@ module onu_mpcp_time
   output logic [31:0] local_time,
   output logic        tq_tick,
   output logic        tick_pending,
+  output logic        correction_fits,
   output logic        ev_drift
 );
 
@@ -160,17 +162,23 @@ module onu_mpcp_time
   end
 
   // Drift check
-  // New minus old local time in two 16-bit halves, then the size against the threshold.
+  // New minus old local time in two 16-bit halves. The low half is held against the
+  // threshold while the high half is formed, so the size is known with the whole correction.
   logic [31:0] time_before;
   logic [31:0] time_after;
   logic [16:0] correction_low;
   logic [15:0] correction_low_next;
   logic        correction_low_carry;
   logic [15:0] correction_high_next;
-  logic [31:0] correction;
+  logic [15:0] correction_high;
   logic        step_low;
   logic        step_high;
   logic        step_compare;
+  logic        alarm_enabled;
+  logic        positive_fits;
+  logic        negative_fits;
+  logic        positive_fits_next;
+  logic        negative_fits_next;
 
   onu_mpcp_add #(
     .WIDTH(16)
@@ -199,23 +207,29 @@ module onu_mpcp_time
       time_before <= '0;
       time_after <= '0;
       correction_low <= '0;
-      correction <= '0;
+      correction_high <= '0;
       step_low <= 1'b0;
       step_high <= 1'b0;
       step_compare <= 1'b0;
+      alarm_enabled <= 1'b0;
+      positive_fits <= 1'b1;
+      negative_fits <= 1'b1;
     end else begin
-      step_low <= commit & drift_check;
+      step_low <= commit;
       step_high <= step_low;
       step_compare <= step_high;
       if (commit) begin
         time_before <= time_running;
         time_after <= shadow_time_next;
+        alarm_enabled <= drift_check;
       end
       if (step_low) begin
         correction_low <= {correction_low_carry, correction_low_next};
       end
       if (step_high) begin
-        correction <= {correction_high_next, correction_low[15:0]};
+        correction_high <= correction_high_next;
+        positive_fits <= positive_fits_next;
+        negative_fits <= negative_fits_next;
       end
     end
   end
@@ -225,8 +239,6 @@ module onu_mpcp_time
   // c[15:0] + t does not carry out of 16 bits.
   logic [15:0] unused_positive;
   logic [15:0] unused_negative;
-  logic        positive_fits;
-  logic        negative_fits;
   logic        positive_over;
   logic        negative_over;
 
@@ -234,30 +246,31 @@ module onu_mpcp_time
     .WIDTH(16)
   ) u_positive_compare (
     .a        (cfg_drift_threshold),
-    .b        (~correction[15:0]),
+    .b        (~correction_low[15:0]),
     .carry_in (1'b1),
     .sum      (unused_positive),
-    .carry_out(positive_fits)
+    .carry_out(positive_fits_next)
   );
 
   onu_mpcp_add #(
     .WIDTH(16)
   ) u_negative_compare (
-    .a        (correction[15:0]),
+    .a        (correction_low[15:0]),
     .b        (cfg_drift_threshold),
     .carry_in (1'b0),
     .sum      (unused_negative),
-    .carry_out(negative_fits)
+    .carry_out(negative_fits_next)
   );
 
-  assign positive_over = (correction[31:16] != 16'd0) | !positive_fits;
-  assign negative_over = (correction[31:16] != 16'hFFFF) | !negative_fits;
+  assign positive_over = (correction_high != 16'd0) | !positive_fits;
+  assign negative_over = (correction_high != 16'hFFFF) | !negative_fits;
+  assign correction_fits = !(correction_high[15] ? negative_over : positive_over);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ev_drift <= 1'b0;
     end else begin
-      ev_drift <= step_compare & (correction[31] ? negative_over : positive_over);
+      ev_drift <= step_compare & alarm_enabled & !correction_fits;
     end
   end
 

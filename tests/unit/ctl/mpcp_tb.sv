@@ -400,7 +400,7 @@ module mpcp_tb;
     wait_local_time(start_time + 32'd120);
     check(starts_seen == starts_before + 4, "four listed grants started");
 
-    // A grant in the past within the threshold starts at once, beyond it is discarded
+    // Grants whose start passed before their GATE are discarded, near or far
     frame_header(MAC_BASE, 16'h0002, local_time);
     octets[20] = 8'h02;
     put_grant(0, local_time - 32'd20, 16'd10);
@@ -408,8 +408,8 @@ module mpcp_tb;
     starts_before = starts_seen;
     send_frame(1'b1, 3'd0);
     wait_cycles(10);
-    check(late_events == 1 && counter(2) == 32'd1, "grant far in the past discarded");
-    check(starts_seen == starts_before + 1 && last_start_length == 16'd11, "grant just past started at once");
+    check(late_events == 2 && counter(2) == 32'd2, "both passed grants discarded and counted");
+    check(starts_seen == starts_before, "no passed grant started");
 
     // A forward correction within the threshold over a pending start still starts it
     base_time = local_time;

@@ -343,7 +343,7 @@ module reg_bridge_tb;
     oam_tx_busy = 1'b1;
     write_register(12'h0C0, 32'h8000_0041);
     check(send_count == 1, "send ignored while busy");
-    read_expect(12'h0C0, 32'h8000_0041, "OAM_TX_CTRL busy bit");
+    read_expect(12'h0C0, 32'h8000_0040, "OAM_TX_CTRL keeps its length while busy");
     oam_tx_busy = 1'b0;
     check(release_unclocked == 0, "region strobes only on a running region clock");
     repeat (12) @(posedge clk_core);

@@ -79,6 +79,7 @@ module onu_ds_mac_tb;
   logic        mpcp_rx_first;
   logic        mpcp_rx_last;
   logic        mpcp_rx_ok;
+  logic        mpcp_rx_odd;
   logic [2:0]  mpcp_rx_link;
   logic [4:0]  oam_rx_rd_addr;
   logic [31:0] oam_rx_rd_data;
@@ -129,6 +130,7 @@ module onu_ds_mac_tb;
     .mpcp_rx_first       (mpcp_rx_first),
     .mpcp_rx_last        (mpcp_rx_last),
     .mpcp_rx_ok          (mpcp_rx_ok),
+    .mpcp_rx_odd         (mpcp_rx_odd),
     .mpcp_rx_link        (mpcp_rx_link),
     .oam_rx_rd_addr      (oam_rx_rd_addr),
     .oam_rx_rd_data      (oam_rx_rd_data),

@@ -830,7 +830,7 @@ module onu_us_framer
   logic        first_entry_q;
   logic [57:0] scrambler_q;
   logic [31:0] stamp_q;
-  logic [7:0]  frames_q;
+  logic [9:0]  frames_q;
   logic        report_q;
 
   // Word sources
@@ -1216,7 +1216,7 @@ module onu_us_framer
               if (burst_gigabit_q) begin
                 tail_index_q <= tail_index_q + 3'd1;
                 if (tail_index_q == tail_entries - 3'd1) begin
-                  frames_q <= frames_q + {7'd0, kind_data_q};
+                  frames_q <= frames_q + {9'd0, kind_data_q};
                   report_q <= report_q || (kind_q == JOB_REPORT);
                   if (final_frame)
                     emit_q <= EM_IDLE;
@@ -1236,7 +1236,7 @@ module onu_us_framer
           end
           EM_IDLE_BLOCK: begin
             if (entry_write) begin
-              frames_q <= frames_q + {7'd0, kind_data_q};
+              frames_q <= frames_q + {9'd0, kind_data_q};
               report_q <= report_q || (kind_q == JOB_REPORT);
               emit_q <= EM_NEXT;
             end
@@ -1402,10 +1402,10 @@ module onu_us_framer
 
   // The counters follow a registered copy of the burst end, off the write-enable path.
   logic       burst_done_q;
-  logic [7:0] burst_frames_q;
+  logic [9:0] burst_frames_q;
   logic       burst_report_q;
 
-  assign frames_low_sum = {1'b0, frames_low_q} + {9'd0, burst_frames_q};
+  assign frames_low_sum = {1'b0, frames_low_q} + {7'd0, burst_frames_q};
   assign bursts_low_sum = {1'b0, bursts_low_q} + 17'd1;
   assign reports_low_sum = {1'b0, reports_low_q} + 17'd1;
 
@@ -1429,7 +1429,7 @@ module onu_us_framer
     end else begin
       burst_done_q <= burst_done;
       if (burst_done) begin
-        burst_frames_q <= frames_q + {7'd0, kind_data_q && burst_gigabit_q};
+        burst_frames_q <= frames_q + {9'd0, kind_data_q && burst_gigabit_q};
         burst_report_q <= report_q || (kind_q == JOB_REPORT);
       end
 

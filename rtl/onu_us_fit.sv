@@ -2,9 +2,10 @@
 // A 10G burst of n codewords fits when 2 SYNC_LENGTH + 4 + 62 n <= 5 L, so the shortest
 // grant is q + 12 n + ceil((r + 2 n) / 5) with 2 SYNC_LENGTH + 4 = 5 q + r. A 1G burst
 // fits when 4 SYNC_LENGTH - 8 + its codes <= 2 L, and the codes are a multiple of four.
-// For every queue head, for the OAM frame and for the REPORT we keep the shortest grant
-// with that frame alone and with the REPORT added, recomputed in turn every ten cycles
-// over a four-stage pipeline (cost, codewords, quanta above the base, shortest grant).
+// For every queue head, for the OAM frame, for the REPORT and for a 60-octet MPCPDU
+// (REGISTER_REQ or REGISTER_ACK) we keep the shortest grant with that frame alone and with
+// the REPORT added, recomputed in turn every eleven cycles over a four-stage pipeline
+// (cost, codewords, quanta above the base, shortest grant).
 // The one division by 5 runs bit-serially whenever SYNC_LENGTH changes.
 module onu_us_fit
   import onu_pkg::*;
@@ -19,9 +20,9 @@ module onu_us_fit
   input  logic        oam_valid,
   input  logic [7:0]  oam_length,
 
-  output logic [10*16-1:0] need_alone,
-  output logic [10*16-1:0] need_with_report,
-  output logic [9:0]       fresh,
+  output logic [11*16-1:0] need_alone,
+  output logic [11*16-1:0] need_with_report,
+  output logic [10:0]      fresh,
   output logic [6:0]       report_length,
   output logic [10:0]      report_cost,
   output logic [19:0]      base,
@@ -30,7 +31,8 @@ module onu_us_fit
   output logic             stamp_valid
 );
 
-  localparam int SLOTS = 10;
+  localparam int SLOTS = 11;
+  localparam logic [10:0] MPCP_LENGTH = 11'd60;
 
   // Frame costs: blocks of a 10G frame, codes of a 1G frame
   function automatic logic [10:0] frame_cost(input logic [10:0] length, input logic gigabit);
@@ -62,7 +64,7 @@ module onu_us_fit
       if (remainder > 5'(5 * k))
         round = round + 3'd1;
     if (gigabit)
-      return {1'b0, half};
+      return {1'b0, half} - 12'd4;
     return {4'd0, codewords, 3'd0} + {5'd0, codewords, 2'd0} + {9'd0, round};
   endfunction
 
@@ -128,10 +130,10 @@ module onu_us_fit
   logic [15:0] need_report_q [SLOTS];
   logic [15:0] shortest_base_q;
   logic [2:0]  shortest_rest_q;
-  logic [9:0]  fresh_q;
-  logic [9:0]  candidate_valid;
+  logic [SLOTS-1:0] fresh_q;
+  logic [SLOTS-1:0] candidate_valid;
 
-  assign candidate_valid = {1'b1, oam_valid, head_valid};
+  assign candidate_valid = {2'b11, oam_valid, head_valid};
   assign report_sum = {1'b0, stage_cost_q} + {1'b0, report_cost_q};
 
   always_comb begin
@@ -143,6 +145,8 @@ module onu_us_fit
     end else if (slot_q == 4'd8) begin
       slot_length = {3'd0, oam_length};
       slot_valid = oam_valid;
+    end else if (slot_q == 4'd10) begin
+      slot_length = MPCP_LENGTH;
     end
   end
 
@@ -176,9 +180,10 @@ module onu_us_fit
       stage_cost_q <= frame_cost(slot_length, gigabit_q);
 
       // 2 SYNC_LENGTH + 4 = 2 (SYNC_LENGTH + 1) + 2, so q and r follow from the stamp
-      // quotient; 1G starts from 2 SYNC_LENGTH - 4.
+      // quotient. 1G starts from 2 SYNC_LENGTH, and its 4 quanta less come off the half of
+      // the codes, which is at least 42, so that SYNC_LENGTH 0 and 1 need no clamp.
       if (gigabit_q) begin
-        shortest_base_q <= (sync_q >= 16'd2) ? ({sync_q[14:0], 1'b0} - 16'd4) : 16'd0;
+        shortest_base_q <= {sync_q[14:0], 1'b0};
         shortest_rest_q <= '0;
       end else if (rest_q >= 3'd3) begin
         shortest_base_q <= quotient_q + 16'd1;

@@ -220,9 +220,9 @@ module onu_us_framer
 
   // ---------------------------------------------------------------------------
   // Sizes for the first decision
-  logic [10*16-1:0] need_alone;
-  logic [10*16-1:0] need_with_report;
-  logic [9:0]       fit_fresh;
+  logic [11*16-1:0] need_alone;
+  logic [11*16-1:0] need_with_report;
+  logic [10:0]      fit_fresh;
   logic [6:0]       report_length;
   logic [10:0]      report_cost;
   logic [19:0]      fit_base;
@@ -258,7 +258,7 @@ module onu_us_framer
   // The next cycle joins the halves and picks the first frame.
   logic        active_q;
   logic [19:0] limit;
-  logic [9:0]  fits_first;
+  logic [10:0] fits_first;
   logic        take_grant;
   logic [2:0]  first_kind;
   logic [2:0]  first_queue;
@@ -272,9 +272,9 @@ module onu_us_framer
   logic [16:0] line_low_q;
   logic [16:0] line_offset_q;
   logic [2:0]  line_start_rest_q;
-  logic [19:0] high_above_q;
-  logic [19:0] high_equal_q;
-  logic [19:0] low_enough_q;
+  logic [21:0] high_above_q;
+  logic [21:0] high_equal_q;
+  logic [21:0] low_enough_q;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -300,7 +300,7 @@ module onu_us_framer
         grant_force_q <= grant_force_report;
         grant_discovery_q <= grant_discovery;
         grant_time_q <= local_time;
-        for (int slot = 0; slot < 10; slot++) begin
+        for (int slot = 0; slot < 11; slot++) begin
           logic [15:0] alone;
           logic [15:0] with_report;
           alone = need_alone[16 * slot +: 16];
@@ -308,18 +308,18 @@ module onu_us_framer
           high_above_q[slot] <= grant_length[15:8] > alone[15:8];
           high_equal_q[slot] <= grant_length[15:8] == alone[15:8];
           low_enough_q[slot] <= grant_length[7:0] >= alone[7:0];
-          high_above_q[10 + slot] <= grant_length[15:8] > with_report[15:8];
-          high_equal_q[10 + slot] <= grant_length[15:8] == with_report[15:8];
-          low_enough_q[10 + slot] <= grant_length[7:0] >= with_report[7:0];
+          high_above_q[11 + slot] <= grant_length[15:8] > with_report[15:8];
+          high_equal_q[11 + slot] <= grant_length[15:8] == with_report[15:8];
+          low_enough_q[11 + slot] <= grant_length[7:0] >= with_report[7:0];
         end
       end
     end
   end
 
   always_comb begin
-    for (int slot = 0; slot < 10; slot++) begin
+    for (int slot = 0; slot < 11; slot++) begin
       logic [4:0] index;
-      index = (grant_force_q && (slot != 9)) ? 5'(10 + slot) : 5'(slot);
+      index = (grant_force_q && (slot != 9)) ? 5'(11 + slot) : 5'(slot);
       fits_first[slot] = fit_fresh[slot]
                          && (high_above_q[index] || (high_equal_q[index] && low_enough_q[index]));
     end
@@ -336,7 +336,7 @@ module onu_us_framer
       first_kind = JOB_REQUEST;
       first_length = MPCP_LENGTH;
       first_any = (mpcp_tx_kind == 2'd1);
-    end else if (mpcp_tx_kind == 2'd2) begin
+    end else if ((mpcp_tx_kind == 2'd2) && fits_first[10]) begin
       first_kind = JOB_ACK;
       first_length = MPCP_LENGTH;
     end else if (fits_first[7:0] != '0) begin

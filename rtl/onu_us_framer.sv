@@ -220,9 +220,9 @@ module onu_us_framer
 
   // ---------------------------------------------------------------------------
   // Sizes for the first decision
-  logic [10*16-1:0] need_alone;
-  logic [10*16-1:0] need_with_report;
-  logic [9:0]       fit_fresh;
+  logic [11*16-1:0] need_alone;
+  logic [11*16-1:0] need_with_report;
+  logic [10:0]      fit_fresh;
   logic [6:0]       report_length;
   logic [10:0]      report_cost;
   logic [19:0]      fit_base;
@@ -258,7 +258,7 @@ module onu_us_framer
   // The next cycle joins the halves and picks the first frame.
   logic        active_q;
   logic [19:0] limit;
-  logic [9:0]  fits_first;
+  logic [10:0] fits_first;
   logic        take_grant;
   logic [2:0]  first_kind;
   logic [2:0]  first_queue;
@@ -272,9 +272,9 @@ module onu_us_framer
   logic [16:0] line_low_q;
   logic [16:0] line_offset_q;
   logic [2:0]  line_start_rest_q;
-  logic [19:0] high_above_q;
-  logic [19:0] high_equal_q;
-  logic [19:0] low_enough_q;
+  logic [21:0] high_above_q;
+  logic [21:0] high_equal_q;
+  logic [21:0] low_enough_q;
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin
@@ -300,7 +300,7 @@ module onu_us_framer
         grant_force_q <= grant_force_report;
         grant_discovery_q <= grant_discovery;
         grant_time_q <= local_time;
-        for (int slot = 0; slot < 10; slot++) begin
+        for (int slot = 0; slot < 11; slot++) begin
           logic [15:0] alone;
           logic [15:0] with_report;
           alone = need_alone[16 * slot +: 16];
@@ -308,18 +308,18 @@ module onu_us_framer
           high_above_q[slot] <= grant_length[15:8] > alone[15:8];
           high_equal_q[slot] <= grant_length[15:8] == alone[15:8];
           low_enough_q[slot] <= grant_length[7:0] >= alone[7:0];
-          high_above_q[10 + slot] <= grant_length[15:8] > with_report[15:8];
-          high_equal_q[10 + slot] <= grant_length[15:8] == with_report[15:8];
-          low_enough_q[10 + slot] <= grant_length[7:0] >= with_report[7:0];
+          high_above_q[11 + slot] <= grant_length[15:8] > with_report[15:8];
+          high_equal_q[11 + slot] <= grant_length[15:8] == with_report[15:8];
+          low_enough_q[11 + slot] <= grant_length[7:0] >= with_report[7:0];
         end
       end
     end
   end
 
   always_comb begin
-    for (int slot = 0; slot < 10; slot++) begin
+    for (int slot = 0; slot < 11; slot++) begin
       logic [4:0] index;
-      index = (grant_force_q && (slot != 9)) ? 5'(10 + slot) : 5'(slot);
+      index = (grant_force_q && (slot != 9)) ? 5'(11 + slot) : 5'(slot);
       fits_first[slot] = fit_fresh[slot]
                          && (high_above_q[index] || (high_equal_q[index] && low_enough_q[index]));
     end
@@ -336,7 +336,7 @@ module onu_us_framer
       first_kind = JOB_REQUEST;
       first_length = MPCP_LENGTH;
       first_any = (mpcp_tx_kind == 2'd1);
-    end else if (mpcp_tx_kind == 2'd2) begin
+    end else if ((mpcp_tx_kind == 2'd2) && fits_first[10]) begin
       first_kind = JOB_ACK;
       first_length = MPCP_LENGTH;
     end else if (fits_first[7:0] != '0) begin
@@ -830,7 +830,7 @@ module onu_us_framer
   logic        first_entry_q;
   logic [57:0] scrambler_q;
   logic [31:0] stamp_q;
-  logic [7:0]  frames_q;
+  logic [9:0]  frames_q;
   logic        report_q;
 
   // Word sources
@@ -1216,7 +1216,7 @@ module onu_us_framer
               if (burst_gigabit_q) begin
                 tail_index_q <= tail_index_q + 3'd1;
                 if (tail_index_q == tail_entries - 3'd1) begin
-                  frames_q <= frames_q + {7'd0, kind_data_q};
+                  frames_q <= frames_q + {9'd0, kind_data_q};
                   report_q <= report_q || (kind_q == JOB_REPORT);
                   if (final_frame)
                     emit_q <= EM_IDLE;
@@ -1236,7 +1236,7 @@ module onu_us_framer
           end
           EM_IDLE_BLOCK: begin
             if (entry_write) begin
-              frames_q <= frames_q + {7'd0, kind_data_q};
+              frames_q <= frames_q + {9'd0, kind_data_q};
               report_q <= report_q || (kind_q == JOB_REPORT);
               emit_q <= EM_NEXT;
             end
@@ -1402,10 +1402,10 @@ module onu_us_framer
 
   // The counters follow a registered copy of the burst end, off the write-enable path.
   logic       burst_done_q;
-  logic [7:0] burst_frames_q;
+  logic [9:0] burst_frames_q;
   logic       burst_report_q;
 
-  assign frames_low_sum = {1'b0, frames_low_q} + {9'd0, burst_frames_q};
+  assign frames_low_sum = {1'b0, frames_low_q} + {7'd0, burst_frames_q};
   assign bursts_low_sum = {1'b0, bursts_low_q} + 17'd1;
   assign reports_low_sum = {1'b0, reports_low_q} + 17'd1;
 
@@ -1429,7 +1429,7 @@ module onu_us_framer
     end else begin
       burst_done_q <= burst_done;
       if (burst_done) begin
-        burst_frames_q <= frames_q + {7'd0, kind_data_q && burst_gigabit_q};
+        burst_frames_q <= frames_q + {9'd0, kind_data_q && burst_gigabit_q};
         burst_report_q <= report_q || (kind_q == JOB_REPORT);
       end
 

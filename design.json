@@ -118,7 +118,8 @@
       "+test=resets",
       "+test=lock",
       "+test=regs",
-      "+test=oam_tx"
+      "+test=oam_tx",
+      "+test=bursts"
     ]
   },
   "spec": "doc/spec.rst",

@@ -62,10 +62,19 @@ module fossano_onu_tb;
   localparam int EVENTS_MAX = 4096;
   localparam int GRANTS_MAX = 1024;
   localparam int US_FRAMES_MAX = 8192;
-  localparam int US_EXPECTED_MAX = 65536;
+  localparam int US_EXPECTED_MAX = 131072;
   localparam int US_BURST_MAX = 262144;
 
   localparam int ERROR_LIMIT = 30;
+
+  // A burst belongs to a grant when it rises from GRANT_EARLY_CYCLES clk_rx cycles before the
+  // grant's start to GRANT_LATE_CYCLES after it (after the end of a discovery window). Local
+  // time lags the OLT's by the receive latency, at most MPCP_LATENCY of the cases.
+  localparam int GRANT_EARLY_CYCLES = 40;
+  localparam int GRANT_LATE_CYCLES = 300;
+
+  // A reset in a burst gives up when no burst rises within this many clk_tx cycles
+  localparam int BURST_RESET_WAIT_EDGES = 20000;
 
   // Ports
   logic        clk_core;
@@ -1066,6 +1075,33 @@ module fossano_onu_tb;
     end
   end
 
+  // Register names for messages
+  function automatic string register_name(logic [15:0] address);
+    case (address)
+      16'h002: return "IRQ_STATUS";
+      16'h004: return "STATUS";
+      16'h005: return "LOCAL_TIME";
+      16'h04A: return "GATEs accepted";
+      16'h04B: return "grants dropped";
+      16'h04C: return "grants discarded late";
+      16'h04D: return "drift alarms";
+      16'h04E: return "registrations";
+      16'h04F: return "MPCP frames discarded";
+      16'h050: return "US frames sent";
+      16'h051: return "US bursts sent";
+      16'h052: return "US ingress drops";
+      16'h053: return "REPORTs sent";
+      default: return "";
+    endcase
+  endfunction
+
+  function automatic string register_label(logic [15:0] address);
+    if (register_name(address) == "") begin
+      return $sformatf("0x%03h", address);
+    end
+    return $sformatf("0x%03h (%s)", address, register_name(address));
+  endfunction
+
   // One four-phase access; the fields and reg_req change together, after a clk_reg edge
   task automatic register_access(bit write, logic [11:0] address, logic [31:0] data,
                                  output logic [31:0] read_data, output bit ok);
@@ -1142,6 +1178,27 @@ module fossano_onu_tb;
     endcase
   endtask
 
+  // A reset a number of clk_tx cycles after the next rise of sd_tx_burst_en
+  task automatic burst_reset(int domain, int cycles, int after);
+    int waited;
+    waited = 0;
+    while (sd_tx_burst_en === 1'b1 && waited < BURST_RESET_WAIT_EDGES) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    while (sd_tx_burst_en !== 1'b1 && waited < BURST_RESET_WAIT_EDGES) begin
+      @(posedge clk_tx);
+      waited++;
+    end
+    if (sd_tx_burst_en !== 1'b1) begin
+      fail($sformatf("event %0d: no burst rose within %0d clk_tx cycles for its reset", event_next,
+                     BURST_RESET_WAIT_EDGES));
+      return;
+    end
+    repeat (after) @(posedge clk_tx);
+    domain_reset(domain, cycles);
+  endtask
+
   initial begin
     logic [119:0] item;
     logic [31:0] mask;
@@ -1177,15 +1234,15 @@ module fossano_onu_tb;
         8'h02: begin
           register_access(1'b0, address[11:0], 32'd0, read_data, ok);
           if (ok && (read_data & mask) != (data & mask)) begin
-            fail($sformatf("event %0d: read of 0x%03h gives %h, expected %h under mask %h",
-                           event_next, address, read_data, data, mask));
+            fail($sformatf("event %0d: read of %s gives %h, expected %h under mask %h",
+                           event_next, register_label(address), read_data, data, mask));
           end
         end
         8'h03: begin
           register_access(1'b0, address[11:0], 32'd0, read_data, ok);
           if (ok && (read_data < data || read_data > mask)) begin
-            fail($sformatf("event %0d: read of 0x%03h gives %0d, expected %0d to %0d",
-                           event_next, address, read_data, data, mask));
+            fail($sformatf("event %0d: read of %s gives %0d, expected %0d to %0d",
+                           event_next, register_label(address), read_data, data, mask));
           end
         end
         8'h04: begin
@@ -1200,6 +1257,7 @@ module fossano_onu_tb;
           end
         end
         8'h10: domain_reset(int'(address), int'(data));
+        8'h11: burst_reset(int'(address), int'(data), int'(mask));
         8'h20: ds_ready_request = data[0];
         8'h21: begin
           if (reg_irq !== data[0]) begin
@@ -1296,7 +1354,27 @@ module fossano_onu_tb;
     end
   end
 
-  // The grant a burst belongs to: the unserved grant whose start is nearest to the rise
+  function automatic int burst_frames(int g);
+    return int'({grants[g][191:184], grants[g][87:80]});
+  endfunction
+
+  // Outcomes that promise a burst
+  function automatic bit burst_due(int g);
+    return grants[g][63:56] == 8'd0 || grants[g][63:56] == 8'd1 || grants[g][63:56] == 8'd5;
+  endfunction
+
+  function automatic bit grant_window_holds(int g, longint rise_rx_cycle);
+    longint start;
+    longint late;
+    start = longint'(grants[g][119:88]);
+    late = GRANT_LATE_CYCLES;
+    if (grants[g][63:56] == 8'd1) begin
+      late += longint'(grants[g][47:32]) * QUANTUM_PS * 1000 / RX_PERIOD_FS;
+    end
+    return rise_rx_cycle >= start - GRANT_EARLY_CYCLES && rise_rx_cycle <= start + late;
+  endfunction
+
+  // The grant a burst belongs to: the unserved grant around the rise whose start is nearest
   function automatic int grant_of_burst(longint rise_rx_cycle);
     int found;
     longint distance;
@@ -1304,7 +1382,7 @@ module fossano_onu_tb;
     found = -1;
     best = 0;
     for (int g = 0; g < grant_count; g++) begin
-      if (!grant_served[g] && grants[g][63:56] != 8'd2) begin
+      if (!grant_served[g] && grants[g][63:56] != 8'd2 && grant_window_holds(g, rise_rx_cycle)) begin
         distance = rise_rx_cycle - longint'(grants[g][119:88]);
         if (distance < 0) begin
           distance = -distance;
@@ -1316,6 +1394,45 @@ module fossano_onu_tb;
       end
     end
     return found;
+  endfunction
+
+  // The frames of a burst by kind, for messages
+  function automatic string burst_contents(line_burst burst);
+    string text;
+    string kind;
+    longint opcode;
+    text = "";
+    foreach (burst.frames[i]) begin
+      kind = "data frame";
+      if (burst.frames[i].octets.size() >= 16
+          && field(burst.frames[i].octets, 12, 2) == MPCP_ETHERTYPE) begin
+        opcode = field(burst.frames[i].octets, 14, 2);
+        kind = opcode == 3 ? "REPORT" : opcode == 4 ? "REGISTER_REQ" : opcode == 6 ? "REGISTER_ACK"
+               : "MPCPDU";
+      end else if (burst.frames[i].octets.size() >= 15
+                   && field(burst.frames[i].octets, 12, 3) == 24'h8809_03) begin
+        kind = "OAM frame";
+      end
+      text = {text, i == 0 ? "" : ", ", kind};
+    end
+    if (text == "") begin
+      return "no frame";
+    end
+    return text;
+  endfunction
+
+  // A burst that no grant explains: inside a grant that must send none, or elsewhere
+  function automatic void unexpected_burst(line_burst burst, longint rise_rx_cycle);
+    for (int g = 0; g < grant_count; g++) begin
+      if (grants[g][63:56] == 8'd2 && grant_window_holds(g, rise_rx_cycle)) begin
+        fail($sformatf("burst %0d at rx cycle %0d (%s) comes in grant %0d (start %0d, %0d quanta, flags %02h), which must send no burst",
+                       bursts_checked, rise_rx_cycle, burst_contents(burst), g, grants[g][31:0],
+                       grants[g][47:32], grants[g][55:48]));
+        return;
+      end
+    end
+    fail($sformatf("burst %0d at rx cycle %0d (%s) belongs to no grant that allows a burst there",
+                   bursts_checked, rise_rx_cycle, burst_contents(burst)));
   endfunction
 
   function automatic void check_burst(line_burst burst);
@@ -1349,23 +1466,23 @@ module fossano_onu_tb;
     end
     g = grant_of_burst(rise_rx_cycle);
     if (g < 0) begin
-      fail($sformatf("burst %0d at rx cycle %0d belongs to no grant", bursts_checked,
-                     rise_rx_cycle));
+      unexpected_burst(burst, rise_rx_cycle);
       return;
     end
 
     // Grants passed over must allow no burst
     for (int earlier = 0; earlier < g; earlier++) begin
-      if (!grant_served[earlier] && (grants[earlier][63:56] == 8'd0
-                                     || grants[earlier][63:56] == 8'd1)) begin
-        fail($sformatf("grant %0d (start %0d) got no burst", earlier, grants[earlier][31:0]));
+      if (!grant_served[earlier] && burst_due(earlier)) begin
+        fail($sformatf("grant %0d (start %0d, %0d quanta) got no burst, expected one with %0d frames",
+                       earlier, grants[earlier][31:0], grants[earlier][47:32],
+                       burst_frames(earlier)));
         grant_served[earlier] = 1'b1;
       end
     end
     grant_served[g] = 1'b1;
     outcome = int'(grants[g][63:56]);
     first = int'(grants[g][79:64]);
-    count = int'(grants[g][87:80]);
+    count = burst_frames(g);
 
     if (burst.sync_groups != int'(sync_length)) begin
       fail($sformatf("burst for grant %0d has %0d synchronization groups, SYNC_LENGTH is %0d", g,
@@ -1378,8 +1495,8 @@ module fossano_onu_tb;
                      g, choose(burst.gigabit, "code", "block"), burst.frames[0].position));
     end
     if (burst.frames.size() != count) begin
-      fail($sformatf("burst for grant %0d holds %0d frames, expected %0d", g,
-                     burst.frames.size(), count));
+      fail($sformatf("burst for grant %0d holds %0d frames (%s), expected %0d", g,
+                     burst.frames.size(), burst_contents(burst), count));
     end
     foreach (burst.frames[i]) begin
       if (i < count) begin
@@ -1389,7 +1506,7 @@ module fossano_onu_tb;
     if (grants[g][183:152] != 0 && burst.end_seen) begin
       check_burst_length(g, burst);
     end
-    if (grants[g][151:120] != 32'hFFFF_FFFF) begin
+    if (grants[g][151:120] != 32'hFFFF_FFFF && burst.problems.size() == 0) begin
       check_burst_image(g, burst);
     end
 
@@ -1455,7 +1572,8 @@ module fossano_onu_tb;
     size = frame.octets.size();
     us_frames_seen++;
     if (frame.problem != "") begin
-      fail($sformatf("grant %0d frame %0d: %s", g, line, frame.problem));
+      fail($sformatf("grant %0d frame %0d, expected with %0d octets: %s", g, line,
+                     2 * words - int'(us_expected[first_line + words - 1][18]), frame.problem));
       return;
     end
     if (!frame.preamble_ok) begin
@@ -1469,8 +1587,8 @@ module fossano_onu_tb;
                      us_frames[line][79:64]));
     end
     if ((size + 1) / 2 != words) begin
-      fail($sformatf("grant %0d frame %0d has %0d octets, expected %0d words", g, line, size,
-                     words));
+      fail($sformatf("grant %0d frame %0d has %0d octets, expected %0d", g, line, size,
+                     2 * words - int'(us_expected[first_line + words - 1][18])));
       return;
     end
     for (int i = 0; i < words; i++) begin
@@ -1662,8 +1780,9 @@ module fossano_onu_tb;
       fail($sformatf("only %0d of %0d upstream words were accepted", us_next, us_word_count));
     end
     for (int g = 0; g < grant_count; g++) begin
-      if (!grant_served[g] && (grants[g][63:56] == 8'd0 || grants[g][63:56] == 8'd1)) begin
-        fail($sformatf("grant %0d (start %0d) got no burst", g, grants[g][31:0]));
+      if (!grant_served[g] && burst_due(g)) begin
+        fail($sformatf("grant %0d (start %0d, %0d quanta) got no burst, expected one with %0d frames",
+                       g, grants[g][31:0], grants[g][47:32], burst_frames(g)));
       end
     end
     if (sd_tx_burst_en !== 1'b0) begin

@@ -91,6 +91,7 @@ module olt_burst_receiver
     int frame_state;
     line_frame frame;
     int idle_needed;
+    int cut;
 
     burst = new();
     burst.gigabit = 1'b0;
@@ -99,14 +100,16 @@ module olt_burst_receiver
     length = burst_bits.size();
     burst.words = length / 32;
 
-    // First synchronization block, at bit 0 of the first word
+    // First synchronization block, or the burst delimiter for SYNC_LENGTH 0, at bit 0 of the
+    // first word
     for (int offset = 0; offset < 32 && burst.offset < 0; offset++) begin
-      if (offset + 66 <= length && is_pattern(block_at(offset), SYNC_PAYLOAD)) begin
+      if (offset + 66 <= length && (is_pattern(block_at(offset), SYNC_PAYLOAD)
+                                    || is_pattern(block_at(offset), BURST_DELIMITER))) begin
         burst.offset = offset;
       end
     end
     if (burst.offset < 0) begin
-      burst.problems.push_back("no synchronization block starts in the first word");
+      burst.problems.push_back("neither a synchronization block nor the burst delimiter starts in the first word");
       return burst;
     end
     if (burst.offset != 0) begin
@@ -147,12 +150,28 @@ module olt_burst_receiver
         position += 66;
         break;
       end
-      if (position + 31 * 66 > length) begin
+      cut = -1;
+      for (int b = 0; b < 31 && cut < 0 && position + 66 * (b + 1) <= length; b++) begin
+        codeword_blocks[b] = block_at(position + 66 * b);
+        if (is_pattern(codeword_blocks[b], END_DELIMITER)) begin
+          cut = b;
+        end
+      end
+      if (cut < 0 && position + 31 * 66 > length) begin
         burst.problems.push_back("burst ended inside a codeword");
         break;
       end
-      for (int b = 0; b < 31; b++) begin
-        codeword_blocks[b] = block_at(position + 66 * b);
+
+      // An end delimiter inside a codeword cuts the burst there; the blocks before it are
+      // still parsed, so that the frame it cuts is reported
+      if (cut >= 0) begin
+        burst.problems.push_back($sformatf("the end delimiter comes after %0d of the 31 blocks of codeword %0d, expected a whole codeword with its parity",
+                                           cut, burst.codewords));
+        burst.end_seen = 1'b1;
+        parse_blocks(burst, codeword_blocks, cut < 27 ? cut : 27, index, history, frame_state,
+                     idle_needed, frame);
+        position += 66 * (cut + 1);
+        break;
       end
       burst.codewords++;
       for (int b = 0; b < 27; b++) begin
@@ -179,92 +198,14 @@ module olt_burst_receiver
                                            burst.codewords - 1));
       end
 
-      // Descramble and parse the 27 data blocks
-      for (int b = 0; b < 27; b++) begin
-        logic [63:0] scrambled;
-        logic [63:0] plain;
-        byte unsigned block_type;
-        int count;
-        scrambled = payload_of(codeword_blocks[b]);
-        for (int i = 0; i < 64; i++) begin
-          plain[i] = scrambled[i] ^ history[38] ^ history[57];
-          history = {history[56:0], scrambled[i]};
-        end
-        block_type = payload_octet(plain, 0);
-
-        if (header_of(codeword_blocks[b]) == HEADER_DATA) begin
-          if (frame_state == 1) begin
-            for (int k = 0; k < 8; k++) begin
-              frame.octets.push_back(payload_octet(plain, k));
-            end
-          end else begin
-            burst.problems.push_back($sformatf("data block outside a frame at block %0d",
-                                               index + b));
-          end
-        end else if (block_type == TYPE_START) begin
-          if (frame_state == 1) begin
-            frame.problem = "start block inside a frame";
-            burst.frames.push_back(frame);
-          end
-          if (idle_needed != 0) begin
-            burst.problems.push_back($sformatf("no idle block before the start at block %0d",
-                                               index + b));
-          end
-          frame = new();
-          frame.position = index + b;
-          frame.start_fs = burst.first_bit_fs
-                           + longint'(66 * frame.position) * tx_period_fs / 32;
-          frame.llid = {payload_octet(plain, 5), payload_octet(plain, 6)};
-          frame.preamble_ok = payload_octet(plain, 1) == 8'h55
-                              && payload_octet(plain, 2) == 8'hD5
-                              && payload_octet(plain, 3) == 8'h55
-                              && payload_octet(plain, 4) == 8'h55
-                              && payload_octet(plain, 7)
-                                 == crc8_preamble(8'hD5, 8'h55, 8'h55,
-                                                  payload_octet(plain, 5),
-                                                  payload_octet(plain, 6));
-          frame_state = 1;
-          idle_needed = 0;
-        end else if (terminate_octets(block_type) >= 0) begin
-          count = terminate_octets(block_type);
-          if (frame_state == 1) begin
-            for (int k = 1; k <= count; k++) begin
-              frame.octets.push_back(payload_octet(plain, k));
-            end
-            finish_frame(frame);
-            burst.frames.push_back(frame);
-            frame = null;
-            frame_state = 0;
-            idle_needed = 1;
-          end else begin
-            burst.problems.push_back($sformatf("terminate block outside a frame at block %0d",
-                                               index + b));
-          end
-        end else if (block_type == TYPE_IDLE && plain[63:8] == '0) begin
-          if (frame_state == 1) begin
-            frame.problem = "frame ended by an idle block";
-            burst.frames.push_back(frame);
-            frame = null;
-            frame_state = 0;
-          end
-          idle_needed = 0;
-        end else begin
-          burst.problems.push_back($sformatf("unexpected control block %h at block %0d",
-                                             plain, index + b));
-          if (frame_state == 1) begin
-            frame.problem = "frame ended by a control block";
-            burst.frames.push_back(frame);
-            frame = null;
-            frame_state = 0;
-          end
-        end
-      end
+      parse_blocks(burst, codeword_blocks, 27, index, history, frame_state, idle_needed, frame);
       position += 31 * 66;
       index += 31;
     end
 
     if (frame_state == 1) begin
-      frame.problem = "frame not terminated before the end of the burst";
+      frame.problem = $sformatf("the burst ends after %0d octets of the frame, before its terminate block",
+                                frame.octets.size());
       burst.frames.push_back(frame);
     end
     burst.trailing_bits = length - position;
@@ -272,6 +213,91 @@ module olt_burst_receiver
       check_tail(burst, position);
     end
     return burst;
+  endfunction
+
+  // Descramble and parse the first count data blocks of a codeword
+  function automatic void parse_blocks(line_burst burst, const ref logic [65:0] codeword_blocks[31],
+                                       input int blocks, input int index, ref logic [57:0] history,
+                                       ref int frame_state, ref int idle_needed, ref line_frame frame);
+    for (int b = 0; b < blocks; b++) begin
+      logic [63:0] scrambled;
+      logic [63:0] plain;
+      byte unsigned block_type;
+      int count;
+      scrambled = payload_of(codeword_blocks[b]);
+      for (int i = 0; i < 64; i++) begin
+        plain[i] = scrambled[i] ^ history[38] ^ history[57];
+        history = {history[56:0], scrambled[i]};
+      end
+      block_type = payload_octet(plain, 0);
+
+      if (header_of(codeword_blocks[b]) == HEADER_DATA) begin
+        if (frame_state == 1) begin
+          for (int k = 0; k < 8; k++) begin
+            frame.octets.push_back(payload_octet(plain, k));
+          end
+        end else begin
+          burst.problems.push_back($sformatf("data block outside a frame at block %0d",
+                                             index + b));
+        end
+      end else if (block_type == TYPE_START) begin
+        if (frame_state == 1) begin
+          frame.problem = "start block inside a frame";
+          burst.frames.push_back(frame);
+        end
+        if (idle_needed != 0) begin
+          burst.problems.push_back($sformatf("no idle block before the start at block %0d",
+                                             index + b));
+        end
+        frame = new();
+        frame.position = index + b;
+        frame.start_fs = burst.first_bit_fs
+                         + longint'(66 * frame.position) * tx_period_fs / 32;
+        frame.llid = {payload_octet(plain, 5), payload_octet(plain, 6)};
+        frame.preamble_ok = payload_octet(plain, 1) == 8'h55
+                            && payload_octet(plain, 2) == 8'hD5
+                            && payload_octet(plain, 3) == 8'h55
+                            && payload_octet(plain, 4) == 8'h55
+                            && payload_octet(plain, 7)
+                               == crc8_preamble(8'hD5, 8'h55, 8'h55,
+                                                payload_octet(plain, 5),
+                                                payload_octet(plain, 6));
+        frame_state = 1;
+        idle_needed = 0;
+      end else if (terminate_octets(block_type) >= 0) begin
+        count = terminate_octets(block_type);
+        if (frame_state == 1) begin
+          for (int k = 1; k <= count; k++) begin
+            frame.octets.push_back(payload_octet(plain, k));
+          end
+          finish_frame(frame);
+          burst.frames.push_back(frame);
+          frame = null;
+          frame_state = 0;
+          idle_needed = 1;
+        end else begin
+          burst.problems.push_back($sformatf("terminate block outside a frame at block %0d",
+                                             index + b));
+        end
+      end else if (block_type == TYPE_IDLE && plain[63:8] == '0) begin
+        if (frame_state == 1) begin
+          frame.problem = "frame ended by an idle block";
+          burst.frames.push_back(frame);
+          frame = null;
+          frame_state = 0;
+        end
+        idle_needed = 0;
+      end else begin
+        burst.problems.push_back($sformatf("unexpected control block %h at block %0d",
+                                           plain, index + b));
+        if (frame_state == 1) begin
+          frame.problem = "frame ended by a control block";
+          burst.frames.push_back(frame);
+          frame = null;
+          frame_state = 0;
+        end
+      end
+    end
   endfunction
 
   // The word with the last bit of the burst is the last one, and its other bits are 0

@@ -8,12 +8,12 @@ from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, CTRL_US_1G
                         DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, IRQ_ENABLE, LLID_BROADCAST, LLID_ENTRY,
                         LLID_VALID, MAC_HIGH, MAC_LOW, OAM_TX_CTRL, OAM_TX_DATA, OAM_TX_SEND,
                         REPORT_CTRL, SYNC_LENGTH, THRESHOLD)
-from .timing import (ACCESS_CYCLES, BQM_SLEEP_CORE_CYCLES, BQM_WAKE_CORE_CYCLES, INGRESS_MARGIN,
-                     MPCP_LATENCY, PAGE_OCTETS, PAGES, RESET_RELEASE, RX_PER_CORE, RX_PER_REG,
+from .timing import (ACCESS_CYCLES, BQM_SLEEP_CORE_CYCLES, BQM_WAKE_CORE_CYCLES, BURST_RESET_WAIT,
+                     INGRESS_MARGIN, MPCP_LATENCY, PAGE_OCTETS, PAGES, RESET_RELEASE, RX_PER_CORE, RX_PER_REG,
                      RX_PER_TX_1G)
 from .hexfiles import (FRAME_BAD_FCS, FRAME_FEC, FRAME_MAY_CUT, FRAME_NO_LATENCY,
-                       FRAME_OPTIONAL, OP_DS_READY, OP_IRQ, OP_POLL, OP_RANGE, OP_READ,
-                       OP_RESET, OP_WRITE)
+                       FRAME_OPTIONAL, OP_BURST_RESET, OP_DS_READY, OP_IRQ, OP_POLL, OP_RANGE,
+                       OP_READ, OP_RESET, OP_WRITE)
 
 # Downstream frame kinds
 KIND_UNICAST = 0
@@ -35,6 +35,10 @@ OUTCOME_DISCOVERY = 1
 OUTCOME_NONE = 2
 OUTCOME_EITHER = 3
 OUTCOME_RESET = 4
+OUTCOME_CORRECTED = 5
+
+# Quanta from the load block of a GATE to its commit, at most, with FEC on
+COMMIT_QUANTA = 24
 
 OLT_ADDRESS = 0x024F4C540000
 HOST_ADDRESS = 0x02484F530000
@@ -85,6 +89,8 @@ class Grant:
         self.bits = 0
         self.exact = True
         self.timestamp_spread = 0
+        self.cut = None
+        self.match = None
 
 
 class Run:
@@ -119,6 +125,7 @@ class Run:
         self.report_sets = 1
         self.thresholds = [[0, 0, 0] for _ in range(frames.QUEUES)]
         self.register_sync_time = 0
+        self.gates_taken = 0
 
     # Line time
     @property
@@ -170,10 +177,23 @@ class Run:
             self.registered = False
             self.assigned_llid = None
             self.core_resets.append(start)
+            self.gates_taken = 0
             self.sync_length = 64
             self.report_sets = 1
             self.thresholds = [[0, 0, 0] for _ in range(frames.QUEUES)]
         return start, self.register_free
+
+    def reset_in_burst(self, start, after, cycles):
+        """rst_tx_n for cycles clk_tx cycles, asserted after clk_tx cycles from the rise of
+        sd_tx_burst_en for the grant that starts at start. The burst is lost and its frames
+        stay queued."""
+        grant = [grant for grant in self.grants if grant.start == start][-1]
+        if grant.outcome != OUTCOME_BURST or self.gigabit:
+            raise CaseError("reset in the burst of a grant that may send none")
+        grant.outcome = OUTCOME_RESET
+        grant.cut = after + cycles
+        at = self.line.cycle_of_quantum(start) - 100
+        self._event(OP_BURST_RESET, DOMAIN_TX, cycles, after, at, cycles=BURST_RESET_WAIT + after + cycles + 4)
 
     def ds_ready(self, level, at=None):
         return self._event(OP_DS_READY, 0, level, 0, at, cycles=1)
@@ -333,19 +353,24 @@ class Run:
         self.wait_until(cycle)
 
     # MPCP downstream
-    def _mpcp(self, destination, llid, opcode, fields, jump=0):
+    def _mpcp(self, destination, llid, opcode, fields, jump=0, padding=0, skew=0):
         if jump:
             self.line.time_base += jump
             self.base_history.append((self.now, self.line.time_base))
         timestamp = self.quantum()
-        body = frames.mpcpdu(destination, self._source(), opcode, timestamp, fields)
+        body = frames.mpcpdu(destination, self._source(), opcode, timestamp + skew, fields) + [0] * padding
+        if padding and frames.parse_mpcpdu(frames.with_fcs(body)) is not None:
+            raise CaseError("a GATE of %d octets is taken" % (len(body) + 4))
         sent = self.send(llid, body, KIND_MPCP)
         arrival = (sent.blocks[-1].position + 65) // 32 + MPCP_LATENCY
         return timestamp, arrival
 
-    def gate(self, grants, discovery=False, jump=0, own=False, outcomes=None, sync_time=None):
-        """grants: list of (start, length, force_report). Returns the
-        timestamp and the cycle by which the grants are listed."""
+    def gate(self, grants, discovery=False, jump=0, own=False, outcomes=None, sync_time=None, padding=0,
+             skew=0):
+        """grants: list of (start, length, force_report). padding adds zero octets
+        before the FCS, and skew is added to the timestamp of a GATE that the
+        block must discard. Returns the timestamp and the cycle by which the
+        grants are listed."""
         if discovery:
             llid = frames.BROADCAST_LLID
             sync_time = self.sync_length if sync_time is None else sync_time
@@ -356,11 +381,32 @@ class Run:
             llid = self.assigned_llid
             fields = frames.gate_fields(grants)
         destination = self.own_address() if own else frames.MAC_CONTROL_ADDRESS
-        timestamp, arrival = self._mpcp(destination, llid, frames.GATE, fields, jump)
+        if skew and not padding:
+            raise CaseError("a GATE that the block takes must carry the OLT time")
+        timestamp, arrival = self._mpcp(destination, llid, frames.GATE, fields, jump, padding, skew)
+        taken = padding == 0
+        if taken:
+            self.gates_taken += 1
         for index, (start, length, force) in enumerate(grants):
             outcome = OUTCOME_DISCOVERY if discovery else OUTCOME_BURST
-            if outcomes is not None and outcomes[index] is not None:
-                outcome = outcomes[index]
+            chosen = outcomes[index] if outcomes is not None else None
+            if chosen is not None:
+                outcome = chosen
+
+            # A start at or before local time at the load block has passed before the
+            # GATE is committed, so the grant is discarded late. Up to the commit the
+            # outcome depends on the engine's delay, and the script must name it.
+            ahead = start - (timestamp + 3)
+            if not taken:
+                if chosen not in (None, OUTCOME_NONE):
+                    raise CaseError("grant %d of a discarded GATE expects a burst" % index)
+                outcome = OUTCOME_NONE
+            elif not discovery and not jump and ahead <= 0:
+                if chosen not in (None, OUTCOME_NONE):
+                    raise CaseError("grant %d starts %d quanta before its GATE" % (index, -ahead))
+                outcome = OUTCOME_NONE
+            elif not discovery and ahead <= COMMIT_QUANTA and chosen is None:
+                raise CaseError("grant %d starts %d quanta after its GATE's load block" % (index, ahead))
             grant = Grant(start, length, force, discovery, outcome)
             grant.snapshot = {"llid": self.assigned_llid, "mac_base": self.mac_base,
                               "sync_length": self.sync_length, "report_sets": self.report_sets,
@@ -574,14 +620,19 @@ class Run:
                 continue
             ack = acks[0] if acks and acks[0][0] < grant.start_cycle else None
             taken = self._select(grant, queues, ack, oam_ready)
+            if grant.cut is not None:
+                self._restore(grant, taken, queues)
+                continue
             if grant.outcome in (OUTCOME_EITHER, OUTCOME_RESET) and any(
                     frame.kind != US_REPORT for frame in taken):
                 raise CaseError("grant %d of uncertain outcome carries more than a REPORT" % number)
             if not taken:
+                if grant.outcome == OUTCOME_CORRECTED:
+                    raise CaseError("grant %d started by a correction has nothing to send" % number)
                 grant.outcome = OUTCOME_NONE
                 continue
             self._build(grant, taken)
-            if ack is not None:
+            if any(frame.kind == US_REGISTER_ACK for frame in taken):
                 acks.pop(0)
             if any(frame.kind == US_OAM for frame in taken):
                 oam_ready = None
@@ -598,10 +649,6 @@ class Run:
         sync_length = snapshot["sync_length"]
         report_sets = snapshot["report_sets"]
         chosen = []
-        if ack is not None:
-            fields = frames.register_ack_fields(ack[1], ack[2])
-            chosen.append(upstream.BurstFrame(US_REGISTER_ACK, llid,
-                                              self._mpcp_body(grant, frames.REGISTER_ACK, fields), True))
         report_body = max(frames.MPCP_BODY_OCTETS, 21 + 17 * report_sets)
         reserve = [report_body + 4] if grant.force_report else []
 
@@ -610,7 +657,11 @@ class Run:
             return upstream.fits(lengths, sync_length, grant.length, self.gigabit)
 
         if not fits([]):
-            raise CaseError("grant of %d quanta too short for its MPCP frames" % grant.length)
+            raise CaseError("grant of %d quanta too short for its REPORT" % grant.length)
+        if ack is not None and fits([frames.MPCP_BODY_OCTETS + 4]):
+            fields = frames.register_ack_fields(ack[1], ack[2])
+            chosen.append(upstream.BurstFrame(US_REGISTER_ACK, llid,
+                                              self._mpcp_body(grant, frames.REGISTER_ACK, fields), True))
         for queue in range(frames.QUEUES - 1, -1, -1):
             while queues[queue] and fits([len(queues[queue][0].body) + 4]):
                 offer = queues[queue].pop(0)
@@ -626,8 +677,29 @@ class Run:
 
     def _build(self, grant, taken):
         build = upstream.burst_1g if self.gigabit else upstream.burst_10g
-        grant.words, grant.bits = build(taken, grant.snapshot["sync_length"], grant.start)
+        if grant.match is None:
+            grant.words, grant.bits = build(taken, grant.snapshot["sync_length"], grant.start)
+        else:
+            # Timestamps count from local time at the match, which the model knows
+            # only within a range
+            low, high = grant.match
+            grant.words, grant.bits = build(taken, grant.snapshot["sync_length"], low)
+            grant.exact = False
+            grant.timestamp_spread = high - low
         grant.frames = taken
+
+    def _restore(self, grant, taken, queues):
+        """A reset inside the burst: the burst is lost and its data frames go back to
+        the heads of their queues."""
+        if any(frame.kind in (US_REGISTER_ACK, US_OAM) for frame in taken):
+            raise CaseError("a reset cuts a burst with an ACK or OAM frame")
+        bits = upstream.burst_blocks_10g([frame.line_octets for frame in taken],
+                                         grant.snapshot["sync_length"]) * 66
+        if bits // 32 < grant.cut + 8:
+            raise CaseError("the burst ends before its reset")
+        data = [frame.reference for frame in taken if frame.kind == US_DATA]
+        for offer in reversed(data):
+            queues[offer.queue].insert(0, offer)
 
     def _discovery_burst(self, grant):
         body = self._mpcp_body(grant, frames.REGISTER_REQ, frames.register_req_fields())
@@ -712,8 +784,9 @@ class Run:
             flags = (0x08 if grant.discovery else 0) | (0x10 if grant.force_report else 0)
             grant_lines.append(hexfiles.pack([
                 (grant.start & 0xFFFFFFFF, 0, 32), (grant.length, 32, 16), (flags, 48, 8),
-                (grant.outcome, 56, 8), (first_frame, 64, 16), (len(grant.frames), 80, 8),
-                (grant.start_cycle, 88, 32), (image, 120, 32), (grant.bits, 152, 32)]))
+                (grant.outcome, 56, 8), (first_frame, 64, 16), (len(grant.frames) & 0xFF, 80, 8),
+                (grant.start_cycle, 88, 32), (image, 120, 32), (grant.bits, 152, 32),
+                (len(grant.frames) >> 8, 184, 8)]))
 
         flags = (1 if self.gigabit else 0) | (2 if self.throughput else 0)
         run = [1, len(words), len(words), len(ds_lines), len(ds_frames), len(self.us_lines), len(events),

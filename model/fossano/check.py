@@ -5,7 +5,8 @@ import os
 from . import crc, downstream, frames, hexfiles, upstream
 from .registers import (CTRL, CTRL_FEC_ENABLE, DOMAIN_CORE, DOMAIN_REG, DOMAIN_RX, DOMAIN_TX,
                         LLID_BROADCAST, LLID_ENTRY, LLID_VALID, MAC_HIGH, MAC_LOW, SYNC_LENGTH)
-from .timing import ACCESS_CYCLES, RESET_RELEASE, RX_PER_CORE, RX_PER_REG, RX_PER_TX_1G
+from .timing import (ACCESS_CYCLES, BURST_RESET_WAIT, RESET_RELEASE, RX_PER_CORE, RX_PER_REG,
+                     RX_PER_TX_1G)
 
 # Idle time that covers lock (and FEC alignment) from any start, in clk_rx cycles
 LOCK_ALLOWANCE = 700
@@ -90,6 +91,8 @@ def script_timeline(events, gigabit):
             elif address == DOMAIN_RX:
                 receiver.append((start, "blackout", time + 3))
                 receiver.append((time + 3, "restart", None))
+        elif operation == hexfiles.OP_BURST_RESET:
+            time = start + BURST_RESET_WAIT + hexfiles.unpack(line, 0, 32) + data + 4
         elif operation in (hexfiles.OP_DS_READY, hexfiles.OP_IRQ):
             time = start + 1
         else:
@@ -193,7 +196,7 @@ def check_upstream(files, gigabit):
         start = hexfiles.unpack(line, 0, 32)
         outcome = hexfiles.unpack(line, 56, 8)
         first_frame = hexfiles.unpack(line, 64, 16)
-        count = hexfiles.unpack(line, 80, 8)
+        count = hexfiles.unpack(line, 80, 8) | hexfiles.unpack(line, 184, 8) << 8
         start_cycle = hexfiles.unpack(line, 88, 32)
         image = hexfiles.unpack(line, 120, 32)
         bits = hexfiles.unpack(line, 152, 32)

@@ -111,9 +111,12 @@ def report_values(queues, thresholds, sets, gigabit):
     return result
 
 
-def parse_mpcpdu(frame):
-    """Fields of an MPCPDU given DA to FCS; None when it is not one."""
+def parse_mpcpdu(frame, received=True):
+    """Fields of an MPCPDU given DA to FCS; None when it is not one. A received
+    MPCPDU has exactly 64 octets, and only a REPORT may be longer."""
     if len(frame) < 64 or field(frame, 12, 2) != MPCP_ETHERTYPE:
+        return None
+    if received and len(frame) != 64:
         return None
     result = {
         "destination": field(frame, 0, 6),

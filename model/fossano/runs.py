@@ -1,16 +1,16 @@
 """The runs of the test cases, each with a fixed seed."""
 
 from . import frames, galois, upstream
-from .timing import MPCP_LATENCY
+from .timing import MPCP_LATENCY, RX_PER_CORE
 from .cases import (DOMAIN_CORE, DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, KIND_BROADCAST, KIND_OWN_ADDRESS,
-                    OUTCOME_EITHER, OUTCOME_NONE, OUTCOME_RESET, CaseError, Run)
+                    OUTCOME_CORRECTED, OUTCOME_EITHER, OUTCOME_NONE, OUTCOME_RESET, CaseError, Run)
 from .registers import (CTRL, CTRL_DISCOVERY_ENABLE, CTRL_FEC_ENABLE, DRIFT_THRESHOLD, DS_CRC_ERRORS,
                         DS_ELASTIC_OVERFLOWS, DS_FRAMES_TO_UNI, DS_OAM_DROPPED,
                         DS_OAM_TAKEN, DS_PREAMBLE_DROPS, FEC_CORRECTED, FEC_UNCORRECTABLE, ID,
                         IRQ_DEREGISTERED, IRQ_DRIFT, IRQ_ENABLE, IRQ_FEC_UNCORRECTABLE,
                         IRQ_GRANT_DROPPED, IRQ_GRANT_LATE, IRQ_LOCK_LOST, IRQ_OAM_RX,
                         IRQ_OAM_TX_DONE, IRQ_REGISTERED, IRQ_STATUS, LLID_ENTRY, LLID_VALID,
-                        LOCAL_TIME, MAC_HIGH, MAC_LOW, MPCP_DISCARDED, MPCP_DRIFT_ALARMS,
+                        LOCAL_TIME, MAC_HIGH, MAC_LOW, MPCP_DISCARDED, MPCP_DRIFT_ALARMS, MPCP_GATES,
                         MPCP_GRANTS_DROPPED, MPCP_GRANTS_LATE, MPCP_REGISTRATIONS, OAM_RX_DATA,
                         OAM_RX_RELEASE, OAM_RX_STATUS, OAM_TX_CTRL, OAM_TX_SEND, REG_TIMEOUT,
                         REPORT_CTRL, STATUS, STATUS_BLOCK_LOCK, STATUS_FEC_ALIGNED,
@@ -254,6 +254,27 @@ def registration(folder):
     run.read(MPCP_REGISTRATIONS, 1)
     run.read(STATUS, STATUS_REGISTERED | ONU_LLID << 16, STATUS_REGISTERED | 0xFFFF0000)
     run.read(US_BURSTS_SENT, 4)
+
+    # GATEs of 65 to 68 octets with a right FCS are discarded. The first four would
+    # start a burst, the others would move local time by 100 quanta with a drift alarm.
+    run.read(MPCP_GATES, run.gates_taken)
+    run.read(MPCP_DRIFT_ALARMS, 0)
+    run.read(MPCP_GRANTS_LATE, 0)
+    run.settle()
+    for skew in (0, 100):
+        for padding in range(1, 5):
+            start = run.quantum() + 120
+            run.gate([(start, run.report_grant_length(), True)], padding=padding, skew=skew)
+            run.wait_quantum(start + 60)
+    run.wait(MPCP_LATENCY)
+    run.settle()
+    run.read(MPCP_DISCARDED, 12)
+    run.read(MPCP_GATES, run.gates_taken)
+    run.read(MPCP_DRIFT_ALARMS, 0)
+    run.read(MPCP_GRANTS_LATE, 0)
+    run.read(IRQ_STATUS, 0, IRQ_DRIFT)
+    run.read_range(LOCAL_TIME, run.quantum() - 48, run.quantum() + 24)
+    run.read(US_BURSTS_SENT, 4)
     run.finish(folder)
 
 
@@ -325,6 +346,33 @@ def grants(folder):
     length = run.report_grant_length([200])
     start = run.grant(length, True)
     run.wait_quantum(start + length)
+
+    # Starts 1 to 5 quanta before local time at the GATE's load block have passed before
+    # the GATE is committed, with a consistent timestamp: each is discarded and counted
+    run.settle()
+    for ahead in range(1, 6):
+        run.write(IRQ_STATUS, IRQ_GRANT_LATE)
+        run.settle()
+        run.gate([(run.quantum() + 3 - ahead, 60, True)])
+        run.wait(MPCP_LATENCY + 100)
+        run.settle()
+        run.read_range(MPCP_GRANTS_LATE, 2 + ahead, 3 + ahead)
+        run.read(IRQ_STATUS, IRQ_GRANT_LATE, IRQ_GRANT_LATE)
+
+    # A correction of 75 quanta carries local time 3 quanta past a start 80 quanta after the
+    # load block of its own GATE, while the upstream regions sleep: the start matches
+    run.write(DRIFT_THRESHOLD, 100)
+    run.settle()
+    run.wait(int(8000 * RX_PER_CORE))
+    start = run.quantum() + 3 + 80
+    run.gate([(start, 60, True)], outcomes=[OUTCOME_CORRECTED])
+    grant = run.grants[-1]
+    timestamp, _ = run.gate([], jump=75)
+    grant.match = (timestamp + 3, timestamp + 9)
+    run.wait(MPCP_LATENCY + 200)
+    run.settle()
+    run.read_range(MPCP_GRANTS_LATE, 7, 8)
+    run.read(MPCP_DRIFT_ALARMS, 1)
     run.finish(folder)
 
 
@@ -488,6 +536,29 @@ def resets(folder):
     run.wait_quantum(start + 300)
     run.settle()
     run.read(MPCP_REGISTRATIONS, 1)
+
+    # rst_tx_n early in a burst of two frames: both stay queued and leave, queue 7 first,
+    # in the next grant
+    run.offer(7, 500)
+    run.offer(6, 500)
+    run.ingress_done()
+    start = run.grant(800, True)
+    run.reset_in_burst(start, 20, 5)
+    run.wait_quantum(start + 800)
+    start = run.grant(1500, True)
+    run.wait_quantum(start + 1500)
+
+    # rst_tx_n late in a burst of four frames, in its last codeword
+    lengths = [300, 300, 300, 300]
+    for queue, length in zip((5, 3, 3, 0), lengths):
+        run.offer(queue, length)
+    run.ingress_done()
+    length = run.report_grant_length(lengths)
+    start = run.grant(length, True)
+    run.reset_in_burst(start, 400, 5)
+    run.wait_quantum(start + length)
+    start = run.grant(length, True)
+    run.wait_quantum(start + length)
     run.finish(folder)
 
 
@@ -713,6 +784,71 @@ def oam_tx(folder):
     run.finish(folder)
 
 
+def bursts(folder):
+    run = Run("bursts", 1212)
+    run.configure(fec=False, sync_length=8)
+    run.acquire()
+    run.traffic(4, [BROADCAST], lengths=(64, 300))
+
+    # The REGISTER_ACK burst is 8 + 2 + 31 blocks and needs 17 quanta: grants of 16 and 10
+    # quanta send nothing, and the ACK waits for the one of 17
+    start = run.quantum() + 60
+    _, arrival = run.gate([(start, 200, False)], discovery=True)
+    run.wait_until(max(run.line.cycle_of_quantum(start + 200), arrival) + 20)
+    run.register(ONU_LLID)
+    run.wait(40)
+    for length in (16, 10, 17):
+        start = run.grant(length, False)
+        run.wait_quantum(start + length, MPCP_LATENCY)
+    run.settle()
+    run.read(US_BURSTS_SENT, 2)
+    run.read(STATUS, STATUS_REGISTERED, STATUS_REGISTERED)
+
+    # One burst of 256 frames
+    run.read(US_FRAMES_SENT, 0)
+    for number in range(256):
+        run.offer(number % 8, 60)
+    run.ingress_done()
+    start = run.grant(10000, True)
+    run.wait_quantum(start + 10000)
+    run.settle()
+    run.read(US_FRAMES_SENT, 256)
+
+    # REPORTs of four sets behind random frames, after SYNC_LENGTH 8 to 40; every eighth
+    # grant holds all that waits
+    run.write(REPORT_CTRL, 3)
+    for queue in range(8):
+        for which in range(3):
+            run.write(THRESHOLD + 4 * queue + which, run.rng.randint(0, 3000))
+    since_drain = []
+    for number in range(64):
+        run.write(SYNC_LENGTH, run.rng.randint(8, 40))
+        lengths = [run.rng.randint(60, 250) for _ in range(run.rng.randint(0, 11))]
+        for length in lengths:
+            run.offer(run.rng.randrange(8), length)
+        since_drain += lengths
+        run.ingress_done()
+        run.settle()
+        if number % 8 == 7:
+            held = since_drain
+            since_drain = []
+        else:
+            held = run.rng.sample(lengths, run.rng.randint(0, len(lengths)))
+        length = run.report_grant_length(held)
+        start = run.grant(length, True)
+        run.wait_burst_end(start, length)
+
+    # A lone REPORT after short synchronization patterns
+    for sets in (1, 4):
+        run.write(REPORT_CTRL, sets - 1)
+        for sync_length in (0, 1, 2, 4):
+            run.write(SYNC_LENGTH, sync_length)
+            run.settle()
+            start, length = _report_only(run)
+            run.wait_burst_end(start, length)
+    run.finish(folder)
+
+
 RUNS = {
     "workload": workload,
     "fec": fec,
@@ -725,4 +861,5 @@ RUNS = {
     "lock": lock,
     "regs": regs,
     "oam_tx": oam_tx,
+    "bursts": bursts,
 }

@@ -397,6 +397,61 @@ class Cases(unittest.TestCase):
         self.corrupt("ds_expected.hex", hexfiles.unpack(required[0], 32, 32) + 3)
         self.assertNotEqual(check.check_case(self.folder), [])
 
+    def test_mpcpdu_of_other_length_is_not_taken(self):
+        body = frames.mpcpdu(frames.MAC_CONTROL_ADDRESS, 0x024F4C540001, frames.GATE, 1000,
+                             frames.gate_fields([(1100, 40, True)]))
+        self.assertIsNotNone(frames.parse_mpcpdu(frames.with_fcs(body)))
+        for padding in range(1, 5):
+            self.assertIsNone(frames.parse_mpcpdu(frames.with_fcs(body + [0] * padding)))
+
+    def test_ack_waits_for_a_grant_that_holds_it(self):
+        run = cases.Run("ack", 78)
+        run.configure(fec=False, sync_length=8)
+        run.acquire()
+        start = run.quantum() + 60
+        run.gate([(start, 200, False)], discovery=True)
+        run.wait_quantum(start + 200, 200)
+        run.register(0x0123)
+        run.wait(200)
+        for length in (16, 10, 17):
+            start = run.grant(length, False)
+            run.wait_quantum(start + length, 200)
+        run.finish(self.folder)
+        self.assertEqual([grant.outcome for grant in run.grants[1:]],
+                         [cases.OUTCOME_NONE, cases.OUTCOME_NONE, cases.OUTCOME_BURST])
+        self.assertEqual([frame.kind for frame in run.grants[3].frames], [cases.US_REGISTER_ACK])
+        self.assertEqual(check.check_case(self.folder), [])
+
+    def test_late_start_is_discarded(self):
+        run = cases.Run("late", 79)
+        run.configure(fec=False)
+        run.acquire()
+        run.discover(0x0123)
+        for ahead in range(1, 6):
+            run.gate([(run.quantum() + 3 - ahead, 60, True)])
+        self.assertTrue(all(grant.outcome == cases.OUTCOME_NONE for grant in run.grants[-5:]))
+        with self.assertRaises(cases.CaseError):
+            run.gate([(run.quantum() + 10, 60, True)])
+
+    def test_frames_of_a_reset_burst_stay_queued(self):
+        run = cases.Run("reset", 80)
+        run.configure(fec=False)
+        run.acquire()
+        run.discover(0x0123)
+        run.offer(7, 500)
+        run.offer(6, 500)
+        run.ingress_done()
+        start = run.grant(800, True)
+        run.reset_in_burst(start, 20, 5)
+        run.wait_quantum(start + 800)
+        start = run.grant(1500, True)
+        run.wait_quantum(start + 1500)
+        run.finish(self.folder)
+        cut, after = run.grants[-2:]
+        self.assertEqual((cut.outcome, cut.frames), (cases.OUTCOME_RESET, []))
+        self.assertEqual([frame.reference.queue for frame in after.frames[:2]], [7, 6])
+        self.assertEqual(check.check_case(self.folder), [])
+
     def test_committed_cases(self):
         # Other folders under tests/cases hold inputs of the flow's own checks
         root = os.path.join(ROOT, "tests", "cases")

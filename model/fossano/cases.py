@@ -769,7 +769,8 @@ class Run:
                 ignore = ()
                 low = high = frame.timestamp or 0
                 if grant.timestamp_spread:
-                    ignore = (8, 9, len(frame.octets) // 2 - 2, len(frame.octets) // 2 - 1)
+                    size = len(frame.octets)
+                    ignore = (8, 9) + tuple(range((size - 4) // 2, (size + 1) // 2))
                     high = low + grant.timestamp_spread
                 lines = hexfiles.frame_lines(frame.octets, len(us_frames), ignore=ignore)
                 us_frames.append(hexfiles.pack([

@@ -158,6 +158,7 @@ module fossano_onu
   logic [2:0]  bqm_rd_queue;
   logic        bqm_rd_next;
   logic        bqm_rd_abort;
+  logic        bqm_rd_commit;
   logic        bqm_rd_valid;
   logic [63:0] bqm_rd_data;
   logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] bqm_report_values;
@@ -380,6 +381,7 @@ module fossano_onu
     .rd_queue             (bqm_rd_queue),
     .rd_next              (bqm_rd_next),
     .rd_abort             (bqm_rd_abort),
+    .rd_commit            (bqm_rd_commit),
     .rd_valid             (bqm_rd_valid),
     .rd_data              (bqm_rd_data),
     .report_values        (bqm_report_values),
@@ -416,6 +418,7 @@ module fossano_onu
     .rd_queue             (bqm_rd_queue),
     .rd_next              (bqm_rd_next),
     .rd_abort             (bqm_rd_abort),
+    .rd_commit            (bqm_rd_commit),
     .rd_valid             (bqm_rd_valid),
     .rd_data              (bqm_rd_data),
     .report_values        (bqm_report_values),

@@ -133,6 +133,14 @@ module onu_tx_pcs
   assign pop = search_load || prefetch_load;
   assign rptr_next = rptr_q + 5'd1;
 
+  // The read pointer that the core sees leaves out the burst's last entry until the burst
+  // has left the line, so the core keeps the burst's frames until then. A reset before that
+  // edge cuts the burst and also keeps the pointer back.
+  logic last_load;
+  logic burst_left;
+
+  assign last_load = ((search_load && fifo_rdata[ENTRY_FIRST]) || prefetch_load) && fifo_rdata[ENTRY_LAST];
+
   always_ff @(posedge clk) begin
     if (rst || flush) begin
       rptr_q <= '0;
@@ -141,10 +149,12 @@ module onu_tx_pcs
       head_valid_q <= 1'b0;
       burst_last_read_q <= 1'b0;
     end else begin
-      if (pop) begin
+      if (pop)
         rptr_q <= rptr_next;
+      if (pop && !last_load)
         rptr_gray_q <= rptr_next ^ (rptr_next >> 1);
-      end
+      else if (burst_left)
+        rptr_gray_q <= rptr_q ^ (rptr_q >> 1);
 
       if (head_take)
         head_valid_q <= 1'b0;
@@ -309,7 +319,7 @@ module onu_tx_pcs
           end
         end
         PHASE_DRAIN: begin
-          if (!unit_valid_q && (fill_next == 7'd0))
+          if (burst_left)
             phase_q <= PHASE_IDLE;
         end
         default: begin
@@ -338,6 +348,9 @@ module onu_tx_pcs
   logic [96:0] line_bits;
   logic [31:0] sd_tx_data_q;
   logic        sd_tx_burst_en_q;
+
+  // The burst's last word is registered for sd_tx_data at the edge that ends the drain.
+  assign burst_left = (phase_q == PHASE_DRAIN) && !unit_valid_q && (fill_next == 7'd0);
 
   assign unit_width = cfg_us_1g_q ? 7'd40 : 7'd66;
   assign unit_shifted = take ? ({31'd0, unit_q} << fill_q[4:0]) : '0;

@@ -3,6 +3,8 @@
 // chained through one descriptor per page. The head of every queue is kept in flops, so
 // the framer can read the first word of any queue a fixed three cycles after it asks.
 // Burst reads own the banks, and ingress writes wait in a staging buffer for a free bank.
+// A frame that a burst takes stays stored until the burst has left the line, so that a
+// flush of the framer can put it back at the head of its queue.
 module onu_us_bqm
   import onu_pkg::*;
 (
@@ -34,6 +36,7 @@ module onu_us_bqm
   input  logic [2:0]  rd_queue,
   input  logic        rd_next,
   input  logic        rd_abort,
+  input  logic        rd_commit,
   output logic        rd_valid,
   output logic [63:0] rd_data,
   output logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values,
@@ -103,6 +106,7 @@ module onu_us_bqm
   logic [2:0]  commit_queue;
   logic [8:0]  commit_first;
   logic [8:0]  commit_second;
+  logic [8:0]  commit_last;
   logic [10:0] commit_length;
   logic        commit_ready;
   logic        chain_valid;
@@ -140,6 +144,7 @@ module onu_us_bqm
     .commit_queue (commit_queue),
     .commit_first (commit_first),
     .commit_second(commit_second),
+    .commit_last  (commit_last),
     .commit_length(commit_length),
     .commit_ready (commit_ready),
     .chain_valid  (chain_valid),
@@ -259,9 +264,12 @@ module onu_us_bqm
 
   // ---------------------------------------------------------------------------
   // Free pages
-  logic       free_valid;
-  logic [8:0] free_page;
-  logic       free_ready;
+  // Chains come from dropped frames and from sent bursts, the dropped frames first.
+  logic       free_chain_valid;
+  logic [8:0] free_chain_first;
+  logic [8:0] free_chain_last;
+  logic [9:0] free_chain_pages;
+  logic       free_chain_ready;
   logic       freelist_busy;
   logic       freelist_wr_req;
   logic [8:0] freelist_wr_page;
@@ -275,14 +283,11 @@ module onu_us_bqm
     .page_valid    (page_valid),
     .page_id       (page_id),
     .page_take     (page_take),
-    .free_valid    (free_valid),
-    .free_page     (free_page),
-    .free_ready    (free_ready),
-    .chain_valid   (chain_valid),
-    .chain_first   (chain_first),
-    .chain_last    (chain_last),
-    .chain_pages   (chain_pages),
-    .chain_ready   (chain_ready),
+    .chain_valid   (free_chain_valid),
+    .chain_first   (free_chain_first),
+    .chain_last    (free_chain_last),
+    .chain_pages   (free_chain_pages),
+    .chain_ready   (free_chain_ready),
     .desc_wr_req   (freelist_wr_req),
     .desc_wr_page  (freelist_wr_page),
     .desc_wr_data  (freelist_wr_data),
@@ -298,7 +303,9 @@ module onu_us_bqm
   // ---------------------------------------------------------------------------
   // Queues
   // Descriptor: [8:0] next page, [19:9] frame length and [28:20] next frame (first page
-  // only), [31:29] queue. The last page of a frame follows from its length.
+  // only), [31:29] queue. The last page of a frame follows from its length, and its next
+  // page is the first page of the frame behind it, so the pages of a queue form one chain.
+  // count_q and the head flops describe the frames that the framer may still take.
   logic [9:0]  count_q        [QUEUES];
   logic [9:0]  count_d1_q     [QUEUES];
   logic [8:0]  head_first_q   [QUEUES];
@@ -311,6 +318,7 @@ module onu_us_bqm
   logic [8:0]  tail_first_q   [QUEUES];
   logic [10:0] tail_length_q  [QUEUES];
   logic [8:0]  tail_second_q  [QUEUES];
+  logic [8:0]  tail_last_q    [QUEUES];
   logic [9:0]  candidates_q   [QUEUES];
   logic        burst_q;
   logic        abort_q;
@@ -318,19 +326,29 @@ module onu_us_bqm
   logic        link_req_q;
   logic [8:0]  link_page_q;
   logic [31:0] link_data_q;
+  logic        link_more_q;
+  logic [8:0]  link_last_q;
   logic        refresh_busy_q;
   logic        refresh_wait_q;
+  logic        refresh_stale_q;
   logic [2:0]  refresh_queue_q;
 
   logic        take;
   logic        commit;
+  logic        burst_rise;
+  logic        restore;
   logic [2:0]  refresh_pick;
   logic        refresh_any;
   logic [28:0] refresh_data;
+  logic [QUEUES-1:0] flight_kept;
+  logic [QUEUES-1:0] restore_queues;
+  logic [8:0]  flight_first_q [QUEUES];
+  logic [9:0]  flight_frames_q [QUEUES];
 
   assign take = rd_start;
   assign commit = commit_valid && commit_ready;
-  assign commit_ready = !link_req_q;
+  assign commit_ready = !link_req_q && !restore;
+  assign burst_rise = burst && !burst_q;
   assign refresh_data = desc_rsp_data[4][28:0];
 
   always_comb begin
@@ -359,19 +377,34 @@ module onu_us_bqm
         tail_first_q[q] <= '0;
         tail_length_q[q] <= '0;
         tail_second_q[q] <= '0;
+        tail_last_q[q] <= '0;
         candidates_q[q] <= '0;
       end
       burst_q <= 1'b0;
       link_req_q <= 1'b0;
       link_page_q <= '0;
       link_data_q <= '0;
+      link_more_q <= 1'b0;
+      link_last_q <= '0;
       refresh_busy_q <= 1'b0;
       refresh_wait_q <= 1'b0;
+      refresh_stale_q <= 1'b0;
       refresh_queue_q <= '0;
     end else begin
       burst_q <= burst;
-      if (desc_grant[2])
-        link_req_q <= 1'b0;
+
+      // The link of a tail with more than one page takes two writes, first page then last
+      // page, with no gap between them. A release of the tail's chain rewrites the last
+      // page, so its free list write must not come first.
+      if (desc_grant[2]) begin
+        if (link_more_q) begin
+          link_page_q <= link_last_q;
+          link_data_q <= {link_data_q[31:29], 20'd0, link_data_q[28:20]};
+          link_more_q <= 1'b0;
+        end else begin
+          link_req_q <= 1'b0;
+        end
+      end
 
       for (int q = 0; q < QUEUES; q++) begin
         logic       taken;
@@ -379,12 +412,16 @@ module onu_us_bqm
         logic [9:0] count_left;
         logic       left_none;
         logic       left_one;
+        logic       stored;
+        logic       tail_single;
         taken = take && (rd_queue == 3'(q));
         committed = commit && (commit_queue == 3'(q));
         count_left = count_q[q] - {9'd0, taken};
         // Counts after a take come from compares on the flops, so rd_queue only selects.
         left_none = taken ? (count_q[q] == 10'd1) : (count_q[q] == 10'd0);
         left_one = taken ? (count_q[q] == 10'd2) : (count_q[q] == 10'd1);
+        stored = !left_none || taken || flight_kept[q];
+        tail_single = (tail_length_q[q] <= 11'd64);
         count_d1_q[q] <= count_q[q];
 
         // Take of the head: the next frame's descriptor is read back for its head fields
@@ -397,7 +434,7 @@ module onu_us_bqm
           end
         end
 
-        // Commit at the tail
+        // Commit at the tail, linked to the tail frame while that one is still stored
         if (committed) begin
           if (left_none) begin
             head_first_q[q] <= commit_first;
@@ -405,29 +442,32 @@ module onu_us_bqm
             head_second_q[q] <= commit_second;
             head_ok_q[q] <= 1'b1;
             head_next_ok_q[q] <= 1'b0;
-          end else begin
+          end else if (left_one) begin
+            head_next_q[q] <= commit_first;
+            head_next_ok_q[q] <= 1'b1;
+          end
+          if (stored) begin
             link_req_q <= 1'b1;
             link_page_q <= tail_first_q[q];
-            link_data_q <= {3'(q), commit_first, tail_length_q[q], tail_second_q[q]};
-            if (left_one) begin
-              head_next_q[q] <= commit_first;
-              head_next_ok_q[q] <= 1'b1;
-            end
+            link_data_q <= {3'(q), commit_first, tail_length_q[q], tail_single ? commit_first : tail_second_q[q]};
+            link_more_q <= !tail_single;
+            link_last_q <= tail_last_q[q];
           end
           tail_first_q[q] <= commit_first;
           tail_length_q[q] <= commit_length;
           tail_second_q[q] <= commit_second;
+          tail_last_q[q] <= commit_last;
         end
         count_q[q] <= count_left + {9'd0, committed};
 
         // Candidates of the current burst
-        if (burst && !burst_q)
+        if (burst_rise)
           candidates_q[q] <= count_d1_q[q] - {9'd0, taken};
         else if (taken)
           candidates_q[q] <= candidates_q[q] - 10'd1;
 
         // Refreshed head
-        if (refresh_wait_q && desc_rsp_valid[4] && (refresh_queue_q == 3'(q))) begin
+        if (refresh_wait_q && desc_rsp_valid[4] && !refresh_stale_q && (refresh_queue_q == 3'(q))) begin
           refresh_q[q] <= 1'b0;
           head_ok_q[q] <= 1'b1;
           head_length_q[q] <= refresh_data[19:9];
@@ -437,8 +477,21 @@ module onu_us_bqm
             head_next_ok_q[q] <= (count_q[q] >= 10'd2);
           end
         end
+
+        // Frames of the bursts in flight back in front of the queue. The framer is held
+        // in its flush, so nothing is taken or committed in this cycle.
+        if (restore && restore_queues[q]) begin
+          count_q[q] <= count_q[q] + flight_frames_q[q];
+          head_first_q[q] <= flight_first_q[q];
+          head_ok_q[q] <= 1'b0;
+          head_next_ok_q[q] <= 1'b0;
+          refresh_q[q] <= 1'b1;
+        end
       end
 
+      // A head read that a restore overtook is read again.
+      if (restore && refresh_busy_q && restore_queues[refresh_queue_q])
+        refresh_stale_q <= 1'b1;
       if (!refresh_busy_q && refresh_any) begin
         refresh_busy_q <= 1'b1;
         refresh_queue_q <= refresh_pick;
@@ -448,6 +501,7 @@ module onu_us_bqm
       if (refresh_wait_q && desc_rsp_valid[4]) begin
         refresh_busy_q <= 1'b0;
         refresh_wait_q <= 1'b0;
+        refresh_stale_q <= 1'b0;
       end
     end
   end
@@ -465,8 +519,8 @@ module onu_us_bqm
   // A read asked for in cycle t is on rd_data in cycle t+3. The reader fetches the
   // descriptor of a page when it enters it, eight words ahead of its need.
   logic        reader_active_q;
+  logic [2:0]  reader_queue_q;
   logic [8:0]  cur_page_q;
-  logic        cur_freed_q;
   logic [2:0]  word_index_q;
   logic [7:0]  words_left_q;
   logic [5:0]  pages_left_q;
@@ -486,10 +540,9 @@ module onu_us_bqm
   logic [QUEUES-1:0] head_one_word;
   logic [QUEUES-1:0] head_two_pages;
   logic [BANKS-1:0] head_hot [QUEUES];
-  logic        free_push;
-  logic [8:0]  free_push_page;
-  logic        abort_step;
-  logic        free_room;
+  logic        frame_read;
+  logic [2:0]  read_queue;
+  logic [8:0]  read_last;
 
   // Sizes of every queue head are worked out ahead of rd_queue, which only selects them.
   for (genvar q = 0; q < QUEUES; q++) begin : g_head_size
@@ -506,53 +559,16 @@ module onu_us_bqm
   assign launch_last = rd_start ? head_one_word[rd_queue] : (words_left_q == 8'd1);
   assign page_done = (launch_word == 3'd7) || launch_last;
 
-  // Pages go back to the free list through a small queue.
-  logic [8:0] free_mem [4];
-  logic [1:0] free_rd_q;
-  logic [1:0] free_wr_q;
-  logic [2:0] free_count_q;
-
-  assign free_room = (free_count_q <= 3'd2);
-  assign abort_step = reader_active_q && abort_q && free_room;
-
-  always_comb begin
-    free_push = 1'b0;
-    free_push_page = cur_page_q;
-    if (launch && page_done) begin
-      free_push = 1'b1;
-      free_push_page = launch_page;
-    end else if (abort_step && !cur_freed_q) begin
-      free_push = 1'b1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int entry = 0; entry < 4; entry++)
-        free_mem[entry] <= '0;
-      free_rd_q <= '0;
-      free_wr_q <= '0;
-      free_count_q <= '0;
-    end else begin
-      if (free_push) begin
-        free_mem[free_wr_q] <= free_push_page;
-        free_wr_q <= free_wr_q + 2'd1;
-      end
-      if (free_valid && free_ready)
-        free_rd_q <= free_rd_q + 2'd1;
-      free_count_q <= free_count_q + {2'd0, free_push} - {2'd0, free_valid && free_ready};
-    end
-  end
-
-  assign free_valid = (free_count_q != 3'd0);
-  assign free_page = free_mem[free_rd_q];
+  // The page of a frame's last word is its last page, the link to the next chain.
+  assign frame_read = launch && launch_last;
+  assign read_queue = rd_start ? rd_queue : reader_queue_q;
+  assign read_last = launch_page;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reader_active_q <= 1'b0;
-      abort_q <= 1'b0;
+      reader_queue_q <= '0;
       cur_page_q <= '0;
-      cur_freed_q <= 1'b0;
       word_index_q <= '0;
       words_left_q <= '0;
       pages_left_q <= '0;
@@ -573,7 +589,7 @@ module onu_us_bqm
 
       if (rd_start) begin
         reader_active_q <= 1'b1;
-        abort_q <= 1'b0;
+        reader_queue_q <= rd_queue;
         next_page_q <= head_second_q[rd_queue];
         next_ok_q <= head_two_pages[rd_queue];
         pages_left_q <= head_pages_left[rd_queue];
@@ -585,7 +601,6 @@ module onu_us_bqm
           reader_active_q <= 1'b0;
         end else if (page_done) begin
           cur_page_q <= next_page_q;
-          cur_freed_q <= 1'b0;
           word_index_q <= '0;
           next_ok_q <= 1'b0;
           pages_left_q <= pages_left_q - 6'd1;
@@ -593,30 +608,14 @@ module onu_us_bqm
             fetch_req_q <= 1'b1;
         end else begin
           cur_page_q <= launch_page;
-          cur_freed_q <= 1'b0;
           word_index_q <= launch_word + 3'd1;
         end
       end
 
-      // Flush of the framer: the pages of the frame are released without reading them.
-      if (rd_abort && (reader_active_q || rd_start))
-        abort_q <= 1'b1;
-      else if (!reader_active_q)
-        abort_q <= 1'b0;
-      if (abort_step) begin
-        if (!cur_freed_q) begin
-          cur_freed_q <= 1'b1;
-        end else if (pages_left_q == 6'd0) begin
-          reader_active_q <= 1'b0;
-          abort_q <= 1'b0;
-        end else if (next_ok_q) begin
-          cur_page_q <= next_page_q;
-          cur_freed_q <= 1'b0;
-          next_ok_q <= 1'b0;
-          pages_left_q <= pages_left_q - 6'd1;
-          if (pages_left_q >= 6'd2)
-            fetch_req_q <= 1'b1;
-        end
+      // Flush of the framer: the frame is left unread, and its pages stay where they are.
+      if (rd_abort) begin
+        reader_active_q <= 1'b0;
+        fetch_req_q <= 1'b0;
       end
     end
   end
@@ -627,8 +626,229 @@ module onu_us_bqm
       assert (next_ok_q);
     if (!rst && take && (count_q[rd_queue] >= 10'd2))
       assert (head_next_ok_q[rd_queue] && head_ok_q[rd_queue]);
-    if (!rst && free_push)
-      assert (free_count_q != 3'd4);
+  end
+
+  // ---------------------------------------------------------------------------
+  // Frames in flight
+  // A taken frame keeps its pages and its place in the queue's chain until the burst
+  // with it has left the line (rd_commit), and a flush of the framer (rd_abort) puts it
+  // back. The line may still send one burst while the framer starts the next, so we keep
+  // two sets per queue: flight_* for the frames of every burst in flight, from the oldest
+  // one, and newest_* for those of the newest burst. The older burst's pages and last page
+  // are kept apart for its release.
+  logic        commit_sent_q;
+  logic        older_q;
+  logic        newest_q;
+  logic        take_d1_q;
+  logic [2:0]  take_queue_q;
+  logic [8:0]  take_page_q;
+  logic [5:0]  take_pages_q;
+  logic [11:0] take_cost_q;
+  logic        abort_d2_q;
+  logic        restore_done_q;
+  logic [15:0] flight_cost_q   [QUEUES];
+  logic [8:0]  newest_first_q  [QUEUES];
+  logic [9:0]  newest_frames_q [QUEUES];
+  logic [15:0] newest_cost_q   [QUEUES];
+  logic [9:0]  newest_pages_q  [QUEUES];
+  logic [8:0]  newest_last_q   [QUEUES];
+  logic [9:0]  older_pages_q   [QUEUES];
+  logic [8:0]  older_last_q    [QUEUES];
+  logic [QUEUES-1:0] release_q;
+  logic [8:0]  release_first_q [QUEUES];
+  logic [8:0]  release_last_q  [QUEUES];
+  logic [9:0]  release_pages_q [QUEUES];
+  logic [QUEUES*16-1:0] restore_cost;
+
+  // Sums of a take, shared by the queues. When the older burst leaves in the cycle of a
+  // take, the newest burst's counts are the base.
+  logic        take_on_newest;
+  logic [9:0]  flight_frames_base;
+  logic [15:0] flight_cost_base;
+  logic [9:0]  flight_frames_sum;
+  logic [15:0] flight_cost_sum;
+  logic [9:0]  newest_frames_sum;
+  logic [15:0] newest_cost_sum;
+  logic [9:0]  newest_pages_sum;
+
+  assign take_on_newest = commit_sent_q && older_q;
+  assign flight_frames_base = take_on_newest ? newest_frames_q[take_queue_q] : flight_frames_q[take_queue_q];
+  assign flight_cost_base = take_on_newest ? newest_cost_q[take_queue_q] : flight_cost_q[take_queue_q];
+  assign flight_frames_sum = flight_frames_base + 10'd1;
+  assign flight_cost_sum = flight_cost_base + {4'd0, take_cost_q};
+  assign newest_frames_sum = newest_frames_q[take_queue_q] + 10'd1;
+  assign newest_cost_sum = newest_cost_q[take_queue_q] + {4'd0, take_cost_q};
+  assign newest_pages_sum = newest_pages_q[take_queue_q] + {4'd0, take_pages_q};
+
+  // The restore waits two cycles into the flush, for the last take and the last burst end.
+  assign restore = abort_d2_q && !restore_done_q;
+
+  // Release of sent chains, highest queue first
+  logic       release_any;
+  logic [2:0] release_pick;
+
+  always_comb begin
+    release_any = 1'b0;
+    release_pick = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (release_q[q]) begin
+        release_any = 1'b1;
+        release_pick = 3'(q);
+      end
+    end
+  end
+
+  assign free_chain_valid = chain_valid || release_any;
+  assign free_chain_first = chain_valid ? chain_first : release_first_q[release_pick];
+  assign free_chain_last = chain_valid ? chain_last : release_last_q[release_pick];
+  assign free_chain_pages = chain_valid ? {4'd0, chain_pages} : release_pages_q[release_pick];
+  assign chain_ready = free_chain_ready && chain_valid;
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_flight
+    assign flight_kept[q] = (commit_sent_q ? (older_q && (newest_frames_q[q] != 10'd0)) : (flight_frames_q[q] != 10'd0))
+                            || (take_d1_q && (take_queue_q == 3'(q)));
+    assign restore_queues[q] = (flight_frames_q[q] != 10'd0);
+    assign restore_cost[16 * q +: 16] = flight_cost_q[q];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      commit_sent_q <= 1'b0;
+      older_q <= 1'b0;
+      newest_q <= 1'b0;
+      take_d1_q <= 1'b0;
+      take_queue_q <= '0;
+      take_page_q <= '0;
+      take_pages_q <= '0;
+      take_cost_q <= '0;
+      abort_q <= 1'b0;
+      abort_d2_q <= 1'b0;
+      restore_done_q <= 1'b0;
+      release_q <= '0;
+      for (int q = 0; q < QUEUES; q++) begin
+        flight_first_q[q] <= '0;
+        flight_frames_q[q] <= '0;
+        flight_cost_q[q] <= '0;
+        newest_first_q[q] <= '0;
+        newest_frames_q[q] <= '0;
+        newest_cost_q[q] <= '0;
+        newest_pages_q[q] <= '0;
+        newest_last_q[q] <= '0;
+        older_pages_q[q] <= '0;
+        older_last_q[q] <= '0;
+        release_first_q[q] <= '0;
+        release_last_q[q] <= '0;
+        release_pages_q[q] <= '0;
+      end
+    end else begin
+      logic older;
+      logic newest;
+
+      commit_sent_q <= rd_commit;
+      take_d1_q <= take;
+      if (take) begin
+        take_queue_q <= rd_queue;
+        take_page_q <= head_first_q[rd_queue];
+        take_pages_q <= head_pages_left[rd_queue] + 6'd1;
+        take_cost_q <= {1'b0, head_length_q[rd_queue]} + 12'd24;
+      end
+      abort_q <= rd_abort;
+      abort_d2_q <= abort_q;
+      restore_done_q <= abort_d2_q;
+
+      // Bursts in flight: a burst end releases the oldest, a burst start opens the newest.
+      older = older_q;
+      newest = newest_q;
+      if (commit_sent_q) begin
+        if (older_q)
+          older = 1'b0;
+        else
+          newest = 1'b0;
+      end
+      if (burst_rise) begin
+        older = newest;
+        newest = 1'b1;
+      end
+      if (restore) begin
+        older = 1'b0;
+        newest = 1'b0;
+      end
+      older_q <= older;
+      newest_q <= newest;
+
+      if (free_chain_ready && !chain_valid)
+        release_q[release_pick] <= 1'b0;
+
+      for (int q = 0; q < QUEUES; q++) begin
+        logic took;
+        took = take_d1_q && (take_queue_q == 3'(q));
+
+        // Burst gone: its share of the queue waits for the free list as one chain
+        if (commit_sent_q) begin
+          release_first_q[q] <= flight_first_q[q];
+          if (older_q) begin
+            release_q[q] <= (older_pages_q[q] != 10'd0);
+            release_last_q[q] <= older_last_q[q];
+            release_pages_q[q] <= older_pages_q[q];
+            flight_first_q[q] <= newest_first_q[q];
+            flight_frames_q[q] <= newest_frames_q[q];
+            flight_cost_q[q] <= newest_cost_q[q];
+            older_pages_q[q] <= '0;
+          end else begin
+            release_q[q] <= (newest_pages_q[q] != 10'd0);
+            release_last_q[q] <= newest_last_q[q];
+            release_pages_q[q] <= newest_pages_q[q];
+            flight_frames_q[q] <= '0;
+            flight_cost_q[q] <= '0;
+            newest_frames_q[q] <= '0;
+            newest_cost_q[q] <= '0;
+            newest_pages_q[q] <= '0;
+          end
+        end
+
+        // Burst start
+        if (burst_rise) begin
+          older_last_q[q] <= newest_last_q[q];
+          older_pages_q[q] <= (commit_sent_q && !older_q) ? 10'd0 : newest_pages_q[q];
+          newest_frames_q[q] <= '0;
+          newest_cost_q[q] <= '0;
+          newest_pages_q[q] <= '0;
+        end
+
+        if (took) begin
+          if (flight_frames_base == 10'd0)
+            flight_first_q[q] <= take_page_q;
+          flight_frames_q[q] <= flight_frames_sum;
+          flight_cost_q[q] <= flight_cost_sum;
+          if (newest_frames_q[q] == 10'd0)
+            newest_first_q[q] <= take_page_q;
+          newest_frames_q[q] <= newest_frames_sum;
+          newest_cost_q[q] <= newest_cost_sum;
+          newest_pages_q[q] <= newest_pages_sum;
+        end
+
+        if (frame_read && (read_queue == 3'(q)))
+          newest_last_q[q] <= read_last;
+
+        if (restore) begin
+          flight_frames_q[q] <= '0;
+          flight_cost_q[q] <= '0;
+          newest_frames_q[q] <= '0;
+          newest_cost_q[q] <= '0;
+          newest_pages_q[q] <= '0;
+          older_pages_q[q] <= '0;
+        end
+      end
+    end
+  end
+
+  // At most two bursts are in flight, one release runs at a time, and a take never falls
+  // in the cycle in which its own burst has left.
+  always_ff @(posedge clk) begin
+    if (!rst && burst_rise)
+      assert (!(older_q && !commit_sent_q) && !take_d1_q);
+    if (!rst && commit_sent_q)
+      assert ((release_q == '0) && (older_q || newest_q) && !(take_d1_q && !older_q));
   end
 
   // ---------------------------------------------------------------------------
@@ -740,6 +960,9 @@ module onu_us_bqm
     .take_next     (head_next_q[rd_queue]),
     .take_empty    (count_q[rd_queue] == 10'd1),
     .take_length   (head_length_q[rd_queue]),
+    .restore_valid (restore),
+    .restore_queues(restore_queues),
+    .restore_cost  (restore_cost),
     .desc_req      (walk_req),
     .desc_page     (walk_page),
     .desc_grant    (desc_grant[6]),
@@ -795,7 +1018,7 @@ module onu_us_bqm
         if (drop_low_sum[16])
           drop_high_q <= drop_high_next_q;
       end
-      busy_q <= ingress_busy || (queue_busy != '0) || reader_active_q || (free_count_q != 3'd0)
+      busy_q <= ingress_busy || (queue_busy != '0) || reader_active_q || older_q || newest_q || (release_q != '0)
                 || freelist_busy || link_req_q || fetch_wait_q || refresh_busy_q || !report_settled;
     end
   end

@@ -46,6 +46,7 @@ module onu_us_framer
   output logic [2:0]  rd_queue,
   output logic        rd_next,
   output logic        rd_abort,
+  output logic        rd_commit,
   input  logic        rd_valid,
   input  logic [63:0] rd_data,
   input  logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values,
@@ -1376,7 +1377,8 @@ module onu_us_framer
     .fifo_wptr_gray(fifo_wptr_gray),
     .fifo_rptr_gray(fifo_rptr_gray),
     .fifo_raddr    (fifo_raddr),
-    .fifo_rdata    (fifo_rdata)
+    .fifo_rdata    (fifo_rdata),
+    .sent          (rd_commit)
   );
 
   // ---------------------------------------------------------------------------

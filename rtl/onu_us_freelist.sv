@@ -1,6 +1,7 @@
 // Free pages of the upstream buffer.
 // Pages that were never used are handed out from a counter, and pages that come back
-// form a stack threaded through their descriptors. Up to three pages wait in flops for
+// form a stack threaded through their descriptors. They come back as chains, the pages of
+// a dropped frame or a sent queue's share of a burst. Up to three pages wait in flops for
 // the ingress, so a page is always at hand when a frame crosses a page boundary.
 module onu_us_freelist (
   input  logic        clk,
@@ -11,16 +12,11 @@ module onu_us_freelist (
   output logic [8:0]  page_id,
   input  logic        page_take,
 
-  // Single pages released by the burst reader
-  input  logic        free_valid,
-  input  logic [8:0]  free_page,
-  output logic        free_ready,
-
-  // Chains released by a dropped frame
+  // Chains of released pages
   input  logic        chain_valid,
   input  logic [8:0]  chain_first,
   input  logic [8:0]  chain_last,
-  input  logic [5:0]  chain_pages,
+  input  logic [9:0]  chain_pages,
   output logic        chain_ready,
 
   // Descriptor port
@@ -50,7 +46,7 @@ module onu_us_freelist (
   logic [9:0] fresh_q;
   logic [8:0] top_q;
   logic [9:0] depth_q;
-  logic [5:0] pushed_q;
+  logic [9:0] pushed_q;
   logic [8:0] cache_q [3];
   logic [1:0] cache_count_q;
   logic [8:0] write_page_q;
@@ -58,40 +54,24 @@ module onu_us_freelist (
 
   // Cache moves
   logic       pop_return;
-  logic       direct_free;
-  logic       single_push;
   logic       chain_push;
   logic       pop_start;
   logic       fresh_insert;
   logic       insert;
   logic [8:0] insert_page;
   logic [1:0] count_after_take;
-  logic [1:0] direct_limit;
 
   assign pop_return = (op_q == OP_POP_WAIT) && desc_rsp_valid;
   assign count_after_take = cache_count_q - {1'b0, page_take};
 
-  // One slot stays free for a page that a pop will return. The fill decisions count the
-  // cache as if no page were taken in this cycle, so page_take only steers the cache.
-  assign direct_limit = (op_q == OP_POP_REQUEST || op_q == OP_POP_WAIT) ? 2'd2 : 2'd3;
-  assign direct_free = free_valid && !pop_return && (cache_count_q < direct_limit);
-  assign single_push = free_valid && !direct_free && (op_q == OP_IDLE);
-  assign chain_push = chain_valid && !single_push && (op_q == OP_IDLE);
-  assign pop_start = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
-                     && (cache_count_q < 2'd2) && (depth_q != 10'd0);
-  assign fresh_insert = (op_q == OP_IDLE) && !single_push && !chain_push && !direct_free
-                        && (cache_count_q < 2'd2) && (depth_q == 10'd0) && (fresh_q != PAGES);
-  assign insert = pop_return || direct_free || fresh_insert;
-
-  always_comb begin
-    insert_page = fresh_q[8:0];
-    if (pop_return)
-      insert_page = top_q;
-    else if (direct_free)
-      insert_page = free_page;
-  end
-
-  assign free_ready = direct_free || single_push;
+  // The fill decisions count the cache as if no page were taken in this cycle, so
+  // page_take only steers the cache.
+  assign chain_push = chain_valid && (op_q == OP_IDLE);
+  assign pop_start = (op_q == OP_IDLE) && !chain_push && (cache_count_q < 2'd2) && (depth_q != 10'd0);
+  assign fresh_insert = (op_q == OP_IDLE) && !chain_push && (cache_count_q < 2'd2) && (depth_q == 10'd0)
+                        && (fresh_q != PAGES);
+  assign insert = pop_return || fresh_insert;
+  assign insert_page = pop_return ? top_q : fresh_q[8:0];
   assign chain_ready = chain_push;
 
   always_ff @(posedge clk) begin
@@ -126,18 +106,12 @@ module onu_us_freelist (
       if (op_q == OP_POP_WAIT && desc_rsp_valid)
         depth_q <= depth_q - 10'd1;
       else
-        depth_q <= depth_q + {4'd0, pushed_q};
+        depth_q <= depth_q + pushed_q;
 
       // Stack
       case (op_q)
         OP_IDLE: begin
-          if (single_push) begin
-            write_page_q <= free_page;
-            write_next_q <= top_q;
-            top_q <= free_page;
-            pushed_q <= 6'd1;
-            op_q <= OP_WRITE;
-          end else if (chain_push) begin
+          if (chain_push) begin
             write_page_q <= chain_last;
             write_next_q <= top_q;
             top_q <= chain_first;

@@ -39,6 +39,7 @@ module onu_us_ingress (
   output logic [2:0]  commit_queue,
   output logic [8:0]  commit_first,
   output logic [8:0]  commit_second,
+  output logic [8:0]  commit_last,
   output logic [10:0] commit_length,
   input  logic        commit_ready,
 
@@ -289,7 +290,7 @@ module onu_us_ingress (
   // Commit records
   // A record is released when the staged word that ends its frame reaches the bank,
   // and it commits once the descriptor writes in front of it are done too.
-  logic [32:0] commit_mem [2];
+  logic [41:0] commit_mem [2];
   logic        commit_rd_q;
   logic        commit_wr_q;
   logic [1:0]  commit_count_q;
@@ -310,7 +311,7 @@ module onu_us_ingress (
       commit_written_q <= '0;
     end else begin
       if (commit_push) begin
-        commit_mem[commit_wr_q] <= {queue_now, first_now, second_now, octets_next};
+        commit_mem[commit_wr_q] <= {page_now, queue_now, first_now, second_now, octets_next};
         commit_wr_q <= !commit_wr_q;
       end
       if (commit_done)
@@ -325,6 +326,7 @@ module onu_us_ingress (
   assign commit_first = commit_mem[commit_rd_q][29:21];
   assign commit_second = commit_mem[commit_rd_q][20:12];
   assign commit_length = commit_mem[commit_rd_q][10:0];
+  assign commit_last = commit_mem[commit_rd_q][41:33];
 
   // Dropped frame chain
   logic       chain_valid_q;

@@ -1,6 +1,8 @@
 // Write side of the transmit crossing: 16 entries clocked by the framer's region clock.
 // The read side in the clk_tx domain reads an entry straight from the storage through
-// fifo_raddr and returns its Gray read pointer, which we synchronize here.
+// fifo_raddr and returns its Gray read pointer, which we synchronize here. The read side
+// counts the last entry of a burst as read only once the burst has left the line, so sent
+// marks the cycle in which the pointer passes the last entry written.
 module onu_us_txfifo
   import onu_pkg::*;
 (
@@ -13,7 +15,8 @@ module onu_us_txfifo
   output logic [4:0]           fifo_wptr_gray,
   input  logic [4:0]           fifo_rptr_gray,
   input  logic [3:0]           fifo_raddr,
-  output logic [TXF_WIDTH-1:0] fifo_rdata
+  output logic [TXF_WIDTH-1:0] fifo_rdata,
+  output logic                 sent
 );
 
   function automatic logic [4:0] gray_to_binary(input logic [4:0] gray);
@@ -78,6 +81,36 @@ module onu_us_txfifo
   end
 
   assign fifo_wptr_gray = wptr_gray_q;
+
+  // End of the burst in the crossing
+  // The end is kept in Gray code and compared with the synchronizer's output, so the core
+  // learns of the burst's departure without the cycle of the binary conversion. A burst
+  // ends long after the one before it has left, so one end is enough.
+  localparam int ENTRY_LAST = TXF_WIDTH - 2;
+
+  logic       end_wait_q;
+  logic [4:0] end_gray_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      end_wait_q <= 1'b0;
+      end_gray_q <= '0;
+    end else begin
+      if (write && write_data[ENTRY_LAST]) begin
+        end_wait_q <= 1'b1;
+        end_gray_q <= wptr_next ^ (wptr_next >> 1);
+      end else if (sent) begin
+        end_wait_q <= 1'b0;
+      end
+    end
+  end
+
+  assign sent = end_wait_q && (rptr_gray_sync == end_gray_q);
+
+  always_ff @(posedge clk) begin
+    if (!clear && write && write_data[ENTRY_LAST])
+      assert (!end_wait_q || sent);
+  end
 
   // Read mux for the clk_tx domain: fifo_raddr passes straight to fifo_rdata.
   assign fifo_rdata = storage_q[fifo_raddr];

@@ -16,6 +16,7 @@ module tb_usq_reset;
   logic [2:0]  rd_queue;
   logic        rd_next;
   logic        rd_abort;
+  logic        rd_commit;
   logic        rd_valid;
   logic [63:0] rd_data;
   logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values;
@@ -39,8 +40,8 @@ module tb_usq_reset;
     .cfg_report_sets(2'd0), .cfg_report_thresholds('0),
     .burst(burst), .freeze(freeze), .head_valid(head_valid), .head_pending(head_pending),
     .head_length(head_length), .rd_start(rd_start), .rd_queue(rd_queue), .rd_next(rd_next),
-    .rd_abort(rd_abort), .rd_valid(rd_valid), .rd_data(rd_data), .report_values(report_values),
-    .report_settled(report_settled), .drop_count(drop_count), .busy(bqm_busy)
+    .rd_abort(rd_abort), .rd_commit(rd_commit), .rd_valid(rd_valid), .rd_data(rd_data),
+    .report_values(report_values), .report_settled(report_settled), .drop_count(drop_count), .busy(bqm_busy)
   );
 
   onu_us_framer dut_framer (
@@ -51,7 +52,7 @@ module tb_usq_reset;
     .mpcp_tx_flags(8'd0), .mpcp_tx_sent(mpcp_tx_sent), .head_valid(head_valid),
     .head_pending(head_pending), .head_length(head_length), .burst(burst), .freeze(freeze),
     .rd_start(rd_start), .rd_queue(rd_queue), .rd_next(rd_next), .rd_abort(rd_abort),
-    .rd_valid(rd_valid), .rd_data(rd_data), .report_values(report_values),
+    .rd_commit(rd_commit), .rd_valid(rd_valid), .rd_data(rd_data), .report_values(report_values),
     .report_settled(report_settled), .drop_count(drop_count), .oam_tx_wr_en(1'b0),
     .oam_tx_wr_addr(5'd0), .oam_tx_wr_data(32'd0), .oam_tx_send(1'b0), .oam_tx_length(8'd0),
     .oam_tx_busy(oam_busy), .fifo_wptr_gray(wptr_gray), .fifo_rptr_gray(5'd0), .fifo_raddr(4'd0),

@@ -59,6 +59,7 @@ module usq_tb;
   logic [2:0]  rd_queue;
   logic        rd_next;
   logic        rd_abort;
+  logic        rd_commit;
   logic        rd_valid;
   logic [63:0] rd_data;
   logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values;
@@ -119,6 +120,7 @@ module usq_tb;
     .rd_queue             (rd_queue),
     .rd_next              (rd_next),
     .rd_abort             (rd_abort),
+    .rd_commit            (rd_commit),
     .rd_valid             (rd_valid),
     .rd_data              (rd_data),
     .report_values        (report_values),
@@ -155,6 +157,7 @@ module usq_tb;
     .rd_queue          (rd_queue),
     .rd_next           (rd_next),
     .rd_abort          (rd_abort),
+    .rd_commit         (rd_commit),
     .rd_valid          (rd_valid),
     .rd_data           (rd_data),
     .report_values     (report_values),
@@ -854,7 +857,7 @@ module usq_tb;
       flush <= 1'b1;
       repeat (6) @(negedge clk);
       flush <= 1'b0;
-      // Frames whose reading had begun are lost; the rest stay queued in order.
+      // Every frame of the cut burst stays queued in order, those already begun included.
       foreach (expect_ids[i])
         if (expect_kinds[i] == 0)
           waiting[frame_queue[expect_ids[i]]].push_front(expect_ids[i]);
@@ -863,8 +866,6 @@ module usq_tb;
         unique_ids = waiting[q].unique();
         waiting[q] = unique_ids;
         waiting[q].sort();
-        repeat (take_count[q] - taken[q])
-          void'(waiting[q].pop_front());
       end
       repeat (400) @(negedge clk);
       if (dut_framer.active_q || dut_bqm.reader_active_q) begin
@@ -1071,7 +1072,7 @@ module usq_tb;
     grant_discovery = 1'b0;
     mpcp_tx_kind = 2'd0;
 
-    // Flush in mid-burst: the frames already begun are lost
+    // Flush in mid-burst: the frames stay queued
     for (int n = 0; n < 8; n++)
       offer_new($urandom_range(0, 7), $urandom_range(200, 1500));
     run_grant_flush(6000, 1'b1, 1'b1, 60);
@@ -1094,8 +1095,10 @@ module usq_tb;
       run_grant(6000, 1'b1, 1'b1);
     end
 
-    // Ingress at full rate while a long burst reads, then the buffer drains in long grants
-    for (int n = 0; n < 12; n++)
+    // Ingress at full rate while a long burst reads, then the buffer drains in long grants.
+    // A burst's pages come back only once it has left the line, so the frames queued here
+    // and the 8000 words offered must fit in the 512 pages together (240 and 250 pages).
+    for (int n = 0; n < 10; n++)
       offer_new(n % 8, 1500);
     throughput();
     wait (side_grant_done);

@@ -116,7 +116,7 @@ module onu_us_bqm
   logic        chain_ready;
   logic        drop_event;
   logic        ingress_busy;
-  logic [6:0]  desc_grant;
+  logic [7:0]  desc_grant;
 
   onu_us_ingress u_ingress (
     .clk          (clk),
@@ -165,9 +165,9 @@ module onu_us_bqm
   // Descriptor arbiter
   // Requesters in priority order: 0 chain read of the burst reader, 1 ingress write,
   // 2 queue link write, 3 free list write, 4 head refresh read, 5 free list pop,
-  // 6 walker read. Every write outranks the reads that could depend on it, so a read
-  // never overtakes an earlier write to the same descriptor.
-  localparam int REQUESTERS = 7;
+  // 6 walker read, 7 restore walk read. Every write outranks the reads that could depend
+  // on it, so a read never overtakes an earlier write to the same descriptor.
+  localparam int REQUESTERS = 8;
 
   logic [REQUESTERS-1:0] desc_req;
   logic [REQUESTERS-1:0] desc_write;
@@ -344,6 +344,18 @@ module onu_us_bqm
   logic [QUEUES-1:0] restore_queues;
   logic [8:0]  flight_first_q [QUEUES];
   logic [9:0]  flight_frames_q [QUEUES];
+  logic [QUEUES-1:0] walk_hold;
+  logic [QUEUES-1:0] walk_pending_q;
+  logic        walk_busy_q;
+  logic        walk_wait_q;
+  logic [2:0]  walk_queue_q;
+  logic [8:0]  walk_page_q;
+  logic [9:0]  walk_left_q;
+  logic        walk_any;
+  logic [2:0]  walk_pick;
+  logic        walk_start;
+  logic        walk_frame;
+  logic        restore_ready;
 
   assign take = rd_start;
   assign commit = commit_valid && commit_ready;
@@ -509,8 +521,8 @@ module onu_us_bqm
   for (genvar q = 0; q < QUEUES; q++) begin : g_head
     logic eligible;
     assign eligible = !burst || (candidates_q[q] != 10'd0);
-    assign head_valid[q] = head_ok_q[q] && eligible && !abort_q;
-    assign head_pending[q] = refresh_q[q] && eligible;
+    assign head_valid[q] = head_ok_q[q] && eligible && !abort_q && !walk_hold[q];
+    assign head_pending[q] = (refresh_q[q] || (walk_hold[q] && head_ok_q[q])) && eligible;
     assign head_length[11 * q +: 11] = head_length_q[q];
   end
 
@@ -643,13 +655,10 @@ module onu_us_bqm
   logic [2:0]  take_queue_q;
   logic [8:0]  take_page_q;
   logic [5:0]  take_pages_q;
-  logic [11:0] take_cost_q;
   logic        abort_d2_q;
   logic        restore_done_q;
-  logic [15:0] flight_cost_q   [QUEUES];
   logic [8:0]  newest_first_q  [QUEUES];
   logic [9:0]  newest_frames_q [QUEUES];
-  logic [15:0] newest_cost_q   [QUEUES];
   logic [9:0]  newest_pages_q  [QUEUES];
   logic [8:0]  newest_last_q   [QUEUES];
   logic [9:0]  older_pages_q   [QUEUES];
@@ -658,26 +667,19 @@ module onu_us_bqm
   logic [8:0]  release_first_q [QUEUES];
   logic [8:0]  release_last_q  [QUEUES];
   logic [9:0]  release_pages_q [QUEUES];
-  logic [QUEUES*16-1:0] restore_cost;
 
   // Sums of a take, shared by the queues. When the older burst leaves in the cycle of a
   // take, the newest burst's counts are the base.
   logic        take_on_newest;
   logic [9:0]  flight_frames_base;
-  logic [15:0] flight_cost_base;
   logic [9:0]  flight_frames_sum;
-  logic [15:0] flight_cost_sum;
   logic [9:0]  newest_frames_sum;
-  logic [15:0] newest_cost_sum;
   logic [9:0]  newest_pages_sum;
 
   assign take_on_newest = commit_sent_q && older_q;
   assign flight_frames_base = take_on_newest ? newest_frames_q[take_queue_q] : flight_frames_q[take_queue_q];
-  assign flight_cost_base = take_on_newest ? newest_cost_q[take_queue_q] : flight_cost_q[take_queue_q];
   assign flight_frames_sum = flight_frames_base + 10'd1;
-  assign flight_cost_sum = flight_cost_base + {4'd0, take_cost_q};
   assign newest_frames_sum = newest_frames_q[take_queue_q] + 10'd1;
-  assign newest_cost_sum = newest_cost_q[take_queue_q] + {4'd0, take_cost_q};
   assign newest_pages_sum = newest_pages_q[take_queue_q] + {4'd0, take_pages_q};
 
   // The restore waits two cycles into the flush, for the last take and the last burst end.
@@ -707,8 +709,7 @@ module onu_us_bqm
   for (genvar q = 0; q < QUEUES; q++) begin : g_flight
     assign flight_kept[q] = (commit_sent_q ? (older_q && (newest_frames_q[q] != 10'd0)) : (flight_frames_q[q] != 10'd0))
                             || (take_d1_q && (take_queue_q == 3'(q)));
-    assign restore_queues[q] = (flight_frames_q[q] != 10'd0);
-    assign restore_cost[16 * q +: 16] = flight_cost_q[q];
+    assign restore_queues[q] = (flight_frames_q[q] != 10'd0) && !walk_hold[q];
   end
 
   always_ff @(posedge clk) begin
@@ -720,7 +721,6 @@ module onu_us_bqm
       take_queue_q <= '0;
       take_page_q <= '0;
       take_pages_q <= '0;
-      take_cost_q <= '0;
       abort_q <= 1'b0;
       abort_d2_q <= 1'b0;
       restore_done_q <= 1'b0;
@@ -728,10 +728,8 @@ module onu_us_bqm
       for (int q = 0; q < QUEUES; q++) begin
         flight_first_q[q] <= '0;
         flight_frames_q[q] <= '0;
-        flight_cost_q[q] <= '0;
         newest_first_q[q] <= '0;
         newest_frames_q[q] <= '0;
-        newest_cost_q[q] <= '0;
         newest_pages_q[q] <= '0;
         newest_last_q[q] <= '0;
         older_pages_q[q] <= '0;
@@ -750,7 +748,6 @@ module onu_us_bqm
         take_queue_q <= rd_queue;
         take_page_q <= head_first_q[rd_queue];
         take_pages_q <= head_pages_left[rd_queue] + 6'd1;
-        take_cost_q <= {1'b0, head_length_q[rd_queue]} + 12'd24;
       end
       abort_q <= rd_abort;
       abort_d2_q <= abort_q;
@@ -783,8 +780,9 @@ module onu_us_bqm
         logic took;
         took = take_d1_q && (take_queue_q == 3'(q));
 
-        // Burst gone: its share of the queue waits for the free list as one chain
-        if (commit_sent_q) begin
+        // Burst gone: its share of the queue waits for the free list as one chain. A queue
+        // that waits for its restore walk has nothing in flight but the restored frames.
+        if (commit_sent_q && !walk_pending_q[q]) begin
           release_first_q[q] <= flight_first_q[q];
           if (older_q) begin
             release_q[q] <= (older_pages_q[q] != 10'd0);
@@ -792,16 +790,13 @@ module onu_us_bqm
             release_pages_q[q] <= older_pages_q[q];
             flight_first_q[q] <= newest_first_q[q];
             flight_frames_q[q] <= newest_frames_q[q];
-            flight_cost_q[q] <= newest_cost_q[q];
             older_pages_q[q] <= '0;
           end else begin
             release_q[q] <= (newest_pages_q[q] != 10'd0);
             release_last_q[q] <= newest_last_q[q];
             release_pages_q[q] <= newest_pages_q[q];
             flight_frames_q[q] <= '0;
-            flight_cost_q[q] <= '0;
             newest_frames_q[q] <= '0;
-            newest_cost_q[q] <= '0;
             newest_pages_q[q] <= '0;
           end
         end
@@ -811,7 +806,6 @@ module onu_us_bqm
           older_last_q[q] <= newest_last_q[q];
           older_pages_q[q] <= (commit_sent_q && !older_q) ? 10'd0 : newest_pages_q[q];
           newest_frames_q[q] <= '0;
-          newest_cost_q[q] <= '0;
           newest_pages_q[q] <= '0;
         end
 
@@ -819,11 +813,9 @@ module onu_us_bqm
           if (flight_frames_base == 10'd0)
             flight_first_q[q] <= take_page_q;
           flight_frames_q[q] <= flight_frames_sum;
-          flight_cost_q[q] <= flight_cost_sum;
           if (newest_frames_q[q] == 10'd0)
             newest_first_q[q] <= take_page_q;
           newest_frames_q[q] <= newest_frames_sum;
-          newest_cost_q[q] <= newest_cost_sum;
           newest_pages_q[q] <= newest_pages_sum;
         end
 
@@ -831,13 +823,65 @@ module onu_us_bqm
           newest_last_q[q] <= read_last;
 
         if (restore) begin
-          flight_frames_q[q] <= '0;
-          flight_cost_q[q] <= '0;
           newest_frames_q[q] <= '0;
-          newest_cost_q[q] <= '0;
           newest_pages_q[q] <= '0;
           older_pages_q[q] <= '0;
         end
+        if (walk_start && (walk_pick == 3'(q)))
+          flight_frames_q[q] <= '0;
+      end
+    end
+  end
+
+  // Restore walk
+  // The REPORT counts the restored frames again one at a time: we read the first page
+  // descriptor of each frame for its length, from the head that the restore put back.
+  // The queue's head stays hidden from the framer until its frames are counted.
+
+  always_comb begin
+    walk_any = 1'b0;
+    walk_pick = '0;
+    for (int q = QUEUES - 1; q >= 0; q--) begin
+      if (walk_pending_q[q]) begin
+        walk_any = 1'b1;
+        walk_pick = 3'(q);
+      end
+    end
+  end
+
+  assign walk_start = !walk_busy_q && walk_any;
+  assign walk_frame = walk_wait_q && desc_rsp_valid[7];
+
+  for (genvar q = 0; q < QUEUES; q++) begin : g_walk_hold
+    assign walk_hold[q] = walk_pending_q[q] || (walk_busy_q && (walk_queue_q == 3'(q)));
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      walk_pending_q <= '0;
+      walk_busy_q <= 1'b0;
+      walk_wait_q <= 1'b0;
+      walk_queue_q <= '0;
+      walk_page_q <= '0;
+      walk_left_q <= '0;
+    end else begin
+      if (walk_start) begin
+        walk_pending_q[walk_pick] <= 1'b0;
+        walk_busy_q <= 1'b1;
+        walk_queue_q <= walk_pick;
+        walk_page_q <= flight_first_q[walk_pick];
+        walk_left_q <= flight_frames_q[walk_pick];
+      end
+      if (restore)
+        walk_pending_q <= (walk_pending_q & ~(QUEUES'(walk_start) << walk_pick)) | restore_queues;
+      if (desc_grant[7])
+        walk_wait_q <= 1'b1;
+      if (walk_frame) begin
+        walk_wait_q <= 1'b0;
+        walk_page_q <= desc_rsp_data[7][28:20];
+        walk_left_q <= walk_left_q - 10'd1;
+        if (walk_left_q == 10'd1)
+          walk_busy_q <= 1'b0;
       end
     end
   end
@@ -933,6 +977,7 @@ module onu_us_bqm
   logic [QUEUES-1:0]   queue_busy;
   logic                walk_req;
   logic [8:0]          walk_page;
+  logic                report_idle;
 
   for (genvar q = 0; q < QUEUES; q++) begin : g_queue_bus
     assign head_first_bus[9 * q +: 9] = head_first_q[q];
@@ -960,22 +1005,25 @@ module onu_us_bqm
     .take_next     (head_next_q[rd_queue]),
     .take_empty    (count_q[rd_queue] == 10'd1),
     .take_length   (head_length_q[rd_queue]),
-    .restore_valid (restore),
-    .restore_queues(restore_queues),
-    .restore_cost  (restore_cost),
+    .restore_valid (walk_frame),
+    .restore_queue (walk_queue_q),
+    .restore_length(desc_rsp_data[7][19:9]),
+    .restore_ready (restore_ready),
     .desc_req      (walk_req),
     .desc_page     (walk_page),
     .desc_grant    (desc_grant[6]),
     .desc_rsp_valid(desc_rsp_valid[6]),
     .desc_rsp_data (desc_rsp_data[6][28:9]),
     .report_values (report_values),
-    .settled       (report_settled)
+    .settled       (report_idle)
   );
 
+  assign report_settled = report_idle && !walk_any && !walk_busy_q;
+
   // Requesters of the descriptor arbiter
-  assign desc_req = {walk_req, freelist_rd_req, refresh_busy_q && !refresh_wait_q, freelist_wr_req,
-                     link_req_q, ing_desc_req, fetch_req_q};
-  assign desc_write = 7'b0001110;
+  assign desc_req = {walk_busy_q && !walk_wait_q && restore_ready, walk_req, freelist_rd_req,
+                     refresh_busy_q && !refresh_wait_q, freelist_wr_req, link_req_q, ing_desc_req, fetch_req_q};
+  assign desc_write = 8'b00001110;
   assign desc_req_page[0] = cur_page_q;
   assign desc_req_page[1] = ing_desc_page;
   assign desc_req_page[2] = link_page_q;
@@ -983,6 +1031,7 @@ module onu_us_bqm
   assign desc_req_page[4] = head_first_q[refresh_queue_q];
   assign desc_req_page[5] = freelist_rd_page;
   assign desc_req_page[6] = walk_page;
+  assign desc_req_page[7] = walk_page_q;
   assign desc_req_data[0] = '0;
   assign desc_req_data[1] = ing_desc_data;
   assign desc_req_data[2] = link_data_q;
@@ -990,6 +1039,7 @@ module onu_us_bqm
   assign desc_req_data[4] = '0;
   assign desc_req_data[5] = '0;
   assign desc_req_data[6] = '0;
+  assign desc_req_data[7] = '0;
 
   // ---------------------------------------------------------------------------
   // Drop counter and wake
@@ -1019,6 +1069,7 @@ module onu_us_bqm
           drop_high_q <= drop_high_next_q;
       end
       busy_q <= ingress_busy || (queue_busy != '0) || reader_active_q || older_q || newest_q || (release_q != '0)
+                || walk_any || walk_busy_q
                 || freelist_busy || link_req_q || fetch_wait_q || refresh_busy_q || !report_settled;
     end
   end

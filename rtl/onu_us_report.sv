@@ -5,8 +5,9 @@
 // queue, and a walker reads the descriptor at a pointer to move it on once a take has
 // made room. While a burst that ends with a REPORT is being sent, frames committed after
 // the grant start are held back, so the REPORT counts only the grant start's candidates.
-// Frames that a flush of the framer puts back at the head are restored: their cost goes
-// back into the whole-queue sum, and the threshold trackers start again from the head.
+// Frames that a flush of the framer puts back at the head are restored one at a time:
+// each one's cost goes back into the whole-queue sum, and the threshold trackers start
+// again from the head.
 module onu_us_report
   import onu_pkg::*;
 (
@@ -33,8 +34,9 @@ module onu_us_report
   input  logic        take_empty,
   input  logic [10:0] take_length,
   input  logic        restore_valid,
-  input  logic [QUEUES-1:0]    restore_queues,
-  input  logic [QUEUES*16-1:0] restore_cost,
+  input  logic [2:0]  restore_queue,
+  input  logic [10:0] restore_length,
+  output logic        restore_ready,
 
   // Descriptor reads
   output logic        desc_req,
@@ -96,8 +98,6 @@ module onu_us_report
   logic        new_valid_q   [QUEUES];
   logic [QUEUES-1:0] unfreeze_q;
   logic        freeze_q;
-  logic [QUEUES-1:0] restore_q;
-  logic [15:0] restore_cost_q [QUEUES];
 
   // Event holding registers
   logic        take_hold_q;
@@ -120,6 +120,9 @@ module onu_us_report
   logic        restart_hold_q;
   logic [2:0]  restart_queue_q;
   logic [1:0]  restart_set_q;
+  logic        restore_hold_q;
+  logic [2:0]  restore_queue_q;
+  logic [11:0] restore_cost_q;
 
   // Processor: phase A picks an event, phase B reads its queue's trackers into registers,
   // phase S registers the sums, phase T the threshold tests, and phase C selects and
@@ -135,9 +138,8 @@ module onu_us_report
   logic [8:0]  page_q;
   logic [8:0]  next_q;
   logic        flag_q;
-  logic [15:0] cost_q;
+  logic [11:0] cost_q;
   logic [2:0]  unfreeze_queue;
-  logic [2:0]  restore_queue;
   logic        pick_take;
   logic        pick_commit;
   logic        pick_walk;
@@ -148,23 +150,19 @@ module onu_us_report
 
   always_comb begin
     unfreeze_queue = '0;
-    restore_queue = '0;
-    for (int q = QUEUES - 1; q >= 0; q--) begin
+    for (int q = QUEUES - 1; q >= 0; q--)
       if (unfreeze_q[q])
         unfreeze_queue = 3'(q);
-      if (restore_q[q])
-        restore_queue = 3'(q);
-    end
   end
 
   // A restore follows every take before it, so it comes right after the takes.
   assign pick_take = (phase_q == 3'd0) && take_hold_q;
-  assign pick_restore = (phase_q == 3'd0) && !take_hold_q && (restore_q != '0);
-  assign pick_commit = (phase_q == 3'd0) && !take_hold_q && (restore_q == '0) && commit_hold_q;
-  assign pick_walk = (phase_q == 3'd0) && !take_hold_q && (restore_q == '0) && !commit_hold_q && walk_hold_q;
-  assign pick_restart = (phase_q == 3'd0) && !take_hold_q && (restore_q == '0) && !commit_hold_q && !walk_hold_q
+  assign pick_restore = (phase_q == 3'd0) && !take_hold_q && restore_hold_q;
+  assign pick_commit = (phase_q == 3'd0) && !take_hold_q && !restore_hold_q && commit_hold_q;
+  assign pick_walk = (phase_q == 3'd0) && !take_hold_q && !restore_hold_q && !commit_hold_q && walk_hold_q;
+  assign pick_restart = (phase_q == 3'd0) && !take_hold_q && !restore_hold_q && !commit_hold_q && !walk_hold_q
                         && restart_hold_q;
-  assign pick_unfreeze = (phase_q == 3'd0) && !take_hold_q && (restore_q == '0) && !commit_hold_q && !walk_hold_q
+  assign pick_unfreeze = (phase_q == 3'd0) && !take_hold_q && !restore_hold_q && !commit_hold_q && !walk_hold_q
                          && !restart_hold_q && (unfreeze_q != '0);
   assign pick = pick_take || pick_restore || pick_commit || pick_walk || pick_restart || pick_unfreeze;
 
@@ -191,16 +189,16 @@ module onu_us_report
         page_q <= take_page_q;
         next_q <= take_next_q;
         flag_q <= take_empty_q;
-        cost_q <= {4'd0, take_cost_q};
+        cost_q <= take_cost_q;
       end else if (pick_restore) begin
         event_q <= EVENT_RESTORE;
-        queue_q <= restore_queue;
-        cost_q <= restore_cost_q[restore_queue];
+        queue_q <= restore_queue_q;
+        cost_q <= restore_cost_q;
       end else if (pick_commit) begin
         event_q <= EVENT_COMMIT;
         queue_q <= commit_queue_q;
         page_q <= commit_page_q;
-        cost_q <= {4'd0, commit_cost_q};
+        cost_q <= commit_cost_q;
       end else if (pick_walk) begin
         event_q <= EVENT_WALK;
         queue_q <= walk_queue_q;
@@ -208,7 +206,7 @@ module onu_us_report
         page_q <= walk_page_q;
         next_q <= walk_next_q;
         flag_q <= walk_was_tail_q;
-        cost_q <= {4'd0, walk_cost_q};
+        cost_q <= walk_cost_q;
       end else if (pick_restart) begin
         event_q <= EVENT_RESTART;
         queue_q <= restart_queue_q;
@@ -294,7 +292,7 @@ module onu_us_report
   logic        at_tail;
   logic        at_new;
 
-  assign cost_octets = cost_q;
+  assign cost_octets = {4'd0, cost_q};
 
   // Phases S and T: every sum, threshold test and pointer compare, so that phase C only
   // selects
@@ -318,7 +316,7 @@ module onu_us_report
         sum_minus[s] <= sum_old[s] - cost_octets;
       end
       for (int s = 0; s < SETS; s++) begin
-        sum_wide[s] <= {1'b0, sum_old[s]} + {1'b0, cost_q};
+        sum_wide[s] <= {1'b0, sum_old[s]} + {5'd0, cost_q};
         at_pointer[s] <= !all_old[s] && (pointer_old[s] == page_q);
       end
       held_plus <= held_old + cost_octets;
@@ -552,9 +550,9 @@ module onu_us_report
       restart_set_q <= '0;
       freeze_q <= 1'b0;
       unfreeze_q <= '0;
-      restore_q <= '0;
-      for (int q = 0; q < QUEUES; q++)
-        restore_cost_q[q] <= '0;
+      restore_hold_q <= 1'b0;
+      restore_queue_q <= '0;
+      restore_cost_q <= '0;
     end else begin
       freeze_q <= freeze;
 
@@ -603,15 +601,12 @@ module onu_us_report
       else if (pick_unfreeze)
         unfreeze_q[unfreeze_queue] <= 1'b0;
 
-      if (pick_restore)
-        restore_q[restore_queue] <= 1'b0;
       if (restore_valid) begin
-        for (int q = 0; q < QUEUES; q++) begin
-          if (restore_queues[q]) begin
-            restore_q[q] <= 1'b1;
-            restore_cost_q[q] <= restore_cost[16 * q +: 16];
-          end
-        end
+        restore_hold_q <= 1'b1;
+        restore_queue_q <= restore_queue;
+        restore_cost_q <= frame_cost(restore_length);
+      end else if (pick_restore) begin
+        restore_hold_q <= 1'b0;
       end
     end
   end
@@ -669,15 +664,19 @@ module onu_us_report
     end
   end
 
-  // A held take or commit is picked before the next one of its kind arrives.
+  // A held take, commit or restore is picked before the next one of its kind arrives.
   always_ff @(posedge clk) begin
     if (!rst && take_valid)
       assert (!take_hold_q || pick_take);
+    if (!rst && restore_valid)
+      assert (!restore_hold_q);
     if (!rst && commit_valid)
       assert (!commit_hold_q || pick_commit);
   end
 
-  assign settled = !take_hold_q && !commit_hold_q && !walk_hold_q && !restart_hold_q && !walk_busy_q && (restore_q == '0)
-                   && (phase_q == 3'd0) && (unfreeze_q == '0) && !recheck_any && !take_valid && !commit_valid;
+  assign restore_ready = !restore_hold_q;
+
+  assign settled = !take_hold_q && !commit_hold_q && !walk_hold_q && !restart_hold_q && !walk_busy_q
+                   && !restore_hold_q && (phase_q == 3'd0) && (unfreeze_q == '0) && !recheck_any && !take_valid && !commit_valid;
 
 endmodule

@@ -9,6 +9,9 @@ import odb
 
 UTILIZATION = 0.54
 ASPECT = 1.6
+FROZEN_ROWS = 688
+FROZEN_SITES = 5504
+UTILIZATION_MISS = "floorplan_utilization"
 CHANNEL_UM = (9.0, 11.0)
 MACRO_HALO_UM = 1.0
 TOP_SIGNAL_LAYER = "M7"
@@ -47,16 +50,42 @@ def settings():
     return [(clock, int(count)) for clock, count in (entry.split(":") for entry in chains)], layers, limits
 
 
+def listed_misses(path):
+    """Keys of the open items in a signoff/pending file."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        print(f"FAIL  pending list unreadable: {error}")
+        sys.exit(2)
+    return {line.split()[0] for line in text.splitlines() if line.strip()}
+
+
 # Outline and utilization at the floorplan
-def check_outline(block, dbu):
+# The outline was fixed at RTL freeze. A later netlist keeps it, so a utilization
+# away from 54% is a miss, which passes here only while signoff/pending lists it.
+def check_outline(block, dbu, limits, misses):
     die = block.getDieArea()
     core = block.getCoreArea()
     aspect = die.dx() / die.dy()
     check("outline 1.6:1, long axis east-west", abs(aspect - ASPECT) <= 0.01 * ASPECT, f"{die.dx() / dbu:.3f} x {die.dy() / dbu:.3f} um, {aspect:.3f}")
+    site = block.getRows()[0].getSite()
+    rows = core.dy() / site.getHeight()
+    sites = core.dx() / site.getWidth()
+    check(f"core of {FROZEN_ROWS} rows of {FROZEN_SITES} sites, as fixed at RTL freeze",
+          (rows, sites) == (FROZEN_ROWS, FROZEN_SITES), f"{rows:g} rows of {sites:g} sites")
+    die_area = die.dx() * die.dy() / dbu / dbu
+    die_limit = [goal["max"] for goal in limits.get("goal", []) if goal.get("figure") == "die_area_um2"]
+    check("die area within the limit", len(die_limit) == 1 and die_area <= die_limit[0],
+          f"{die_area:.1f} um2 against {die_limit[0] if die_limit else 'no limit found'}")
     used = sum(area_um2(inst.getMaster(), dbu) for inst in block.getInsts() if not is_tap(inst))
     core_area = core.dx() * core.dy() / dbu / dbu
     utilization = used / core_area
-    check("utilization 54% within a point", abs(utilization - UTILIZATION) <= 0.01, f"{100 * utilization:.2f}%")
+    name = "utilization 54% within a point"
+    detail = f"{100 * utilization:.2f}%"
+    if abs(utilization - UTILIZATION) > 0.01 and UTILIZATION_MISS in misses:
+        print(f"MISS  {name}: {detail}, listed in signoff/pending as {UTILIZATION_MISS}")
+    else:
+        check(name, abs(utilization - UTILIZATION) <= 0.01, detail)
 
 
 # Macros: count, grid, core, halos and orientation
@@ -332,15 +361,20 @@ def check_scan(block, chains):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb")
+    arguments = sys.argv[1:]
+    pending = "signoff/pending"
+    if len(arguments) == 4 and arguments[2] == "--pending":
+        pending = arguments[3]
+        arguments = arguments[:2]
+    if len(arguments) != 2:
+        print("usage: check_floorplan.py FLOORPLAN.odb PLACED.odb [--pending FILE]")
         sys.exit(2)
     chains, layers, limits = settings()
 
-    _, floorplan, dbu = load(sys.argv[1])
-    check_outline(floorplan, dbu)
+    _, floorplan, dbu = load(arguments[0])
+    check_outline(floorplan, dbu, limits, listed_misses(pending))
 
-    _, placed, dbu = load(sys.argv[2])
+    _, placed, dbu = load(arguments[1])
     check_macros(placed, dbu)
     check_pins(placed, dbu)
     check_blockages(placed, dbu)

@@ -364,6 +364,7 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
     }
     set added 0
     set next {}
+    set swaps {}
     set index 0
     global_route -start_incremental
     foreach tap $taps {
@@ -393,7 +394,10 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
       # macros one buffer can give far more than the step (37.1 ps for 25 on
       # r33's bqm_6_tap0, whose latest flop then stood at 347.1 ps). Where
       # such a tap's latest sink has passed the ceiling, its last delay
-      # buffer takes the next size, and the next round reads it again.
+      # buffer takes the next size, and the next round reads it again. The
+      # swaps wait until the round's buffers are in: a swap leaves the
+      # estimated parasitics stale, and the next insert_buffer then stops
+      # with EST-0104.
       if {$count == 0 && $round <= $rounds && [lindex $macro_taps $index] && $latest > $ceiling
           && [string match *_delay* $tap]} {
         set inst [$block findInst $tap]
@@ -402,7 +406,7 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
         set at [lsearch -exact $sizes $master]
         if {$at >= 0 && $at < [llength $sizes] - 1} {
           set larger [lindex $sizes [expr {$at + 1}]]
-          $inst swapMaster [[ord::get_db] findMaster $larger]
+          lappend swaps [list $inst $larger]
           set capped [format "  (latest sink over %.1f ps: %s to %s)" $ceiling $master $larger]
           incr added
         }
@@ -424,6 +428,10 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
       incr index
     }
     set taps $next
+    foreach swap $swaps {
+      lassign $swap inst larger
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+    }
     if {$added > 0} {
       detailed_placement
     }

@@ -243,8 +243,12 @@ global_route -congestion_iterations 100 -allow_congestion
 # tap held back one buffer from taps whose flops lie close together and left
 # them 16 to 20 ps under the target, which skew cannot spare (the 80 ps limit
 # against 73.0 ps on r32); the report marks the taps with macros with M.
+# The target stands 6 ps under the latest tap's mean. On r33 the taps that took
+# delay cells came out at sign-off up to 6.5 ps later than this stage's
+# target (339.0 ps at SS against 332.5), while the latest tap, which took
+# none, came out 3 ps earlier than here (329.5 ps).
 set report [open $build/reports/clock_balance.txt w]
-set taps [balance_taps $taps BUFx4_ASAP7_75t_SL 25.0 10.0 3 340.0 $report]
+set taps [balance_taps $taps BUFx4_ASAP7_75t_SL 25.0 10.0 3 340.0 6.0 $report]
 close $report
 puts [exec cat $build/reports/clock_balance.txt]
 foreach tap $taps {

@@ -320,19 +320,20 @@ proc mean_arrival {sinks} {
 }
 
 # Balance the taps of the trunk
-# The latest tap of the first measurement sets the target. Each round puts
-# delay buffers in front of the taps that are early by more than the tolerance,
-# as many as the delay of one buffer at that tap fits into the deficit without
-# passing the target. The delay of one buffer starts from an estimate and is
-# then taken from what the previous round gained at the same tap. Arrivals are
-# read on global-route parasitics, and the router takes the new buffers in
-# incremental mode, so the caller must have routed the design first.
+# The latest tap of the first measurement, less the margin, sets the target.
+# Each round puts delay buffers in front of the taps that are early by more
+# than the tolerance, as many as the delay of one buffer at that tap fits into
+# the deficit without passing the target. The delay of one buffer starts from
+# an estimate and is then taken from what the previous round gained at the same
+# tap. Arrivals are read on global-route parasitics, and the router takes the
+# new buffers in incremental mode, so the caller must have routed the design
+# first.
 # A tap that also drives macro clock pins takes no more buffers than keep its
 # latest sink, flop or macro clock pin, at or under the ceiling: the mean sets
 # the count, but the insertion target binds the latest sink, and the sinks of
 # such a tap spread over the bank rows and come out later after routing than
 # the estimate here.
-proc balance_taps {taps buffer step tolerance rounds ceiling report} {
+proc balance_taps {taps buffer step tolerance rounds ceiling margin report} {
   set block [ord::get_db_block]
   set target ""
   set steps {}
@@ -359,7 +360,7 @@ proc balance_taps {taps buffer step tolerance rounds ceiling report} {
       }
     }
     if {$target eq ""} {
-      set target [tcl::mathfunc::max {*}[dict values $means]]
+      set target [expr {[tcl::mathfunc::max {*}[dict values $means]] - $margin}]
       puts $report [format "target %.1f ps" $target]
     }
     set added 0

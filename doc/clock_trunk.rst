@@ -38,7 +38,9 @@ The network has five parts, from the port down:
    nothing above them. After the trees, the stage routes the design
    globally, and the taps are balanced on global-route parasitics: the
    script puts BUFx4 delay cells after the early taps until their mean flop
-   arrival is within 10 ps of the latest tap. A tap that also drives macro
+   arrival is within 10 ps of a target 6 ps under the latest tap, because
+   the taps that take delay cells come out later after routing than the
+   estimate, and the latest tap, which takes none, slightly earlier. A tap that also drives macro
    clock pins takes no more delay cells than keep its latest sink (flop or
    macro clock pin) at or under 340 ps on those parasitics, and where one delay cell already took it past
    that, the cell takes the next size (BUFx8, then BUFx12f) and is measured

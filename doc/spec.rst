@@ -61,7 +61,7 @@ Clock trunk
 
 The clk_core trunk is built by script after placement (flow/cts.tcl), not by the tree builder. A BUFx24 root stands 4 um inside the core below the clk_core pin and drives the four gates and the head buffer of the ungated branch, which stand on a 6 um circle around it, so every gate clock pin sees the same short wire. In the layout each gate is an SLVT ICGx5 (ICGx5_ASAP7_75t_SL) in place of the ICGx2 that the RTL names, because it drives several trunks. The gate enable flops stand next to their gates but are clocked from the ungated tree, so their edge comes one tree insertion after the gate's. The enable still has the rest of the cycle to reach the gate, and the flop stays within the skew of the other clk_core flops.
 
-Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position. Each group has a trunk from the branch head across the north band and then south to the middle of the group, with one BUFx24 stage for every 140 um of the longest trunk, the first beside the gate and the others evenly spaced, so that every trunk has the same depth. The trunk nets are routed on M4 to M7 with double spacing on M5 to M7 at each layer's own width, because the kit's deck refuses a width that is an even multiple of the minimum on those layers. The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. Each group is cut again into parts of about 350 sinks, and each part gets a BUFx16f tap at its middle. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of the latest one, but a tap that drives macro clock pins stops taking delay cells once its latest sink (flop or macro clock pin) would pass 340 ps.
+Each branch (the four regions and the ungated branch) is divided into groups of about 700 sinks by position. Each group has a trunk from the branch head across the north band and then south to the middle of the group, with one BUFx24 stage for every 140 um of the longest trunk, the first beside the gate and the others evenly spaced, so that every trunk has the same depth. The trunk nets are routed on M4 to M7 with double spacing on M5 to M7 at each layer's own width, because the kit's deck refuses a width that is an even multiple of the minimum on those layers. The gate thus drives only short wires. A stage that would fall on a macro moves to the macro's edge, so a trunk to the south band crosses the bank array without a buffer on it. Each group is cut again into parts of about 350 sinks, and each part gets a BUFx16f tap at its middle. The tree builder then builds the leaves on the tap nets alone, and clk_rx, clk_tx and clk_reg get plain trees from their ports. Finally the taps are balanced. The script measures the mean clock arrival below each tap and puts BUFx4 delay cells in front of the early taps until they come within 10 ps of a target 6 ps under the latest one, but a tap that drives macro clock pins stops taking delay cells once its latest sink (flop or macro clock pin) would pass 340 ps.
 
 Resets and crossings
 ~~~~~~~~~~~~~~~~~~~~

@@ -6,5 +6,5 @@ source constraints/fossano_onu_func.sdc
 
 foreach pin [get_pins u_us_bqm.g_bank*.u_bank.u_macro/clk] {
   set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
-  set_annotated_delay -net -from $driver -to $pin 100
+  set_assigned_delay -net -from $driver -to $pin 100
 }

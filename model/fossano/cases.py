@@ -358,7 +358,8 @@ class Run:
             self.line.time_base += jump
             self.base_history.append((self.now, self.line.time_base))
         timestamp = self.quantum()
-        body = frames.mpcpdu(destination, self._source(), opcode, timestamp + skew, fields) + [0] * padding
+        body = frames.mpcpdu(destination, self._source(), opcode, timestamp + skew, fields)
+        body = body[:len(body) + padding] if padding < 0 else body + [0] * padding
         if padding and frames.parse_mpcpdu(frames.with_fcs(body)) is not None:
             raise CaseError("a GATE of %d octets is taken" % (len(body) + 4))
         sent = self.send(llid, body, KIND_MPCP)
@@ -368,9 +369,9 @@ class Run:
     def gate(self, grants, discovery=False, jump=0, own=False, outcomes=None, sync_time=None, padding=0,
              skew=0):
         """grants: list of (start, length, force_report). padding adds zero octets
-        before the FCS, and skew is added to the timestamp of a GATE that the
-        block must discard. Returns the timestamp and the cycle by which the
-        grants are listed."""
+        before the FCS, or with a negative value leaves that many pad octets out, and
+        skew is added to the timestamp of a GATE that the block must discard. Returns
+        the timestamp and the cycle by which the grants are listed."""
         if discovery:
             llid = frames.BROADCAST_LLID
             sync_time = self.sync_length if sync_time is None else sync_time

@@ -255,20 +255,21 @@ def registration(folder):
     run.read(STATUS, STATUS_REGISTERED | ONU_LLID << 16, STATUS_REGISTERED | 0xFFFF0000)
     run.read(US_BURSTS_SENT, 4)
 
-    # GATEs of 65 to 68 octets with a right FCS are discarded. The first four would
-    # start a burst, the others would move local time by 100 quanta with a drift alarm.
+    # GATEs of 63 and of 65 to 68 octets with a right FCS are discarded. The first five
+    # would start a burst, the others would move local time by 100 quanta with a drift
+    # alarm. The one of 63 octets lacks its last pad octet and ends on an odd octet.
     run.read(MPCP_GATES, run.gates_taken)
     run.read(MPCP_DRIFT_ALARMS, 0)
     run.read(MPCP_GRANTS_LATE, 0)
     run.settle()
     for skew in (0, 100):
-        for padding in range(1, 5):
+        for padding in (-1, 1, 2, 3, 4):
             start = run.quantum() + 120
             run.gate([(start, run.report_grant_length(), True)], padding=padding, skew=skew)
             run.wait_quantum(start + 60)
     run.wait(MPCP_LATENCY)
     run.settle()
-    run.read(MPCP_DISCARDED, 12)
+    run.read(MPCP_DISCARDED, 14)
     run.read(MPCP_GATES, run.gates_taken)
     run.read(MPCP_DRIFT_ALARMS, 0)
     run.read(MPCP_GRANTS_LATE, 0)

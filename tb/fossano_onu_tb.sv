@@ -42,6 +42,18 @@ module fossano_onu_tb;
   // and the ready flop add two edges. It stays low from a core reset until uni_us_valid.
   localparam int US_READY_IDLE_EDGES = 66;
 
+  // uni_us_ready rises one cycle after uni_us_valid returns, or five cycles after it when the
+  // queue manager's region sleeps. A return is timed once the bench has held uni_us_valid low
+  // for US_RETURN_LOW_EDGES, clear of the idle count's two extra edges. The first word of
+  // each frame carries the rule that the case expects (us_words.hex bits 23:22).
+  localparam int US_RETURN_LOW_EDGES = 70;
+  localparam int US_READY_AWAKE_EDGES = 1;
+  localparam int US_READY_ASLEEP_EDGES = 5;
+  localparam logic [1:0] READY_WITHIN = 2'd0;
+  localparam logic [1:0] READY_AWAKE = 2'd1;
+  localparam logic [1:0] READY_ASLEEP = 2'd2;
+  localparam logic [1:0] READY_FREE = 2'd3;
+
   // Clocks in fs; half periods are multiples of 10 fs and the phases differ modulo 10 fs,
   // so no two clocks ever have an edge at the same instant.
   localparam longint RX_PERIOD_FS = 3103040;
@@ -943,9 +955,20 @@ module fossano_onu_tb;
   longint us_block_first_cycle;
   longint us_block_last_cycle;
   int us_idle_edges;
+  logic [1:0] us_offer_rule;
+  int us_low_edges;
+  int us_return_edges;
+  logic [1:0] us_return_rule;
+  int us_return_word;
+  int us_returns_timed[4];
 
   initial begin
     us_idle_edges = US_READY_IDLE_EDGES;
+    us_offer_rule = READY_WITHIN;
+    us_low_edges = 0;
+    us_return_edges = -1;
+    us_return_rule = READY_WITHIN;
+    us_returns_timed = '{default: 0};
     uni_us_valid = 1'b0;
     uni_us_data = '0;
     uni_us_first = 1'b0;
@@ -1002,8 +1025,59 @@ module fossano_onu_tb;
       uni_us_last <= us_words[us_next][17];
       uni_us_odd <= us_words[us_next][18];
       uni_us_queue <= us_words[us_next][21:19];
+      us_offer_rule <= us_words[us_next][23:22];
     end else begin
       uni_us_valid <= 1'b0;
+    end
+  end
+
+  // Ready after a return of uni_us_valid
+  function automatic void check_us_return(int edges);
+    string expected;
+    bit wrong;
+
+    case (us_return_rule)
+      READY_AWAKE: begin
+        wrong = edges != US_READY_AWAKE_EDGES;
+        expected = "1 cycle, the queue manager being awake";
+      end
+      READY_ASLEEP: begin
+        wrong = edges != US_READY_ASLEEP_EDGES;
+        expected = "5 cycles, the queue manager being asleep";
+      end
+      default: begin
+        wrong = edges < US_READY_AWAKE_EDGES || edges > US_READY_ASLEEP_EDGES;
+        expected = "1 to 5 cycles";
+      end
+    endcase
+    if (wrong) begin
+      fail($sformatf("uni_us_ready rises %s after uni_us_valid returns with word %0d, expected %s",
+                     edges > US_READY_ASLEEP_EDGES ? "more than 5 cycles"
+                       : $sformatf("%0d %s", edges, choose(edges == 1, "cycle", "cycles")),
+                     us_return_word, expected));
+    end
+    us_returns_timed[us_return_rule]++;
+  endfunction
+
+  always @(posedge clk_core) begin
+    if (rst_core_n !== 1'b1) begin
+      us_low_edges = 0;
+      us_return_edges = -1;
+    end else if (us_return_edges >= 0) begin
+      us_return_edges++;
+      if (uni_us_ready === 1'b1 || us_return_edges > US_READY_ASLEEP_EDGES) begin
+        check_us_return(us_return_edges);
+        us_return_edges = -1;
+      end
+    end else if (uni_us_valid === 1'b1) begin
+      if (us_low_edges >= US_RETURN_LOW_EDGES && us_offer_rule != READY_FREE && setup_done) begin
+        us_return_edges = 0;
+        us_return_rule = us_offer_rule;
+        us_return_word = us_next;
+      end
+      us_low_edges = 0;
+    end else begin
+      us_low_edges++;
     end
   end
 
@@ -1795,6 +1869,8 @@ module fossano_onu_tb;
                    ds_frames_seen, ds_latency_fec_count, ds_latency_bypass_count));
     note($sformatf("Upstream: %0d words accepted, %0d bursts, %0d frames checked", us_accepted,
              bursts_checked, us_frames_seen));
+    note($sformatf("Upstream ready: %0d returns timed awake, %0d asleep, %0d either", us_returns_timed[READY_AWAKE],
+                   us_returns_timed[READY_ASLEEP], us_returns_timed[READY_WITHIN]));
     if (take_checker_bound) begin
       note($sformatf("Queue manager: %0d cycles of rd_start checked, %0d of them on a queue's last frame",
                      queue_take_cycles, last_frame_takes));

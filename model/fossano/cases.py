@@ -37,6 +37,17 @@ OUTCOME_EITHER = 3
 OUTCOME_RESET = 4
 OUTCOME_CORRECTED = 5
 
+# Rise of uni_us_ready when uni_us_valid returns after 64 idle cycles, bits 23:22 of a
+# frame's first word: within one to five cycles, after one cycle (queue manager awake),
+# after five cycles (asleep), or not judged (a reset or a nearly full buffer)
+READY_WITHIN = 0
+READY_AWAKE = 1
+READY_ASLEEP = 2
+READY_FREE = 3
+READY_SHIFT = 22
+
+RX_PER_QUANTUM = 165 / 32
+
 # Quanta from the load block of a GATE to its commit, at most, with FEC on
 COMMIT_QUANTA = 24
 
@@ -70,10 +81,16 @@ class Offer:
         self.dropped = dropped
         self.done = None
         self.begun = None
+        self.first_line = None
+        self.taken_by = None
 
     @property
     def pages(self):
         return -(-len(self.body) // PAGE_OCTETS)
+
+    @property
+    def latest_done(self):
+        return self.done + 0.1 * (self.done - self.begun) + INGRESS_MARGIN
 
 
 class Grant:
@@ -103,6 +120,7 @@ class Run:
         self.line = downstream.DownstreamLine(self.rng)
         self.events = []
         self.register_free = RESET_RELEASE
+        self.event_spans = []
         self.offers = []
         self.us_lines = []
         self.ds = []
@@ -149,7 +167,9 @@ class Run:
     def _event(self, operation, address, data=0, mask=0, at=None, cycles=ACCESS_CYCLES):
         at = self.now if at is None else at
         self.events.append((at, operation, address, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
-        self.register_free = max(at, self.register_free) + cycles
+        begin = max(at, self.register_free)
+        self.register_free = begin + cycles
+        self.event_spans.append((begin, self.register_free, operation, address))
         return self.register_free
 
     def write(self, address, data, at=None):
@@ -467,6 +487,7 @@ class Run:
         payload += [self.rng.getrandbits(8) for _ in range(length - 14 - 2)]
         body = frames.ethernet(OLT_ADDRESS, source, 0x88B5, payload)
         offer = Offer(len(self.offers), queue, body, earliest, dropped)
+        offer.first_line = len(self.us_lines)
         words, odd = hexfiles.uni_words(body)
         for number, word in enumerate(words):
             value = word | (queue << 19)
@@ -541,6 +562,7 @@ class Run:
         last = max(last, self.register_free + 100)
         self.wait_until(last)
         self.line.idle(8)
+        self._ready_rules()
         self._write(folder)
 
     def _burst_cycles(self, grant):
@@ -621,6 +643,9 @@ class Run:
                 continue
             ack = acks[0] if acks and acks[0][0] < grant.start_cycle else None
             taken = self._select(grant, queues, ack, oam_ready)
+            for frame in taken:
+                if frame.kind == US_DATA:
+                    frame.reference.taken_by = grant
             if grant.cut is not None:
                 self._restore(grant, taken, queues)
                 continue
@@ -637,6 +662,69 @@ class Run:
                 acks.pop(0)
             if any(frame.kind == US_OAM for frame in taken):
                 oam_ready = None
+
+    def _ready_rules(self):
+        """Marks each frame's first word with the rise of uni_us_ready that the block must
+        show if uni_us_valid returns with it after more than 64 idle cycles."""
+        idle = BQM_SLEEP_CORE_CYCLES * RX_PER_CORE
+        lag = MPCP_LATENCY
+        margin = 30
+        resets = [span for span in self.event_spans if span[2] in (OP_RESET, OP_BURST_RESET)]
+        settings = [span for span in self.event_spans if span[2] == OP_WRITE
+                    and (span[3] in (CTRL, REPORT_CTRL) or THRESHOLD <= span[3] < THRESHOLD + 32)]
+        soon = 64 * RX_PER_QUANTUM
+
+        def grant_end(grant):
+            return grant.start_cycle + grant.length * RX_PER_QUANTUM
+
+        def cleared(offer):
+            for reset in self.core_resets:
+                if reset >= offer.begun and (offer.taken_by is None or offer.taken_by.start_cycle > reset):
+                    return reset
+            return None
+
+        def queued(offer, low, high):
+            """The frame surely waits in its queue from low to high."""
+            if offer.dropped or offer.latest_done > low:
+                return False
+            reset = cleared(offer)
+            if reset is not None and reset <= high + margin:
+                return False
+            return offer.taken_by is None or offer.taken_by.start_cycle > high
+
+        def gone(offer, low):
+            """The frame and its pages have surely left the buffer by low."""
+            if offer.dropped:
+                return offer.latest_done < low
+            reset = cleared(offer)
+            if reset is not None and reset < low:
+                return True
+            return offer.taken_by is not None and grant_end(offer.taken_by) + lag + 2 * margin < low
+
+        def overlaps(spans, low, high):
+            return any(begin <= high and end >= low for begin, end, *_ in spans)
+
+        for index, offer in enumerate(self.offers):
+            earlier = self.offers[:index]
+            time = offer.earliest
+            rule = READY_WITHIN
+            held = sum(other.pages for other in earlier if not gone(other, time - margin))
+            if overlaps(resets, time - 10 * margin, time + 3 * margin) or held + 4 > PAGES:
+                rule = READY_FREE
+            elif any(queued(other, time - margin, time + margin) for other in earlier) or any(
+                    grant.outcome == OUTCOME_BURST and not grant.discovery
+                    and grant.start_cycle - soon + lag + margin < time < grant_end(grant) - margin
+                    for grant in self.grants):
+                rule = READY_AWAKE
+            else:
+                low = time - margin
+                idle_from = (earlier[-1].latest_done if earlier else RESET_RELEASE) + idle
+                windows = [(grant.start_cycle - soon - 2 * margin, grant_end(grant) + lag + 2 * margin)
+                           for grant in self.grants]
+                if (low > idle_from and all(gone(other, low) for other in earlier)
+                        and not overlaps(windows, low, time) and not overlaps(settings, low - 10 * margin, time)):
+                    rule = READY_ASLEEP
+            self.us_lines[offer.first_line] |= rule << READY_SHIFT
 
     def _mpcp_body(self, grant, opcode, fields, padded=frames.MPCP_BODY_OCTETS):
         source = grant.snapshot["mac_base"] & ~7

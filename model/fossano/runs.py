@@ -805,13 +805,18 @@ def bursts(folder):
     run.read(US_BURSTS_SENT, 2)
     run.read(STATUS, STATUS_REGISTERED, STATUS_REGISTERED)
 
-    # One burst of 256 frames
+    # One burst of 256 frames. The grant keeps the queue manager awake for its whole length,
+    # so a frame offered long after the burst, 4,000 quanta into the grant, finds uni_us_ready
+    # one cycle after uni_us_valid. The odd length above 4,096 sets bit 12 of the grant's
+    # count.
     run.read(US_FRAMES_SENT, 0)
     for number in range(256):
         run.offer(number % 8, 60)
     run.ingress_done()
-    start = run.grant(10000, True)
-    run.wait_quantum(start + 10000)
+    start = run.grant(6001, True)
+    run.wait_quantum(start + 4000)
+    run.offer(2, 100)
+    run.wait_quantum(start + 6001)
     run.settle()
     run.read(US_FRAMES_SENT, 256)
 

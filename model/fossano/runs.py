@@ -560,6 +560,39 @@ def resets(folder):
     run.wait_quantum(start + length)
     start = run.grant(length, True)
     run.wait_quantum(start + length)
+
+    # rst_tx_n in the last codeword of a burst of the heads of queues 7, 6, 5 and 2, with a
+    # longer frame left behind each, and again early in the burst of the next grant. The
+    # grant after that has no room for the queue 7 head, so its REPORT of four sets counts
+    # the restored frames of queue 7 and those behind queue 6 and after; a fourth grant
+    # takes them all.
+    run.write(REPORT_CTRL, 3)
+    for queue in range(8):
+        for which, threshold in enumerate((300, 700, 1100)):
+            run.write(THRESHOLD + 4 * queue + which, threshold + 20 * queue)
+    run.settle()
+    heads = ((7, 600), (6, 100), (5, 150), (2, 120))
+    behind = ((7, 1500), (6, 1400), (5, 1300), (2, 1200))
+    for (queue, length), (_, longer) in zip(heads, behind):
+        run.offer(queue, length)
+        run.offer(queue, longer)
+    run.ingress_done()
+    lengths = [length for _, length in heads]
+    length = run.report_grant_length(lengths)
+    report = max(frames.MPCP_BODY_OCTETS, 21 + 17 * run.report_sets)
+    bits = 66 * upstream.burst_blocks_10g([n + 4 for n in lengths + [report]], run.sync_length)
+    start = run.grant(length, True)
+    run.reset_in_burst(start, bits // 32 - 40, 5)
+    run.wait_quantum(start + length)
+    short = run.report_grant_length([100])
+    for cut in (20, None):
+        start = run.grant(short, True)
+        if cut is not None:
+            run.reset_in_burst(start, cut, 5)
+        run.wait_quantum(start + short)
+    full = run.report_grant_length(lengths + [longer for _, longer in behind])
+    start = run.grant(full, True)
+    run.wait_quantum(start + full)
     run.finish(folder)
 
 

@@ -885,6 +885,17 @@ def bursts(folder):
             run.settle()
             start, length = _report_only(run)
             run.wait_burst_end(start, length)
+
+    # Well over 512 pages have passed through the buffer. Frames of 16 pages now fill 496 of
+    # them, none may be dropped, and one grant takes them all.
+    lengths = [1000 + number for number in range(31)]
+    for number, length in enumerate(lengths):
+        run.offer(number % 8, length)
+    run.ingress_done()
+    run.read(US_INGRESS_DROPS, 0)
+    length = run.report_grant_length(lengths)
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
     run.finish(folder)
 
 

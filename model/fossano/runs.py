@@ -255,20 +255,21 @@ def registration(folder):
     run.read(STATUS, STATUS_REGISTERED | ONU_LLID << 16, STATUS_REGISTERED | 0xFFFF0000)
     run.read(US_BURSTS_SENT, 4)
 
-    # GATEs of 65 to 68 octets with a right FCS are discarded. The first four would
-    # start a burst, the others would move local time by 100 quanta with a drift alarm.
+    # GATEs of 63 and of 65 to 68 octets with a right FCS are discarded. The first five
+    # would start a burst, the others would move local time by 100 quanta with a drift
+    # alarm. The one of 63 octets lacks its last pad octet and ends on an odd octet.
     run.read(MPCP_GATES, run.gates_taken)
     run.read(MPCP_DRIFT_ALARMS, 0)
     run.read(MPCP_GRANTS_LATE, 0)
     run.settle()
     for skew in (0, 100):
-        for padding in range(1, 5):
+        for padding in (-1, 1, 2, 3, 4):
             start = run.quantum() + 120
             run.gate([(start, run.report_grant_length(), True)], padding=padding, skew=skew)
             run.wait_quantum(start + 60)
     run.wait(MPCP_LATENCY)
     run.settle()
-    run.read(MPCP_DISCARDED, 12)
+    run.read(MPCP_DISCARDED, 14)
     run.read(MPCP_GATES, run.gates_taken)
     run.read(MPCP_DRIFT_ALARMS, 0)
     run.read(MPCP_GRANTS_LATE, 0)
@@ -559,6 +560,39 @@ def resets(folder):
     run.wait_quantum(start + length)
     start = run.grant(length, True)
     run.wait_quantum(start + length)
+
+    # rst_tx_n in the last codeword of a burst of the heads of queues 7, 6, 5 and 2, with a
+    # longer frame left behind each, and again early in the burst of the next grant. The
+    # grant after that has no room for the queue 7 head, so its REPORT of four sets counts
+    # the restored frames of queue 7 and those behind queue 6 and after; a fourth grant
+    # takes them all.
+    run.write(REPORT_CTRL, 3)
+    for queue in range(8):
+        for which, threshold in enumerate((300, 700, 1100)):
+            run.write(THRESHOLD + 4 * queue + which, threshold + 20 * queue)
+    run.settle()
+    heads = ((7, 600), (6, 100), (5, 150), (2, 120))
+    behind = ((7, 1500), (6, 1400), (5, 1300), (2, 1200))
+    for (queue, length), (_, longer) in zip(heads, behind):
+        run.offer(queue, length)
+        run.offer(queue, longer)
+    run.ingress_done()
+    lengths = [length for _, length in heads]
+    length = run.report_grant_length(lengths)
+    report = max(frames.MPCP_BODY_OCTETS, 21 + 17 * run.report_sets)
+    bits = 66 * upstream.burst_blocks_10g([n + 4 for n in lengths + [report]], run.sync_length)
+    start = run.grant(length, True)
+    run.reset_in_burst(start, bits // 32 - 40, 5)
+    run.wait_quantum(start + length)
+    short = run.report_grant_length([100])
+    for cut in (20, None):
+        start = run.grant(short, True)
+        if cut is not None:
+            run.reset_in_burst(start, cut, 5)
+        run.wait_quantum(start + short)
+    full = run.report_grant_length(lengths + [longer for _, longer in behind])
+    start = run.grant(full, True)
+    run.wait_quantum(start + full)
     run.finish(folder)
 
 
@@ -804,13 +838,18 @@ def bursts(folder):
     run.read(US_BURSTS_SENT, 2)
     run.read(STATUS, STATUS_REGISTERED, STATUS_REGISTERED)
 
-    # One burst of 256 frames
+    # One burst of 256 frames. The grant keeps the queue manager awake for its whole length,
+    # so a frame offered long after the burst, 4,000 quanta into the grant, finds uni_us_ready
+    # one cycle after uni_us_valid. The odd length above 4,096 sets bit 12 of the grant's
+    # count.
     run.read(US_FRAMES_SENT, 0)
     for number in range(256):
         run.offer(number % 8, 60)
     run.ingress_done()
-    start = run.grant(10000, True)
-    run.wait_quantum(start + 10000)
+    start = run.grant(6001, True)
+    run.wait_quantum(start + 4000)
+    run.offer(2, 100)
+    run.wait_quantum(start + 6001)
     run.settle()
     run.read(US_FRAMES_SENT, 256)
 
@@ -846,6 +885,17 @@ def bursts(folder):
             run.settle()
             start, length = _report_only(run)
             run.wait_burst_end(start, length)
+
+    # Well over 512 pages have passed through the buffer. Frames of 16 pages now fill 496 of
+    # them, none may be dropped, and one grant takes them all.
+    lengths = [1000 + number for number in range(31)]
+    for number, length in enumerate(lengths):
+        run.offer(number % 8, length)
+    run.ingress_done()
+    run.read(US_INGRESS_DROPS, 0)
+    length = run.report_grant_length(lengths)
+    start = run.grant(length, True)
+    run.wait_burst_end(start, length)
     run.finish(folder)
 
 

@@ -243,7 +243,7 @@ check-scan: $(BUILD)/3_place.odb
 prove-mutants:
 	$(PYTHON) scripts/prove_mutants.py --build $(BUILD)/checks/mutants
 
-# The framer never takes from an empty queue, the assumption of survivor 96's proof. The
+# The framer reads only a valid head of a queue with a frame, the assumption of survivor 96's proof. The
 # target fails unless the guard is proved, every control fails and every reach check is hit.
 prove-take-guard:
 	$(PYTHON) scripts/prove_take_guard.py --build $(BUILD)/checks/take_guard

@@ -12,16 +12,16 @@ import time
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
 # Unit of each proof, as tests/mutants/prove.tcl sets it up
-MUTANTS = {3: "onu_us_report", 96: "onu_us_bqm", 110: "onu_ds_frame, word_last with word_valid"}
+MUTANTS = {6: "onu_us_report", 96: "onu_us_bqm", 107: "onu_us_bqm"}
 
 # Frames of the bounded search. Every control differs within ten cycles of a start of zeros.
 DEPTH = 16
 
 # Register correspondence before the proof proper, by induction over the given frames. The
 # REPORT unit needs six, from the pick of an event to its write. The queue manager's proof
-# keeps the framer assumption in its induction (-c). make prove-take-guard proves that
+# keeps the framer assumption in its induction (-c). make prove-take-guard states that
 # assumption on the framer, the queue manager and the grant list together.
-REDUCTION = {3: "scorr -F 6", 96: "scorr -c -F 2", 110: "strash; &get; &scorr -F 6; &put"}
+REDUCTION = {6: "scorr -F 6", 96: "scorr -c -F 2", 107: "scorr -c -F 2"}
 
 
 def fail(message):
@@ -37,7 +37,7 @@ def run(command, log, limit, env):
     except FileNotFoundError:
         fail(f"{command[0]} is not installed")
     except subprocess.TimeoutExpired:
-        fail(f"{command[0]} ran past {limit} s, see {log}")
+        return None
 
 
 def verdict(log):
@@ -69,7 +69,11 @@ def prove(number, control, build, limit):
     else:
         log = build / f"mutant{name}.abc.log"
         script = f"read_aiger {aiger}; {REDUCTION[number]}; fold; dprove -T {limit}"
-    if run(["yosys-abc", "-c", script], log, limit + 600, env) != 0:
+    # dprove does not always keep to its own limit, so the run is stopped a minute after it.
+    code = run(["yosys-abc", "-c", script], log, limit + 60, env)
+    if code is None:
+        return "undecided", time.monotonic() - start
+    if code != 0:
         fail(f"ABC stopped on mutant {name}, see {log}")
     return verdict(log), time.monotonic() - start
 

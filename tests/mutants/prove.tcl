@@ -33,15 +33,15 @@ proc write_port {memory address data} {
 }
 
 switch $mutant {
-  3 { set unit onu_us_report }
+  6 { set unit onu_us_report }
   96 { set unit onu_us_bqm }
-  110 { set unit frame_view }
+  107 { set unit onu_us_bqm }
   default { error "no proof is set up for mutant $mutant" }
 }
 
 # Unit as the mutant check reads it, with the views of its proof
 yosys read_verilog -sv -lib tests/mutants/macros.v
-set views [dict get {3 report_view.sv 96 queue_views.sv 110 frame_view.sv} $mutant]
+set views [dict get {6 report_view.sv 96 queue_views.sv 107 refresh_views.sv} $mutant]
 yosys read_slang --top $unit --single-unit {*}$::env(RTL_FILES) tests/mutants/$views
 yosys chformal -assert -remove
 yosys chformal -lower
@@ -64,24 +64,25 @@ yosys cd mutant
 
 # Mutation
 switch $mutant {
-  3 {
-    # rtl/onu_us_report.sv:154, output Q of event_q's flop, bit 2 inverted
+  6 {
+    # rtl/onu_us_report.sv:169, output Q of event_q's flop, bit 2 inverted
     set cell [only "event_q flop" {w:event_q %ci1 t:$dff %i}]
     yosys mutate -mode [expr {$control ? "const0" : "inv"}] -module mutant -cell $cell -port Q -portbit 2
   }
   96 {
-    # rtl/onu_us_bqm.sv:401, the commit term of queue 1 stuck at 1 where it enables the
+    # rtl/onu_us_bqm.sv:450, the commit term of queue 1 stuck at 1 where it enables the
     # write of commit_first into head_next_q
     set port [write_port head_next_q 1 commit_first]
     set gate [only "enable term" "c:$port %ci1:+\[EN\] %ci1:+\[Y\] %ci1:+\[S\] %ci1:+\[Y\] %ci1:+\[A\] %ci1:+\[Y\] t:\$and %i"]
     only "commit term" "c:$gate %ci1:+\[A\] %ci1:+\[Y\] t:\$logic_and %i w:commit %co1 %i"
     yosys mutate -mode [expr {$control ? "const0" : "const1"}] -module mutant -cell $gate -port A -portbit 0
   }
-  110 {
-    # rtl/onu_ds_frame.sv:301, enable of the write of queue_last slot 5 stuck at 1
-    set slot [expr {$control ? 0 : 5}]
-    set port [write_port u_frame.queue_last $slot u_frame.next_last]
-    yosys mutate -mode [expr {$control ? "const0" : "const1"}] -module mutant -cell $port -port EN -portbit 0
+  107 {
+    # rtl/onu_us_bqm.sv:505, the restore term of the queue being refreshed stuck at 1
+    # where it marks the head read stale
+    set select [only "restore select" {w:restore_queues %co1 t:$bmux %i}]
+    set gate [only "stale term" "c:$select %co1:+\[Y\] %co1:+\[B\] t:\$logic_and %i"]
+    yosys mutate -mode [expr {$control ? "const0" : "const1"}] -module mutant -cell $gate -port B -portbit 0
   }
 }
 
@@ -94,7 +95,7 @@ yosys cd
 # from a free input, so the proof covers every pattern of the gate.
 yosys memory_map
 yosys opt_clean
-if {$mutant == 96} {
+if {$mutant in {96 107}} {
   foreach module {gold mutant} {
     yosys cd $module
     yosys add -input clock_run 1

@@ -1,28 +1,30 @@
 // Assumption and views for the proof of the head_next_q mutant of the queue manager
 
-// The framer starts a read only on a queue that holds a frame. make prove-take-guard
-// proves it on the framer, the queue manager and the grant list together, and the bench
-// checks the same condition with tb/queue_take_check.sv in every case of make
-// check-queue-takes.
+// The framer starts a read only on a queue whose head is valid, so neither an empty queue
+// nor a head that a restore put back before its refresh. make prove-take-guard proves both
+// on the framer, the queue manager and the grant list together, and the bench checks the
+// first with tb/queue_take_check.sv in every case of make check-queue-takes.
 module take_guard (
   input logic       rd_start,
   input logic [2:0] rd_queue,
-  input logic [7:0] queue_empty
+  input logic [7:0] queue_empty,
+  input logic       head_ok [8]
 );
 
-  always_comb assume (!(rd_start && queue_empty[rd_queue]));
+  always_comb assume (!(rd_start && (queue_empty[rd_queue] || !head_ok[rd_queue])));
 
 endmodule
 
-// Next frame of queue 1, which only counts while two frames or more are queued
+// Next frame of queue 1, which counts only while it is known. A restore can leave two
+// frames or more queued with the next frame still to be read back.
 module head_next_view (
-  input logic [9:0] count,
+  input logic       next_ok,
   input logic [8:0] head_next
 );
 
   (* keep *) logic [8:0] head_next_seen;
 
-  assign head_next_seen = (count >= 10'd2) ? head_next : '0;
+  assign head_next_seen = next_ok ? head_next : '0;
 
 endmodule
 
@@ -63,11 +65,12 @@ endmodule
 bind onu_us_bqm take_guard u_take_guard (
   .rd_start   (rd_start),
   .rd_queue   (rd_queue),
-  .queue_empty(queue_empty)
+  .queue_empty(queue_empty),
+  .head_ok    (head_ok_q)
 );
 
 bind onu_us_bqm head_next_view u_head_next_view (
-  .count    (count_q[1]),
+  .next_ok  (head_next_ok_q[1]),
   .head_next(head_next_q[1])
 );
 

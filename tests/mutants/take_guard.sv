@@ -26,6 +26,7 @@ module take_guard_model
   logic [2:0]           rd_queue;
   logic                 rd_next;
   logic                 rd_abort;
+  logic                 rd_commit;
   logic                 rd_valid;
   logic [63:0]          rd_data;
   logic [QUEUES*QUEUE_SETS*REPORT_WIDTH-1:0] report_values;
@@ -52,15 +53,24 @@ module take_guard_model
     .grant_soon        (grant_soon)
   );
 
-  // Gate enables as in onu_clk_rst
-  // cross_force stands for the crossing reset and the forced-open window, framer_wake for
-  // mpcp_tx_pending and the register wake, and queue_wake for every term of the queue
-  // manager's gate. The gate passes an edge when its enable flop was set at the edge
-  // before.
-  logic framer_enable_q;
-  logic queue_enable_q;
+  // Gate enables and flush as in onu_clk_rst
+  // cross_force stands for the crossing reset, framer_wake for mpcp_tx_pending and the
+  // register wake, and queue_wake for every term of the queue manager's gate. The flush
+  // lasts as long as its source and eight cycles more, which the restore after rd_abort
+  // relies on. The gate passes an edge when its enable flop was set at the edge before.
+  logic       framer_enable_q;
+  logic       queue_enable_q;
+  logic       tx_source;
+  logic [3:0] tx_window_q;
 
-  assign tx_force = core_rst || cross_force;
+  assign tx_source = core_rst || cross_force;
+  assign tx_force = tx_source || (tx_window_q != 4'd0);
+
+  always_ff @(posedge clk_core)
+    if (tx_source)
+      tx_window_q <= 4'd8;
+    else if (tx_window_q != 4'd0)
+      tx_window_q <= tx_window_q - 4'd1;
 
   always_ff @(posedge clk_core) begin
     framer_enable_q <= grant_soon || framer_busy || framer_wake || tx_force;
@@ -80,6 +90,7 @@ module take_guard_model
     .rd_queue      (rd_queue),
     .rd_next       (rd_next),
     .rd_abort      (rd_abort),
+    .rd_commit     (rd_commit),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
     .report_values (report_values),
@@ -118,6 +129,7 @@ module take_guard_model
     .rd_queue      (rd_queue),
     .rd_next       (rd_next),
     .rd_abort      (rd_abort),
+    .rd_commit     (rd_commit),
     .rd_valid      (rd_valid),
     .rd_data       (rd_data),
     .report_values (report_values),
@@ -151,6 +163,11 @@ module take_guard_model
     always_comb assume (!(started_q && (u_queue.count_q[q] == 10'd1023)));
   end
 
+  // No data frame fits a grant of length zero. The fit compares are cut, and onu_us_fit
+  // never needs less than 12 quanta for a frame, so the first take comes from a grant that
+  // keeps grant_soon high through burst_left.
+  always_comb assume (!(started_q && (u_framer.grant_length_q == 16'd0) && (u_framer.fits_first[7:0] != '0)));
+
   // Guard
   logic [QUEUES-1:0] queue_empty;
 
@@ -169,7 +186,7 @@ module take_guard_model
     always_comb assert (!(started_q && rd_start && (u_framer.select_q == 4'd4)
                           && (u_queue.count_q[rd_queue] == 10'd1)));
   end else begin : g_guard
-    always_comb assert (!(started_q && rd_start && queue_empty[rd_queue]));
+    always_comb assert (!(started_q && rd_start && (queue_empty[rd_queue] || !u_queue.head_ok_q[rd_queue])));
   end
 
 endmodule

@@ -50,7 +50,7 @@ set cuts {
   u_queue.commit_valid u_queue.commit_queue
   u_queue.desc_rsp_valid u_queue.desc_rsp_data u_queue.desc_req_page
   u_queue.walk_req u_queue.freelist_rd_req u_queue.freelist_wr_req u_queue.ing_desc_req
-  u_queue.fetch_req_q u_queue.abort_q
+  u_queue.fetch_req_q
   u_framer.eval_fits u_framer.scan_fits_room u_framer.eval_step_q
   u_framer.high_above_q u_framer.high_equal_q u_framer.low_enough_q
   u_framer.stamp_valid u_framer.quiet u_framer.oam_done

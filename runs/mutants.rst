@@ -389,3 +389,73 @@ What stays open
 ~~~~~~~~~~~~~~~
 
 The frame count assumption is not checked. Closing it needs the page accounting of the ingress, the free list and the reader, which the model cuts. Without it, a queue of 1023 frames and one more commit would read as empty with a valid head. pdr on the model without the grant list and without the assumption reached frame 18 in 431 s and was stopped, far short of the 1024 commits such a case needs. The gate model takes onu_clk_rst's word that the gate passes an edge when its enable flop was set on the edge before, and it covers functional mode only, with scan_en and test_mode low. ``make ci`` does not run the target, as it does not run prove-mutants. The proof of survivor 96 on its unit is unchanged and still states the guard as an assumption, which this proof now backs. ``make prove-mutants`` on this branch still gives the expected results, with survivor 96 equal in 230 s and its control different in 7 s.
+
+Survivors of the draw on the burst-keeping queue manager
+---------------------------------------------------------
+
+Since the queue manager keeps a burst's frames until the burst has left (rd_commit, the restore after rd_abort with its descriptor walk, and the release of page chains), sign-off's draw leaves three survivors, numbered as in that draw:
+
+* 6 (all): rtl/onu_us_report.sv:169, event_q[2] inverted at the flop output. Bit 2 now also marks EVENT_RESTORE.
+* 96 (control): rtl/onu_us_bqm.sv:450, the commit term of queue 1 stuck at 1 where it enables the write of commit_first into head_next_q. head_next_ok_q keeps its own enable.
+* 107 (control): rtl/onu_us_bqm.sv:505, restore_queues[refresh_queue_q] stuck at 1, so every restore during a head refresh marks the read stale and the head is read again.
+
+``make prove-mutants`` now sets up these three. The proof of the earlier draw's survivor 110 on onu_ds_frame is no longer part of the target, since that mutant is not drawn. Results on this commit, one ABC process each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Survivor
+     - Unit and assumptions
+     - Result
+     - Control
+     - Control result
+   * - 6
+     - onu_us_report, view of event_q in phase C
+     - equal, 54 s
+     - event_q[2] stuck at 0
+     - different, 0 s
+   * - 96
+     - onu_us_bqm with its REPORT unit, macros cut out, framer starts a read only on a valid head
+     - undecided, stopped at 1,260 s
+     - the same term stuck at 0
+     - different, 25 s
+   * - 107
+     - onu_us_bqm with its REPORT unit, macros cut out, framer takes only from a queue with a frame
+     - not decided, see below
+     - the same term stuck at 0
+     - not run
+
+Survivor 96. The earlier assumption, no take from an empty queue, is no longer enough. A restore can raise the count of queue 1 from one frame to several while head_next_q still holds what the mutant wrote, until the refresh reads the next frame back. A take in that window would copy it into head_first_q. The framer never takes a head that is not valid, so the assumption is now that rd_start names a queue with head_ok_q set, and the view shows head_next_q[1] only while head_next_ok_q[1] is set, which is where it is read. scorr ran 6 frames without a failing output, and dprove was still open when stopped.
+
+Survivor 107. By reading, the mutant only delays a refresh: the head is read again, and head_ok_q, head_length_q and refresh_q of that queue follow four cycles or more later, after any lower queue whose refresh the same restore asked for. The queue manager's outputs then differ. head_pending stays high longer at once, and head_valid rises later if the delay outlasts abort_q and the walk of that queue. A bounded search on the unit, with narrowed inputs (one-word frames, no rd_next, no freeze), found no difference in 11 cycles after 418 s and was stopped. A difference needs two commits, a take, a burst start, a commit of that burst and a restore, about 25 cycles. Whether the chip can show it depends on the flush length (tx_force lasts at least nine cycles) and on how soon a burst can leave after its last take, which the unit leaves free. It is neither proved equal nor shown different.
+
+Take guard on the current framer and queue manager
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+tests/mutants/take_guard.sv now connects rd_commit from the framer's transmit FIFO, and abort_q is no longer cut, because it starts the restore. On the model otherwise unchanged, a bounded search found the guard false in 8 steps. A grant list entry started by a timestamp correction matches without a fresh difference, so head_near_kept is stale. With a grant of length zero burst_left is 0, grant_soon falls in the cycle after the match, and the framer's gate closes while rd_start is high. The framer then took queue 7 twice. The fit compares are cut in the model, which let a data frame fit a grant of length zero. onu_us_fit never needs less than 12 quanta for a frame, so the model now assumes that no data frame fits a grant of length zero. The flush is modelled as onu_clk_rst makes it, its source and eight cycles more, because the restore two cycles into the flush relies on the framer being held.
+
+The guard now also requires head_ok_q of the queue read, which survivor 96 assumes. Results:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Engine
+     - Result
+   * - guard, before the two changes
+     - yosys-smtbmc, 20 steps
+     - fails at step 8, as above
+   * - guard (empty queue only), with the changes
+     - ABC pdr
+     - undecided, frame 20 after about 560 s, stopped
+   * - guard with head_ok_q, with the changes
+     - ABC pdr
+     - undecided, frame 20 at 1,500 s
+   * - 55 invariants, with the changes
+     - yosys-smtbmc, base case of 12 steps
+     - pass, 18 s
+   * - 55 invariants, before the flush window
+     - yosys-smtbmc, induction over 3 steps
+     - fails on refresh_busy_q implying refresh_q of its queue, from a state with a restore outside a flush
+
+The invariants hold for 12 steps from the start, but the set is not inductive on the new queue manager. It needs facts on the restore, the walk and the stale refresh, and the induction was not repeated with the flush window. The controls late, settle and kept were not run on the new model. kept relied on a grant of length zero, which the new assumption excludes, so it must be replaced, for instance by burst_left left out of grant_soon. So the guard on the current RTL is unproved, and with it the assumption of survivor 96.

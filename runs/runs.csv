@@ -51,3 +51,6 @@ r32,third hold round (trial h32's result on r32's ECO database): SIGNOFF PASS; p
 r33,grt (flow report after repair),-15.3,-157.1,3.0,0,,129108,18435.8,56502,r33.rst
 r33,ECO input (routed SPEF at SS and FF; flow extraction),0.5,0,-7.7,,,,,56502,r33.rst
 r33,whole run from an empty build folder at 91138a1 (stages to global placement at 4f8ac81 with equal inputs): SIGNOFF PASS; project checks pass but the router's 46.4 GB,7.51,0,8.54,0,0,129629,18476.2,56502,r33.rst
+r35,tree stage at 0ebaf49: stopped on EST-0104 in the tap balance; balance target 343.4 ps; 55.67% at the floorplan,,,,,,,18519.4,56502,r37.rst
+r37,grt (flow report after repair) at f7f9285,-41.3,-995.7,6.4,0,,,,56502,r37.rst
+r37,whole run (synthesis to global placement from r36 at 7e370c3 with equal inputs): SIGNOFF FAIL on setup (-6.19 ps at SS; 2 endpoints) and one M2 routing marker; clock skew 96.8 ps at SS,-6.19,-10.3,9.61,0,1,,,56502,r37.rst

@@ -8,45 +8,45 @@ The picture is the final layout of run r33 after its ECO and hold round (runs/r3
 
 ## Status
 
-**Release 1.0 is the commit tagged v1.0.** Its figures come from run r33 (runs/r33.rst): `make signoff RUN=r33` in a fresh clone of commit 91138a1 from an empty build folder, which gave **SIGNOFF PASS** (28 checks in both modes, func and shift) with setup +7.51 ps and hold +8.54 ps at their worst corners. The commits after 91138a1 change only README.md, doc/ and runs/, which no stage of the flow reads; sign-off reads some of the repository's files as well, and its release bars were judged on r33's build with the files of 91138a1. Synthesis, floorplan, power grid and global placement of r33 ran at 4f8ac81, whose inputs to those stages are the same (the build's content stamps did not change); the run was stopped twice in placement and global routing to correct the tap balance, and every later stage ran once at 91138a1 (runs/r33.rst). `signoff run signoff/fossano_onu.toml --release` on r33's build gave **SIGNOFF PASS**, 29 checks (runs/release.rst, runs/r33/release.txt).
+**This commit is not signed off.** Its RTL repairs six defects of the frozen RTL (57a8180): a burst's frames now stay queued until the burst has left the line, so rst_tx_n loses none; the REPORT is assembled fast enough for the 10G line at every SYNC_LENGTH; the REGISTER_ACK takes the same fit test as every other frame; a grant whose start passed before its GATE is discarded and counted, while a start that a correction carries local time across starts three cycles after the commit with the upstream regions clocked; MPCPDUs of any length but 64 octets are discarded; US_FRAMES_SENT adds whole burst counts. The constraints now derate the memories' own setup and hold checks by 10%, and scripts/report_clocks.py counts the 20 macro clock pins in insertion and skew. The bench has a test for each repair (twelve runs, all pass on this RTL), and CI passes on a clean checkout.
 
-Every target of the specification is met on r33 except the memory of `make signoff`: the router peaked at 46.4 GB against 40 GB (signoff/pending, run_time), so `make signoff` ends with exit 1 on scripts/stage_times.py for that miss alone. The three exit criteria are shown by r33: sign-off passes, the clock report from the routed database is within target at SS, TT and FF (runs/r33/clocks_*.txt, doc/clock_trunk.rst), and both fixed latencies and the grant-to-crossing time hold on RTL and on both netlists (doc/latency.rst). The RTL is frozen at commit 57a8180 (see below). CI passes on a clean checkout. signoff/pending lists every open item with its figure and cause.
+The layout of this RTL is run r37 (runs/r37.rst): `make signoff RUN=r37` at commit f7f9285, the last commit that changes a flow input; the commits after it change the bench, the model, the proofs, scripts/check_floorplan.py's reporting, signoff/pending, the documents and the records. r37 gave **SIGNOFF FAIL**: 26 checks pass, setup misses by 6.19 ps at SS on two endpoints in the REPORT assembly, and sign-off's routing check finds one M2 Corner_Spacing marker. The project's clock report on r37 meets insertion (343.3 ps at SS; latest macro clock pin 296.2 ps) but misses skew at SS and TT (96.8 and 83.5 ps against 80), because the flops of the tap that drives 13 bank clock pins took no delay buffer. The repaired netlist starts at 55.67% utilization in the outline fixed at RTL freeze (the die cannot grow under the locked die-area limit), and the router needed more than this machine's 48 GB (a 24 GB swap file was added outside the repository). Every miss stands in signoff/pending with its figure; no ECO has been run on r37 for them.
 
-Function figures come from the frozen RTL with this commit's bench. Layout figures come from r33 (runs/r33/, runs/signoff_r33.csv, the record in runs/signoff.csv), and from r15 where r33 has measured no figure.
+Release 1.0 (the tag v1.0) remains the last signed-off layout: run r33 of commit 91138a1, SIGNOFF PASS, on the RTL before these repairs (runs/r33.rst, runs/release.rst). The table below gives r37's figures where r37 measured them and says so; the other layout figures, and doc/timing_summary.rst and doc/latency.rst, are r33's and describe the unrepaired RTL.
 
 | Target | Required | Measured | Source |
 |---|---|---|---|
-| Whole sign-off run | SIGNOFF PASS | r33: SIGNOFF PASS, 28 of 28; with `--release`, SIGNOFF PASS, 29 of 29 | runs/r33.rst, runs/r33/signoff.txt, runs/signoff_r33.csv |
-| Bench runs (11) | all pass | 11 of 11 | `signoff run --only bench` (CI), this commit's bench |
+| Whole sign-off run | SIGNOFF PASS | r37: SIGNOFF FAIL, 26 passed, slack and routing failed (r33, before the repairs: SIGNOFF PASS) | runs/r37.rst, runs/r37/signoff.txt, runs/signoff_r37.csv |
+| Bench runs (12) | all pass | 12 of 12 | `signoff run --only bench` (CI), this commit's bench |
 | Gate-level runs, synthesized and final netlist | all pass | 22 of 22 (r33; 44 runs of each netlist from four start states) | sign-off gatesim, doc/latency.rst |
 | Line and branch coverage | at least 90% each | 98.0% of lines, 97.6% of branches | `signoff run --only coverage`, runs/coverage.rst |
-| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20; the three survivors proved equal on their units, one under the framer's take guard, which is proved in turn under the assumption that no queue reaches 1023 frames (not checked) | `signoff run --only mutants` (CI), `make prove-mutants`, `make prove-take-guard`, `make check-queue-takes` (CI), runs/mutants.rst |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 18 of 20 (survivors 6, 96 and 107); `make prove-mutants` proves 6 equal on its unit, 96 and 107 are undecided, and `make prove-take-guard` is unproved on the current RTL (signoff/pending, mutant_survivors) | `signoff run --only mutants` (CI), runs/mutants.rst |
 | Throughput, UNI words a cycle into an empty buffer | at least 1.0 | 1.00 | bench run workload |
 | Downstream latency, bypass | constant, at most 12 cycles | 8 for every frame, on RTL and both netlists (r33) | doc/latency.rst, scripts/check_latency.py |
 | Downstream latency, FEC on | constant, at most 300 cycles | 280 for every frame, on RTL and both netlists (r33) | doc/latency.rst, scripts/check_latency.py |
 | Grant match to transmit crossing | at most 6 cycles, equal for every queue | 6 for every burst | bench and scripts/check_latency.py |
 | Four-state reset check | no unknown control output | pass (r33 build) | scripts/check_xprop.py |
-| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r33: +7.51 ps at SS (func), +193.9 ps at TT, +267.2 ps at FF | sign-off slack, doc/timing_summary.rst |
-| Hold WNS, every corner | met | r33: +8.54 ps at FF, both modes (+16.1 at TT, +26.0 at SS) | sign-off slack, doc/timing_summary.rst |
+| Setup WNS, SS 0.63 V 100 C, 5% OCV | met | r37: -6.19 ps at SS (func), 2 endpoints, missed (r33: +7.51 ps) | sign-off slack, runs/r37/signoff.txt |
+| Hold WNS, every corner | met | r37: +9.61 ps at FF, both modes | sign-off slack, runs/signoff_r37.csv |
 | Clock pin slew at TT | at most 60 ps | r33 on sign-off's TT parasitics: flop clock pins at most 20.7 ps, macro clock pins at most 45.2 ps; sign-off clocks passes | sign-off clocks, scripts/report_clocks.py (runs/r33/clocks_TT.txt) |
 | Slew, capacitance, fanout | Liberty and SDC limits | r33: met (sign-off electrical 13 of 13) | sign-off electrical, runs/r33/signoff.txt |
 | DRC (kit deck, rules that stock blocks keep) | none | r33: none in the deck's sample of 118 of 589 windows | sign-off drc, runs/r33/signoff.txt |
 | Routing rules, opens, shorts; LVS | none; pass | r33: 0 router markers after the second held ECO round and after the hold round; sign-off routing and lvs pass | sign-off routing and lvs, runs/r33/eco_route.txt |
 | Antenna | none | 0 on r33 (flow/final.tcl; the kit states no rules, sign-off antenna n/a) | flow/final.tcl |
-| Static IR drop per rail | at most 2% | r33: 1.01% (7.10 mV) on the worse rail | sign-off ir, runs/signoff_r33.csv |
+| Static IR drop per rail | at most 2% | r37: 1.08% | sign-off ir, runs/signoff_r37.csv |
 | Power at TT, workload | (no bar) | r33: 160.2 mW, of which 110.7 mW in the macros | sign-off power, runs/signoff_r33.csv |
-| Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2), 54.08% (r33) | scripts/check_floorplan.py |
+| Die and utilization at the floorplan | 1.6:1, 54% | 300.672 x 187.920 um (56,502 um2, fixed at RTL freeze); 55.67% for the repaired netlist, missed (signoff/pending, floorplan_utilization) | scripts/check_floorplan.py |
 | Utilization, final | (no bar) | 56.0% (r33 sign-off) | runs/signoff_r33.csv |
 | Global-route overflow | none | none (r33, 24.4% of the resources in use) | logs of r33's grt stage |
 | Cells | about 50,000 (estimate), at most 150,000 by the size check | 125,365 synthesized, 129,629 placed (r33) | sign-off size and placement, runs/signoff_r33.csv |
-| Gated share of clk_core flops | at least 70% | 88.0% (15,359 of 17,453, r33) | scripts/report_clocks.py, runs/r33/clocks_TT.txt |
+| Gated share of clk_core flops | at least 70% | 88.8% (r37) | scripts/report_clocks.py, runs/r37/clocks_TT.txt |
 | Regional gate enables | setup met, no exception | r33 on sign-off's parasitics: worst setup slack 327.7 ps at SS (bqm), at least 589.7 ps at FF, no exception | scripts/report_clocks.py, runs/r33/clocks_SS.txt |
 | Gate clock-pin arrivals | within 25 ps | 1.7 ps apart at SS (r33, sign-off parasitics) | scripts/report_clocks.py, runs/r33/clocks_SS.txt |
-| Insertion delay, every clock and corner | at most 350 ps | r33: clk_core at most 339.0 ps at SS (ungated branch; gated regions 327.1 to 336.8 ps), 275.9 at TT, 243.9 at FF; other clocks at most 198.9 ps (clk_tx) | scripts/report_clocks.py, runs/r33/clocks_SS.txt, doc/clock_trunk.rst |
-| Skew, every clock and corner | at most 80 ps | r33 on sign-off's parasitics: clk_core 57.0 / 50.8 / 52.4 ps at SS / TT / FF | scripts/report_clocks.py, runs/r33 |
-| SLVT share | at most 32% | 2.18% (r33, the clock network) | scripts/report_vt.py, runs/r33/vt.txt |
+| Insertion delay, every clock and corner | at most 350 ps | r37, flop and macro clock pins: clk_core 343.3 ps at SS (macro pins at most 296.2 ps), 275.3 at TT, 241.8 at FF | scripts/report_clocks.py, runs/r37/clocks_*.txt |
+| Skew, every clock and corner | at most 80 ps | r37, flop and macro clock pins: clk_core 96.8 / 83.5 / 78.1 ps at SS / TT / FF, missed at SS and TT | scripts/report_clocks.py, runs/r37/clocks_*.txt |
+| SLVT share | at most 32% | 2.22% (r37) | scripts/report_vt.py, runs/r37/vt.txt |
 | Scan shift through every chain | pass | pass: 16 chains, 18,579 flops, 1,407 shift cycles (r33 final database) | scripts/check_scan.py, runs/r33.rst |
-| Run time and memory of `make signoff` | at most 5 h and 40 GB | r33: 207.9 min with sign-off (met); router 46.4 GB (missed, signoff/pending run_time) | runs/r33/stage_times.txt, runs/router_memory.rst |
+| Run time and memory of `make signoff` | at most 5 h and 40 GB | r37: 220.6 min with sign-off (met); the router was killed at 48.9 GB and finished with swap (missed) | runs/r37/stage_times.txt, runs/r37.rst |
 | Views for the top (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF, SDC) | checked | r33, built by `make signoff` from its final database and sign-off's parasitics, each Liberty view in a session of its own corner: LEF pins, supply pins and obstructions pass; the netlist view is the one that LVS passed; Liberty within 31.8 ps of flat port slacks at SS and FF (margin 45 ps) | `make views`, runs/r33/views_comparison.txt, doc/integration.rst |
 
 The cell count is about 2.5 times the estimate. Most of the difference is storage in flops that the function needs (both crossing FIFOs, the two 128-octet OAM mailboxes, the elastic buffer, the REPORT trackers and the decoder's delay-line tags), about 19,000 flops in all; FEC_SYMBOLS stays at 2, the smallest accepted value (3 and 4 gave 132,712 and 131,481 cells, runs r10 and r11).

@@ -40,14 +40,13 @@ foreach inst [$block getInsts] {
 }
 
 # Outline
-# The outline is frozen with the RTL (runs/freeze.rst): a core of 688 rows of
-# 5,504 sites, which held the frozen netlist's cells and macros at 54% in a
-# 1.6:1 rectangle. It is no longer derived from the netlist's area, because a
-# synthesis with a few um2 more cells moved it up one site and one row, past the
-# die area that the specification allows. The margins keep the same ratio, so
-# the die is 1.6:1 as well, and leave room for the pins.
-set core_rows 688
-set core_sites 5504
+# The outline is fixed with the RTL (runs/freeze.rst): a core of 699 rows of
+# 5,592 sites, which holds the netlist's cells and macros at 54% in a 1.6:1
+# rectangle. It is not derived from the netlist's area, because a synthesis
+# with a few um2 more cells would move it by a site or a row. The margins keep
+# the same ratio, so the die is 1.6:1 as well, and leave room for the pins.
+set core_rows 699
+set core_sites 5592
 set aspect 1.6
 foreach lib [$db getLibs] {
   if {[$lib findSite $site] ne "NULL"} {

@@ -612,6 +612,15 @@ module onu_us_report
   end
 
   // Tracker write-back
+  logic sweep_held_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || phase_c_q)
+      sweep_held_q <= 1'b0;
+    else if (sweep && (phase_q != 3'd0))
+      sweep_held_q <= 1'b1;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int q = 0; q < QUEUES; q++) begin
@@ -639,12 +648,16 @@ module onu_us_report
         new_page_q[queue_q] <= new_page_new;
         new_valid_q[queue_q] <= new_valid_new;
       end
-      if (sweep) begin
-        for (int q = 0; q < QUEUES; q++)
-          for (int s = 0; s < SETS; s++)
-            if (!all_q[q][s])
+      // The queue in phases B to C is swept at its write-back, in its new state, so that
+      // phase C neither undoes the sweep nor leaves a whole-queue tracker marked for a walk.
+      for (int q = 0; q < QUEUES; q++)
+        for (int s = 0; s < SETS; s++)
+          if (phase_c_q && 3'(q) == queue_q) begin
+            if ((sweep || sweep_held_q) && !all_new[s])
               recheck_q[q][s] <= 1'b1;
-      end
+          end else if (sweep && !all_q[q][s]) begin
+            recheck_q[q][s] <= 1'b1;
+          end
     end
   end
 

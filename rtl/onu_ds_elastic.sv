@@ -1,8 +1,9 @@
 // UNI side of the downstream MAC. Words of the frame pipeline enter a 32-word FIFO and
 // leave through the uni_ds output register, one a cycle while uni_ds_ready is high, so
-// with ready high every word passes in a fixed two cycles. A frame whose EtherType
-// confirmed MPCP or OAM, or that meets a full FIFO, is ended on the word in hand with
-// last and error set, and the rest of that frame is dropped.
+// with ready high every word passes in a fixed two cycles. Up to 32 words of a frame wait
+// in the output register and the FIFO. A frame whose EtherType confirmed MPCP or OAM, or
+// that meets a full buffer, is ended on the word in hand with last and error set, and the
+// rest of that frame is dropped.
 module onu_ds_elastic (
   input  logic        clk,
   input  logic        rst,
@@ -39,36 +40,47 @@ module onu_ds_elastic (
   logic [5:0]             count;
 
   // Admission
-  // The count of the previous cycle is used, so a word leaving in this cycle does not
-  // make room yet. That keeps uni_ds_ready out of the admission logic.
+  // A word is written against the count of the previous cycle. When it becomes the 33rd
+  // waiting word because none left in its cycle, we mark it as the cut end in the next
+  // cycle. The FIFO's last entry holds that word, and uni_ds_ready reaches only a flop.
   logic dropping;
   logic drop_word;
   logic full;
-  logic nearly_full;
   logic write;
   logic write_end;
   logic end_cut;
-  logic end_overflow;
   logic drop_overflow;
+  logic overflow;
+  logic overflow_q;
+  logic overflow_open_q;
 
-  assign drop_word = dropping && !word_first;
+  assign drop_word = (dropping || overflow_q) && !word_first;
   assign full = (count == 6'(DEPTH));
-  assign nearly_full = (count == 6'(DEPTH - 1));
   assign drop_overflow = word_valid && !drop_word && full;
   assign end_cut = word_valid && !drop_word && !full && word_cut;
-  assign end_overflow = word_valid && !drop_word && !full && !word_cut && nearly_full && !word_last;
   assign write = word_valid && !drop_word && !full;
-  assign write_end = end_cut || end_overflow;
+  assign write_end = end_cut;
+  assign overflow = write && !write_end && (count == 6'(DEPTH - 1)) && uni_ds_valid && !uni_ds_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      dropping <= 1'b0;
-    end else if (word_valid) begin
-      if (write_end || drop_overflow)
-        dropping <= !word_last;
-      else if (!drop_word)
-        dropping <= 1'b0;
+      overflow_q <= 1'b0;
+      overflow_open_q <= 1'b0;
+    end else begin
+      overflow_q <= overflow;
+      overflow_open_q <= overflow && !word_last;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      dropping <= 1'b0;
+    else if (word_valid && (write_end || drop_overflow))
+      dropping <= !word_last;
+    else if (word_valid && !drop_word)
+      dropping <= 1'b0;
+    else if (overflow_q)
+      dropping <= overflow_open_q;
   end
 
   always_ff @(posedge clk) begin
@@ -76,9 +88,13 @@ module onu_ds_elastic (
       write_pointer <= '0;
       for (int entry = 0; entry < DEPTH; entry++)
         storage[entry] <= '0;
-    end else if (write) begin
-      storage[write_pointer] <= {word_link, word_error || write_end, word_odd && !write_end, word_last || write_end, word_first, word_data};
-      write_pointer <= write_pointer + 5'd1;
+    end else begin
+      if (write) begin
+        storage[write_pointer] <= {word_link, word_error || write_end, word_odd && !write_end, word_last || write_end, word_first, word_data};
+        write_pointer <= write_pointer + 5'd1;
+      end
+      if (overflow_q)
+        storage[write_pointer - 5'd1][19:17] <= 3'b101;
     end
   end
 
@@ -122,10 +138,10 @@ module onu_ds_elastic (
     end else begin
       ev_frame_done <= uni_ds_valid && uni_ds_ready && uni_ds_last && !uni_ds_error;
       ev_cut <= word_valid && word_cut;
-      ev_overflow <= end_overflow || (drop_overflow && word_first);
+      ev_overflow <= overflow_q || (drop_overflow && word_first);
     end
   end
 
-  assign busy = (count != 6'd0) || uni_ds_valid || ev_frame_done || ev_cut || ev_overflow;
+  assign busy = (count != 6'd0) || uni_ds_valid || overflow_q || ev_frame_done || ev_cut || ev_overflow;
 
 endmodule

@@ -175,11 +175,11 @@ module onu_us_mpcp_gen
                      oam_low[7:0], oam_low[15:8], oam_low[23:16], oam_low[31:24]};
 
   // REPORT body, one ask a cycle in six steps: find the field of the asked octets, pick the
-  // queue value, round it, scale it by three, divide it into time quanta (rounded up, 20
-  // octets for 10G and 2 for 1G), and take its octets. An ask covers the two octets of one
-  // value, or two fixed octets, or else one octet, so a word takes at most five asks.
-  // The quotient by 20 is y * 52429 / 2^20, exact for every 16-bit sum, and 52429 is
-  // 4 * 3 * 0x1111 + 1, so the product is a few shifted additions.
+  // queue value, round it, form two partial products, add them into time quanta (rounded
+  // up, 20 octets for 10G and 2 for 1G), and take its octets. An ask covers the two octets
+  // of one value, or two fixed octets, or else one octet, so a word takes at most five
+  // asks. The quotient by 20 is y * 52429 / 2^20, exact for every 16-bit sum, and 52429 is
+  // 0xCCCD, so the product is nine shifted copies, summed as four and five.
   localparam logic [1:0] PICK_FIXED = 2'd0;
   localparam logic [1:0] PICK_HIGH = 2'd1;
   localparam logic [1:0] PICK_LOW = 2'd2;
@@ -227,17 +227,15 @@ module onu_us_mpcp_gen
   logic [1:0]  scale_kind_q;
   logic [15:0] scale_fixed_q;
   logic [16:0] scale_rounded_q;
-  logic [17:0] scale_triple_q;
+  logic [31:0] scale_high_q;
+  logic [24:0] scale_low_q;
   logic        part_valid_q;
   logic [3:0]  part_place_q;
   logic        part_pair_q;
   logic [1:0]  part_kind_q;
   logic [15:0] part_fixed_q;
-  logic [16:0] part_rounded_q;
-  logic [29:0] part_high_q;
-  logic [21:0] part_low_q;
-  logic [11:0] quotient;
-  logic [15:0] value;
+  logic [15:0] part_value_q;
+  logic [31:0] product;
   logic [7:0]  first_octet;
   logic [7:0]  second_octet;
   logic        part_ends_word;
@@ -343,17 +341,16 @@ module onu_us_mpcp_gen
   end
 
   assign entry = report_values[REPORT_WIDTH * int'(field_index_q) +: REPORT_WIDTH];
-  assign quotient = 12'(({part_high_q, 2'b00} + {8'd0, part_low_q, 2'b00} + {15'd0, part_rounded_q}) >> 20);
-  assign value = gigabit ? part_rounded_q[16:1] : {4'd0, quotient};
+  assign product = scale_high_q + {7'd0, scale_low_q};
   assign part_ends_word = (part_place_q[2:0] == 3'd7) || (part_pair_q && (part_place_q[2:0] == 3'd6));
 
   always_comb begin
     case (part_kind_q)
-      PICK_HIGH: first_octet = value[15:8];
-      PICK_LOW: first_octet = value[7:0];
+      PICK_HIGH: first_octet = part_value_q[15:8];
+      PICK_LOW: first_octet = part_value_q[7:0];
       default: first_octet = part_fixed_q[7:0];
     endcase
-    second_octet = (part_kind_q == PICK_HIGH) ? value[7:0] : part_fixed_q[15:8];
+    second_octet = (part_kind_q == PICK_HIGH) ? part_value_q[7:0] : part_fixed_q[15:8];
   end
 
   // Only the control flops restart for a new frame. The data flops are written before
@@ -406,14 +403,13 @@ module onu_us_mpcp_gen
       scale_kind_q <= PICK_FIXED;
       scale_fixed_q <= '0;
       scale_rounded_q <= '0;
-      scale_triple_q <= '0;
+      scale_high_q <= '0;
+      scale_low_q <= '0;
       part_place_q <= '0;
       part_pair_q <= 1'b0;
       part_kind_q <= PICK_FIXED;
       part_fixed_q <= '0;
-      part_rounded_q <= '0;
-      part_high_q <= '0;
-      part_low_q <= '0;
+      part_value_q <= '0;
     end else begin
       if (asking) begin
         field_place_q <= ask_position_q[3:0];
@@ -437,14 +433,15 @@ module onu_us_mpcp_gen
       scale_kind_q <= round_kind_q;
       scale_fixed_q <= round_fixed_q;
       scale_rounded_q <= round_rounded_q;
-      scale_triple_q <= {round_rounded_q, 1'b0} + {1'b0, round_rounded_q};
+      scale_high_q <= ({15'd0, round_rounded_q} << 15) + ({15'd0, round_rounded_q} << 14)
+                      + ({15'd0, round_rounded_q} << 11) + ({15'd0, round_rounded_q} << 10);
+      scale_low_q <= ({8'd0, round_rounded_q} << 7) + ({8'd0, round_rounded_q} << 6)
+                     + ({8'd0, round_rounded_q} << 3) + ({8'd0, round_rounded_q} << 2) + {8'd0, round_rounded_q};
       part_place_q <= scale_place_q;
       part_pair_q <= scale_pair_q;
       part_kind_q <= scale_kind_q;
       part_fixed_q <= scale_fixed_q;
-      part_rounded_q <= scale_rounded_q;
-      part_high_q <= {scale_triple_q, 12'd0} + {4'd0, scale_triple_q, 8'd0};
-      part_low_q <= {scale_triple_q, 4'd0} + {4'd0, scale_triple_q};
+      part_value_q <= gigabit ? scale_rounded_q[16:1] : {4'd0, product[31:20]};
 
       // Timestamp octets of word 2, until that word has been taken
       if (index_q <= 4'd2)

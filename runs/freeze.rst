@@ -138,3 +138,17 @@ clk_core, and the skew target by 27 ps. The tap balance in flow/cts.tcl put
 the mean arrivals below the 27 taps between 366 and 408 ps with the flow's
 clock wire setting. The rest of the skew is inside the leaf trees, and usfr is
 the widest. clk_tx's 84 ps was not looked at yet.
+
+Outline of the repaired netlist
+-------------------------------
+
+The RTL repairs after release 1.0 grew the netlist, which started at 55.67%
+in the outline above (r37: 18,519.4 um2 of cells and 12,219.0 um2 of macros
+at the floorplan, 30,736 um2 in all). The die-area limit of the
+specification now allows 58,303 um2, and the outline is fixed again from
+r37's netlist at 54%: a core of 699 rows of 5,592 sites, margins of four rows
+and the matching width, so the die stays 1.6:1. The floorplan of r38, whose
+RTL adds the tracker sweep, elastic buffer and REPORT product changes, reads::
+
+    die 305.424 x 190.890 um (58302.4 um2), core 301.968 x 188.730 um (56990.4 um2)
+    cells 18523.9 um2, macros 12219.0 um2, utilization 53.94%

@@ -733,9 +733,27 @@ module fossano_onu_tb;
   int core_reset_edges;
   bit core_reset_acted;
 
+  // Stall of operation 0x22: the clk_rx cycles that complete its two blocks (the first -1 when
+  // no stall is set up), the cycles after their crossing events, and the edges that follow
+  longint stall_fall_block;
+  longint stall_rise_block;
+  int stall_fall_after;
+  int stall_rise_after;
+  longint stall_fall_edge;
+  longint stall_rise_edge;
+  longint rx_seen_first;
+  longint rx_seen_second;
+  bit stalled;
+
   initial begin
     uni_ds_ready = 1'b1;
     ds_ready_request = 1'b1;
+    stall_fall_block = -1;
+    stall_rise_block = -1;
+    stall_fall_edge = -1;
+    stall_rise_edge = -1;
+    rx_seen_first = -1;
+    rx_seen_second = -1;
     ds_in_frame = 1'b0;
     ds_next_frame = 0;
     ds_frames_seen = 0;
@@ -789,7 +807,25 @@ module fossano_onu_tb;
       ds_in_frame = 1'b0;
       ds_match_frame(1'b1);
     end
-    uni_ds_ready <= ds_ready_request;
+
+    // Stall on crossing events. The copy of rx_cycle passes two flops like the receive
+    // crossing's pointer, so a block crosses at the edge where the copy reaches its write.
+    rx_seen_second = rx_seen_first;
+    rx_seen_first = rx_cycle;
+    if (stall_fall_block >= 0) begin
+      if (stall_fall_edge < 0 && rx_seen_second >= stall_fall_block + RX_WRITE_CYCLES) begin
+        stall_fall_edge = core_cycle + stall_fall_after;
+      end
+      if (stall_rise_edge < 0 && rx_seen_second >= stall_rise_block + RX_WRITE_CYCLES) begin
+        stall_rise_edge = core_cycle + stall_rise_after;
+      end
+      if (stall_rise_edge >= 0 && core_cycle >= stall_rise_edge) begin
+        stall_fall_block = -1;
+      end
+    end
+    stalled = stall_fall_edge >= 0 && core_cycle >= stall_fall_edge
+              && (stall_rise_edge < 0 || core_cycle < stall_rise_edge);
+    uni_ds_ready <= ds_ready_request && !stalled;
   end
 
   task automatic ds_take_word();
@@ -1252,6 +1288,41 @@ module fossano_onu_tb;
     endcase
   endtask
 
+  // Operation 0x22 for ds_frames.hex line f. Each of fall and rise gives a block of the frame
+  // in bits 15:0, counted as block_cycle does, and clk_core cycles after its crossing in 31:16.
+  function automatic void set_up_stall(int f, logic [31:0] fall, logic [31:0] rise);
+    longint start_end;
+    longint fall_block;
+    longint rise_block;
+    if (stall_fall_block >= 0) begin
+      fail($sformatf("event %0d: a stall is set up while the one before runs", event_next));
+      return;
+    end
+    if (f >= ds_frame_count) begin
+      fail($sformatf("event %0d: stall of frame %0d, which ds_frames.hex lacks", event_next, f));
+      return;
+    end
+    start_end = start_block_end(f);
+    fall_block = block_cycle(start_end, int'(fall[15:0]));
+    rise_block = block_cycle(start_end, int'(rise[15:0]));
+    if (fall_block < 0 || rise_block < fall_block) begin
+      fail($sformatf("event %0d: frame %0d has no blocks %0d and %0d for a stall", event_next, f,
+                     fall[15:0], rise[15:0]));
+      return;
+    end
+    if (fall_block + RX_WRITE_CYCLES <= rx_cycle) begin
+      fail($sformatf("event %0d: block %0d of frame %0d is in the receive crossing before its stall",
+                     event_next, fall[15:0], f));
+      return;
+    end
+    stall_fall_after = int'(fall[31:16]);
+    stall_rise_after = int'(rise[31:16]);
+    stall_fall_edge = -1;
+    stall_rise_edge = -1;
+    stall_rise_block = rise_block;
+    stall_fall_block = fall_block;
+  endfunction
+
   // A reset a number of clk_tx cycles after the next rise of sd_tx_burst_en
   task automatic burst_reset(int domain, int cycles, int after);
     int waited;
@@ -1338,6 +1409,7 @@ module fossano_onu_tb;
             fail($sformatf("event %0d: reg_irq is %b, expected %b", event_next, reg_irq, data[0]));
           end
         end
+        8'h22: set_up_stall(int'(address), data, mask);
         default: fail($sformatf("event %0d has unknown operation %02h", event_next, operation));
       endcase
       event_next++;
@@ -1843,6 +1915,9 @@ module fossano_onu_tb;
     end
     if (ds_in_frame) begin
       fail("a downstream UNI frame is still open at the end");
+    end
+    if (stall_fall_block >= 0) begin
+      fail("a stall of uni_ds_ready has not ended by the end of the run");
     end
     for (int f = ds_next_frame; f < ds_frame_count; f++) begin
       if (!ds_frames[f][96]) begin

@@ -12,8 +12,8 @@ from .timing import (ACCESS_CYCLES, BQM_SLEEP_CORE_CYCLES, BQM_WAKE_CORE_CYCLES,
                      INGRESS_MARGIN, MPCP_LATENCY, PAGE_OCTETS, PAGES, RESET_RELEASE, RX_PER_CORE, RX_PER_REG,
                      RX_PER_TX_1G)
 from .hexfiles import (FRAME_BAD_FCS, FRAME_FEC, FRAME_MAY_CUT, FRAME_NO_LATENCY,
-                       FRAME_OPTIONAL, OP_BURST_RESET, OP_DS_READY, OP_IRQ, OP_POLL, OP_RANGE,
-                       OP_READ, OP_RESET, OP_WRITE)
+                       FRAME_OPTIONAL, OP_BURST_RESET, OP_DS_READY, OP_DS_STALL, OP_IRQ, OP_POLL,
+                       OP_RANGE, OP_READ, OP_RESET, OP_WRITE)
 
 # Downstream frame kinds
 KIND_UNICAST = 0
@@ -70,6 +70,7 @@ class DsExpected:
         self.end_cycle = end_cycle
         self.position = position
         self.damaged = False
+        self.cut = None
 
 
 class Offer:
@@ -130,6 +131,7 @@ class Run:
         self.host_count = 0
         self.uncertain_depth = 0
         self.ready_windows = []
+        self.stall_free = 0
 
         # ONU state as the OLT knows it
         self.config = downstream.Config()
@@ -225,6 +227,31 @@ class Run:
         self.ds_ready(0, at)
         self.ds_ready(1, start + cycles)
         self.ready_windows.append((start, start + cycles + 2))
+
+    def stalled_frame(self, llid, length, fall, rise):
+        """A data frame of length octets with uni_ds_ready low from fall to rise, each a
+        (block, cycles) as in downstream.elastic_stall. Returns the UNI words delivered when
+        the elastic buffer cuts the frame, else None."""
+        at = self.now
+        if self.register_free > at or self.stall_free > at:
+            raise CaseError("the register script or the last stall is busy when a stall is due")
+        index = len(self.ds)
+        sent = self.data_frame(llid, length, KIND_BROADCAST if llid == frames.BROADCAST_LLID else KIND_UNICAST)
+        record = getattr(sent, "record", None)
+        if record is None or record.flags & (FRAME_OPTIONAL | FRAME_MAY_CUT):
+            raise CaseError("a stall needs a frame that surely reaches the UNI")
+        cycles = [(block.position + 65) // 32 for block in sent.blocks[1:]]
+        if cycles[fall[0] - 1] - at < 8:
+            raise CaseError("a stall must be set up before its block crosses")
+        words = -(-len(record.octets) // 2)
+        try:
+            record.cut = downstream.elastic_stall(cycles, words, self.config.fec, fall, rise)
+        except ValueError as problem:
+            raise CaseError("stall: %s" % problem)
+        self._event(OP_DS_STALL, index, fall[0] | fall[1] << 16, rise[0] | rise[1] << 16, at, cycles=1)
+        self.stall_free = cycles[rise[0] - 1] + 3 + int(rise[1] * RX_PER_CORE) + 10
+        self.ready_windows.append((at, self.stall_free))
+        return record.cut
 
     def expect_irq(self, level, at=None):
         return self._event(OP_IRQ, 0, level, 0, at, cycles=1)
@@ -840,7 +867,11 @@ class Run:
         ds_lines = []
         ds_frames = []
         for index, record in enumerate(self.ds):
-            lines = hexfiles.frame_lines(record.octets, index, record.link, record.error)
+            if record.cut is None:
+                lines = hexfiles.frame_lines(record.octets, index, record.link, record.error)
+            else:
+                lines = hexfiles.frame_lines(record.octets[:2 * record.cut], index, record.link, True,
+                                             ignore=(record.cut - 1,))
             ds_frames.append(hexfiles.pack([
                 (index, 0, 16), (len(lines), 16, 16), (len(ds_lines), 32, 32),
                 (record.start_cycle, 64, 32), (record.flags, 96, 8), (record.kind, 104, 8)]))

@@ -93,7 +93,7 @@ def script_timeline(events, gigabit):
                 receiver.append((time + 3, "restart", None))
         elif operation == hexfiles.OP_BURST_RESET:
             time = start + BURST_RESET_WAIT + hexfiles.unpack(line, 0, 32) + data + 4
-        elif operation in (hexfiles.OP_DS_READY, hexfiles.OP_IRQ):
+        elif operation in (hexfiles.OP_DS_READY, hexfiles.OP_IRQ, hexfiles.OP_DS_STALL):
             time = start + 1
         else:
             raise ValueError("unknown operation 0x%02X" % operation)
@@ -163,14 +163,38 @@ def match_frames(expected, received):
     return problems
 
 
+def _stalls(files):
+    """The stalls of the register script, by the clk_rx cycle of their frame's start block."""
+    stalls = {}
+    for line in files["events.hex"]:
+        if hexfiles.unpack(line, 80, 8) != hexfiles.OP_DS_STALL:
+            continue
+        frame = files["ds_frames.hex"][hexfiles.unpack(line, 64, 16)]
+        fall = hexfiles.unpack(line, 32, 32)
+        rise = hexfiles.unpack(line, 0, 32)
+        stalls[hexfiles.unpack(frame, 64, 32)] = ((fall & 0xFFFF, fall >> 16), (rise & 0xFFFF, rise >> 16))
+    return stalls
+
+
+def _uni_lines(frame, stalls):
+    octets, error = frame.octets, frame.error
+    stall = stalls.get((frame.start_position + 65) // 32)
+    if stall is not None:
+        words = -(-len(octets) // 2)
+        cut = downstream.elastic_stall(frame.block_cycles, words, frame.fec, *stall)
+        if cut is not None:
+            octets, error = octets[:2 * cut], True
+    return [line & 0xFFFFFF for line in hexfiles.frame_lines(octets, 0, frame.link, error)]
+
+
 def check_downstream(files, gigabit):
     expected = [Expected(line, files["ds_expected.hex"]) for line in files["ds_frames.hex"]]
+    stalls = _stalls(files)
     problems = []
     for delay in HUNT_DELAYS:
         events, _ = script_timeline(files["events.hex"], gigabit)
         receiver = downstream.OnuReceiver(files["rx_words.hex"], 32 * (RESET_RELEASE + delay), events).run()
-        received = [[line & 0xFFFFFF for line in hexfiles.frame_lines(frame.octets, 0, frame.link, frame.error)]
-                    for frame in receiver.uni]
+        received = [_uni_lines(frame, stalls) for frame in receiver.uni]
         for problem in match_frames(expected, received):
             problems.append("hunt from cycle %d: %s" % (RESET_RELEASE + delay, problem))
         if problems:

@@ -1,8 +1,21 @@
 """The OLT's downstream line and the ONU's receive path."""
 
+import math
+
 from . import crc, frames, galois, pcs
 
 BITS_PER_QUANTUM = 165
+
+# UNI output
+# With uni_ds_ready high, a frame's words leave the UNI in one group per block, starting
+# UNI_LATENCY clk_core cycles after the block's crossing event. The DA block's group is its
+# first three words; each later group is the word held back from the block before and the
+# block's own first three (the whole rest at the terminate block). A word reaches the elastic
+# buffer two cycles before it would leave.
+ELASTIC_WORDS = 32
+UNI_LATENCY = 8
+UNI_LATENCY_FEC = 280
+CORE_PER_RX = 544 / 165
 
 
 class Block:
@@ -185,6 +198,8 @@ class ReceivedFrame:
         self.error = False
         self.ended_early = False
         self.sink = "uni"
+        self.fec = False
+        self.block_cycles = []
 
 
 class OnuReceiver:
@@ -318,11 +333,13 @@ class OnuReceiver:
         if header == pcs.HEADER_DATA:
             if self.current is not None:
                 self.current.octets += pcs.unpack_octets(payload)
+                self.current.block_cycles.append((position + 65) // 32)
             return
         block_type = payload & 0xFF
         if block_type in pcs.TERMINATE_OCTETS:
             if self.current is not None:
                 count = pcs.TERMINATE_OCTETS[block_type]
+                self.current.block_cycles.append((position + 65) // 32)
                 self.current.octets += pcs.unpack_octets(payload >> 8, count)
                 self._end_frame(error=False)
             return
@@ -338,6 +355,7 @@ class OnuReceiver:
         for link, (value, valid, _) in enumerate(self.config.llid):
             if valid and value == llid:
                 self.current = ReceivedFrame(link, llid, position)
+                self.current.fec = self.config.fec
                 return
         self.counters["preamble_drops"] += 1
 
@@ -370,3 +388,61 @@ class OnuReceiver:
                 self.oam.append(frame)
             return
         self.uni.append(frame)
+
+
+def _crossings(block_cycles, late):
+    """Crossing events of a frame's blocks in clk_core cycles from the first, each gap
+    rounded down, or up with late."""
+    edges = [0]
+    for before, after in zip(block_cycles, block_cycles[1:]):
+        gap = (after - before) * CORE_PER_RX
+        edges.append(edges[-1] + (math.ceil(gap) if late else math.floor(gap)))
+    return edges
+
+
+def _stall_outcome(crossings, words, fec, fall, rise):
+    arrive = (UNI_LATENCY_FEC if fec else UNI_LATENCY) - 2
+    low = crossings[fall[0] - 1] + fall[1]
+    high = crossings[rise[0] - 1] + rise[1]
+
+    # Arrivals at the elastic buffer, as clk_core edges
+    groups = []
+    for block, crossing in enumerate(crossings, 1):
+        first = 0 if block == 1 else 4 * block - 5
+        last = words if block == len(crossings) else min(words, 4 * block - 1)
+        groups.append([crossing + arrive + number for number in range(last - first)])
+    edges = [edge for group in groups for edge in group]
+    if len(edges) != words:
+        raise ValueError("%d words do not fill %d blocks" % (words, len(crossings)))
+
+    # A word leaves at the first edge after its load with uni_ds_ready high in the cycle
+    # before; it loads once it is written and the word ahead has left.
+    leave = []
+    for index, edge in enumerate(edges):
+        waiting = sum(1 for other in leave if other >= edge)
+        if index == words - len(groups[-1]) and waiting + len(groups[-1]) > ELASTIC_WORDS:
+            raise ValueError("the stall reaches the last words, which wait for the CRC-32 verdict")
+        if waiting == ELASTIC_WORDS and edge not in leave:
+            return index + 1
+        out = max(edge + 1, leave[-1] if leave else 0) + 1
+        while low <= out - 1 < high:
+            out += 1
+        leave.append(out)
+    return None
+
+
+def elastic_stall(block_cycles, words, fec, fall, rise):
+    """UNI words delivered of a frame of the given words, which finds the elastic buffer
+    empty, when uni_ds_ready is low from fall to rise. Each is (block, cycles): that many
+    clk_core cycles after the crossing event of the frame's block-th data or terminate
+    block; block_cycles holds the clk_rx cycle that completes each of those blocks. A word
+    that would be the 33rd waiting while none leaves ends the frame with uni_ds_error and
+    the rest is dropped. Returns the count up to that word, or None for a whole frame.
+
+    Only the crossing gaps depend on the clock phase, and a gap of its lower bound is the
+    worst case for every boundary, so both bounds must give the same outcome."""
+    outcomes = {_stall_outcome(_crossings(block_cycles, late), words, fec, fall, rise)
+                for late in (False, True)}
+    if len(outcomes) != 1:
+        raise ValueError("the outcome of the stall depends on the clock phase")
+    return outcomes.pop()

@@ -1,6 +1,6 @@
 """The runs of the test cases, each with a fixed seed."""
 
-from . import frames, galois, upstream
+from . import downstream, frames, galois, upstream
 from .timing import MPCP_LATENCY, RX_PER_CORE
 from .cases import (DOMAIN_CORE, DOMAIN_REG, DOMAIN_RX, DOMAIN_TX, KIND_BROADCAST, KIND_OWN_ADDRESS,
                     OUTCOME_CORRECTED, OUTCOME_EITHER, OUTCOME_NONE, OUTCOME_RESET, CaseError, Run)
@@ -69,6 +69,14 @@ def bypass(folder):
     run.read(STATUS, STATUS_BLOCK_LOCK, STATUS_BLOCK_LOCK | STATUS_FEC_ALIGNED)
     run.settle()
 
+    # Stalls at the bound of the elastic buffer; the first frame passes whole
+    _bound_stalls(run, SECOND_LLID)
+    counts["uni"] += 1
+    run.settle()
+    run.read(DS_FRAMES_TO_UNI, counts["uni"])
+    run.read(DS_ELASTIC_OVERFLOWS, 1)
+    run.settle()
+
     # Long stall: frames are cut, later ones may be lost
     run.ready_low(400)
     with run.uncertain():
@@ -77,8 +85,23 @@ def bypass(folder):
     run.settle()
     run.traffic(10, [SECOND_LLID, BROADCAST])
     run.settle()
-    run.read_range(DS_ELASTIC_OVERFLOWS, 1, 8)
+    run.read_range(DS_ELASTIC_OVERFLOWS, 2, 9)
     run.finish(folder)
+
+
+def _bound_stalls(run, llid):
+    """Two frames of 200 octets, each stalled from 5 cycles after the crossing of its fourth
+    block (plus the decoder's delay). Eight groups of four words then wait. A stall that ends
+    5 cycles after the twelfth block's crossing lets the output word leave as the 33rd word
+    arrives, so the frame must pass whole; one cycle longer must cut it."""
+    delay = downstream.UNI_LATENCY_FEC - downstream.UNI_LATENCY if run.config.fec else 0
+    outcomes = []
+    for rise in (5, 6):
+        run.wait(20)
+        outcomes.append(run.stalled_frame(llid, 200, (4, delay + 5), (12, delay + rise)))
+        run.wait(60)
+    if outcomes[0] is not None or outcomes[1] is None:
+        raise CaseError("the stalls do not meet the bound of the elastic buffer")
 
 
 def _back_to_back_codewords(run, llid, count):
@@ -140,8 +163,12 @@ def fec(folder):
         _, positions = galois.EPON_RS.decode_in_line(octets)
         corrected += len(positions or [])
     run.traffic(10, [SECOND_LLID, BROADCAST])
+
+    # Stalls at the bound of the elastic buffer, behind the decoder
+    _bound_stalls(run, SECOND_LLID)
     run.wait(200)
     run.settle()
+    run.read(DS_ELASTIC_OVERFLOWS, 1)
     run.read(FEC_CORRECTED, corrected)
     run.read(FEC_UNCORRECTABLE, 1)
     run.read(IRQ_STATUS, IRQ_FEC_UNCORRECTABLE, IRQ_FEC_UNCORRECTABLE)

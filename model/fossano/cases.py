@@ -452,6 +452,15 @@ class Run:
         self.gate([(start, length, force_report)], own=own, outcomes=[outcome])
         return start
 
+    def wait_period(self):
+        """Idles to the next start of a 165-cycle period, on which a block and a quantum begin."""
+        self.line.idle_until(-(-self.line.position // (32 * 165)) * 165)
+
+    def core_cycles_to_quantum(self, cycle, quantum):
+        """clk_core cycles from the start of a clk_rx cycle to the start of a quantum of OLT time"""
+        bits = (quantum - self.line.time_base) * downstream.BITS_PER_QUANTUM
+        return (bits / 32 - cycle) / RX_PER_CORE
+
     def wait_quantum(self, quantum, extra=20):
         self.wait_until(self.line.cycle_of_quantum(quantum) + extra)
 

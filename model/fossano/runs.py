@@ -23,6 +23,15 @@ SECOND_LLID = 0x0456
 FOREIGN_LLID = 0x0789
 ALL_BITS = 0xFFFFFFFF
 
+# The REPORT trackers are swept whenever a count of the queue manager's gated clock reads
+# 1023, once every 1024 cycles from the core reset. TAKE_SWEEP_COUNT is that count at the
+# write-back of a grant's take, less the clk_core cycles from the rise of uni_us_valid that
+# wakes the sleeping region to the start of the grant's quantum, when the GATE begins on a
+# 165-cycle period. It is measured on the RTL and holds what the region counted after the
+# reset and the delays of local time and of the take.
+SWEEP_CYCLES = 1024
+TAKE_SWEEP_COUNT = 0
+
 
 def _links(run):
     """Entry 1 is a second unicast link of this ONU."""
@@ -374,7 +383,55 @@ def grants(folder):
     run.settle()
     run.read_range(MPCP_GRANTS_LATE, 7, 8)
     run.read(MPCP_DRIFT_ALARMS, 1)
+    keeper = _sweep_takes(run)
     run.finish(folder)
+    if keeper.taken_by is not None:
+        raise CaseError("the frame that keeps the queue manager awake leaves in the grant at %d"
+                        % keeper.taken_by.start)
+
+
+def _sweep_takes(run):
+    """Sixteen grants of one frame each, whose takes empty queue 7 and reach the REPORT
+    trackers on consecutive cycles around a sweep. Returns the frame that keeps the queue
+    manager awake."""
+
+    # After a core reset the region sleeps until a frame arrives. No grant can take this one,
+    # so from its arrival on the sweep count follows clk_core.
+    run.reset(DOMAIN_CORE, 40)
+    run.settle()
+    run.wait(600)
+    run.wait_period()
+    wake = run.now
+    keeper = run.offer(0, 1514)
+    _bring_up(run, False, report_sets=4, sync_length=32)
+    run.settle()
+
+    # The first take 8 cycles before the sweep, each later one a cycle later: 241 quanta are
+    # four sweeps and one cycle. clk_core runs a little slow in the bench, so a GATE later in
+    # the series may set local time a cycle earlier than the one before; the takes then
+    # repeat an offset rather than skip one.
+    def sweep_count(start):
+        return (round(run.core_cycles_to_quantum(wake, start)) + TAKE_SWEEP_COUNT) % SWEEP_CYCLES
+
+    earliest = run.quantum() + 100
+    first = next(start for start in range(earliest, earliest + SWEEP_CYCLES)
+                 if sweep_count(start) == SWEEP_CYCLES - 9)
+    starts = [first + 241 * number for number in range(16)]
+
+    # The thresholds are 0 after the reset, so each frame of queue 7 clears the all flags of
+    # its trackers and its take sets them again. Every GATE begins on a 165-cycle period, so
+    # that local time takes the same phase from each.
+    length = run.report_grant_length([60])
+    run.offer(7, 60)
+    for number, start in enumerate(starts):
+        if number:
+            previous = run.line.cycle_of_quantum(starts[number - 1])
+            run.offer(7, 60, earliest=(previous + run.line.cycle_of_quantum(start)) // 2)
+        run.wait_quantum(start - 96, 0)
+        run.wait_period()
+        run.gate([(start, length, True)])
+    run.wait_burst_end(starts[-1], length)
+    return keeper
 
 
 def us1g(folder):

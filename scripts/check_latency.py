@@ -25,6 +25,7 @@ TX_START_EDGES = 4
 
 FRAME = re.compile(r"WHITEBOX frame (\d+) fec (\d) read (-?\d+) crossing (-?\d+) uni (-?\d+) "
                    r"latency (-?\d+) bench (-?\d+)$")
+FRAME_AFTER_FLUSH = re.compile(r"WHITEBOX frame (\d+) fec (\d) after_flush$")
 FRAME_LOST = re.compile(r"WHITEBOX frame (\d+) fec (\d) (no_write|no_read) rx_edge (-?\d+)$")
 BURST = re.compile(r"WHITEBOX burst (\d+) grant_start (-?\d+) discovery (\d) first_write (-?\d+) "
                    r"da_write (-?\d+) k (-?\d+) write_fs (-?\d+) sync_fs (-?\d+) rise_fs (-?\d+) "
@@ -84,6 +85,7 @@ def check(test, text):
     figures = {}
     end = None
     verdict = None
+    after_flush = []
     for line in text.splitlines():
         line = line.strip()
         if line in ("BENCH PASS", "BENCH FAIL"):
@@ -103,8 +105,11 @@ def check(test, text):
         else:
             match = END.match(line)
             lost = FRAME_LOST.match(line)
+            flushed = FRAME_AFTER_FLUSH.match(line)
             if match:
                 end = [int(value) for value in match.groups()]
+            elif flushed:
+                after_flush.append(int(flushed.group(1)))
             elif lost:
                 problems.append("frame %s: the bench's DA block has %s in the design (rx edge %s)"
                                 % (lost.group(1), lost.group(3).replace("_", " "), lost.group(4)))
@@ -116,8 +121,10 @@ def check(test, text):
     if end is None:
         problems.append("no WHITEBOX END line")
         return problems, ""
-    if end[2]:
-        problems.append("a crossing flushed during the run, so writes and reads cannot be paired")
+    if end[2] and not after_flush:
+        problems.append("a crossing flushed during the run, but no frame after it was left out")
+    if after_flush and not end[2]:
+        problems.append("frames left out after a flush, but no flush was seen")
     if end[3]:
         problems.append("%d strobes moved no pointer" % end[3])
 
@@ -187,6 +194,8 @@ def check(test, text):
     if bursts:
         summary.append("grant K %s over %d bursts" % ("/".join(str(k) for k in sorted(k_values)),
                                                       len(bursts)))
+    if after_flush:
+        summary.append("%d frames after a crossing flush left out" % len(after_flush))
     summary.append("bench %s" % ("pass" if verdict == "BENCH PASS" else "fail"))
     return problems, ", ".join(summary)
 

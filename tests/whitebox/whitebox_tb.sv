@@ -19,6 +19,8 @@ module whitebox_tb;
   logic [3:0] read_pointer_before;
   longint uni_first_edges[$];
   bit rx_flushed;
+  longint flush_rx_cycle;
+  longint flush_core_cycle;
   int strobe_faults;
 
   initial begin
@@ -27,6 +29,8 @@ module whitebox_tb;
     read_check = 1'b0;
     read_pointer_before = '0;
     rx_flushed = 1'b0;
+    flush_rx_cycle = -1;
+    flush_core_cycle = -1;
     strobe_faults = 0;
   end
 
@@ -39,6 +43,8 @@ module whitebox_tb;
     end
     if ((u_bench.dut.u_rx_pcs.rst === 1'b1 || u_bench.dut.u_rx_pcs.flush === 1'b1) && rx_writes > 0) begin
       rx_flushed = 1'b1;
+      if (flush_rx_cycle < 0)
+        flush_rx_cycle = u_bench.rx_cycle;
     end
   end
 
@@ -56,6 +62,8 @@ module whitebox_tb;
     end
     if ((u_bench.dut.u_ds_mac.rst === 1'b1 || u_bench.dut.u_ds_mac.flush === 1'b1) && rx_reads > 0) begin
       rx_flushed = 1'b1;
+      if (flush_core_cycle < 0)
+        flush_core_cycle = u_bench.core_cycle;
     end
     if (u_bench.uni_ds_valid === 1'b1 && u_bench.uni_ds_ready === 1'b1
         && u_bench.uni_ds_first === 1'b1) begin
@@ -152,6 +160,12 @@ module whitebox_tb;
         if (u_bench.tracked_id[i] == 2 * f) begin
           write_edge = u_bench.tracked_cycle[i] + u_bench.RX_WRITE_CYCLES;
         end
+      end
+      // A flush drops the entries in flight, so later writes no longer pair with reads by count
+      if ((flush_rx_cycle >= 0 && write_edge >= flush_rx_cycle)
+          || (flush_core_cycle >= 0 && u_bench.crossing_cycle[2 * f] >= flush_core_cycle)) begin
+        $display("WHITEBOX frame %0d fec %0d after_flush", f, u_bench.ds_frames[f][99]);
+        continue;
       end
       if (!write_sequence.exists(write_edge)) begin
         $display("WHITEBOX frame %0d fec %0d no_write rx_edge %0d", f, u_bench.ds_frames[f][99],

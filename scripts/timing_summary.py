@@ -24,7 +24,8 @@ PORT_ITEM = re.compile(r"^(input|output)_(setup|hold)/(\w+)/(\w+)$")
 CLOCK_SLEW = re.compile(rf"^({NUMBER}) ps \(at most ({NUMBER})\), (\S+); (\d+) of (\d+) pins over$")
 ELECTRICAL = re.compile(rf"^(\d+) pins over; worst (\S+) ({NUMBER}) (ns|ps|fF|pF) \(at most ({NUMBER})\)")
 TREE_HEADER = re.compile(r"^tree figures at (\w+), propagated clocks, (?:SPEF (\S+)|placement parasitics)$")
-TREE_ROW = re.compile(rf"^(clk_\w+(?: \w+)?)\s+(\d+)\s+({NUMBER})ps\s+({NUMBER})ps\s+({NUMBER})ps$")
+TREE_ROW = re.compile(rf"^(clk_\w+(?: \w+)?)\s+(\d+)\s+(\d+)\s+({NUMBER})ps\s+({NUMBER})ps\s+({NUMBER})ps\s+"
+                      rf"(?:({NUMBER})ps|-)$")
 
 
 def fail(message):
@@ -229,12 +230,13 @@ def read_clock_report(path, corner, spef):
         if header:
             timed = header
             continue
-        if re.match(r"^sinks\s+count\s+insertion\s+earliest\s+skew$", line):
+        if re.match(r"^sinks\s+flops\s+macros\s+insertion\s+earliest\s+skew\s+latest macro$", line):
             in_tree = True
             continue
         row = TREE_ROW.match(line) if in_tree else None
         if row:
-            tree[row.group(1)] = (int(row.group(2)), float(row.group(3)), float(row.group(4)), float(row.group(5)))
+            tree[row.group(1)] = (int(row.group(2)) + int(row.group(3)), float(row.group(4)), float(row.group(5)),
+                                  float(row.group(6)))
             continue
         in_tree = False
         if line.strip().startswith("miss: "):
@@ -591,7 +593,7 @@ def main():
     absent = [corner for corner in CORNERS if corner not in reports]
     text = ("Sign-off gives the mean clock arrival at the registers of each clock. The project's clock report "
             "(scripts/report_clocks.py, functional SDC, this run's parasitics) gives the latest arrival "
-            "(insertion), the earliest and their difference (skew).")
+            "(insertion), the earliest and their difference (skew), over flop and macro clock pins together.")
     if absent:
         text += f" There is no clock report for {join(absent)}, so those rows have sign-off's figure only."
     lines += [text, ""]

@@ -35,3 +35,22 @@ r12: CI rehearsal on a clean clone
      - clk_core WNS -185 ps, TNS -485 ns before any repair
 
 Most of the global-placement misses start at the core reset synchronizer, whose net is not yet buffered at that stage. Detailed placement with repair was then tried on the same database and stopped at the flow's own check_setup gate on 73 endpoints driven by constants, a regression of the scripts after run r09; it is listed in signoff/pending.
+
+Rehearsal on 3ec057d
+--------------------
+
+``bash .ci/run`` ran on a fresh clone of commit 3ec057d, with an empty HOME
+and CI=true, beside no other run, in 28.0 minutes, and exited 0. The same
+rehearsal on 48c71f9 had stopped at the white-box latency check on the
+grants run (a flush of the receive crossing by the case's rst_core_n), which
+3ec057d mends. The commits after 3ec057d change the timing summary script,
+documents and records, none of which CI runs. Lines of the passing run (the
+last is the early run on the global-placement database)::
+
+    PASS  bench        18 of 18 items passed
+    PASS  coverage     4 of 4 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS grants: ds_latency_bypass_cycles 8 over 4 frames, grant K 6 over 34 bursts, 4 frames after a crossing flush left out, bench pass
+    LATENCY PASS
+    check_floorplan: 26 passed, 0 failed
+    SIGNOFF PARTIAL fossano_onu (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record

@@ -47,9 +47,9 @@ grants run (a flush of the receive crossing by the case's rst_core_n), which
 documents and records, none of which CI runs. Lines of the passing run (the
 last is the early run on the global-placement database)::
 
-    PASS  bench        18 of 18 items passed
-    PASS  coverage     4 of 4 items passed
-    PASS  mutants      2 of 2 items passed
+    PASS  bench        18 of 18 items passed, 73 s
+    PASS  coverage     4 of 4 items passed, 82 s
+    PASS  mutants      2 of 2 items passed, 602 s
     PASS grants: ds_latency_bypass_cycles 8 over 4 frames, grant K 6 over 34 bursts, 4 frames after a crossing flush left out, bench pass
     LATENCY PASS
     check_floorplan: 26 passed, 0 failed

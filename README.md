@@ -10,9 +10,9 @@ The picture is the final layout of run r38 after its ECO and hold round (runs/r3
 
 **Run r38, the layout of this RTL, gave SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults and record do not apply). The RTL repairs eight defects of the frozen RTL (57a8180): a burst's frames stay queued until the burst has left the line, so rst_tx_n loses none; the REPORT is assembled fast enough for the 10G line at every SYNC_LENGTH; the REGISTER_ACK takes the same fit test as every other frame; a grant whose start passed before its GATE is discarded and counted, while a start that a correction carries local time across starts three cycles after the commit with the upstream regions clocked; MPCPDUs of any length but 64 octets are discarded; US_FRAMES_SENT adds whole burst counts; a REPORT tracker that reaches the whole queue in the cycle of the trackers' 1024-cycle sweep is no longer left waiting for a walk that never comes, which stopped the REPORT and every later burst; and the downstream elastic buffer cuts a frame only when a word would be the 33rd to wait, not when 32 wait. The REPORT quotient is now two registered partial products, which took its assembly off the critical path. The constraints derate the memories' own setup and hold checks by 10%, and scripts/report_clocks.py counts the 20 macro clock pins in insertion and skew. The bench has a test for each repair (twelve runs, all pass on this RTL).
 
-The outline is fixed again at 54% of the repaired netlist, under the die-area limit of the specification: a core of 699 rows of 5,592 sites, die 305.424 x 190.890 um, 53.94% at the floorplan (runs/freeze.rst). Run r38 (runs/r38.rst) is `make signoff RUN=r38`: its stages from synthesis to GDS ran at commit cf08e58, the last commit that changes an RTL or flow input, and its sign-off run at 48c71f9, whose later commits change only the bench cases, the model and documents. The figures below are r38's unless a row names another run. The commits after 48c71f9 change the white-box latency check (below), the timing summary script, documents and records; `bash .ci/run` passed on a clean clone of 3ec057d, the last of them that CI runs (runs/ci_rehearsal.rst).
+The outline is fixed again at 54% of the repaired netlist, under the die-area limit of the specification: a core of 699 rows of 5,592 sites, die 305.424 x 190.890 um, 53.94% at the floorplan (runs/freeze.rst). Run r38 (runs/r38.rst) is `make signoff RUN=r38`: its stages from synthesis to GDS ran at commit cf08e58, the last commit that changes an RTL or flow input, and its sign-off run at 48c71f9; the commits between the two change only the bench cases, the model and documents. The figures below are r38's unless a row names another run. The commits after 48c71f9 change the white-box latency check (below), the timing summary script, documents and records; `bash .ci/run` passed on a clean clone of 3ec057d, the last of them that CI runs (runs/ci_rehearsal.rst).
 
-Open, with figures in signoff/pending: the project's clock report misses skew on r38 at every corner (106.6 / 88.9 / 86.9 ps at SS / TT / FF against 80), because the flops of the one tap that also drives bank clock pins (bqm_7_tap0) took no delay buffer; the detailed router needs 48.9 GB and finished only with a 24 GB swap file outside the repository, against 40 GB; mutant survivors 96 and 107 are not decided by proof; and two flow notes (eco_access, scan_port_net). Within r38's `make signoff`, the white-box latency check failed on the grants run, because the case's rst_core_n flushes the receive crossing and the check paired later writes with the wrong reads; the check now leaves out the frames after a flush and counts them, and passes on r38's cases (`make check-latency`, run apart from r38).
+Open, with figures in signoff/pending: the project's clock report misses skew on r38 at every corner (106.6 / 88.9 / 86.9 ps at SS / TT / FF against 80), because the flops of bqm_7_tap0, a tap that also drives bank clock pins, took no delay buffer; the detailed router needs 48.9 GB and finished only with a 24 GB swap file outside the repository, against 40 GB; mutant survivors 96 and 107 are not decided by proof; and two flow notes (eco_access, scan_port_net). Within r38's `make signoff`, the white-box latency check failed on the grants run, because the case's rst_core_n flushes the receive crossing and the check paired later writes with the wrong reads; the check now leaves out the frames after a flush and counts them, and passes on r38's cases (`make check-latency`, run apart from r38).
 
 Release 1.0 (the tag v1.0) is run r33 of commit 91138a1, on the RTL before these repairs (runs/r33.rst, runs/release.rst); r38 is not tagged as a release.
 

@@ -100,7 +100,7 @@ UNI streams
 
 Both streams carry one 16-bit word per clk_core cycle. The first octet of a word is in bits 15:8. A transfer takes place in a cycle in which valid and ready are both high. ``first`` marks the word that holds the first two octets of a frame (the DA), ``last`` marks its final word, and ``odd`` (only with ``last``) says that the final word holds one octet, in bits 15:8.
 
-Downstream frames run from DA to FCS. ``uni_ds_link`` is the index of the LLID filter entry that matched, valid on every word of the frame. ``uni_ds_error`` is valid with ``last`` and marks a frame whose CRC-32 failed or which was ended early (loss of block lock, overflow of the output elastic buffer, a change of the FEC enable, or a frame that turned out to be MPCP or OAM after it had started on the UNI). The block holds no frame buffer on this side. When uni_ds_ready is low, up to 32 words wait in an elastic buffer, the word held on ``uni_ds_data`` included; a frame that would overflow it is cut, ended with uni_ds_error on the word that would have been the 33rd to wait, and the words of the rest of that frame are dropped. The fixed latency holds only while uni_ds_ready stays high.
+Downstream frames run from DA to FCS. ``uni_ds_link`` is the index of the LLID filter entry that matched, valid on every word of the frame. ``uni_ds_error`` is valid with ``last`` and marks a frame whose CRC-32 failed or which was ended early (loss of block lock, overflow of the output elastic buffer, a change of the FEC enable, or a frame that turned out to be MPCP or OAM after it had started on the UNI). The block holds no frame buffer on this side. When uni_ds_ready is low, up to 32 words wait in an elastic buffer, the word held on ``uni_ds_data`` included; a frame that would overflow it is cut, ended with uni_ds_error on the word that would have been the 33rd to wait, and the words of the rest of that frame are dropped. A frame whose first word finds the buffer full is dropped whole. The fixed latency holds only while uni_ds_ready stays high.
 
 Upstream frames run from DA to the end of the payload, at least 60 and at most 2000 octets; the block appends the FCS. ``uni_us_queue`` must be the same on every word of a frame. uni_us_ready is low after reset until uni_us_valid first rises, from the 65th cycle of uni_us_valid low until it returns, and while no 64-octet page is free. It rises one clk_core cycle after uni_us_valid returns, or five cycles after it when the queue manager's region has gone to sleep in the meantime. A sleeping region that wakes for another reason (a grant or a burst) in the four cycles before uni_us_valid returns shortens that to two to four cycles. A frame that does not fit in the free pages is still accepted and then dropped and counted, so the switch never needs to resend. The pages of the frames in a burst become free once the burst has left the line, so they still count against the buffer while it is being sent. The pages of a dropped frame become free again a few clk_core cycles after its last word, and uni_us_ready stays low until then, so a frame offered right behind it is kept when those pages hold it.
 
@@ -196,7 +196,7 @@ The port is four-phase. The SoC sets reg_we, reg_addr and reg_wdata and then rai
      - DS counters
      - RO
      - 0
-     - 0x040 frames that left the UNI without uni_ds_error, 0x041 frames whose CRC-32 check failed, wherever they went, 0x042 preamble or LLID drops, 0x043 MPCP frames with a right CRC-32 that reach the MPCP engine, 0x044 OAM frames taken, 0x045 frames whose EtherType confirmed MPCP or OAM after their UNI copy had started (also when an elastic buffer overflow had already cut that copy), 0x046 elastic buffer overflows, 0x047 OAM frames dropped (mailbox full or frame too long)
+     - 0x040 frames that left the UNI without uni_ds_error, 0x041 frames whose CRC-32 check failed, wherever they went, 0x042 preamble or LLID drops, 0x043 MPCP frames with a right CRC-32 that reach the MPCP engine, 0x044 OAM frames taken, 0x045 frames whose EtherType confirmed MPCP or OAM after their UNI copy had started (also when an elastic buffer overflow had already cut that copy), 0x046 elastic buffer overflows (frames cut or dropped whole), 0x047 OAM frames dropped (mailbox full or frame too long)
    * - 0x048 to 0x049
      - FEC counters
      - RO

@@ -189,6 +189,165 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 
+# Early register trees
+# The tree stage balances its taps on global-route parasitics, and a tap that
+# also drives macro clock pins takes no more delay buffers than keep its latest
+# sink under a ceiling, since its delay buffers drive the macro pins as well.
+# On r38 the bank clock pins of bqm_7_tap0 read 360.5 ps there and at most
+# 299.7 ps on sign-off's parasitics, so the tap took none of the three buffers
+# that its flop mean asked for; its 89 flops came out from 232.7 ps at SS
+# (mean 246.5 ps) against 339.3 ps for the latest sink, and clk_core skew at
+# 106.6 ps (runs/r38.rst). Here the wires are routed. Every tap whose earliest flop
+# clock pin stands more than early_skew under the latest flop or macro clock
+# pin of clk_core at SS takes a chain of delay buffers in front of the loads of
+# its fan-out net whose subtrees reach flops and no macro clock pin, so that the
+# macro pins keep their arrival. A buffer is added at a time and the tap timed
+# again; the chain stops once the earliest flop reaches the goal, or before the
+# delay that the last buffer gave would take the tap's latest flop past the
+# latest sink less early_late_margin, or at early_chain buffers. The chain
+# stands beside the fan-out net's driver, so that its own nets are short and
+# the nets without routed parasitics in this session are those few microns.
+set early_skew 60.0
+set early_late_margin 5.0
+set early_chain 6
+set early_step 20.0
+set early_cell BUFx4_ASAP7_75t_SL
+
+proc early_pin {iterm} {
+  return [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+# Flop clock pins and macro clock pins below a load pin of the tree
+proc early_sinks {iterm} {
+  set flops {}
+  set macros {}
+  set pending [list $iterm]
+  while {[llength $pending] > 0} {
+    set load [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set inst [$load getInst]
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $load
+    } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach next [[[$inst getFirstOutput] getNet] getITerms] {
+        if {![$next isOutputSignal]} {
+          lappend pending $next
+        }
+      }
+    } elseif {[regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
+      lappend flops $load
+    }
+  }
+  return [list $flops $macros]
+}
+
+proc early_span {flops} {
+  set earliest 1e9
+  set latest 0.0
+  foreach iterm $flops {
+    set arrival [get_property [early_pin $iterm] arrival_max_rise]
+    set earliest [expr {min($earliest, $arrival)}]
+    set latest [expr {max($latest, $arrival)}]
+  }
+  return [list $earliest $latest]
+}
+
+set clock_latest 0.0
+foreach pin [all_registers -clock_pins] {
+  set clock_latest [expr {max($clock_latest, [get_property $pin arrival_max_rise])}]
+}
+set early_goal [expr {$clock_latest - $early_skew}]
+set early_limit [expr {$clock_latest - $early_late_margin}]
+puts [format "eco: early register trees: latest clock pin %.1f ps at SS, goal for each tap's earliest flop %.1f ps" \
+  $clock_latest $early_goal]
+set early_added 0
+foreach net [$block getNets] {
+  if {![regexp {^clk_core_[a-z]+_[0-9]+_tap[0-9]+_net$} [$net getName]]} {
+    continue
+  }
+  set tap [string range [$net getName] 0 end-4]
+  # The fan-out net lies behind the balance's delay buffers of the tap.
+  while {1} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] == 1 && [string match ${tap}_delay* [[[lindex $loads 0] getInst] getName]]} {
+      set net [[[[lindex $loads 0] getInst] getFirstOutput] getNet]
+    } else {
+      break
+    }
+  }
+  set flops {}
+  set register_loads {}
+  foreach iterm $loads {
+    lassign [early_sinks $iterm] below macros
+    lappend flops {*}$below
+    if {[llength $below] > 0 && [llength $macros] == 0} {
+      lappend register_loads $iterm
+    }
+  }
+  if {[llength $flops] == 0} {
+    continue
+  }
+  lassign [early_span $flops] earliest latest
+  if {$earliest >= $early_goal} {
+    continue
+  }
+  if {[llength $register_loads] == 0} {
+    puts [format "eco: early tap %s at %.1f ps has no load that reaches flops alone" $tap $earliest]
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  lassign [$driver getLocation] x y
+  set x [ord::dbu_to_microns $x]
+  set y [ord::dbu_to_microns $y]
+  set pins {}
+  foreach iterm $register_loads {
+    lappend pins [early_pin $iterm]
+  }
+  set register_flops {}
+  foreach iterm $register_loads {
+    lappend register_flops {*}[lindex [early_sinks $iterm] 0]
+  }
+  lassign [early_span $register_flops] first_earliest first_latest
+  puts [format "eco: early tap %s: flops %.1f to %.1f ps at SS, %d of %d flops behind %d of %d loads without macro pins" \
+    $tap $earliest $latest [llength $register_flops] [llength $flops] [llength $register_loads] [llength $loads]]
+  set step $early_step
+  set chain_net [$net getName]
+  set count 0
+  set region_earliest $first_earliest
+  set region_latest $first_latest
+  while {$count < $early_chain && $region_earliest < $early_goal && $region_latest + $step <= $early_limit} {
+    if {$count == 0} {
+      set inst [insert_buffer -buffer_cell $early_cell -load_pins $pins \
+        -buffer_name ${tap}_early -net_name ${tap}_early_net -location [list $x [expr {$y + 0.27}]]]
+    } else {
+      set inst [insert_buffer -buffer_cell $early_cell -net $chain_net \
+        -buffer_name ${tap}_early -net_name ${tap}_early_net -location [list $x [expr {$y + 0.27 * ($count + 1)}]]]
+    }
+    set chain_net [get_full_name [get_nets -of_objects [get_pins -of_objects $inst -filter "direction == output"]]]
+    incr count
+    incr early_added
+    lassign [early_span $register_flops] now_earliest now_latest
+    set step [expr {max(1.0, $now_earliest - $region_earliest)}]
+    puts [format "eco: early tap %s buffer %d (%s): register flops %.1f to %.1f ps, %.1f ps gained" \
+      $tap $count [get_full_name $inst] $now_earliest $now_latest $step]
+    set region_earliest $now_earliest
+    set region_latest $now_latest
+  }
+  puts [format "eco: early tap %s: %d delay buffers, register flops %.1f to %.1f ps against %.1f to %.1f ps" \
+    $tap $count $region_earliest $region_latest $first_earliest $first_latest]
+}
+puts "eco: $early_added delay buffers in front of early register trees"
+
 # Hold guard at the buffered macros
 # The new buffers and the leaf nets they split have no routed parasitics in
 # this session, so the timer sees their clock arrival early. On r18 the hold

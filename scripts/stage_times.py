@@ -1,11 +1,15 @@
 #!/usr/bin/env python3
-"""Wall time and peak memory of each flow stage, from the build's logs/*.time files."""
+"""Wall time and peak memory of each flow stage, from the build's logs/*.time files.
+
+GNU time reports the peak resident set in KiB; the table gives it in GB of
+10^9 bytes, the unit of the limit."""
 
 import argparse
 import pathlib
 import re
 import sys
 
+GB = 1e9 / 1024  # KiB in a GB of 10^9 bytes
 LINE = re.compile(r"^([0-9.]+) s, ([0-9]+) kB peak$")
 
 
@@ -35,13 +39,13 @@ def main():
         seconds, kilobytes = float(match.group(1)), int(match.group(2))
         total += seconds
         peak = max(peak, kilobytes)
-        print(f"{path.stem:<24} {seconds / 60:10.1f} {kilobytes / 1024**2:10.1f}")
-    print(f"{'total':<24} {total / 60:10.1f} {peak / 1024**2:10.1f}")
+        print(f"{path.stem:<24} {seconds / 60:10.1f} {kilobytes / GB:10.1f}")
+    print(f"{'total':<24} {total / 60:10.1f} {peak / GB:10.1f}")
 
     if failed:
         print("stage_times: FAIL a stage failed or its time file is unreadable")
         return 1
-    if total > args.limit_hours * 3600 or peak > args.limit_gb * 1024**2:
+    if total > args.limit_hours * 3600 or peak > args.limit_gb * GB:
         print(f"stage_times: FAIL over {args.limit_hours} h or {args.limit_gb} GB")
         return 1
     print("stage_times: PASS")

@@ -123,7 +123,7 @@ took none of the three delay buffers that its flop mean asked for
 (runs/r38/clock_balance.txt); its bank clock pins then came out at most
 299.7 ps at SS. The other four regions stay within 43 ps. Insertion, the gate
 arrivals (0.5 ps apart), the gated share (88.8%) and the clock pin slews
-(20.0 ps at flops, 34.2 ps at macros, TT) meet their targets.
+(20.7 ps at flops, 43.1 ps at macros, TT) meet their targets.
 
 The skew needs delay on that tap's flop subtree alone, apart from its bank
 clock pins; this run has no such step, and the miss stands in
@@ -133,7 +133,7 @@ Run time and memory
 -------------------
 
 The stages to GDS and the sign-off run are in runs/r38/stage_times.txt. The
-detailed router ran 64.0 minutes and peaked at 48.9 GB, past the machine's
+detailed router ran 64.0 minutes and peaked at 50.1 GB (GB of 10^9 bytes), past the machine's
 48 GB, and finished only with a 24 GB swap file outside the repository.
 
 Own checks in the same make run

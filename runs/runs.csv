@@ -56,3 +56,4 @@ r37,grt (flow report after repair) at f7f9285,-41.3,-995.7,6.4,0,,,,56502,r37.rs
 r37,whole run (synthesis to global placement from r36 at 7e370c3 with equal inputs): SIGNOFF FAIL on setup (-6.19 ps at SS; 2 endpoints) and one M2 routing marker; clock skew 96.8 ps at SS,-6.19,-10.3,9.61,0,1,,,56502,r37.rst
 r38,grt (flow report after repair) at cf08e58,-15.4,-1750.5,-4.8,0,,135370,19434.4,58302,r38.rst
 r38,whole run (stages at cf08e58; sign-off at 48c71f9): SIGNOFF PASS; clock skew 106.6 ps at SS (own report; missed),5.11,0,5.67,0,0,135798,19467.3,58302,r38.rst
+r39,whole run from the ECO stage on r38's routed database (6d578f1; r38's stages to extraction reused): SIGNOFF PASS; clock skew 70.2 ps at SS (own report; met),5.11,0,5.67,0,0,135809,19468.2,58302,r39.rst

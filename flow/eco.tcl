@@ -193,20 +193,20 @@ for {set round 1} {$round <= 3} {incr round} {
 # The tree stage balances its taps on global-route parasitics, and a tap that
 # also drives macro clock pins takes no more delay buffers than keep its latest
 # sink under a ceiling, since its delay buffers drive the macro pins as well.
-# On r38 the bank clock pins of bqm_7_tap0 read 360.5 ps there and at most
-# 299.7 ps on sign-off's parasitics, so the tap took none of the three buffers
-# that its flop mean asked for; its 89 flops came out from 232.7 ps at SS
-# (mean 246.5 ps) against 339.3 ps for the latest sink, and clk_core skew at
-# 106.6 ps (runs/r38.rst). Here the wires are routed. Every tap whose earliest flop
-# clock pin stands more than early_skew under the latest flop or macro clock
-# pin of clk_core at SS takes a chain of delay buffers in front of the loads of
-# its fan-out net whose subtrees reach flops and no macro clock pin, so that the
-# macro pins keep their arrival. A buffer is added at a time and the tap timed
-# again; the chain stops once the earliest flop reaches the goal, or before the
-# delay that the last buffer gave would take the tap's latest flop past the
-# latest sink less early_late_margin, or at early_chain buffers. The chain
-# stands beside the fan-out net's driver, so that its own nets are short and
-# the nets without routed parasitics in this session are those few microns.
+# Where the bank clock pins read high on the global route, such a tap keeps
+# its flops early (doc/clock_trunk.rst, Choices). Here the wires are routed.
+# Every tap whose earliest flop clock pin stands more than early_skew under the
+# latest flop or macro clock pin of clk_core at SS takes a chain of delay
+# buffers in front of the loads of its fan-out net whose subtrees reach flops
+# and no macro clock pin, so that the macro pins keep their arrival. A buffer
+# is added at a time and the tap timed again; the chain stops once the
+# earliest flop reaches the goal, or before the delay that the last buffer gave
+# would take the tap's latest flop past the latest sink less
+# early_late_margin, or at early_chain buffers. The chain stands beside the
+# fan-out net's driver, so that its own nets are short and the nets without
+# routed parasitics in this session are those few microns. early_skew leaves
+# 20 ps of the 80 ps skew target for the final extraction and the other
+# corners.
 set early_skew 60.0
 set early_late_margin 5.0
 set early_chain 6

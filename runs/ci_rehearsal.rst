@@ -36,6 +36,24 @@ r12: CI rehearsal on a clean clone
 
 Most of the global-placement misses start at the core reset synchronizer, whose net is not yet buffered at that stage. Detailed placement with repair was then tried on the same database and stopped at the flow's own check_setup gate on 73 endpoints driven by constants, a regression of the scripts after run r09; it is listed in signoff/pending.
 
+Rehearsal on aa0f3b1
+--------------------
+
+``bash .ci/run`` ran on a fresh clone of commit aa0f3b1, with an empty HOME
+and CI=true, beside no other run, in 27.2 minutes (1,634 s), and exited 0.
+The commits after aa0f3b1 change comment lines of flow/eco.tcl, which CI does
+not run, the README and records. Lines of the passing run (the last is the
+early run on the global-placement database)::
+
+    PASS  bench        18 of 18 items passed, 62 s
+    PASS  coverage     4 of 4 items passed, 70 s
+    PASS  mutants      2 of 2 items passed, 593 s
+    PASS grants: ds_latency_bypass_cycles 8 over 4 frames, grant K 6 over 34 bursts, 4 frames after a crossing flush left out, bench pass
+    LATENCY PASS
+    check_floorplan: 26 passed, 0 failed
+    PASS  sdc          23 of 23 items passed, 157 s
+    SIGNOFF PARTIAL fossano_onu (not signed off): 5 passed; not run: design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, macros, grid, routing, antenna, power, ir, drc, lvs, corners, parasitics, slack, clocks, electrical, rebuilt, levels, goals, faults, record
+
 Rehearsal on 3ec057d
 --------------------
 

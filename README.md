@@ -10,7 +10,7 @@ The picture is the final layout of run r39 after its ECO and hold round (runs/r3
 
 **Run r39, the layout of this RTL, gave SIGNOFF PASS** (28 checks pass; frozen, antenna, rebuilt, levels, faults and record do not apply). The RTL repairs eight defects of the frozen RTL (57a8180): a burst's frames stay queued until the burst has left the line, so rst_tx_n loses none; the REPORT is assembled fast enough for the 10G line at every SYNC_LENGTH; the REGISTER_ACK takes the same fit test as every other frame; a grant whose start passed before its GATE is discarded and counted, while a start that a correction carries local time across starts three cycles after the commit with the upstream regions clocked; MPCPDUs of any length but 64 octets are discarded; US_FRAMES_SENT adds whole burst counts; a REPORT tracker that reaches the whole queue in the cycle of the trackers' 1024-cycle sweep is no longer left waiting for a walk that never comes, which stopped the REPORT and every later burst; and the downstream elastic buffer cuts a frame only when a word would be the 33rd to wait, not when 32 wait. The REPORT quotient is now two registered partial products, which took its assembly off the critical path. The constraints derate the memories' own setup and hold checks by 10%, and scripts/report_clocks.py counts the 20 macro clock pins in insertion and skew. The bench has a test for each repair (twelve runs, all pass on this RTL).
 
-The outline is fixed again at 54% of the repaired netlist, under the die-area limit of the specification: a core of 699 rows of 5,592 sites, die 305.424 x 190.890 um, 53.94% at the floorplan (runs/freeze.rst). Run r39 (runs/r39.rst) is `make signoff RUN=r39` at commit 6d578f1, in a build that held the stages of r38 (runs/r38.rst, stages at cf08e58): 6d578f1 changes only the ECO stage's script against their inputs, so synthesis, placement, the tree, global and detailed routing and extraction are r38's, and the ECO stage and every step after it, sign-off included, ran again. `make signoff` from a clean checkout of this commit runs every stage from the start. The figures below are r39's unless a row names another run. The commits after 6d578f1 change documents, records and scripts/stage_times.py (not run by CI); `bash .ci/run` passed on a clean clone of CI_COMMIT (runs/ci_rehearsal.rst).
+The outline is fixed again at 54% of the repaired netlist, under the die-area limit of the specification: a core of 699 rows of 5,592 sites, die 305.424 x 190.890 um, 53.94% at the floorplan (runs/freeze.rst). Run r39 (runs/r39.rst) is `make signoff RUN=r39` at commit 6d578f1, in a build that held the stages of r38 (runs/r38.rst, stages at cf08e58): 6d578f1 changes only the ECO stage's script against their inputs, so synthesis, placement, the tree, global and detailed routing and extraction are r38's, and the ECO stage and every step after it, sign-off included, ran again. `make signoff` from a clean checkout of this commit runs every stage from the start. The figures below are r39's unless a row names another run. The commits after 6d578f1 change documents, records, comment lines of flow/eco.tcl and scripts/stage_times.py; `bash .ci/run` passed on a clean clone of aa0f3b1 (runs/ci_rehearsal.rst), and the later commits change nothing that CI runs.
 
 Open, with figures in signoff/pending: the detailed router's memory is past the 40 GB target and needs a swap file outside the repository (the run-time row below); mutant survivors 96 and 107 are not decided by proof; and two flow notes (eco_access, scan_port_net).
 
